@@ -1,0 +1,265 @@
+hibiscus-prc specification
+==========================
+
+hibiscus-prc is one copy of the gateway precoder. For every symbol period it maps a cluster of eight beam symbols onto eight feed samples with a precoding matrix, projects each feed onto its power limit, clips the feed amplitude, and refines the result with two rounds of clipping-noise feedback. Eight copies are arrayed in a column on the modulator chip, 64 beams in all, and the feeds drive satellite amplifiers that compress on peaks. The block is hardened as one ASAP7 macro with 15 SRAMs, closed at 1.47 GHz (680 ps).
+
+The ports, the configuration words and the rules that you can observe at the pins are in the Interface page. This page gives the arithmetic, the schedule inside the block, the memories, reset and test, and the floorplan and clocking.
+
+Function
+--------
+
+A vector is eight complex beam symbols s(j), 12-bit Q1.11 I and Q. A coefficient set is a precoding matrix P and a feedback matrix F, each 8 x 8 complex in 16-bit Q2.14. For every feed *f* the block computes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - Step
+     - Computed
+     - Unit
+   * - Backoff
+     - s'(j) = b(j) s(j)
+     - ``hib_bcast``
+   * - Pass 0
+     - z0 = P s'
+     - ``hib_lane``
+   * - Projection and clip 0
+     - x0 = g(f) z0, e0 = clip(x0, A(f)) - x0
+     - ``hib_pru``
+   * - Pass 1
+     - w1 = F e0
+     - ``hib_lane``
+   * - Clip 1
+     - x1 = x0 + w1, e1 = clip(x1, A(f)) - x1
+     - ``hib_pru``
+   * - Pass 2
+     - w2 = F e1
+     - ``hib_lane``
+   * - Output
+     - y = round(x1 + w2), saturated to Q1.11
+     - ``hib_outbuf``
+
+The final pass is not clipped. Every step is exact integer arithmetic on the raw two's complement values, as below, and the Python reference model follows it bit for bit. ``>>`` is an arithmetic shift right (floor), and sat\ :sub:`n` clamps to the *n*-bit signed range.
+
+Backoff
+   s'(j) = (b(j) s(j) + 2\ :sup:`14`) >> 15 for I and Q, with b(j) unsigned Q1.15 and at most 0x8000. The result fits Q1.11 without saturation.
+
+Lanes
+   z(f) = sum over *j* of c(f, j) u(j), complex, where u is s' in pass 0 and the noise e in passes 1 and 2, and c is P or F. Each product is 12 x 16 bits and the sum of eight is held exactly in 32 bits (Q7.25). It cannot overflow: every term is below 2\ :sup:`27` in magnitude.
+
+Projection
+   x0 = (g z0 + 2\ :sup:`14`) >> 15 for I and Q, with g = min(``gain[f]``, 0x8000). Because g is at most 1.0, \|x0\| stays below 32 and x1 = x0 + w1 below 64, and both fit 32 bits.
+
+Clip
+   For x = x0 or x1 (32-bit I and Q) and the threshold A (unsigned Q1.15):
+
+   1. a = x >> 12 for I and Q (20 bits, units of 2\ :sup:`-13`), and m = a\ :sub:`I`\ :sup:`2` + a\ :sub:`Q`\ :sup:`2` (40 bits).
+   2. The feed clips when 16 m > A\ :sup:`2`. Otherwise e = 0.
+   3. sh is the even number 2 floor(lz / 2), where lz counts the leading zeros of m in 40 bits, and mn = m << sh, so mn lies in [2\ :sup:`38`, 2\ :sup:`40`).
+   4. idx = mn >> 34 (16 to 63). The seed table gives y0 = round(2\ :sup:`17` / sqrt(idx + 1/2)) and y0sq = round(y0\ :sup:`2` / 2\ :sup:`15`).
+   5. Newton step with A folded in: t = (mn >> 24) y0sq, u = 3 x 2\ :sup:`29` - t, q = A y0, and K = ((q >> 15)(u >> 14)) >> 16. K is A / sqrt(mn / 2\ :sup:`38`) in Q1.15.
+   6. Scale: c = (a K) >> (21 - sh / 2) for I and Q, the clipped value in units of 2\ :sup:`-13`.
+   7. Noise: e = sat\ :sub:`12`\ ((c - a + 2) >> 2) for I and Q, in Q1.11, the symbols' format, so one multiplier format serves every pass.
+
+Output
+   v = x1 + w2 in 33 bits (Q8.25), then y = sat\ :sub:`12`\ (round half to even of v / 2\ :sup:`14`) for I and Q. The sum reaches about 88 at the format limits, past the 32-bit range, so the add is 33 bits.
+
+The seed table has 48 entries (idx 16 to 63) and is generated from the formula in step 4 by the model's table generator. With a seed within 1.6% of 1/sqrt, one Newton step leaves the clipped magnitude within about 0.05% of A.
+
+Schedule
+--------
+
+The block has eight lanes (``LANES`` = 8), one for each feed. A pass over one vector takes a window of 8 cycles, in which beam or noise sample *j* is broadcast to every lane in cycle *j* of the window. A vector needs three passes, so the vector period is 24 cycles. In every period the lanes run pass 0 of one vector, pass 1 of a second and pass 2 of a third, one window each. A vector keeps its window offset for all three passes, so its passes start exactly 24 cycles apart and the recirculation loop has a fixed length.
+
+The window grid runs from the end of reset. Windows start in the cycles *E* + 8i (i >= 1), where *E* is the first cycle after reset in which a beat can be accepted. A vector accepted in cycle *a* is assigned the start *T*, the cycle in which beam 0 of its pass 0 is in the lane input registers:
+
+   *T* = the first grid start at or after *a* + 6 that is not *T*\ :sub:`v`, *T*\ :sub:`v` + 24 or *T*\ :sub:`v` + 48 for an earlier vector *v*.
+
+Vectors come at least 24 cycles apart, so only the two previous vectors can hold a window, and one of the three grid starts from the first one on is always free. The wait *T* - (*a* + 6) is therefore 0 to 23 cycles.
+
+.. list-table:: Latency, vector accepted in cycle *a* with wait *w*
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Step
+     - Cycles
+     - Register loaded for cycle
+   * - Input capture
+     - 1
+     - *a* + 1
+   * - Input buffer write, read address
+     - 1
+     - *a* + 2 (read no earlier)
+   * - SRAM read data, vector register
+     - 2
+     - *T* - 2
+   * - Backoff multiply
+     - 1
+     - *T* - 1
+   * - Lane input registers, beam 0 of pass 0
+     - 1
+     - *T* = *a* + 6 + *w*
+   * - Passes 0 and 1 with their recirculation
+     - 48
+     - *T* + 48
+   * - Pass 2, beams 1 to 7
+     - 7
+     - *T* + 55
+   * - Lane multiply and accumulate
+     - 2
+     - *T* + 57
+   * - Output add, round and saturate
+     - 1
+     - *T* + 58
+   * - Output register
+     - 24 - *w*
+     - *a* + 88
+
+``LAT`` is 88, the requirement's limit. The vector with the longest wait (23) reaches the output register straight from the rounding register, and a result with a wait of 22 passes one holding register. Every other result waits in the output buffer SRAM, which is written at least two edges before it is read. The register after the input buffer read is kept because the SRAM's clock-to-output leaves too little of the cycle for the beam select and the backoff multiplier.
+
+Recirculation
+-------------
+
+For feed 0, with *T* the cycle in which beam 0 of pass *k* is in the lane input registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycle
+   * - Beam 7 of pass *k* in the lane input registers
+     - *T* + 7
+   * - Product register, then last accumulation
+     - *T* + 8, *T* + 9
+   * - Accumulators copied into the PRU snapshot bank
+     - *T* + 10
+   * - Noise sample e(0) of pass *k* + 1 in the lane input registers
+     - *T* + 24
+
+That is 15 cycles from the last accumulation to reentry, against the requirement's limit of 16. The PRU works through the feeds one per cycle, so feed *f* leaves the snapshot bank in cycle *T* + 10 + f and its noise sample reaches the lane input registers in cycle *T* + 24 + f, as sample *f* of the next pass. That gives the PRU 14 register stages from the snapshot bank to the lane input registers:
+
+.. list-table:: PRU stage map (stage 1 is the snapshot bank)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - 1
+     - snapshot bank, feed select
+   * - 2, 3
+     - gain multiply (pass 0) or the add x0 + w1 (pass 1), x store write
+   * - 4, 5
+     - square and sum, m
+   * - 6
+     - clip compare, leading zeros and normalise
+   * - 7
+     - seed table
+   * - 8, 9
+     - Newton product t, and q = A y0 beside it
+   * - 10, 11
+     - Newton product K
+   * - 12, 13
+     - scale, subtract, round and saturate e
+   * - 14
+     - broadcast replica registers (the lane input registers)
+
+The five dependent multiplies take two stages each. The lane and the PRU may trade stages, but their sum from beam 7 to e(0) is fixed at 17.
+
+Pass 2 results do not enter the serial pipeline. All eight accumulators of pass 2 are added to x1 from the x store in parallel, rounded into the output register bank in cycle *T* + 58 and passed to ``hib_outbuf``.
+
+Frames, sets and banks
+----------------------
+
+The rules that you see at the pins are in the Interface page, sections Coefficient sets and Frames. Inside the block each vector carries its set index (4 bits), its frame parity and its window slot through the pipeline. The PRU reads g(f) and A(f) from the bank of the vector's parity, the backoff multiplier reads b(j) from the same bank, and the statistics unit adds the vector's clips and output power to that bank. So the last vector of frame *n* and the first of frame *n* + 1 can meet in the PRU in the order *n*, *n* + 1, *n*, *n* + 1 and still each see their own frame's values.
+
+A set is locked while it is active and for 88 cycles after the last vector that used it was accepted. Each set has a lock counter that is loaded with 87 when a vector is accepted on it and counts down. The lane reads of a vector end by cycle *a* + 84, so the counter outlasts them.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 8 22 22 31
+
+   * - Use
+     - Count
+     - Macro
+     - Wrapper
+     - Word and address
+   * - Input buffer
+     - 3
+     - fakeregfile_128x64
+     - ``hib_ram_2p_128x64``
+     - one 192-bit vector across the three, address = vector number mod 128
+   * - Output buffer
+     - 3
+     - fakeregfile_128x64
+     - ``hib_ram_2p_128x64``
+     - one 192-bit result, address = its input address
+   * - Coefficients
+     - 8
+     - fakeram7_128x64
+     - ``hib_ram_1p_128x64``
+     - one per feed, two coefficients a word, address {set, matrix, pair}
+   * - Statistics
+     - 1
+     - fakeram_256x64
+     - ``hib_ram_1p_256x64``
+     - 32 frames x 8 feeds, R\ :sub:`f` as in the Interface page
+
+The coefficient SRAMs sit in ``hib_coef``, outside the lanes, so all eight remain whatever ``LANES`` is. Lane *f* reads one word (two coefficients) in every other cycle of its windows, in the even cycles of the grid, and uses it in two cycles. A write waits at most one cycle for an odd grid cycle, so it reaches the SRAM within three cycles of its beat.
+
+The kit ships no usable simulation model for these macros, so the project has its own, with the kit's pin names, in ``tb/models``. A model returns unknown data when a read and a write meet on one address on one edge, so a design that depends on either outcome fails in simulation. The macros have a typical view only, and sign-off derates them by 10%.
+
+Every SRAM clock pin is driven by ``hib_clock_gate``, which opens only for an access. The kit's Liberty charges 1.345 pJ a clock edge, about 4 mW for an ungated pin at 1.47 GHz, and the power sign-off adds 3 mW for every SRAM on top of that.
+
+Reset, modes and test
+---------------------
+
+There is one clock, ``clk``, and no asynchronous input, so the block has no clock domain crossings. ASAP7 scan flops have no asynchronous reset, so every register resets synchronously. ``rst_n`` is registered once at the west edge and then by a two-level tree of replicated registers. Data registers behind a valid bit are not reset. Every clock gate is enabled while reset is asserted, so gated registers also take their reset values. The minimum reset length of 4 cycles covers the three-cycle distribution and the gate's latch.
+
+Functional mode holds ``scan_en`` at 0. Scan shift holds it at 1 and runs ``clk`` at 10 ns. Every flop is a scan flop (SDFH, whose QN output inverts the chain) in 8 chains of about equal length, stitched by location from ``scan_in`` on the west edge to ``scan_out`` on the east. Clock gates are the kit's ICG cells behind ``hib_clock_gate``, with the test enable on ``scan_en``. They gate the SRAM clocks, idle lanes, PRU stages, the configuration shadow registers and the statistics accumulators. The RTL ties ``scan_out`` to 0, and the layout flow connects it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Contents
+   * - ``hibiscus_prc``
+     - top, unit instances and the edge registers
+   * - ``hib_reset``
+     - reset pipeline and replicas
+   * - ``hib_input``
+     - capture flops, beat decode, spacing check
+   * - ``hib_config``
+     - configuration decoder, shadow and telemetry registers, set flags and lock counters
+   * - ``hib_inbuf``
+     - three input-buffer SRAMs, vector register
+   * - ``hib_sched``
+     - window grid, slot assignment, pass sequencing, per-vector tags
+   * - ``hib_bcast``
+     - backoff multiply, symbol or noise select, one replica register per lane
+   * - ``hib_lane``
+     - coefficient register, 12 x 16 complex multiply, two 32-bit accumulators
+   * - ``hib_coef``
+     - eight coefficient SRAMs, write slots and read addresses
+   * - ``hib_pru``
+     - snapshot bank, serial clip pipeline, x store, frame banks of g and A
+   * - ``hib_outbuf``
+     - output add and rounding, three output-buffer SRAMs, release at ``LAT``, output flops
+   * - ``hib_stats``
+     - frame banks of power, clips and events, statistics SRAM, backoff update, telemetry queue
+   * - ``hib_passthru``
+     - north and south registers of both buses, telemetry insertion
+   * - ``hib_ram_2p_128x64``, ``hib_ram_1p_128x64``, ``hib_ram_1p_256x64``, ``hib_clock_gate``
+     - wrappers of the kit macros and the ICG cell
+
+Floorplan and clocking
+----------------------
+
+The floorplan follows the data flow from west to east and is derived in the Floorplan section of the physical design notes, from the cell area of the first synthesis at 64% starting utilisation in a 2:1 outline. The clock enters at the middle of the west edge, and the tree is balanced over every register and SRAM clock pin together. The targets are an insertion delay of at most 380 ps and a skew of at most 60 ps.
