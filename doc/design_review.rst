@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Vector beats at 0, 24, 48, then 78, 102, 126 fell off a grid set by the first vector, and every later vector was dropped. Accepting any beat gave a wait of up to 23 and a latency of 91.
+     - serious
+     - Any beat at least 24 cycles after the previous one is accepted. The grid runs from the end of reset, the wait is padded to 23 and ``LAT`` is 88 (Specification, Schedule).
+     - ``spacing``, ``workload``
+   * - R2
+     - At full rate the last vector of frame *n* and the first of *n* + 1 meet in the PRU as *n*, *n* + 1, *n*, *n* + 1, so one bank of g and A clipped the older vector with the new threshold.
+     - serious
+     - Each vector carries its frame parity. g, A, b and the statistics have two banks selected by it (Interface, Frames).
+     - ``frames``
+   * - R3
+     - A gated register sees no edge during reset unless its gate opens, so from an all-ones start the next-set register read 15 and a pipeline was never emptied.
+     - serious
+     - Every clock gate is enabled while reset is asserted. The minimum reset length of 4 cycles includes the gate's latch.
+     - ``no_config`` on netlists from all ones (gate-level simulation), four-state check
+   * - R4
+     - Eight back-to-back coefficient beats to one feed outran the SRAM's write slots, with no way to stall the sender.
+     - serious
+     - Rate rule: a write for a feed in the cycle after another is refused and counted (event 5). Writes use the cycles that the lanes do not read.
+     - ``coef_burst``
+   * - R5
+     - Writes to the active set were refused, so after reset set 0 could not be loaded, and a refused rewrite left a mix of old and new words.
+     - serious
+     - No set is active after reset. A set is selectable only after a commit with no stale words. A start-of-frame naming a set that is not selectable keeps the current set (event 2).
+     - ``sets``
+   * - R6
+     - A copy held in reset drove 0 on the timing bus and erased telemetry from the copies above.
+     - serious
+     - The north and south registers have no reset, and only the telemetry insertion logic is reset.
+     - ``passthru``, pair timing run
+   * - R7
+     - With s = -1 - 1j, P = -2 + 1j, F = -2 + (2 - 2\ :sup:`-14`)j, g = 1 and A = 0.5, Re(x1 + w2) = 88 - 2\ :sup:`-10`, which wrapped in a 32-bit add and gave 0x800 for 0x7FF.
+     - serious
+     - The output add is 33 bits and g is at most 1.0.
+     - ``overflow`` on RTL and netlists
+   * - R8
+     - The kit charges about 4 mW for each ungated SRAM clock pin, and sign-off adds 3 mW for each SRAM, about 130 mW against a grid sized for 45.
+     - serious
+     - Every SRAM clock is gated. The grid is sized for Liberty power plus 3 mW for each SRAM, with an M7 strap over every SRAM.
+     - power and IR sign-off on the first routed database
+   * - R9
+     - Between abutted copies at FF only about 27 ps of hold margin remain before skew.
+     - serious
+     - The north input and south output minimum delays are at most 0, so each copy repairs its own share of the pair's hold.
+     - pair timing run at FF
+   * - R10
+     - With the SRAM inside the lane, four lanes kept four coefficient SRAMs and half of the sets.
+     - minor
+     - The eight coefficient SRAMs sit in ``hib_coef``.
+     - trial synthesis counts 15 macros
+   * - R11
+     - With the grid started by the first vector, a coefficient write just before it could meet the first read of its SRAM.
+     - minor
+     - The grid runs from the end of reset.
+     - ``config_edge``
+   * - R12
+     - A four-vector frame lasts 96 cycles while eight copies send more words than that, so the lowest copy's history was overwritten unreported.
+     - minor
+     - The Interface page gives the shortest fully reported frame (192 cycles for eight copies) and counts every lost record (event 7).
+     - ``telemetry``
+   * - R13
+     - The locked goals of 24 and 88 cycles hold only at eight lanes.
+     - minor
+     - The design is built at eight lanes, so the goals stand.
+     - ``workload`` figures and the goals check
+   * - R14
+     - The first latency table left out the register after the input buffer read.
+     - minor
+     - The table counts it, and ``LAT`` is 88.
+     - ``workload`` figure ``latency_cycles``
+   * - R15
+     - Five dependent multiplies filled the 13 PRU stages exactly.
+     - minor
+     - The one-stage lane multiply gives the PRU 14 stages. A(f) is folded into the second Newton product.
+     - PRU synthesized and timed alone
+   * - R16
+     - Three register files stacked take 100.8 um, with no room for halos in a core about 103 um tall.
+     - minor
+     - Two columns below a core height of about 105 um.
+     - floorplan check script
+   * - R17
+     - A committed set is partly rewritten and then selected, or its last write lands after a start-of-frame that selects it, so a frame runs on a mix of words.
+     - serious
+     - A write clears its set's selectable flag when its beat is decoded. A commit is judged after every earlier write and is rejected while any word is stale.
+     - ``sets``
+   * - R18
+     - A result with a window wait of 22 was written into the output buffer on the edge that reads it.
+     - serious
+     - Results with a wait of 22 or 23 bypass the SRAM. The SRAM models return unknown data when a read meets a write to one word on one edge.
+     - ``spacing``, ``workload``
+   * - R19
+     - b(j) had one bank, so a vector of frame *n* with a long wait could be scaled with frame *n* + 1's gains.
+     - serious
+     - b(j) has two banks selected by the vector's parity, loaded at the frame start.
+     - ``frames``
+   * - R20
+     - Vectors after reset with no active set had no defined result.
+     - minor
+     - They are dropped and counted (event 1) until a start-of-frame selects a committed set.
+     - ``no_config``, ``reset``
