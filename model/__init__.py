@@ -1,0 +1,1 @@
+# hibiscus_prc reference model

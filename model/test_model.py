@@ -1,0 +1,339 @@
+# hibiscus_prc model self-test
+
+import math
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import seed_table  # noqa: E402
+from model.hibiscus_prc import (  # noqa: E402
+    LAT, Precoder, clip, coef_word, commit_word, lane, precode, reg_word, vector_word)
+
+FAILURES = []
+
+
+def check(condition, message):
+    if not condition:
+        FAILURES.append(message)
+        print(f"  FAIL {message}")
+
+
+def feed_samples(out):
+    samples = []
+    for f in range(8):
+        beat = out["out_data"] >> (24 * f)
+        i, q = beat & 0xFFF, beat >> 12 & 0xFFF
+        samples.append((i - (i >> 11 << 12), q - (q >> 11 << 12)))
+    return samples
+
+
+class Bench:
+    """Drive the model with beats and keep every output by cycle."""
+
+    def __init__(self):
+        self.model = Precoder()
+        self.outputs = {}
+        self.idle(5, rst_n=0)
+        self.idle(3)
+
+    def idle(self, cycles, rst_n=1):
+        for _ in range(cycles):
+            self.beat(rst_n=rst_n)
+
+    def beat(self, **pins):
+        cycle = self.model.cycle
+        self.outputs[cycle] = self.model.step(**pins)
+        return cycle
+
+    def vector(self, samples, sof=0):
+        return self.beat(in_valid=1, in_sof=sof, in_data=vector_word(samples))
+
+    def config(self, word):
+        return self.beat(in_valid=1, in_cfg=1, in_data=word)
+
+    def load_set(self, set_index, precoding, feedback):
+        # two idle cycles between writes keep clear of the rate rule
+        for matrix, rows in enumerate((precoding, feedback)):
+            for feed in range(8):
+                for pair in range(4):
+                    self.config(coef_word(set_index, matrix, feed, pair,
+                                          rows[feed][2 * pair], rows[feed][2 * pair + 1]))
+                    self.idle(1)
+        self.config(commit_word(set_index))
+
+    def run_to(self, cycle):
+        while self.model.cycle <= cycle:
+            self.beat()
+        return self.outputs[cycle]
+
+
+def identity(value):
+    return [[value if j == f else (0, 0) for j in range(8)] for f in range(8)]
+
+
+def uniform(value):
+    return [[value] * 8 for _ in range(8)]
+
+
+# Tests
+
+def test_seed_table():
+    rows = seed_table.table()
+    seed_table.check(rows)
+    check(len(rows) == 48, "seed table has 48 entries")
+    worst = max(abs(y0 * math.sqrt(idx + 0.5) / 2 ** 17 - 1) for idx, y0, _ in rows)
+    check(worst < 1e-4, f"seed table relative error {worst:.2e}")
+
+
+def test_overflow():
+    precoding = uniform((-32768, 16384))
+    feedback = uniform((-32768, 32767))
+
+    # raw sum of x1 and w2 is 88 - 2^-10, past the 32-bit range
+    x0 = lane(precoding[0], [(-2048, -2048)] * 8)[0]
+    check(x0 == 24 << 25, "overflow case pass 0 real part is 24")
+    w = lane(feedback[0], [(-2048, -2048)] * 8)
+    check(x0 + 2 * w[0] == (88 << 25) - (1 << 15), "overflow case sum is 88 - 2^-10")
+    check(x0 + 2 * w[0] >= 1 << 31, "overflow case needs the 33-bit add")
+
+    for samples, expected, name in (([(-2048, -2048)] * 8, 0x7FF, "positive"),
+                                    ([(2047, 2047)] * 8, -0x800, "negative")):
+        bench = Bench()
+        for f in range(8):
+            bench.config(reg_word(0x08 + f, 0x4000))
+        bench.load_set(0, precoding, feedback)
+        bench.idle(2)
+        accept = bench.vector(samples, sof=1)
+        out = bench.run_to(accept + LAT)
+        check(out["out_valid"] == 1 and out["out_sof"] == 1,
+              f"overflow case {name}: result at a + 88 with out_sof")
+        real = [i for i, _ in feed_samples(out)]
+        check(real == [expected] * 8, f"overflow case {name}: Re(y) {real}")
+
+
+def test_clip_magnitude():
+    threshold = 0x2000
+    worst = 0.0
+    for step in range(64):
+        angle = 2 * math.pi * step / 64
+        for radius in (0.3, 0.9, 3.0, 20.0):
+            x = (round(radius * math.cos(angle) * 2 ** 25),
+                 round(radius * math.sin(angle) * 2 ** 25))
+            e, clipped = clip(x, threshold)
+            check(clipped, f"clip at radius {radius}")
+            if radius < 1.0:
+                magnitude = math.hypot(x[0] / 2 ** 25 + e[0] / 2 ** 11,
+                                       x[1] / 2 ** 25 + e[1] / 2 ** 11)
+                worst = max(worst, abs(magnitude - threshold / 2 ** 15))
+    check(worst < 1.5 / 2 ** 11, f"clipped magnitude off A by {worst * 2 ** 11:.2f} LSB")
+
+    e, clipped = clip((round(0.24 * 2 ** 25), 0), threshold)
+    check(not clipped and e == (0, 0), "no clip below A")
+
+    # end to end, F = 1 so that x1 is the clipped x0
+    bench = Bench()
+    for f in range(8):
+        bench.config(reg_word(0x08 + f, threshold))
+    bench.load_set(3, identity((16384, 0)), identity((16384, 0)))
+    bench.config(reg_word(0x10, 3))
+    samples = [(round(1900 * math.cos(j)), round(1900 * math.sin(j))) for j in range(8)]
+    accept = bench.vector(samples, sof=1)
+    out = bench.run_to(accept + LAT)
+    magnitudes = [math.hypot(i, q) / 2048 for i, q in feed_samples(out)]
+    check(all(abs(m - 0.25) < 2 / 2048 for m in magnitudes),
+          f"output magnitudes {[round(m, 4) for m in magnitudes]} not about A = 0.25")
+    frames = [record["frame"] for record in bench.model.records]
+    check(frames == [31], f"only the frame 31 record is closed, not {frames}")
+
+
+def test_spacing():
+    bench = Bench()
+    bench.load_set(0, identity((8192, 0)), uniform((0, 0)))
+    samples = [(100 * j, -50 * j) for j in range(8)]
+    first = bench.vector(samples, sof=1)
+    bench.idle(22)
+    early = bench.vector(samples)
+    second = bench.vector(samples)
+    check(early == first + 23 and second == first + 24, "spacing bench cycles")
+    bench.run_to(second + LAT + 2)
+
+    valid = sorted(c for c, out in bench.outputs.items() if out["out_valid"])
+    check(valid == [first + LAT, second + LAT], f"results at {valid}")
+    check(bench.model.events_total[0] == 1, "event 0 counted once")
+    check(bench.outputs[first + LAT]["out_sof"] == 1
+          and bench.outputs[second + LAT]["out_sof"] == 0, "out_sof on the first only")
+    y = feed_samples(bench.outputs[first + LAT])
+    check(y == [(50 * j, -25 * j) for j in range(8)], f"P = 0.5 gives {y}")
+
+    # the grid starts at E + 8 and the wait stays within 0 to 23
+    for a, start, wait, *_ in bench.model.accepted:
+        check((start - 8) % 8 == 0 and 0 <= wait <= 23 and start == a + 6 + wait,
+              f"start {start} of vector {a}")
+
+
+def test_commit_and_stale():
+    bench = Bench()
+    model = bench.model
+    bench.load_set(0, identity((16384, 0)), uniform((0, 0)))
+    bench.load_set(1, identity((8192, 0)), uniform((0, 0)))
+    samples = [(400, 400)] * 8
+    first = bench.vector(samples, sof=1)
+    bench.idle(30)
+
+    # a write to the active set is refused and marks its word stale
+    bench.config(coef_word(0, 0, 2, 1, (0, 0), (0, 0)))
+    bench.idle(1)
+    bench.config(commit_word(0))
+    check(model.events_total[4] == 1, "write to the active set gives event 4")
+    check(model.events_total[6] == 1, "commit with a stale word gives event 6")
+
+    # a start naming set 0 keeps the current set
+    bench.idle(1)
+    second = bench.vector(samples, sof=1)
+    check(model.events_total[2] == 1, "start on a set that is not selectable gives event 2")
+
+    # two writes of one feed on consecutive cycles trip the rate rule
+    bench.config(coef_word(5, 0, 3, 0, (1, 1), (1, 1)))
+    bench.config(coef_word(5, 1, 3, 2, (1, 1), (1, 1)))
+    check(model.events_total[5] == 1, "back-to-back writes of one feed give event 5")
+
+    # switch to set 1, wait out the lock of set 0, then rewrite and commit
+    bench.config(reg_word(0x10, 1))
+    while model.cycle < first + LAT + 12:
+        bench.idle(1)
+    third = bench.vector(samples, sof=1)
+    check(model.accepted[-1][3] == 1, "third frame runs on set 1")
+    while model.cycle < second + 87:
+        bench.idle(1)
+    bench.config(coef_word(0, 0, 2, 1, (0, 0), (0, 0)))
+    check(model.events_total[4] == 2, "set 0 still locked 87 cycles after its last vector")
+    bench.idle(1)
+    bench.config(coef_word(0, 0, 2, 1, (0, 0), (0, 0)))
+    bench.idle(1)
+    bench.config(commit_word(0))
+    check(model.events_total[4] == 2 and model.events_total[6] == 1,
+          "rewrite after the lock is accepted and the commit passes")
+    check(model.coefficients.selectable[0], "set 0 selectable again")
+
+    out = bench.run_to(third + LAT)
+    check(feed_samples(out)[0] == (200, 200), "set 1 halves the beams")
+    check(bench.outputs[first + LAT]["out_valid"] == 1, "first result appears")
+
+
+def test_frames_and_telemetry():
+    bench = Bench()
+    model = bench.model
+    bench.config(reg_word(0x16, 0x105))
+    bench.config(reg_word(0x12, 0))
+    for f in range(8):
+        bench.config(reg_word(0x08 + f, 0x1000))
+    bench.load_set(0, identity((16384, 0)), uniform((0, 0)))
+    bench.vector([(1, 1)] * 8)
+    bench.idle(30)
+
+    # frames of 4, 4 and 3 vectors, so that the fourth start is refused
+    samples = [(1024, 0)] * 8
+    starts = []
+    for n in range(13):
+        starts.append(bench.vector(samples, sof=int(n in (0, 4, 8, 11, 12))))
+        bench.idle(23)
+    bench.run_to(starts[-1] + LAT + 20)
+
+    check(model.events_total[1] == 1, "vector before any set gives event 1")
+    check(model.events_total[3] == 1, "start after a frame of three vectors is refused")
+    sofs = [entry[5] for entry in model.accepted]
+    check(sofs == [1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1], f"out_sof pattern {sofs}")
+
+    frames = [r["frame"] for r in model.records]
+    check(frames == [31, 0, 1, 2], f"records {frames}")
+    prologue, frame0, frame1, frame2 = model.records
+    check(prologue["events"][1] == 1 and prologue["power"] == [0] * 8,
+          "frame 31 record holds the event 1 and no power")
+    check(prologue["close"] == starts[0], "frame 31 closes at the first start")
+    check(frame0["close"] == starts[3] + LAT, "frame 0 closes 88 cycles after its last vector")
+    check(frame2["close"] == starts[11] + LAT, "frame 2 holds the refused start")
+    check(frame2["events"][3] == 1, "refusal counted in frame 2")
+
+    # F = 0 leaves y = b s, and every clip of frame 0 backs off frame 2
+    check(frame0["clips"] == [8] * 8, f"frame 0 clips {frame0['clips']}")
+    check(frame1["power"] == [4 * 1024 ** 2] * 8, f"frame 1 power {frame1['power']}")
+    check(frame2["power"] == [4 * 960 ** 2] * 8, f"frame 2 power {frame2['power']}")
+    y = feed_samples(bench.outputs[starts[12] + LAT])
+    check(y == [(900, 0)] * 8, f"frame 3 backoff output {y[0]}")
+
+    words = model.tlm_words
+    check(len(words) == 24 * 4, f"{len(words)} telemetry words")
+    word = words[24 + 3 * 2 + 1]
+    check(word >> 33 == 1 and word >> 30 & 7 == 5 and word >> 27 & 7 == 2
+          and word >> 25 & 3 == 1, "telemetry word header")
+    payload = sum((w & ((1 << 25) - 1)) << (25 * k) for k, w in enumerate(words[24:27]))
+    check(payload == 8 << 40 | 4 * 1024 ** 2, f"frame 0 feed 0 payload {payload:#x}")
+    payload = sum((w & ((1 << 25) - 1)) << (25 * k) for k, w in enumerate(words[72 + 9:72 + 12]))
+    check(payload == 2 << 64 | 1 << 56 | 8 << 40 | 4 * 960 ** 2,
+          f"frame 2 feed 3 payload {payload:#x}")
+
+
+def test_reset():
+    bench = Bench()
+    bench.load_set(0, identity((16384, 0)), uniform((0, 0)))
+    early = bench.vector([(5, 5)] * 8, sof=1)
+    bench.idle(23)
+    late = bench.vector([(5, 5)] * 8)
+    reset = early + LAT - 3
+    while bench.model.cycle < reset:
+        bench.idle(1)
+    bench.idle(4, rst_n=0)
+    bench.run_to(late + LAT + 2)
+    check(bench.outputs[early + LAT]["out_valid"] == 1, "result due at r + 3 appears")
+    check(bench.outputs[late + LAT]["out_valid"] == 0, "result due after r + 3 is dropped")
+
+    # SRAM words survive reset and the set can be committed again
+    bench.idle(3)
+    bench.config(commit_word(0))
+    accept = bench.vector([(5, 5)] * 8, sof=1)
+    out = bench.run_to(accept + LAT)
+    check(out["out_valid"] == 1 and feed_samples(out)[0] == (5, 5), "set 0 runs after reset")
+
+
+def test_unknown_coefficients():
+    bench = Bench()
+    bench.config(commit_word(7))
+    bench.config(reg_word(0x10, 7))
+    try:
+        bench.vector([(1, 1)] * 8, sof=1)
+    except RuntimeError as error:
+        check("never written" in str(error), "unknown word message")
+    else:
+        check(False, "vector on an unwritten set raises")
+
+
+def test_speed():
+    bench = Bench()
+    bench.load_set(0, uniform((3000, -2000)), uniform((1000, 500)))
+    begin = time.perf_counter()
+    for n in range(200):
+        bench.vector([((37 * n + 11 * j) % 4096 - 2048, (53 * n - 7 * j) % 4096 - 2048)
+                      for j in range(8)], sof=int(n % 8 == 0))
+        bench.idle(23)
+    seconds = time.perf_counter() - begin
+    check(seconds < 2.0, f"200 vectors in {seconds:.2f} s")
+    print(f"  200 vectors, 4800 cycles in {seconds:.2f} s")
+
+
+def main():
+    tests = [test_seed_table, test_overflow, test_clip_magnitude, test_spacing,
+             test_commit_and_stale, test_frames_and_telemetry,
+             test_reset, test_unknown_coefficients, test_speed]
+    for test in tests:
+        before = len(FAILURES)
+        print(f"{test.__name__} ...")
+        test()
+        print(f"  {'ok' if len(FAILURES) == before else 'failed'}")
+    print(f"{len(tests)} tests, {len(FAILURES)} failures")
+    return 1 if FAILURES else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
