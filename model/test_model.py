@@ -9,7 +9,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import seed_table  # noqa: E402
 from model.hibiscus_prc import (  # noqa: E402
-    LAT, Precoder, clip, coef_word, commit_word, lane, precode, reg_word, vector_word)
+    Precoder, clip, coef_word, commit_word, lane, reg_word, round_output, vector_word)
+
+LAT = 88
 
 FAILURES = []
 
@@ -85,6 +87,14 @@ def test_seed_table():
     check(len(rows) == 48, "seed table has 48 entries")
     worst = max(abs(y0 * math.sqrt(idx + 0.5) / 2 ** 17 - 1) for idx, y0, _ in rows)
     check(worst < 1e-4, f"seed table relative error {worst:.2e}")
+
+
+def test_output_rounding():
+    half = 1 << 13
+    cases = {half: 0, 3 * half: 2, -half: 0, -3 * half: -2, half + 1: 1,
+             (2047 << 14) + half: 2047, -(2049 << 14): -2048, 88 << 25: 2047}
+    for v, expected in cases.items():
+        check(round_output(v) == expected, f"round_output({v}) = {round_output(v)}")
 
 
 def test_overflow():
@@ -275,6 +285,21 @@ def test_frames_and_telemetry():
           f"frame 2 feed 3 payload {payload:#x}")
 
 
+def test_bank_free():
+    # frame 0 closes at its vector + 88, and its bank is free 12 cycles later
+    for offset, refused in ((LAT + 11, 1), (LAT + 12, 0)):
+        bench = Bench()
+        bench.load_set(0, identity((16384, 0)), uniform((0, 0)))
+        first = bench.vector([(3, 3)] * 8, sof=1)
+        bench.idle(49)
+        bench.vector([(3, 3)] * 8, sof=1)
+        while bench.model.cycle < first + offset:
+            bench.idle(1)
+        bench.vector([(3, 3)] * 8, sof=1)
+        check(bench.model.events_total[3] == refused,
+              f"start at K + {offset - LAT}: {bench.model.events_total[3]} refusals")
+
+
 def test_reset():
     bench = Bench()
     bench.load_set(0, identity((16384, 0)), uniform((0, 0)))
@@ -323,9 +348,9 @@ def test_speed():
 
 
 def main():
-    tests = [test_seed_table, test_overflow, test_clip_magnitude, test_spacing,
+    tests = [test_seed_table, test_output_rounding, test_overflow, test_clip_magnitude, test_spacing,
              test_commit_and_stale, test_frames_and_telemetry,
-             test_reset, test_unknown_coefficients, test_speed]
+             test_bank_free, test_reset, test_unknown_coefficients, test_speed]
     for test in tests:
         before = len(FAILURES)
         print(f"{test.__name__} ...")
