@@ -220,7 +220,7 @@ Coefficient sets
 The block holds 16 coefficient sets. Each has a selectable flag and 64 stale flags, one for each word, all 0 after reset. A set is locked in cycle *c* if it is the active set, or if a vector accepted in some cycle *a* >= *c* - 87 uses it. Coefficient writes and commits are judged in the cycle of their beat:
 
 * A coefficient write always clears the selectable flag of its set.
-* It is refused, counted as event 5 and leaves the SRAM unchanged if there was a coefficient write for the same feed in the previous cycle, accepted or not. This rate rule lets each SRAM take one write every two cycles in the cycles that the lanes do not read.
+* It is refused, counted as event 5 and leaves the SRAM unchanged if there was a coefficient write beat for the same feed in the previous cycle, accepted or not (a beat ignored in reset does not count). This rate rule lets each SRAM take one write every two cycles in the cycles that the lanes do not read.
 * Otherwise it is refused, counted as event 4 and leaves the SRAM unchanged if its set is locked.
 * A refused write sets the stale flag of its word. An accepted write clears it and is written into the SRAM before any vector accepted after the beat reads that word.
 * A commit of set *s* makes the set selectable if none of its stale flags is set. Otherwise it is rejected and counted as event 6, and the set stays not selectable. To recover, you rewrite every refused word once the set is no longer locked and commit again.
@@ -236,9 +236,9 @@ A start-of-frame beat in cycle *S* is handled as follows:
 
 1. If no set is active and ``next_set`` is not selectable, the beat is dropped (event 1) and no frame starts.
 2. If the bank of the new frame's parity still holds a frame that is not free (below), the start is refused and counted (event 3). The vector is accepted into the current frame, and its result has ``out_sof`` = 0.
-3. Otherwise the frame starts. Its bank takes the shadow registers and the current backoff gains. If ``next_set`` is selectable it becomes the active set. If not, the current set stays active and the event is counted (event 2).
+3. Otherwise the frame starts. Its bank takes the shadow registers and the current backoff gains. If ``next_set`` is selectable it becomes the active set, and the start-of-frame vector already uses it. If not, the current set stays active and the event is counted (event 2) in the new frame.
 
-A frame *n* closes in cycle *K* = max(*S*\ :sub:`n+1`, *a* + 88), where *S*\ :sub:`n+1` is the start of the next frame and *a* the last vector accepted into frame *n*. Its bank is free for a start in cycle *K* + 12 or later. The block then writes frame *n*'s record to the statistics history and applies its backoff update, so a frame that starts in cycle *S* uses the updates of every frame that closed by *S* - 12. This always includes frame *n* - 2 and never frame *n* - 1. At full rate a frame must hold at least 4 vectors for the start of the frame after it to be accepted. A start that comes earlier is refused as in step 2.
+A frame *n* closes in cycle *K* = max(*S*\ :sub:`n+1`, *a* + 88), where *S*\ :sub:`n+1` is the start of the next frame and *a* the last vector accepted into frame *n*. The close acts after the beat of cycle *K*, so a ``telemetry`` write in cycle *K* already applies to its record. Its bank is free for a start in cycle *K* + 12 or later. The block then writes frame *n*'s record to the statistics history and applies its backoff update, so a frame that starts in cycle *S* uses the updates of every frame that closed by *S* - 12. This always includes frame *n* - 2 and never frame *n* - 1. At full rate a frame must hold at least 4 vectors for the start of the frame after it to be accepted. A start that comes earlier is refused as in step 2.
 
 Statistics and backoff
 ----------------------
@@ -282,7 +282,7 @@ When frame *n* closes, each beam's backoff gain is updated from the clip count o
    else:                          t = b(j) + step_up
    b(j) = min(0x8000, max(backoff_min, t))
 
-Frame numbers count from 0 at the first frame after reset, modulo 32. A record is also closed for frame 31 when the first frame starts after reset. It holds that period's events, zero power and clips, and no backoff update.
+Frame numbers count from 0 at the first frame after reset, modulo 32, and frame 0 has parity 0. A record is also closed for frame 31, which holds bank 1, when the first frame starts after reset. It holds that period's events, zero power and clips, and no backoff update.
 
 Telemetry
 ---------
