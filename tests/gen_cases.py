@@ -904,6 +904,9 @@ def case_mixed():
 def random_config(rng):
     """Return one random configuration step of one or more beats."""
     choice = rng.random()
+
+    # Keep the copy index fixed, because the Interface page leaves open whether
+    # a queued record takes the index at its close or as it is sent.
     if choice < 0.35:
         address, data = rng.choice([
             (REG_GAIN + rng.randrange(8), rng.randint(0x5000, 0xA000)),
@@ -914,7 +917,7 @@ def random_config(rng):
             (REG_STEP_DOWN, rng.randint(0xC000, 0xFFFF)),
             (REG_STEP_UP, rng.randint(0, 0x1000)),
             (REG_BACKOFF_MIN, rng.randint(0x1000, 0x6000)),
-            (REG_TELEMETRY, TELEMETRY_ON | rng.randrange(8)),
+            (REG_TELEMETRY, TELEMETRY_ON | 1),
             (rng.randint(0x17, 0xFF), rng.getrandbits(32)),
         ])
         return [reg_word(address, data)]
