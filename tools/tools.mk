@@ -1,0 +1,22 @@
+# Tool commands of the hibiscus_prc flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+SYNTH_THREADS = 8
+PNR_THREADS = 8
+SIM_THREADS = 8
+EQUIV_THREADS = 8
+
+# Synthesis: $(call synthesize,OUT_DIR,SDC,SOURCES)
+synthesize = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) $(2) $(3)
+
+# Place and route: $(call layout,SCRIPT)
+layout = laypnr -threads $(PNR_THREADS) -exit $(1)
+
+# Simulation: $(call simulate,FILES,TOP,SEED)
+simulate = poppy sim $(1) --top $(2) --seed $(3)
+
+# Equivalence: $(call equivalence,JOB)
+equivalence = eqcheck --config $(1) --threads $(EQUIV_THREADS)
