@@ -13,8 +13,8 @@ module hib_pru (
   input  logic         frame_parity,
   input  logic [127:0] cfg_gain,
   input  logic [127:0] cfg_threshold,
-  input  logic [1:0]   out_slot,
-  output logic [511:0] out_x,
+  input  logic [1:0]   result_slot,
+  output logic [511:0] result_x,
   output logic [23:0]  noise,
   output logic         noise_valid,
   output logic         noise_first,
@@ -175,14 +175,17 @@ module hib_pru (
     endcase
   end
 
-  always_comb begin
-    for (int f = 0; f < 8; f++) begin
-      case (out_slot)
-        2'd1: out_x[64*f +: 64] = x_store[1][f];
-        2'd2: out_x[64*f +: 64] = x_store[2][f];
-        default: out_x[64*f +: 64] = x_store[0][f];
-      endcase
-    end
+  // Decode the result slot a cycle ahead, so the wide read is a plain AND-OR
+  logic [2:0] result_select;
+
+  always_ff @(posedge clk) begin
+    result_select <= {result_slot == 2'd2, result_slot == 2'd1, result_slot == 2'd0};
+  end
+
+  for (genvar f = 0; f < 8; f++) begin : g_result
+    assign result_x[64*f +: 64] = ({64{result_select[0]}} & x_store[0][f])
+                                | ({64{result_select[1]}} & x_store[1][f])
+                                | ({64{result_select[2]}} & x_store[2][f]);
   end
 
   // Stage 1: select the feed
