@@ -85,12 +85,17 @@ module hib_pru (
   always_ff @(posedge clk) begin
     if (rst) begin
       select_valid <= 1'b0;
-      select_tag <= '0;
     end else if (snap_load) begin
       select_valid <= 1'b1;
+    end else if (select_tag.feed == 3'd7) begin
+      select_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap_load) begin
       select_tag <= {snap_pass, snap_slot, snap_parity, 3'd0};
     end else if (select_valid) begin
-      select_valid <= (select_tag.feed != 3'd7);
       select_tag.feed <= select_tag.feed + 3'd1;
     end
   end
