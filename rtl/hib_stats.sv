@@ -476,7 +476,7 @@ module hib_stats (
   logic [74:0] payload;
 
   assign buffer_write = buffer_read + 2'(buffer_count);
-  assign pending_lost = drop_step && pending_slot == close_number;
+  assign pending_lost = drop_step && fetch_pending && pending_slot == close_number;
   assign buffer_push = fetch_pending && !pending_lost;
   assign word_load = (!tlm_valid || tlm_take) && buffer_count != '0 && !drop_step;
   assign buffer_pop = word_load && buffer_part == 2'd2;
