@@ -102,10 +102,8 @@ module hib_bcast #(
   always_ff @(posedge clk) begin
     if (rst) begin
       scaled_valid <= 1'b0;
-      scaled_first <= 1'b0;
     end else begin
       scaled_valid <= gain_valid;
-      scaled_first <= gain_valid && beam[0];
     end
   end
 
@@ -117,6 +115,7 @@ module hib_bcast #(
   );
 
   always_ff @(posedge scaled_clk) begin
+    scaled_first <= beam[0];
     scaled_i <= 12'((29'(symbol_i * gain_signed) + 29'sd16384) >>> 15);
     scaled_q <= 12'((29'(symbol_q * gain_signed) + 29'sd16384) >>> 15);
   end
@@ -130,11 +129,13 @@ module hib_bcast #(
   always_ff @(posedge clk) begin
     if (rst) begin
       sample_valid <= 1'b0;
-      sample_first <= 1'b0;
     end else begin
       sample_valid <= noise_valid || scaled_valid;
-      sample_first <= noise_valid ? noise_first : scaled_first;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_first <= noise_valid ? noise_first : scaled_first;
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane

@@ -60,10 +60,8 @@ module hib_lane (
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
-      product_first <= 1'b0;
     end else begin
       product_valid <= sample_valid;
-      product_first <= sample_valid && sample_first;
     end
   end
 
@@ -75,6 +73,7 @@ module hib_lane (
   );
 
   always_ff @(posedge product_clk) begin
+    product_first <= sample_first;
     product_i <= 29'(coef_i * sample_i) - 29'(coef_q * sample_q);
     product_q <= 29'(coef_i * sample_q) + 29'(coef_q * sample_i);
   end
