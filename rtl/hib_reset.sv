@@ -2,7 +2,7 @@
 
 module hib_reset #(
   parameter int BRANCHES = 4,
-  parameter int REPLICAS = 16
+  parameter int REPLICAS = 18
 ) (
   input  logic                clk,
   input  logic                rst_n,
