@@ -10,9 +10,9 @@ module ICGx1_ASAP7_75t_L (
   reg enable_latch;
 
   // Hold the enable while the clock is high
-  always @(CLK or ENA or SE)
+  always @*
     if (!CLK)
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
 
   assign GCLK = CLK & enable_latch;
 
