@@ -1,0 +1,36 @@
+# hibiscus_prc sign-off configuration
+include = "signoff/hibiscus_prc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/hibiscus_prc/synth/hibiscus_prc.v"
+def = "build/hibiscus_prc/final.def"
+gds = "build/hibiscus_prc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hibiscus_prc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hibiscus_prc.shift.sdc"]
+
+# kit SRAMs with the project's simulation models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the layout flow after placement; the RTL declares the ports and ties scan_out low"
