@@ -111,33 +111,81 @@ module hib_stats (
     clip_count_parity <= clip_parity;
   end
 
-  // Output power: squares, then their sum
+  // Output power, one feed a cycle from a copy of the result
 
+  logic         copy_clk;
+  logic [191:0] result_copy;
+  logic         copy_parity;
+  logic         power_run;
+  logic [2:0]   power_feed;
+  logic [23:0]  power_sample;
+
+  hib_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (out_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    result_copy <= out_data;
+    copy_parity <= out_parity;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      power_run <= 1'b0;
+      power_feed <= 3'd0;
+    end else if (out_valid) begin
+      power_run <= 1'b1;
+      power_feed <= 3'd0;
+    end else if (power_run) begin
+      power_run <= power_feed != 3'd7;
+      power_feed <= power_feed + 3'd1;
+    end
+
+  assign power_sample = result_copy[24*power_feed +: 24];
+
+  // Square, sum, then read the running total
   logic        square_valid;
   logic        square_parity;
-  logic [22:0] square_i [8];
-  logic [22:0] square_q [8];
+  logic [2:0]  square_feed;
+  logic [22:0] square_i;
+  logic [22:0] square_q;
   logic        sample_valid;
   logic        sample_parity;
-  logic [23:0] sample_power [8];
+  logic [2:0]  sample_feed;
+  logic [23:0] sample_power;
+  logic        total_valid;
+  logic        total_parity;
+  logic [2:0]  total_feed;
+  logic [23:0] total_sample;
+  logic [39:0] total_old;
+  logic [39:0] power [2][8];
 
   always_ff @(posedge clk)
     if (rst) begin
       square_valid <= 1'b0;
       sample_valid <= 1'b0;
+      total_valid <= 1'b0;
     end else begin
-      square_valid <= out_valid;
+      square_valid <= power_run;
       sample_valid <= square_valid;
+      total_valid <= sample_valid;
     end
 
   always_ff @(posedge clk) begin
-    square_parity <= out_parity;
+    square_parity <= copy_parity;
+    square_feed <= power_feed;
+    square_i <= square(power_sample[11:0]);
+    square_q <= square(power_sample[23:12]);
     sample_parity <= square_parity;
-    for (int f = 0; f < 8; f++) begin
-      square_i[f] <= square(out_data[24*f +: 12]);
-      square_q[f] <= square(out_data[24*f + 12 +: 12]);
-      sample_power[f] <= {1'b0, square_i[f]} + {1'b0, square_q[f]};
-    end
+    sample_feed <= square_feed;
+    sample_power <= {1'b0, square_i} + {1'b0, square_q};
+    total_parity <= sample_parity;
+    total_feed <= sample_feed;
+    total_sample <= sample_power;
+    total_old <= power[sample_parity][sample_feed];
   end
 
   function automatic logic [22:0] square(logic signed [11:0] sample);
@@ -157,7 +205,6 @@ module hib_stats (
 
   // Frame banks
 
-  logic [39:0] power [2][8];
   logic [15:0] clips [2][8];
   logic [7:0]  event_count [2][8];
   logic [23:0] bank_home_feed [2];
@@ -182,7 +229,7 @@ module hib_stats (
     logic [15:0] minimum;
 
     assign bank_start = frame_start && frame_parity == 1'(p);
-    assign bank_power = sample_valid && sample_parity == 1'(p);
+    assign bank_power = total_valid && total_parity == 1'(p);
     assign bank_clip = clip_count && clip_count_parity == 1'(p);
     assign bank_event = events != 8'd0 && event_parity == 1'(p);
 
@@ -205,8 +252,8 @@ module hib_stats (
           bank_clips[f] <= 16'd0;
           bank_events[f] <= {7'd0, events[f]};
         end else begin
-          if (bank_power)
-            bank_power_total[f] <= add_power(bank_power_total[f], sample_power[f]);
+          if (bank_power && total_feed == 3'(f))
+            bank_power_total[f] <= add_power(total_old, total_sample);
           if (bank_clip && clip_count_feed == 3'(f) && bank_clips[f] != 16'hFFFF)
             bank_clips[f] <= bank_clips[f] + 16'd1;
           if (bank_event && events[f] && bank_events[f] != 8'hFF)
@@ -344,20 +391,21 @@ module hib_stats (
     end
   end
 
-  // Record words, read in steps 2 to 9 and written in steps 3 to 10
+  // Record words, read in steps 3 to 10 and written in steps 4 to 11.
+  // The power of feed f is final in a + 93 + f, and step 3 + f comes no earlier.
 
   logic        record_write;
   logic [7:0]  record_addr;
   logic [63:0] record_word;
   logic [2:0]  record_feed;
 
-  assign record_feed = 3'(close_step - 4'd2);
+  assign record_feed = 3'(close_step - 4'd3);
 
   always_ff @(posedge clk)
     if (rst)
       record_write <= 1'b0;
     else
-      record_write <= close_step >= 4'd2 && close_step <= 4'd9;
+      record_write <= close_step >= 4'd3 && close_step <= 4'd10;
 
   always_ff @(posedge clk) begin
     record_addr <= {close_number, record_feed};
