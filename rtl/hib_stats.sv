@@ -329,6 +329,10 @@ module hib_stats (
   logic        multiply_over [2];
   logic        select_over [2];
   logic [15:0] multiply_gain [2];
+  logic [15:0] multiply_down [2];
+  logic [15:0] multiply_up [2];
+  logic [15:0] multiply_min [2];
+  logic [15:0] select_min [2];
   logic [31:0] product [2];
   logic [16:0] raised [2];
   logic [15:0] backoff [8];
@@ -356,6 +360,9 @@ module hib_stats (
       multiply_beam[lane] <= beam;
       multiply_over[lane] <= clips[close_bank][home] > bank_clip_budget[close_bank];
       multiply_gain[lane] <= backoff[beam];
+      multiply_down[lane] <= bank_step_down[close_bank];
+      multiply_up[lane] <= bank_step_up[close_bank];
+      multiply_min[lane] <= bank_backoff_min[close_bank];
     end
 
     // Form both candidates
@@ -368,15 +375,16 @@ module hib_stats (
     always_ff @(posedge clk) begin
       select_beam[lane] <= multiply_beam[lane];
       select_over[lane] <= multiply_over[lane];
-      product[lane] <= multiply_gain[lane] * bank_step_down[close_bank];
-      raised[lane] <= {1'b0, multiply_gain[lane]} + {1'b0, bank_step_up[close_bank]};
+      select_min[lane] <= multiply_min[lane];
+      product[lane] <= multiply_gain[lane] * multiply_down[lane];
+      raised[lane] <= {1'b0, multiply_gain[lane]} + {1'b0, multiply_up[lane]};
     end
 
     // Bound the result by backoff_min and 1.0
     always_comb begin
       floor_gain = select_over[lane] ? {1'b0, product[lane][31:16]} : raised[lane];
-      if (floor_gain < {1'b0, bank_backoff_min[close_bank]})
-        floor_gain = {1'b0, bank_backoff_min[close_bank]};
+      if (floor_gain < {1'b0, select_min[lane]})
+        floor_gain = {1'b0, select_min[lane]};
       bounded = floor_gain > 17'h08000 ? 16'h8000 : floor_gain[15:0];
     end
 
