@@ -137,34 +137,38 @@ For feed 0, with *T* the cycle in which beam 0 of pass *k* is in the lane input 
    * - Noise sample e(0) of pass *k* + 1 in the lane input registers
      - *T* + 24
 
-That is 15 cycles from the last accumulation to reentry, against the requirement's limit of 16. The PRU works through the feeds one per cycle, so feed *f* leaves the snapshot bank in cycle *T* + 10 + f and its noise sample reaches the lane input registers in cycle *T* + 24 + f, as sample *f* of the next pass. That gives the PRU 14 register stages from the snapshot bank to the lane input registers:
+That is 15 cycles from the last accumulation to reentry, against the requirement's limit of 16. The PRU works through the feeds one per cycle, so feed *f* leaves the snapshot bank in cycle *T* + 10 + f and its noise sample reaches the lane input registers in cycle *T* + 24 + f, as sample *f* of the next pass. Between the snapshot bank and the lane input registers there are 14 edges, which the PRU fills with 13 stages and the broadcast with its replica register:
 
-.. list-table:: PRU stage map (stage 1 is the snapshot bank)
+.. list-table:: PRU stage map (stage 0 is the snapshot bank)
    :header-rows: 1
    :widths: 12 88
 
    * - Stage
      - Work
+   * - 0
+     - snapshot bank of the eight accumulators
    * - 1
-     - snapshot bank, feed select
+     - feed select
    * - 2, 3
-     - gain multiply (pass 0) or the add x0 + w1 (pass 1), x store write
+     - gain product in two halves and its rounding (pass 0), or x0 + w1 (pass 1), x store write
    * - 4, 5
-     - square and sum, m
+     - squares of a, m and the clip decision 16 m > A\ :sup:`2`
    * - 6
-     - clip compare, leading zeros and normalise
+     - leading zeros and the even normalising shift
    * - 7
      - seed table
    * - 8, 9
-     - Newton product t, and q = A y0 beside it
-   * - 10, 11
+     - Newton product t with q = A y0 beside it, then u
+   * - 10
      - Newton product K
-   * - 12, 13
-     - scale, subtract, round and saturate e
+   * - 11, 12
+     - scale a K and the shift by 21 - sh / 2
+   * - 13
+     - subtract, round and saturate e
    * - 14
      - broadcast replica registers (the lane input registers)
 
-The five dependent multiplies take two stages each. The lane and the PRU may trade stages, but their sum from beam 7 to e(0) is fixed at 17.
+The lane and the PRU may trade stages, but their sum from beam 7 to e(0) is fixed at 17.
 
 Pass 2 results do not enter the serial pipeline. All eight accumulators of pass 2 are added to x1 from the x store in parallel, rounded into the output register bank in cycle *T* + 58 and passed to ``hib_outbuf``.
 
