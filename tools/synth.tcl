@@ -52,8 +52,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design
+# Read the design; cells are optimised across the units, then grouped into
+# them, so the flat netlist names each cell after its unit
 read_rtl -top hibiscus_prc {*}$sources
+set_keep_hierarchy -all -across
 link_design hibiscus_prc
 
 # Keep every instantiated clock gate, also those that are always enabled
@@ -87,10 +89,8 @@ foreach cell [get_cells *] {
         continue
     }
     set logic_area [expr {$logic_area + $area}]
-    set unit [lindex [split [get_full_name $cell] .] 0]
-    if {![string match u_* $unit]} {
-        set unit top
-    }
+    set path [split [get_full_name $cell] ./]
+    set unit [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}]
     dict incr units $unit
     dict set unit_area $unit [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] + $area : $area}]
     dict incr flavours [lindex [split $master _] end]
@@ -125,4 +125,4 @@ if {$slvt_share > 28.0} {
 }
 
 # Write the netlist
-write_netlist $out_dir/hibiscus_prc.v
+write_netlist -flat -paths $out_dir/hibiscus_prc.v
