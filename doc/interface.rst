@@ -109,7 +109,7 @@ Reset
 * Every control register, counter, configuration register and pipeline valid bit takes its reset value at the edge that ends cycle *r* + 3. Results due in cycles up to *r* + 3 still appear. ``out_valid`` is 0 from cycle *r* + 4 until the first result after reset.
 * A coefficient write whose beat came before cycle *r* is still written into its SRAM. Every other effect of beats before *r* is cleared. SRAM contents are never reset.
 * After reset no coefficient set is selectable or active, every gain and threshold has its reset value, and the backoff gains are 1.0.
-* The north-to-south registers of both buses have no reset. A copy in reset forwards ``north_tmg`` and every ``north_tlm`` word unchanged and inserts nothing.
+* The north-to-south registers of both buses have no reset. A copy in reset forwards ``north_tmg`` and every ``north_tlm`` word unchanged. It inserts nothing into ``south_tlm`` from cycle *r* + 6 until a record closes after reset, and records still queued when the reset acts are lost without a count.
 
 Vector beats
 ------------
@@ -287,7 +287,7 @@ Frame numbers count from 0 at the first frame after reset, modulo 32, and frame 
 Telemetry
 ---------
 
-The statistics SRAM holds the last 32 records, frame *n* at words 8(n mod 32) + f. The word of feed *f* is R\ :sub:`f` = {events[f] (8 bits), clips[f] (16 bits), power[f] (40 bits)}. When the telemetry enable is 1, a closed record is queued for the chain. Each record is sent as 24 words in the order f = 0 to 7, and for each feed part k = 0, 1, 2:
+The statistics SRAM holds the last 32 records, frame *n* at words 8(n mod 32) + f. The word of feed *f* is R\ :sub:`f` = {events[f] (8 bits), clips[f] (16 bits), power[f] (40 bits)}. When the telemetry enable is 1, a closed record is queued for the chain, with the copy index that the ``telemetry`` register holds at the close. Each record is sent as 24 words in the order f = 0 to 7, and for each feed part k = 0, 1, 2:
 
 .. list-table::
    :header-rows: 1
