@@ -1,0 +1,65 @@
+# hibiscus_prc
+
+include tools/tools.mk
+
+TOP = hibiscus_prc
+BUILD = build/$(TOP)
+STAMPS = $(BUILD)/stamps
+RTL = $(sort $(wildcard rtl/*.sv))
+FUNC_SDC = constraints/$(TOP).func.sdc
+NETLIST = $(BUILD)/synth/$(TOP).v
+FLOORPLAN_STAGES = floorplan macros pins scan pdn
+PYTHON ?= python3
+
+.PHONY: all synth floorplan place check-floorplan FORCE
+
+all: place check-floorplan
+
+# Content stamps: a stamp is rewritten only when the names or contents of
+# its inputs change, so a stage reruns on a real change and not on a date
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
+
+# Synthesis
+INPUTS_synth = $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth,$(FUNC_SDC),$(RTL)) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E "^synth:" $(BUILD)/synth/synth.log
+	@cat $(BUILD)/synth/cells.rpt
+
+# Floorplan, macros, pins, scan flops and power grid
+INPUTS_floorplan = $(NETLIST) $(FUNC_SDC) flow/settings.tcl $(FLOORPLAN_STAGES:%=flow/%.tcl) tools/tools.mk
+
+floorplan: $(BUILD)/pdn.def
+
+$(STAMPS)/floorplan.sum: $(NETLIST)
+
+$(BUILD)/pdn.def: $(STAMPS)/floorplan.sum
+	@set -e; for stage in $(FLOORPLAN_STAGES); do \
+	    echo "make: $$stage"; \
+	    $(call layout,flow/$$stage.tcl) > $(BUILD)/$$stage.log 2>&1 || { tail -20 $(BUILD)/$$stage.log; exit 1; }; \
+	    grep -E "^(floorplan|macros|pins|scan|pdn):" $(BUILD)/$$stage.log || true; \
+	done
+
+# Placement and its picture
+INPUTS_place = $(BUILD)/pdn.def $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/image.tcl tools/tools.mk
+
+place: $(BUILD)/place.def
+
+$(STAMPS)/place.sum: $(BUILD)/pdn.def
+
+$(BUILD)/place.def: $(STAMPS)/place.sum
+	$(call layout,flow/place.tcl) > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	@cat $(BUILD)/reports/place/figures.txt
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$@ IMAGE_FILE=doc/images/placement.png IMAGE_POWER=0 \
+	    openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
+
+# Floorplan rules on the placed layout
+check-floorplan: $(BUILD)/place.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl

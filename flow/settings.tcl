@@ -1,0 +1,85 @@
+# hibiscus_prc layout settings
+
+# Kit
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64}
+
+set liberty_files {}
+foreach vt {LVT SLVT} {
+    lappend liberty_files \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+# The RVT buffers are read for the port driver of the constraints only.
+lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+foreach macro $macro_masters {
+    lappend liberty_files $platform/lib/NLDM/$macro.lib
+}
+set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* ICG*}
+
+# Files
+set build_dir build/hibiscus_prc
+set netlist $build_dir/synth/hibiscus_prc.v
+set sdc_file constraints/hibiscus_prc.func.sdc
+
+# Floorplan
+# The core holds the first full synthesis at 64%, in a 2:1 die (Physical
+# design, Floorplan). Widths are whole multiples of 0.432 um and heights of
+# 2.16 um, so rows, sites and SRAM pins all fall on their grids.
+set site asap7sc7p5t
+set planned_utilisation 64.0
+set core_width 228.96
+set core_height 112.32
+set core_margin 2.16
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Macros
+set macro_halo 2.16
+set macro_pin_halo 4.32
+set west_channel 12.96
+set east_channel 12.96
+set column_gap 8.64
+set narrow_channel 10.8
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_edge_share 0.70
+
+# Power
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 4.32
+set sram_grid_halo 1.08
+set m5_pitch 4.32
+set m6_pitch 4.32
+set m7_pitch 10.8
+set m7_width 0.544
+set sram_m5_pitch 2.16
+set sram_m7_pitch 3.24
+set v6_cut_pitch {0.34 0.08}
+
+# Scan
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# Placement
+set place_density 0.70
+set place_seed 1
+set clock_wire_layer M5
