@@ -34,3 +34,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after placement; the RTL declares the ports and ties scan_out low"
+
+# directed cases for the backoff update, the set lock edge and the record copy index
+[[extra_bench]]
+top = "hibiscus_prc_tb"
+files = ["tb/hibiscus_prc_tb.sv"]
+plusargs = ["+test=backoff", "+test=lock_edge", "+test=record_copy"]

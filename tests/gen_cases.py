@@ -901,6 +901,145 @@ def case_mixed():
     return case
 
 
+def case_backoff():
+    case = Case("backoff", 1013)
+    rng = case.rng
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 2)] + frame_registers(rng))
+    case.load_set(0, precoding_matrix(rng), feedback_matrix(rng))
+
+    # eight frames of 4 vectors at full rate, of samples off the constellations,
+    # so that one unit of a gain moves some rounding
+    first = first_beat(case, case.cursor + 2, wait=3)
+    beats = [first + k * PERIOD for k in range(32)]
+    for k, cycle in enumerate(beats):
+        samples = [(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(8)]
+        case.vector(cycle, samples, int(k % 4 == 0))
+
+    # each frame floors at an odd backoff_min or steps up, in both banks, so that
+    # the low bit and bit 8 of the gains reach the update and the outputs
+    low = [(REG_THRESHOLD + f, 0x2800) for f in range(8)]
+    high = [(REG_THRESHOLD + f, 0x6000) for f in range(8)]
+    floor_one = [(REG_CLIP_BUDGET, 0), (REG_STEP_DOWN, 0x8000), (REG_BACKOFF_MIN, 0x5F01)]
+    floor_zero = [(REG_CLIP_BUDGET, 0), (REG_STEP_DOWN, 0x8000), (REG_BACKOFF_MIN, 0x4B03)]
+    settings = {
+        0: [(REG_CLIP_BUDGET, 0xFFFF), (REG_STEP_UP, 0x0100)],
+        1: floor_one + low,
+        2: [(REG_CLIP_BUDGET, 0xFFFF), (REG_STEP_UP, 0x0200), (REG_BACKOFF_MIN, 0x2000)] + high,
+        3: [(REG_STEP_UP, 0x0100)],
+        4: floor_zero + low,
+        5: [(REG_CLIP_BUDGET, 0xFFFF), (REG_STEP_UP, 0x0300), (REG_BACKOFF_MIN, 0x2000)] + high,
+    }
+    case.registers(settings[0], at=case.cursor)
+    for frame, values in settings.items():
+        if frame:
+            case.registers(values, at=beats[4 * frame - 1] + 1)
+    case.tail = 150
+
+    model = case.run()
+    case.expect([entry[0] for entry in model.accepted] == beats, "every vector accepted")
+    gains = {number: case.frame_of[beats[4 * number]].backoff for number in range(8)}
+    case.expect(gains[3] == [0x5F01] * 8, f"frame 3 gains {[hex(b) for b in gains[3]]}")
+    case.expect(gains[4] == [0x6101] * 8, f"frame 4 gains {[hex(b) for b in gains[4]]}")
+    case.expect(gains[6] == [0x4B03] * 8, f"frame 6 gains {[hex(b) for b in gains[6]]}")
+    case.expect(gains[7] == [0x4E03] * 8, f"frame 7 gains {[hex(b) for b in gains[7]]}")
+
+    # the low bit of the floor and bit 8 of beam 2 each show in the outputs
+    for number, mask in ((3, [1] * 8), (4, [0, 0, 0x100, 0, 0, 0, 0, 0]), (6, [1] * 8)):
+        changed = []
+        for beat in beats[4 * number: 4 * number + 4]:
+            frame = copy.copy(case.frame_of[beat])
+            frame.backoff = [b ^ m for b, m in zip(frame.backoff, mask)]
+            changed.append(case.precode_with(beat, frame, 0) != case.result_of(beat))
+        case.expect(any(changed), f"frame {number} gains do not show in the outputs")
+    return case
+
+
+def case_lock_edge():
+    case = Case("lock_edge", 1014)
+    rng = case.rng
+    source = Source(rng)
+    first_set = (precoding_matrix(rng), feedback_matrix(rng))
+
+    # set 4 written from the end of reset, then set 5
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 4), (REG_NEXT_SET, 4)], at=case.end_of_reset)
+    case.load_set(4, *first_set)
+    case.load_set(5, precoding_matrix(rng), feedback_matrix(rng))
+
+    # one vector on set 4 in cycle a, then a frame on set 5
+    at = case.cursor + 4
+    case.vector(at, source.vector(), 1)
+    case.registers([(REG_NEXT_SET, 5)], at=at + 1)
+    vector_train(case, at + 24, 4, source)
+
+    # writes to set 4 at a + 86 and a + 87 are refused, at a + 88 accepted
+    rewrite = {feed: coef_word(4, 0, feed, 1, (rng.randint(-9000, 9000), 0), (0, rng.randint(-9000, 9000)))
+               for feed in range(5)}
+    case.config(rewrite[0], at=at + 86)
+    case.config(rewrite[1], at=at + 87)
+    accepted = case.config(rewrite[2], at=at + 88)
+    case.config(commit_word(4))
+    case.config(rewrite[0])
+    case.config(commit_word(4))
+    case.config(rewrite[1])
+    case.config(commit_word(4))
+    case.registers([(REG_NEXT_SET, 4)])
+
+    # a frame back on set 4, then set 5 again: the same edge after its last vector
+    again = vector_train(case, at + 120, 4, source)
+    case.registers([(REG_NEXT_SET, 5)], at=again[0] + 1)
+    vector_train(case, again[-1] + 24, 4, source)
+    last = again[-1]
+    case.config(rewrite[3], at=last + 87)
+    case.config(rewrite[4], at=last + 88)
+    case.vector(last + 24 * 5, source.vector(), 1)
+    case.vector(last + 24 * 10, source.vector(), 1)
+    case.tail = 150
+
+    model = case.run()
+    records = [record for record in model.records if record["frame"] != 31]
+    case.expect(model.events_total[4] == 3 and model.events_total[6] == 2,
+                f"events {model.events_total}")
+    case.expect(records[1]["events"][4] == 2 and records[3]["events"][4] == 1,
+                f"locked writes counted in {[record['events'] for record in records]}")
+    used = {entry[0]: entry[3] for entry in model.accepted}
+    case.expect([used[beat] for beat in again] == [4] * 4, "set 4 selected after the rewrite")
+
+    # the write at a + 88 shows in the frame on set 4
+    old = case.precode_with(again[0], case.frame_of[again[0]], matrices=first_set)
+    case.expect(old != case.result_of(again[0]), f"write in cycle {accepted} does not show")
+    return case
+
+
+def case_record_copy():
+    case = Case("record_copy", 1015)
+    rng = case.rng
+    source = Source(rng)
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 1)] + frame_registers(rng))
+    case.load_set(0, precoding_matrix(rng), feedback_matrix(rng))
+
+    # five frames of 4 vectors at full rate, each closing 88 cycles after its last vector
+    first = first_beat(case, case.cursor + 2, wait=9)
+    beats = vector_train(case, first, 20, source, frame_length=4)
+    closes = [beats[4 * n + 3] + LAT for n in range(4)]
+
+    # copy index written in the close cycle, then changed or disabled in the cycles after
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 3), (REG_TELEMETRY, TELEMETRY_ON | 6)], at=closes[0])
+    case.registers([(REG_TELEMETRY, 5)], at=closes[1] + 1)
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 7)], at=closes[1] + 9)
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 2)], at=closes[2] + 10)
+    case.registers([(REG_TELEMETRY, 0)], at=closes[3])
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 4)], at=closes[3] + 1)
+    case.tail = 300
+
+    model = case.run()
+    records = [record for record in model.records if record["frame"] != 31]
+    case.expect([record["close"] for record in records] == closes, "closes 88 cycles after the last vector")
+    case.expect([(record["queued"], record["copy"]) for record in records]
+                == [(True, 3), (True, 6), (True, 7), (False, 0)],
+                f"records {[(record['queued'], record['copy']) for record in records]}")
+    return case
+
+
 def random_config(rng):
     """Return one random configuration step of one or more beats."""
     choice = rng.random()
@@ -935,7 +1074,8 @@ def random_config(rng):
 
 
 CASES = (case_workload, case_spacing, case_frames, case_no_config, case_coef_burst, case_sets,
-         case_passthru, case_overflow, case_config_edge, case_telemetry, case_reset, case_mixed)
+         case_passthru, case_overflow, case_config_edge, case_telemetry, case_reset, case_mixed,
+         case_backoff, case_lock_edge, case_record_copy)
 
 
 def generate(folder, only=None):
