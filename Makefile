@@ -63,3 +63,24 @@ $(BUILD)/place.def: $(STAMPS)/place.sum
 # Floorplan rules on the placed layout
 check-floorplan: $(BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl
+
+# Continuous integration: model, cases, the function checks of sign-off,
+# the flow as far as it reaches, the early sign-off and the floorplan rules
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+CI_CHECKS = lock,design,bench,mutants
+
+.PHONY: ci model-test cases-check signoff-function signoff-early
+
+ci: model-test cases-check signoff-function place check-floorplan signoff-early
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases-check:
+	$(PYTHON) tests/gen_cases.py --check
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/function
+
+signoff-early: $(BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/early
