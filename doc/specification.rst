@@ -69,7 +69,7 @@ The seed table has 48 entries (idx 16 to 63) and is generated from the formula i
 Schedule
 --------
 
-The block has eight lanes (``LANES`` = 8), one for each feed. A pass over one vector takes a window of 8 cycles, in which beam or noise sample *j* is broadcast to every lane in cycle *j* of the window. A vector needs three passes, so the vector period is 24 cycles. In every period the lanes run pass 0 of one vector, pass 1 of a second and pass 2 of a third, one window each. A vector keeps its window offset for all three passes, so its passes start exactly 24 cycles apart and the recirculation loop has a fixed length.
+The block has eight lanes (``LANES`` = 8), one for each feed. The first full synthesis at eight lanes, with every register kept by name, gave 67,834 cells (commit 3ac56a0, unit counts in the Physical design notes), so the planned size is about 68,000 cells and 15 SRAMs, not 80,000. Four lanes would remove about a third of the cells and move further from 80,000, so eight lanes stay. A four-lane build would need two feeds in each lane and a 48-cycle vector period, and the RTL does not support it. A pass over one vector takes a window of 8 cycles, in which beam or noise sample *j* is broadcast to every lane in cycle *j* of the window. A vector needs three passes, so the vector period is 24 cycles. In every period the lanes run pass 0 of one vector, pass 1 of a second and pass 2 of a third, one window each. A vector keeps its window offset for all three passes, so its passes start exactly 24 cycles apart and the recirculation loop has a fixed length.
 
 The window grid runs from the end of reset. Windows start in the cycles *E* + 8i (i >= 1), where *E* is the first cycle after reset in which a beat can be accepted. A vector accepted in cycle *a* is assigned the start *T*, the cycle in which beam 0 of its pass 0 is in the lane input registers:
 
