@@ -20,3 +20,15 @@ simulate = poppy sim $(1) --top $(2) --seed $(3)
 
 # Equivalence: $(call equivalence,JOB)
 equivalence = eqcheck --config $(1) --threads $(EQUIV_THREADS)
+
+# Own checks and views, on 4 threads
+CHECK_THREADS = 4
+
+# Layout checks: $(call layout_check,SCRIPT)
+layout_check = laypnr -threads $(CHECK_THREADS) -exit $(1)
+
+# Four-state simulation of a check bench: $(call simulate_check,FILES,TOP,PLUSARGS)
+simulate_check = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(1) --top $(2) --seed 1 $(3)
+
+# The same on a netlist with the kit's cell models, timing left out
+simulate_gates = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify $(1) --top $(2) --seed 1 $(3)
