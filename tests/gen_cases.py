@@ -604,6 +604,9 @@ def case_sets():
         tour.append(case.vector(at, source.vector(), 1))
         at += 50
 
+    # set 4 stays locked 87 cycles after its vector: a rewrite is refused then, accepted a cycle later
+    edge = [case.config(word, at=tour[4] + 87 + k) for k, word in enumerate(set_words(4, *matrices[4])[:2])]
+
     # writes to the previous set (locked by its vector) and to the active set 15
     case.config(coef_word(14, 0, 3, 1, (1000, -1000), (2000, 0)), at=tour[-1] + 10)
     case.config(coef_word(15, 1, 6, 2, (-500, 700), (0, 300)), at=tour[-1] + 12)
@@ -652,9 +655,10 @@ def case_sets():
     case.expect(used[partial_start] == 15, "partly rewritten set 3 not selected")
     case.expect(used[fresh] == 5, "set 5 selected two cycles after its commit")
     case.expect(model.events_total[3] == 0, "no refused start")
-    case.expect(model.events_total[4] == 2 and model.events_total[6] == 1,
+    case.expect(model.events_total[4] == 3 and model.events_total[6] == 1,
                 f"events {model.events_total}")
     case.expect(model.events_total[2] == 3, f"event 2 counted {model.events_total[2]}")
+    case.expect(edge == [tour[4] + 87, tour[4] + 88], f"lock edge writes in {edge}")
 
     # the fresh frame runs on the new words only
     old = case.precode_with(fresh, case.frame_of[fresh], matrices=matrices[5])
@@ -772,6 +776,10 @@ def case_telemetry():
     first = first_beat(case, case.cursor + 2, wait=1)
     beats = vector_train(case, first, 24, source)
 
+    # frame 0's record takes the copy index written in its close cycle, not the next one
+    first_close = beats[7] + LAT
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 2), (REG_TELEMETRY, TELEMETRY_ON | 5)], at=first_close)
+
     # every other slot taken, then every slot, for 38 single-vector frames
     trickle = beats[-1] + 30
     blocked = trickle + 90
@@ -794,6 +802,8 @@ def case_telemetry():
     case.expect(closed_blocked >= 35, f"only {closed_blocked} records closed on a full chain")
     case.expect(model.events_total[3] == 0, "no refused start")
     case.expect(records == len(model.records), "every record queued")
+    copies = {record["frame"]: (record["close"], record["copy"]) for record in model.records[:3]}
+    case.expect(copies[0] == (first_close, 2) and copies[1][1] == 5, f"copy index at the close {copies}")
     return case
 
 
