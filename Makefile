@@ -84,3 +84,15 @@ signoff-function:
 
 signoff-early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/early
+
+# Own checks: reset from four states, clock tree, thresholds, scan shift,
+# the block's views and the abutted pair
+CHECKS = build/checks
+MODELS = $(sort $(wildcard tb/models/*.v))
+
+.PHONY: fourstate
+
+fourstate:
+	@mkdir -p $(CHECKS)/fourstate
+	$(call simulate_check,$(RTL) $(MODELS) tests/fourstate_tb.sv,fourstate_tb,) > $(CHECKS)/fourstate/sim.log 2>&1; \
+	    status=$$?; grep -E "fourstate:|ERROR" $(CHECKS)/fourstate/sim.log; exit $$status
