@@ -935,7 +935,7 @@ def case_backoff():
         0: [(REG_CLIP_BUDGET, 0xFFFF), (REG_STEP_UP, 0x0100)],
         1: floor_one + low,
         2: [(REG_CLIP_BUDGET, 0xFFFF), (REG_STEP_UP, 0x0200), (REG_BACKOFF_MIN, 0x2000)] + high,
-        3: [(REG_STEP_UP, 0x0100)],
+        3: [(REG_STEP_UP, 0x0100), (REG_GAIN + 5, 0xC000)],
         4: floor_zero + low,
         5: [(REG_CLIP_BUDGET, 0xFFFF), (REG_STEP_UP, 0x0300), (REG_BACKOFF_MIN, 0x2000)] + high,
     }
@@ -952,6 +952,7 @@ def case_backoff():
     case.expect(gains[4] == [0x6101] * 8, f"frame 4 gains {[hex(b) for b in gains[4]]}")
     case.expect(gains[6] == [0x4B03] * 8, f"frame 6 gains {[hex(b) for b in gains[6]]}")
     case.expect(gains[7] == [0x4E03] * 8, f"frame 7 gains {[hex(b) for b in gains[7]]}")
+    case.expect(case.frame_of[beats[12]].gain[5] == 0xC000, "gain above 1.0 in frame 3")
 
     # the low bit of the floor and bit 8 of beam 2 each show in the outputs
     for number, mask in ((3, [1] * 8), (4, [0, 0, 0x100, 0, 0, 0, 0, 0]), (6, [1] * 8)):
