@@ -96,3 +96,21 @@ fourstate:
 	@mkdir -p $(CHECKS)/fourstate
 	$(call simulate_check,$(RTL) $(MODELS) tests/fourstate_tb.sv,fourstate_tb,) > $(CHECKS)/fourstate/sim.log 2>&1; \
 	    status=$$?; grep -E "fourstate:|ERROR" $(CHECKS)/fourstate/sim.log; exit $$status
+
+# Clock tree at SS and FF, each corner in its own session
+CHECK_DB ?= $(BUILD)/final.odb
+CHECK_DEF ?= $(BUILD)/final.def
+
+.PHONY: check-clock check-vt
+
+check-clock: $(CHECK_DB)
+	@mkdir -p $(CHECKS)/clock
+	@status=0; for corner in ss ff; do \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_REPORT=$(CHECKS)/clock/$$corner.txt \
+	        $(call layout_check,scripts/clock_tree.tcl) > $(CHECKS)/clock/$$corner.log 2>&1 || status=1; \
+	    grep -E "^(read_layout|clock_tree):|Error" $(CHECKS)/clock/$$corner.log; \
+	done; exit $$status
+
+# SLVT share of the final layout
+check-vt: $(CHECK_DEF)
+	$(PYTHON) scripts/check_vt.py $(CHECK_DEF)
