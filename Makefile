@@ -114,3 +114,17 @@ check-clock: $(CHECK_DB)
 # SLVT share of the final layout
 check-vt: $(CHECK_DEF)
 	$(PYTHON) scripts/check_vt.py $(CHECK_DEF)
+
+# Scan shift through every chain of the final netlist
+SCAN_CHAINS = $(BUILD)/reports/scan_chains.txt
+
+.PHONY: scan-shift
+
+scan-shift: $(CHECK_DB) $(SCAN_CHAINS)
+	@mkdir -p $(CHECKS)/scan
+	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(CHECKS)/scan/$(TOP).v \
+	    $(call layout_check,scripts/scan_shift.tcl) > $(CHECKS)/scan/netlist.log 2>&1 || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
+	$(PYTHON) scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(CHECKS)/scan/$(TOP).v \
+	    --bench tests/scan_shift_tb.sv --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECKS)/scan $(MODELS)
+	@$(call simulate_gates,-f $(CHECKS)/scan/sim.f,scan_shift_tb,) > $(CHECKS)/scan/sim.log 2>&1; \
+	    status=$$?; grep -E "scan_shift:|ERROR" $(CHECKS)/scan/sim.log; exit $$status
