@@ -128,3 +128,29 @@ scan-shift: $(CHECK_DB) $(SCAN_CHAINS)
 	    --bench tests/scan_shift_tb.sv --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECKS)/scan $(MODELS)
 	@$(call simulate_gates,-f $(CHECKS)/scan/sim.f,scan_shift_tb,) > $(CHECKS)/scan/sim.log 2>&1; \
 	    status=$$?; grep -E "scan_shift:|ERROR" $(CHECKS)/scan/sim.log; exit $$status
+
+# Timing views at SS, TT and FF, each in its own session, from the
+# constraints without the port driver, and their check against the block
+VIEWS = $(BUILD)/views
+VIEW_SDC = $(CHECKS)/views/$(TOP).view.sdc
+VIEW_CORNERS = ss tt ff
+
+.PHONY: views check-views
+
+views: $(CHECK_DB) $(FUNC_SDC)
+	@mkdir -p $(CHECKS)/views $(VIEWS)
+	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEW_SDC)
+	@for corner in $(VIEW_CORNERS); do \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
+	        $(call layout_check,scripts/write_views.tcl) > $(CHECKS)/views/write_$$corner.log 2>&1 || { tail -5 $(CHECKS)/views/write_$$corner.log; exit 1; }; \
+	    grep -E "^(read_layout|write_views):" $(CHECKS)/views/write_$$corner.log; \
+	done
+
+check-views: $(CHECK_DB)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	    for phase in flat view; do \
+	        CHECK_PHASE=$$phase CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/views \
+	            $(call layout_check,scripts/check_views.tcl) > $(CHECKS)/views/check_$${phase}_$$corner.log 2>&1 || status=1; \
+	        grep -E "^check_views:|Error" $(CHECKS)/views/check_$${phase}_$$corner.log; \
+	    done; \
+	done; exit $$status
