@@ -1055,8 +1055,8 @@ def random_config(rng):
     """Return one random configuration step of one or more beats."""
     choice = rng.random()
 
-    # Keep the copy index fixed, because the Interface page leaves open whether
-    # a queued record takes the index at its close or as it is sent.
+    # Keep the copy index fixed, because the telemetry and record_copy cases
+    # test a change around a close and a random one would seldom land there.
     if choice < 0.35:
         address, data = rng.choice([
             (REG_GAIN + rng.randrange(8), rng.randint(0x5000, 0xA000)),
