@@ -67,7 +67,7 @@ check-floorplan: $(BUILD)/place.def
 # Continuous integration: model, cases, the function checks of sign-off,
 # the flow as far as it reaches, the early sign-off and the floorplan rules
 SIGNOFF_CONFIG = signoff/$(TOP).toml
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,mutants,coverage
 
 .PHONY: ci model-test cases-check signoff-function signoff-early
 
