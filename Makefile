@@ -154,3 +154,20 @@ check-views: $(CHECK_DB)
 	        grep -E "^check_views:|Error" $(CHECKS)/views/check_$${phase}_$$corner.log; \
 	    done; \
 	done; exit $$status
+
+# Two abutted copies through their views at SS and FF, with the mean
+# register arrival of the clock tree check of the same corner
+PAIR_CORNERS = ss ff
+
+.PHONY: pair
+
+pair:
+	@mkdir -p $(CHECKS)/pair
+	@status=0; for corner in $(PAIR_CORNERS); do \
+	    test -f $(CHECKS)/clock/$$corner.log || { echo "pair: FAIL, no clock tree check at $$corner (make check-clock)"; exit 1; }; \
+	    grep -E "pass-through" $(CHECKS)/clock/$$corner.log; \
+	    mean=$$(sed -n 's/^clock_tree: .* register mean \([-0-9.]*\) ps.*/\1/p' $(CHECKS)/clock/$$corner.log); \
+	    PAIR_MEAN_ARRIVAL=$$mean CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/pair \
+	        $(call layout_check,scripts/pair.tcl) > $(CHECKS)/pair/$$corner.log 2>&1 || status=1; \
+	    grep -E "^pair:|Error" $(CHECKS)/pair/$$corner.log; \
+	done; exit $$status

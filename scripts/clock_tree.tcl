@@ -9,6 +9,7 @@ set report [open $::env(CHECK_REPORT) w]
 # Latency of a pin from the clock port, midway between early and late
 set clock_port [get_ports clk]
 set port_arrival [expr {([get_property $clock_port arrival_min_rise] + [get_property $clock_port arrival_max_rise]) / 2}]
+puts [format "clock_tree: $corner clock port arrival %.1f ps, from its driver" $port_arrival]
 proc latency {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -41,9 +42,13 @@ if {$registers == 0 || $srams != 21} {
     error "clock_tree: $registers register and $srams SRAM clock pins, expected 21 on the SRAMs"
 }
 set latencies {}
+set register_sum 0.0
 foreach pin $sinks {
     lappend latencies [list [latency $pin] [get_full_name $pin]]
     puts $report [format "%8.1f %s" [lindex $latencies end 0] [get_full_name $pin]]
+    if {[llength $latencies] <= $registers} {
+        set register_sum [expr {$register_sum + [lindex $latencies end 0]}]
+    }
 }
 set latencies [lsort -real -index 0 $latencies]
 lassign [lindex $latencies 0] earliest earliest_pin
@@ -53,7 +58,7 @@ set mean [expr {[tcl::mathop::+ {*}[lmap item $latencies { lindex $item 0 }]] / 
 puts "clock_tree: $corner $registers register and $srams SRAM clock pins"
 puts [format "clock_tree: $corner earliest %.1f ps at %s" $earliest $earliest_pin]
 puts [format "clock_tree: $corner latest %.1f ps at %s" $latest $latest_pin]
-puts [format "clock_tree: $corner mean %.1f ps" $mean]
+puts [format "clock_tree: $corner mean %.1f ps, register mean %.1f ps" $mean [expr {$register_sum / $registers}]]
 
 # Mean arrival of the pass-through registers, north behind the north
 # ports and south in front of the south ports

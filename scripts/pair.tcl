@@ -1,0 +1,121 @@
+# Two abutted copies timed through their views
+
+set corner [string toupper $::env(CHECK_CORNER)]
+set lower [string tolower $corner]
+set work_dir $::env(CHECK_WORK)
+set mean_arrival $::env(PAIR_MEAN_ARRIVAL)
+if {![string is double -strict $mean_arrival]} {
+    error "pair: no mean register arrival for $corner"
+}
+file mkdir $work_dir
+
+read_liberty $::env(VIEW_DIR)/hibiscus_prc_$lower.lib
+
+# Gather the block's ports into buses
+set buses [dict create]
+foreach pin [get_lib_pins hibiscus_prc/*] {
+    set name [get_name $pin]
+    set direction [get_property $pin direction]
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+        set top [expr {[dict exists $buses $base] ? max($bit, [lindex [dict get $buses $base] 1]) : $bit}]
+        dict set buses $base [list $direction $top]
+    } else {
+        dict set buses $name [list $direction -1]
+    }
+}
+foreach bus {north_tmg north_tlm south_tmg south_tlm clk} {
+    if {![dict exists $buses $bus]} {
+        error "pair: the view has no port $bus"
+    }
+}
+
+# Write the pair: the upper copy's south buses drive the lower copy's
+# north buses, and every other port is a port of the pair
+set ports {clk}
+set declarations {"  input clk;"}
+set connections {upper {.clk(clk)} lower {.clk(clk)}}
+dict for {name item} $buses {
+    lassign $item direction top
+    set range [expr {$top >= 0 ? "\[$top:0\] " : ""}]
+    if {$name eq "clk"} {
+        continue
+    }
+    foreach copy {upper lower} {
+        if {($copy eq "upper" && [string match south_* $name]) || ($copy eq "lower" && [string match north_* $name])} {
+            set net abut_[string range $name 6 end]
+        } else {
+            set net ${copy}_$name
+            lappend ports $net
+            lappend declarations "  $direction $range$net;"
+        }
+        dict lappend connections $copy ".$name\($net\)"
+    }
+}
+set file [open $work_dir/pair.v w]
+puts $file "module hibiscus_prc_pair ([join $ports {, }]);"
+puts $file [join $declarations \n]
+puts $file "  wire \[[lindex [dict get $buses south_tmg] 1]:0\] abut_tmg;"
+puts $file "  wire \[[lindex [dict get $buses south_tlm] 1]:0\] abut_tlm;"
+foreach copy {upper lower} {
+    puts $file "  hibiscus_prc u_$copy ([join [dict get $connections $copy] {, }]);"
+}
+puts $file "endmodule"
+close $file
+
+read_verilog $work_dir/pair.v
+link_design hibiscus_prc_pair
+
+# One clock to both copies
+create_clock -name clk -period 680 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_case_analysis 0 [get_ports *_scan_en]
+set_load 10 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The block's own budgets on the other ports. They count from the mean
+# register arrival inside the block, which the views hide behind the
+# clock pin, so the arrival is added here.
+foreach {pattern direction max} {
+    {*_in_* *_rst_n *_scan_in*} input 270
+    {*_out_* *_scan_out*} output 300
+    {upper_north_*} input 240
+    {lower_south_*} output 240
+} {
+    set selected [get_ports $pattern]
+    if {$direction eq "input"} {
+        set_input_delay -clock clk -max [expr {$max + $mean_arrival}] $selected
+        set_input_delay -clock clk -min $mean_arrival $selected
+    } else {
+        set_output_delay -clock clk -max [expr {$max - $mean_arrival}] $selected
+        set_output_delay -clock clk -min [expr {-$mean_arrival}] $selected
+    }
+}
+
+# Slack of the abutted paths, at the lower copy's north pins
+set abutted [get_pins {u_lower/north_*}]
+set worst_setup 1e30
+set worst_hold 1e30
+foreach pin $abutted {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || abs($setup) > 1e20 || ![string is double -strict $hold] || abs($hold) > 1e20} {
+        error "pair: [get_full_name $pin] is not timed"
+    }
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+}
+report_checks -to $abutted -path_delay max -format full_clock_expanded -digits 1 > $work_dir/abutted_setup_$lower.rpt
+report_checks -to $abutted -path_delay min -format full_clock_expanded -digits 1 > $work_dir/abutted_hold_$lower.rpt
+puts [format "pair: %s %d abutted pins, setup slack %.1f ps, hold slack %.1f ps" $corner [llength $abutted] $worst_setup $worst_hold]
+puts [format "pair: %s whole pair, setup WNS %.1f ps, hold WNS %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+
+set verdict [expr {$worst_setup >= 0 && $worst_hold >= 0 ? "PASS" : "FAIL"}]
+puts [format "pair: %s %s abutted setup %.1f ps, hold %.1f ps" $verdict $corner $worst_setup $worst_hold]
+if {$verdict ne "PASS"} {
+    exit 1
+}
