@@ -53,8 +53,13 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     set parasitics "read from $::env(CHECK_SPEF)"
 } elseif {$routed} {
+    # The extraction reaches the timer only through a SPEF.
+    set spef build/checks/parasitics/[file rootname [file tail $design]].spef
+    file mkdir [file dirname $spef]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted with the kit's rcx_patterns.rules"
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted with the kit's rcx_patterns.rules into $spef"
 } else {
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
