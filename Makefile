@@ -11,9 +11,9 @@ NETLIST = $(BUILD)/synth/$(TOP).v
 FLOORPLAN_STAGES = floorplan macros pins scan pdn
 PYTHON ?= python3
 
-.PHONY: all synth floorplan place check-floorplan FORCE
+.PHONY: all synth floorplan place check-floorplan stitch cts route gds FORCE
 
-all: place check-floorplan
+all: check-floorplan gds
 
 # Content stamps: a stamp is rewritten only when the names or contents of
 # its inputs change, so a stage reruns on a real change and not on a date
@@ -171,3 +171,59 @@ pair:
 	        $(call layout_check,scripts/pair.tcl) > $(CHECKS)/pair/$$corner.log 2>&1 || status=1; \
 	    grep -E "^pair:|Error" $(CHECKS)/pair/$$corner.log; \
 	done; exit $$status
+
+# Scan chains, stitched by location
+INPUTS_stitch = $(BUILD)/place.def $(FUNC_SDC) flow/settings.tcl flow/stitch.tcl tools/tools.mk
+
+stitch: $(BUILD)/stitch.def
+
+$(STAMPS)/stitch.sum: $(BUILD)/place.def
+
+$(BUILD)/stitch.def: $(STAMPS)/stitch.sum
+	$(call layout,flow/stitch.tcl) > $(BUILD)/stitch.log 2>&1 || { tail -20 $(BUILD)/stitch.log; exit 1; }
+	@grep -E "^stitch:" $(BUILD)/stitch.log
+
+# Clock tree and timing repair at SS and FF
+INPUTS_cts = $(BUILD)/stitch.def $(FUNC_SDC) flow/settings.tcl flow/cts.tcl tools/layout_hooks.tcl tools/tools.mk
+
+cts: $(BUILD)/cts.def
+
+$(STAMPS)/cts.sum: $(BUILD)/stitch.def
+
+$(BUILD)/cts.def: $(STAMPS)/cts.sum
+	$(call layout,flow/cts.tcl) > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	@cat $(BUILD)/reports/cts/figures.txt
+
+# Global and detailed routing, fill
+INPUTS_route = $(BUILD)/cts.def $(FUNC_SDC) flow/settings.tcl flow/route.tcl tools/tools.mk
+
+route: $(BUILD)/final.def
+
+$(STAMPS)/route.sum: $(BUILD)/cts.def
+
+$(BUILD)/final.def: $(STAMPS)/route.sum
+	$(call layout,flow/route.tcl) > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@cat $(BUILD)/reports/route/figures.txt
+
+# Stream to GDS and draw the routed layout
+LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+    $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+INPUTS_gds = $(BUILD)/final.def scripts/stream_gds.py flow/image.tcl
+
+gds: $(BUILD)/final.gds
+
+$(STAMPS)/gds.sum: $(BUILD)/final.def
+
+# The kit ships no layout for its SRAMs, so they stay empty cells.
+$(BUILD)/final.gds: $(STAMPS)/gds.sum
+	$(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) --gds $(CELL_GDS) \
+	    --allow-empty 'fake*' --top $(TOP) $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep -E "^stream_gds:" $(BUILD)/gds.log
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_FILE=doc/images/layout.png IMAGE_POWER=0 \
+	    openroad -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }

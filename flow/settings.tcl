@@ -83,3 +83,28 @@ set scan_twins {
 set place_density 0.70
 set place_seed 1
 set clock_wire_layer M5
+
+# Scan chains
+set scan_chains 8
+set scan_column_width 4.32
+set scan_port_buffer BUFx2_ASAP7_75t_L
+
+# Corners: SS for setup, FF for hold, with the same Vt flavours and the
+# SRAMs' one view in both
+set liberty_files_fast [string map {_SS_ _FF_} $liberty_files]
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_sink_slew 60
+
+# Timing repair after the tree
+set hold_margin 5
+
+# Routing
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set sram_pin_strip 0.048
+set extraction_rules $platform/rcx_patterns.rules

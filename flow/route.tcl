@@ -1,0 +1,123 @@
+# hibiscus_prc routing
+
+source flow/settings.tcl
+
+define_corners ss ff
+foreach lib $liberty_files {
+    read_liberty -corner ss $lib
+}
+foreach lib $liberty_files_fast {
+    read_liberty -corner ff $lib
+}
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set report_dir $build_dir/reports/route
+file delete -force $report_dir
+file mkdir $report_dir
+
+# Bar V4 cuts on the SRAM pin strips. The macros' M4 supply stripes start
+# 48 nm inside the edge, level with the signal pins, so a via dropped on a
+# pin puts its M4 enclosure too close to them; the pins are then reached
+# along M4 from outside.
+set block [ord::get_db_block]
+set cut_layer [[$block getTech] findLayer V4]
+set strip [expr {round($sram_pin_strip * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        odb::dbObstruction_create $block $cut_layer [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $cut_layer [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+    }
+}
+
+# Route globally on M2 to M7; an overflow stops the run here
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -congestion_report_file $report_dir/congestion.rpt
+
+estimate_parasitics -global_routing
+puts [format "route: global route, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Repair on the global routes, setup at SS and hold at FF with scan_en free
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -skip_vt_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -skip_vt_swap
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+puts [format "route: after repair, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+write_db $build_dir/global_route.odb
+
+# Route in detail
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+
+# Fill the rows and join the new supply pins
+filler_placement $fill_cells
+global_connect
+check_placement -report_file_name $report_dir/check_placement.rpt
+
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+
+# Count what the router's checker finds on the final wires
+drt::check_drc -output_file $report_dir/drc_final.rpt
+set drc [regexp -all -line {^\s*violation type} [exec cat $report_dir/drc_final.rpt]]
+
+# Report timing at SS and FF on extracted wires
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/route.spef
+read_spef -corner ss $build_dir/route.spef
+read_spef -corner ff $build_dir/route.spef
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+unset_case_analysis [get_ports scan_en]
+set shift_hold_wns [sta::worst_slack -min]
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded -fields {slew cap input fanout} -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded -digits 1 > $report_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_clock_skew -corner ss -digits 1 > $report_dir/skew_ss.rpt
+report_design_area > $report_dir/area.rpt
+
+# Write the figures for the run record
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match ICG* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+        lappend sinks [get_property $pin arrival_max_rise]
+    }
+}
+set sinks [lsort -real $sinks]
+if {![regexp {area ([0-9.]+) um\^2 ([0-9.]+)% } [exec cat $report_dir/area.rpt] -> area utilisation]} {
+    error "route: no area in the design area report"
+}
+set figures [open $report_dir/figures.txt w]
+puts $figures [format "setup_wns_ps %.1f" $setup_wns]
+puts $figures [format "setup_tns_ps %.1f" $setup_tns]
+puts $figures [format "hold_wns_ps %.1f" $hold_wns]
+puts $figures [format "shift_hold_wns_ps %.1f" $shift_hold_wns]
+puts $figures [format "insertion_ss_ps %.1f to %.1f" [lindex $sinks 0] [lindex $sinks end]]
+puts $figures [format "skew_ss_ps %.1f" [expr {[lindex $sinks end] - [lindex $sinks 0]}]]
+puts $figures [format "router_drc %d" $drc]
+puts $figures [format "area_um2 %s" $area]
+puts $figures [format "utilisation_pct %s" $utilisation]
+close $figures
+puts "route: [exec cat $report_dir/figures.txt]"
+if {$drc} {
+    error "route: the router's checker finds $drc violations"
+}
