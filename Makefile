@@ -123,7 +123,7 @@ SCAN_CHAINS = $(BUILD)/reports/scan_chains.txt
 scan-shift: $(CHECK_DB) $(SCAN_CHAINS)
 	@mkdir -p $(CHECKS)/scan
 	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(CHECKS)/scan/$(TOP).v \
-	    $(call layout_check,scripts/scan_shift.tcl) > $(CHECKS)/scan/netlist.log 2>&1 || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
+	    $(call layout_check,scripts/write_netlist.tcl) > $(CHECKS)/scan/netlist.log 2>&1 || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
 	$(PYTHON) scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(CHECKS)/scan/$(TOP).v \
 	    --bench tests/scan_shift_tb.sv --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECKS)/scan $(MODELS)
 	@$(call simulate_gates,-f $(CHECKS)/scan/sim.f,scan_shift_tb,) > $(CHECKS)/scan/sim.log 2>&1; \
@@ -155,21 +155,27 @@ check-views: $(CHECK_DB)
 	    done; \
 	done; exit $$status
 
-# Two abutted copies through their views at SS and FF, with the mean
-# register arrival of the clock tree check of the same corner
+# Two abutted copies at SS and FF, through their views and flat through
+# the netlist and parasitics, with the mean register arrival of the clock
+# tree check of the same corner
 PAIR_CORNERS = ss ff
 
 .PHONY: pair
 
-pair:
+pair: $(CHECK_DB)
 	@mkdir -p $(CHECKS)/pair
+	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(CHECKS)/pair/$(TOP).v CHECK_SPEF_OUT=$(CHECKS)/pair/$(TOP).spef \
+	    $(call layout_check,scripts/write_netlist.tcl) > $(CHECKS)/pair/netlist.log 2>&1 || { tail -5 $(CHECKS)/pair/netlist.log; exit 1; }
 	@status=0; for corner in $(PAIR_CORNERS); do \
 	    test -f $(CHECKS)/clock/$$corner.log || { echo "pair: FAIL, no clock tree check at $$corner (make check-clock)"; exit 1; }; \
 	    grep -E "pass-through" $(CHECKS)/clock/$$corner.log; \
 	    mean=$$(sed -n 's/^clock_tree: .* register mean \([-0-9.]*\) ps.*/\1/p' $(CHECKS)/clock/$$corner.log); \
-	    PAIR_MEAN_ARRIVAL=$$mean CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/pair \
-	        $(call layout_check,scripts/pair.tcl) > $(CHECKS)/pair/$$corner.log 2>&1 || status=1; \
-	    grep -E "^pair:|Error" $(CHECKS)/pair/$$corner.log; \
+	    for mode in views flat; do \
+	        PAIR_MODE=$$mode PAIR_MEAN_ARRIVAL=$$mean CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/pair \
+	        PAIR_NETLIST=$(CHECKS)/pair/$(TOP).v PAIR_SPEF=$(CHECKS)/pair/$(TOP).spef \
+	            $(call layout_check,scripts/pair.tcl) > $(CHECKS)/pair/$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep -E "^pair:|Error" $(CHECKS)/pair/$${mode}_$$corner.log; \
+	    done; \
 	done; exit $$status
 
 # Scan chains, stitched by location

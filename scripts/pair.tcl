@@ -1,4 +1,4 @@
-# Two abutted copies timed through their views
+# Timing of two abutted copies
 
 set corner [string toupper $::env(CHECK_CORNER)]
 set lower [string tolower $corner]
@@ -9,61 +9,84 @@ if {![string is double -strict $mean_arrival]} {
 }
 file mkdir $work_dir
 
-read_liberty $::env(VIEW_DIR)/hibiscus_prc_$lower.lib
-
-# Gather the block's ports into buses
-set buses [dict create]
-foreach pin [get_lib_pins hibiscus_prc/*] {
-    set name [get_name $pin]
-    set direction [get_property $pin direction]
-    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
-        set top [expr {[dict exists $buses $base] ? max($bit, [lindex [dict get $buses $base] 1]) : $bit}]
-        dict set buses $base [list $direction $top]
-    } else {
-        dict set buses $name [list $direction -1]
-    }
+set mode $::env(PAIR_MODE)
+if {$mode ni {views flat}} {
+    error "pair: mode $mode is neither views nor flat"
 }
-foreach bus {north_tmg north_tlm south_tmg south_tlm clk} {
-    if {![dict exists $buses $bus]} {
-        error "pair: the view has no port $bus"
+if {$mode eq "views"} {
+    read_liberty $::env(VIEW_DIR)/hibiscus_prc_$lower.lib
+} else {
+    source flow/settings.tcl
+    foreach lib $liberty_files {
+        read_liberty [string map [list _SS_ _${corner}_] $lib]
     }
 }
 
-# Write the pair: the upper copy's south buses drive the lower copy's
-# north buses, and every other port is a port of the pair
-set ports {clk}
-set declarations {"  input clk;"}
-set connections {upper {.clk(clk)} lower {.clk(clk)}}
-dict for {name item} $buses {
-    lassign $item direction top
-    set range [expr {$top >= 0 ? "\[$top:0\] " : ""}]
-    if {$name eq "clk"} {
-        continue
-    }
-    foreach copy {upper lower} {
-        if {($copy eq "upper" && [string match south_* $name]) || ($copy eq "lower" && [string match north_* $name])} {
-            set net abut_[string range $name 6 end]
+# The views write the pair's netlist, which the flat timing reuses
+if {$mode eq "views"} {
+    # Gather the block's ports into buses
+    set buses [dict create]
+    foreach pin [get_lib_pins hibiscus_prc/*] {
+        set name [get_name $pin]
+        set direction [get_property $pin direction]
+        if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+            set top [expr {[dict exists $buses $base] ? max($bit, [lindex [dict get $buses $base] 1]) : $bit}]
+            dict set buses $base [list $direction $top]
         } else {
-            set net ${copy}_$name
-            lappend ports $net
-            lappend declarations "  $direction $range$net;"
+            dict set buses $name [list $direction -1]
         }
-        dict lappend connections $copy ".$name\($net\)"
+    }
+    foreach bus {north_tmg north_tlm south_tmg south_tlm clk} {
+        if {![dict exists $buses $bus]} {
+            error "pair: the view has no port $bus"
+        }
+    }
+
+    # Write the pair: the upper copy's south buses drive the lower copy's
+    # north buses, and every other port is a port of the pair
+    set ports {clk}
+    set declarations {"  input clk;"}
+    set connections {upper {.clk(clk)} lower {.clk(clk)}}
+    dict for {name item} $buses {
+        lassign $item direction top
+        set range [expr {$top >= 0 ? "\[$top:0\] " : ""}]
+        if {$name eq "clk"} {
+            continue
+        }
+        foreach copy {upper lower} {
+            if {($copy eq "upper" && [string match south_* $name]) || ($copy eq "lower" && [string match north_* $name])} {
+                set net abut_[string range $name 6 end]
+            } else {
+                set net ${copy}_$name
+                lappend ports $net
+                lappend declarations "  $direction $range$net;"
+            }
+            dict lappend connections $copy ".$name\($net\)"
+        }
+    }
+    set file [open $work_dir/pair.v w]
+    puts $file "module hibiscus_prc_pair ([join $ports {, }]);"
+    puts $file [join $declarations \n]
+    puts $file "  wire \[[lindex [dict get $buses south_tmg] 1]:0\] abut_tmg;"
+    puts $file "  wire \[[lindex [dict get $buses south_tlm] 1]:0\] abut_tlm;"
+    foreach copy {upper lower} {
+        puts $file "  hibiscus_prc u_$copy ([join [dict get $connections $copy] {, }]);"
+    }
+    puts $file "endmodule"
+    close $file
+
+    read_verilog $work_dir/pair.v
+    link_design hibiscus_prc_pair
+} else {
+    # Link both copies from the block's netlist, each with the parasitics
+    # of the block
+    read_verilog $::env(PAIR_NETLIST)
+    read_verilog $work_dir/pair.v
+    link_design -hier hibiscus_prc_pair
+    foreach copy {upper lower} {
+        read_spef -path u_$copy $::env(PAIR_SPEF)
     }
 }
-set file [open $work_dir/pair.v w]
-puts $file "module hibiscus_prc_pair ([join $ports {, }]);"
-puts $file [join $declarations \n]
-puts $file "  wire \[[lindex [dict get $buses south_tmg] 1]:0\] abut_tmg;"
-puts $file "  wire \[[lindex [dict get $buses south_tlm] 1]:0\] abut_tlm;"
-foreach copy {upper lower} {
-    puts $file "  hibiscus_prc u_$copy ([join [dict get $connections $copy] {, }]);"
-}
-puts $file "endmodule"
-close $file
-
-read_verilog $work_dir/pair.v
-link_design hibiscus_prc_pair
 
 # One clock to both copies
 create_clock -name clk -period 680 [get_ports clk]
@@ -96,26 +119,26 @@ foreach {pattern direction max} {
     }
 }
 
-# Slack of the abutted paths, at the lower copy's north pins
+# Slack of the abutted paths, into the lower copy's north pins
 set abutted [get_pins {u_lower/north_*}]
-set worst_setup 1e30
-set worst_hold 1e30
-foreach pin $abutted {
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    if {![string is double -strict $setup] || abs($setup) > 1e20 || ![string is double -strict $hold] || abs($hold) > 1e20} {
-        error "pair: [get_full_name $pin] is not timed"
-    }
-    set worst_setup [expr {min($worst_setup, $setup)}]
-    set worst_hold [expr {min($worst_hold, $hold)}]
+if {[llength $abutted] == 0} {
+    error "pair: no north pins on the lower copy"
 }
-report_checks -to $abutted -path_delay max -format full_clock_expanded -digits 1 > $work_dir/abutted_setup_$lower.rpt
-report_checks -to $abutted -path_delay min -format full_clock_expanded -digits 1 > $work_dir/abutted_hold_$lower.rpt
-puts [format "pair: %s %d abutted pins, setup slack %.1f ps, hold slack %.1f ps" $corner [llength $abutted] $worst_setup $worst_hold]
-puts [format "pair: %s whole pair, setup WNS %.1f ps, hold WNS %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+set through [expr {$mode eq "views" ? "-to" : "-through"}]
+foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths $through $abutted -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "pair: no $check path into the lower copy's north pins"
+    }
+    set worst_$check [get_property [lindex $paths 0] slack]
+    report_checks $through $abutted -path_delay $delay -format full_clock_expanded -digits 1 \
+        > $work_dir/abutted_${check}_${mode}_$lower.rpt
+}
+puts [format "pair: %s %s %d abutted pins, setup slack %.1f ps, hold slack %.1f ps" $corner $mode [llength $abutted] $worst_setup $worst_hold]
+puts [format "pair: %s %s whole pair, setup WNS %.1f ps, hold WNS %.1f ps" $corner $mode [sta::worst_slack -max] [sta::worst_slack -min]]
 
 set verdict [expr {$worst_setup >= 0 && $worst_hold >= 0 ? "PASS" : "FAIL"}]
-puts [format "pair: %s %s abutted setup %.1f ps, hold %.1f ps" $verdict $corner $worst_setup $worst_hold]
+puts [format "pair: %s %s %s abutted setup %.1f ps, hold %.1f ps" $verdict $corner $mode $worst_setup $worst_hold]
 if {$verdict ne "PASS"} {
     exit 1
 }
