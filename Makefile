@@ -233,3 +233,11 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	@grep -E "^stream_gds:" $(BUILD)/gds.log
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_FILE=doc/images/layout.png IMAGE_POWER=0 \
 	    openroad -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }
+
+# Pass-through of a simulated pair while the lower copy is in reset
+.PHONY: pair-reset
+
+pair-reset:
+	@mkdir -p $(CHECKS)/pair_reset
+	$(call simulate_check,$(RTL) $(MODELS) tests/pair_reset_tb.sv,pair_reset_tb,) > $(CHECKS)/pair_reset/sim.log 2>&1; \
+	    status=$$?; grep -E "pair_reset:|ERROR" $(CHECKS)/pair_reset/sim.log; exit $$status
