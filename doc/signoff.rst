@@ -1,0 +1,133 @@
+Own sign-off checks
+===================
+
+hibiscus_prc is signed off by the sign-off command with the configuration in ``signoff/hibiscus_prc.toml``, and by a few checks of the project's own for what that command does not measure: the clock tree against the targets of the Specification, the share of SLVT cells, reset from unknown register contents, the scan chains, the block's timing views and the timing of two abutted copies. Each own check is a make target, prints its progress, and ends with a line that says PASS or FAIL and gives the figure. A check that can't read its input, finds no sinks or ports, or leaves a path untimed fails.
+
+You run the layout checks on the routed layout, ``build/hibiscus_prc/final.odb`` and ``final.def``. To run them on an earlier stage, name its database, for example ``make check-clock CHECK_DB=build/hibiscus_prc/cts.odb``. Every check writes its logs and reports under ``build/checks``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 53 30
+
+   * - Target
+     - Checks
+     - Limit
+   * - ``check-clock``
+     - insertion delay from the ``clk`` pin and skew over every register clock pin and every SRAM clock pin, at SS and at FF, each in its own session
+     - 380 ps and 60 ps (Specification, Floorplan and clocking)
+   * - ``check-vt``
+     - SLVT cells among the standard cells of the final DEF, fill, tap and decap cells left out
+     - 28%
+   * - ``fourstate``
+     - RTL from unknown registers through a 4-cycle reset: ``out_valid``, ``out_sof`` and bit 33 of ``south_tlm`` known in every cycle from *r* + 4, and ``out_data`` and ``out_sof`` 0 while ``out_valid`` is 0
+     - no unknown or wrong cycle
+   * - ``scan-shift``
+     - scan shift on the final netlist at 10 ns: a walking one, alternating and mixed bits into every ``scan_in``, each due at ``scan_out`` after the length of its chain, inverted once for every flop
+     - no wrong bit
+   * - ``views``, ``check-views``
+     - Liberty views at SS, TT and FF and the abstract LEF, then every port's setup and hold slack through the view against the flat block at the same corner
+     - 10 ps
+   * - ``pair``
+     - two abutted copies, ``south_tmg`` and ``south_tlm`` of the upper copy into ``north_tmg`` and ``north_tlm`` of the lower one, at SS and FF, through the views and flat
+     - setup and hold slack at least 0
+   * - ``pair-reset``
+     - two simulated copies with the lower one in reset for 40 cycles: its south buses carry the upper copy's north words 4 cycles later, unchanged
+     - no changed word
+
+Clock tree
+~~~~~~~~~~
+
+The latency of a sink is taken midway between its early and late arrival, with the derates of the constraints, and from the clock pin of the block, so the port driver is not counted. The register files have a read and a write clock, and both are sinks. The check also gives the mean arrival of all registers and of the two pass-through groups. The north group is every register that the north ports reach, and the south group every register that drives a south port.
+
+Parasitics are extracted from the routed layout with the kit's rules and handed to the timer through a SPEF. You can give your own with ``CHECK_SPEF``. On a layout without wires the check estimates them from the placement and says so.
+
+Views and pair
+~~~~~~~~~~~~~~
+
+Each view is written in a session that holds only its own corner, from a run-time copy of the functional constraints without ``set_driving_cell``, into ``build/hibiscus_prc/views``. The check times each port of the flat block and of the view with the clock at the pin from time 0, every other port at a delay of 0, no driver and 10 fF on the outputs. The view session takes the 5% derates of the constraints as a top would, because the view holds its output arcs without them.
+
+The pair is built from the views, with one clock to both copies, the derates and uncertainties of the block, and the block's port budgets on every other port. The budgets count from the mean register arrival of the clock tree check at the same corner, which must therefore run first. The flat timing links both copies from the block's netlist, each with the block's own parasitics, so the abutted pins meet without a wire.
+
+Results
+-------
+
+Every figure below comes from the routed layout of commit d61495e, checked with the scripts of commit 9143ae2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 22 20
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Insertion delay, latest sink
+     - 268.2 ps
+     - 161.9 ps
+     - 380 ps
+   * - Skew
+     - 38.7 ps
+     - 22.4 ps
+     - 60 ps
+   * - Mean register arrival
+     - 256.0 ps
+     - 155.0 ps
+     -
+   * - North pass-through group, mean
+     - 253.0 ps
+     - 155.4 ps
+     -
+   * - South pass-through group, mean
+     - 251.8 ps
+     - 154.6 ps
+     -
+   * - Abutted setup slack, views and flat
+     - 256.6 and 257.8 ps
+     - 450.5 and 451.2 ps
+     - 0
+   * - Abutted hold slack, views and flat
+     - 114.0 and 114.0 ps
+     - 56.1 and 56.1 ps
+     - 0
+
+The south group of a copy is clocked 0.8 ps (FF) to 1.2 ps (SS) before the north group of the copy below, so skew takes about 1 ps of the abutted hold margin at FF (Design review, row R9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Check
+     - Result
+     - Limit
+   * - SLVT share
+     - 24.6% (19,559 of 79,493 cells)
+     - 28%
+   * - Views against the flat block, largest gap over 1,044 port checks
+     - SS 0.8 ps, TT 0.4 ps, FF 0.4 ps
+     - 10 ps
+   * - Four-state reset
+     - 394 cycles known from *r* + 4
+     - every cycle
+   * - Scan shift
+     - 8 chains of 1,378 and 1,379 flops, 12,646 bits, none wrong
+     - every bit
+   * - Pass-through in reset
+     - 290 cycles unchanged, 40 of them in reset
+     - every cycle
+
+Each check was also seen to fail on a bad input: the placed layout without a clock tree (skew 6,802 ps), the placed DEF for the SLVT share (28.5%), a run with no reset at all, a chain length one flop short, the FF view checked as the SS one (223.3 ps), and a pass-through that clears its timing register in reset (41 cycles changed). The pair check fails when the clock tree check has not given the mean register arrival.
+
+What sign-off covers instead
+----------------------------
+
+The sign-off command extracts its own parasitics and times every mode and corner flat: setup, hold, the clock-pin slew, the spread of the registers on port paths, the electrical limits and the constraints themselves. It also runs the testbench on the RTL and the netlist, proves the netlist equal to the RTL with ``scan_en`` held at 0, and runs the layout and deck checks. It reports clock latency and skew as figures, but over registers only and with no limit of the Specification. It does not trace scan chains, and it does not judge the block's views against its layout nor the timing of abutted copies. The own checks above cover those points and nothing that the command already judges.
+
+Known gaps
+----------
+
+* The four-state check passes with a reset of a single cycle on both the RTL and the routed netlist, so it shows that 4 cycles are enough but not that fewer would fail.
+* The abstract LEF is written but not checked against the layout, for example by the pin positions that the pair relies on.
+* The pair timing joins the two copies with no wire between the abutted pins, and the flat timing leaves those joined nets partly without parasitics.
