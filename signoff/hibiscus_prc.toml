@@ -1,5 +1,5 @@
 # hibiscus_prc sign-off configuration
-include = "signoff/hibiscus_prc.limits.toml"
+include = ["signoff/hibiscus_prc.limits.toml", "signoff/hibiscus_prc.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -40,3 +40,8 @@ reason = "scan chains are stitched by the layout flow after placement; the RTL d
 top = "hibiscus_prc_tb"
 files = ["tb/hibiscus_prc_tb.sv"]
 plusargs = ["+test=backoff", "+test=lock_edge", "+test=record_copy"]
+
+# workload window of the bench's workload run
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
