@@ -7,8 +7,8 @@ set view $::env(VIEW_DIR)/hibiscus_prc_$lower.lib
 set limit 10.0
 file mkdir $work_dir
 
-# Common boundary: the clock at the pin from time 0, every other port
-# timed against it with no delay, no driver and the sign-off load
+# Time every port against the clock at the pin from time 0, with no
+# delay and no driver
 proc set_boundary {} {
     set inputs [lsearch -all -inline -not -exact [get_ports -filter "direction == input"] [get_ports clk]]
     set_input_delay 0 -clock clk $inputs
@@ -16,7 +16,7 @@ proc set_boundary {} {
     set_clock_uncertainty 0 [get_clocks clk]
 }
 
-# Worst setup and hold slack at every port, in ps
+# Collect the worst setup and hold slack of every port, in ps
 proc port_slacks {} {
     set slacks {}
     foreach port [get_ports *] {
@@ -29,7 +29,7 @@ proc port_slacks {} {
 }
 
 if {$::env(CHECK_PHASE) eq "flat"} {
-    # Flat block from the view's constraints, with its derates
+    # Time the flat block with the view's constraints and derates
     source scripts/read_layout.tcl
     set_boundary
     set slacks [port_slacks]
@@ -40,7 +40,7 @@ if {$::env(CHECK_PHASE) eq "flat"} {
     close $file
     puts "check_views: $corner flat block, [dict size $slacks] ports timed"
 
-    # Wrapper netlist that holds the block as one cell
+    # Write a wrapper that holds the block as one cell
     set buses [dict create]
     foreach port [get_ports *] {
         set name [get_full_name $port]
@@ -67,7 +67,7 @@ if {$::env(CHECK_PHASE) eq "flat"} {
     exit 0
 }
 
-# The view alone, on the same boundary
+# Time the view alone on the same boundary
 read_liberty $view
 read_verilog $work_dir/wrapper.v
 link_design hibiscus_prc_view

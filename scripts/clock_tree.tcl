@@ -6,10 +6,9 @@ set insertion_limit 380.0
 set skew_limit 60.0
 set report [open $::env(CHECK_REPORT) w]
 
-# Latency of a pin from the clock port, midway between early and late
+# Take a pin's latency from the clock port, midway between early and late
 set clock_port [get_ports clk]
 set port_arrival [expr {([get_property $clock_port arrival_min_rise] + [get_property $clock_port arrival_max_rise]) / 2}]
-puts [format "clock_tree: $corner clock port arrival %.1f ps, from its driver" $port_arrival]
 proc latency {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -60,8 +59,8 @@ puts [format "clock_tree: $corner earliest %.1f ps at %s" $earliest $earliest_pi
 puts [format "clock_tree: $corner latest %.1f ps at %s" $latest $latest_pin]
 puts [format "clock_tree: $corner mean %.1f ps, register mean %.1f ps" $mean [expr {$register_sum / $registers}]]
 
-# Mean arrival of the pass-through registers, north behind the north
-# ports and south in front of the south ports
+# Average the pass-through registers, north behind the north ports and
+# south in front of the south ports
 foreach {group cells} [list \
     north [get_fanout -from [get_ports north_*] -endpoints_only -only_cells] \
     south [get_fanin -to [get_ports south_*] -startpoints_only -only_cells]] {

@@ -22,7 +22,7 @@ if {$mode eq "views"} {
     }
 }
 
-# The views write the pair's netlist, which the flat timing reuses
+# Write the pair's netlist from the view, and reuse it for the flat timing
 if {$mode eq "views"} {
     # Gather the block's ports into buses
     set buses [dict create]
@@ -88,7 +88,7 @@ if {$mode eq "views"} {
     }
 }
 
-# One clock to both copies
+# Drive both copies from one clock
 create_clock -name clk -period 680 [get_ports clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 20 [get_clocks clk]
@@ -100,8 +100,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The block's own budgets on the other ports. They count from the mean
-# register arrival inside the block, which the views hide behind the
+# Put the block's own budgets on the other ports. They count from the
+# mean register arrival inside the block, which the views hide behind the
 # clock pin, so the arrival is added here.
 foreach {pattern direction max} {
     {*_in_* *_rst_n *_scan_in*} input 270
@@ -119,7 +119,7 @@ foreach {pattern direction max} {
     }
 }
 
-# Slack of the abutted paths, into the lower copy's north pins
+# Measure the abutted paths into the lower copy's north pins
 set abutted [get_pins {u_lower/north_*}]
 if {[llength $abutted] == 0} {
     error "pair: no north pins on the lower copy"

@@ -42,8 +42,8 @@ module scan_shift_tb;
   int errors [CHAINS];
   int checked [CHAINS];
 
-  // Pattern bit of a chain: a walking one, then alternating bits, then a
-  // pseudo-random stretch, each shifted by the chain number
+  // Give a chain's pattern bit: a walking one, then alternating bits, then
+  // a mixed stretch, each shifted by the chain number
   function automatic logic pattern(int chain, int index, int length);
     int place = index + chain;
     if (index < length)
