@@ -54,7 +54,7 @@ The pair is built from the views, with one clock to both copies, the derates and
 Results
 -------
 
-Every figure below comes from the routed layout of commit d61495e, checked with the scripts of commit 9143ae2.
+Every figure below comes from the routed layout of commit d61495e, checked with the scripts of commit 553040c.
 
 .. list-table::
    :header-rows: 1
