@@ -3,7 +3,7 @@ Physical design notes
 
 hibiscus_prc is hardened as one ASAP7 block of 233.28 x 116.64 um, twice as wide east-west as it is tall, so that eight copies stack in a column on the modulator chip. Data enters on the west edge, flows east through the input buffer, the eight lanes and the PRU, and leaves on the east edge from the output buffer. The north and south edges carry the timing and telemetry buses from one copy to the next. This page derives the outline, places the 15 SRAMs, the pins and the power grid, and records the placement result.
 
-You build the layout in three steps from the repository root. ``make synth`` writes the netlist, ``make floorplan`` runs the floorplan, macro, pin, scan and power grid stages, and ``make place`` places the cells, writes the timing reports to ``build/hibiscus_prc/reports/place`` and draws ``doc/images/placement.png``. Each step runs again only when the content of its inputs changes. ``make check-floorplan`` then checks the placed layout against the rules of this page. The tools behind each step are listed in the Tools page.
+You build the layout from the repository root. ``make synth`` writes the netlist, ``make floorplan`` runs the floorplan, macro, pin, scan and power grid stages, and ``make place`` places the cells, writes the timing reports to ``build/hibiscus_prc/reports/place`` and draws ``doc/images/placement.png``. ``make stitch``, ``make cts`` and ``make route`` continue from there, and ``make gds`` writes ``build/hibiscus_prc/final.gds`` and draws ``doc/images/layout.png``. ``make all`` runs every step. Each step runs again only when the content of its inputs changes, and each stage writes its own database and DEF under ``build/hibiscus_prc``. ``make check-floorplan`` then checks the placed layout against the rules of this page. The tools behind each step are listed in the Tools page.
 
 Floorplan
 ---------
@@ -192,7 +192,106 @@ Placement is timing driven at a target density of 0.70. The ports are then buffe
    * - SLVT share of the cells
      - 26.7%
 
-The runs and what each decided are in ``runs/runs.csv``.
-
 .. image:: images/placement.png
    :width: 100%
+
+Scan chains
+-----------
+
+The 11,026 scan flops are stitched into 8 chains after placement. The flops are cut by height into 8 bands of equal count, and the southmost band goes to the chain whose ``scan_in`` pin lies furthest south. Inside a band the chain snakes through columns 4.32 um wide, from the west edge to the east. Each chain starts at its ``scan_in`` port through a buffer, joins each QN to the next SI, and drives ``scan_out`` from the last QN through a buffer, in place of the tie of the RTL. The SDFH flop has only QN, so every chain inverts at each stage. The stage stops if any SE pin is not reached from ``scan_en`` through buffers and an even number of inverters. The chain order is written to ``build/hibiscus_prc/reports/scan_chains.txt``, one line per flop with chain, position and instance, for the shift simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - Flops a chain
+     - Ends
+   * - 0 to 7
+     - 1,378 (chains 3 and 7: 1,379)
+     - ``scan_in[k]`` on the west edge, ``scan_out[k]`` on the east
+
+Clock tree
+----------
+
+One tree is built from ``clk`` on the west edge over every flop, every clock gate and the 15 SRAM clock pins. The root buffer stands at the pin and drives a trunk to the second level near the die centre (105.8, 56.7 um), from which the tree branches over the whole block. Every SRAM clock pin sits behind a clock gate of its own wrapper, so the SRAMs hang on the register tree and are balanced with it. They need not be taken off the tree before it is built. Clock wires are estimated on M5, and the tree is built from LVT buffers (BUFx4 to BUFx16f) with a skew bound of 40 ps and a sink slew bound of 60 ps at SS, to leave room under the 60 ps clock slew limit at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at SS
+     - Target
+     - Plan
+     - Routed
+   * - Insertion delay, every register and SRAM clock pin
+     - at most 380 ps
+     - 300 ps
+     - 248 to 290 ps
+   * - Skew over the same pins
+     - at most 60 ps
+     - 40 ps
+     - 41.9 ps
+
+Latencies are read with the late derate on every pin, so the skew holds 5% of the insertion on top of the tree's own.
+
+After the tree the constraints are read again with the tree marked as built, so the port budgets follow the real arrivals. Setup is then repaired at SS, and hold at FF, with the SS and FF Liberty of the LVT and SLVT cells and the SRAMs' one view loaded in both corners. Thresholds stay as synthesis chose them. Hold is repaired with ``scan_en`` left free, so the shift paths from QN to SI get their buffers along with the functional paths. Hold does not depend on the period, so this covers the shift mode's hold checks in the same pass. About 5,100 hold buffers went in, most of them on the chains, because a chain stitched by location crosses between gated branches.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with a global routing adjustment of 0.25 on every layer. Nothing is routed above M7. Global routing stops the run if any overflow remains. Setup and hold are repaired again on the global routes, as after the tree, before detailed routing. The rows are then filled with the plain filler cells of both thresholds, and the supply pins of the new cells are joined.
+
+The SRAMs' signal pins are 24 nm squares at the macro edge, level with M4 supply stripes that start 48 nm inside it. A via dropped onto a pin from M5 brings its M4 enclosure within spacing of the stripe. A V4 obstruction 48 nm wide over the pin edge of every SRAM makes the router reach each pin along M4 from outside the macro.
+
+The route stage writes ``route.odb``, ``final.odb`` and ``final.def``, runs the router's checker on the final wires, and reads timing from extracted parasitics at SS and FF. It stops if the checker finds any violation.
+
+Stream
+------
+
+``scripts/stream_gds.py`` reads ``final.def`` in KLayout with the kit's layer map, empties the abstract of each placed cell and fills it from the cell libraries' GDS, so every cell stays an instance. The kit ships no layout for its SRAMs, so ``fakeregfile_128x64``, ``fakeram7_128x64`` and ``fakeram_256x64`` stay empty cells. Any other placed cell without a layout stops the stream.
+
+.. image:: images/layout.png
+   :width: 100%
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Placement (run 04)
+     - Clock tree (run 05)
+     - Routed (run 07)
+   * - Setup WNS at SS
+     - -0.5 ps
+     - -1.9 ps
+     - -0.9 ps
+   * - Setup TNS at SS
+     - -0.5 ps
+     - -2.7 ps
+     - -1.1 ps
+   * - Hold WNS at FF
+     - 8.7 ps (ideal clocks)
+     - 5.4 ps
+     - 5.5 ps
+   * - Shift hold WNS at FF
+     -
+     - 5.4 ps
+     - 6.5 ps
+   * - Router violations
+     -
+     -
+     - 0
+   * - Cells and macros
+     - 16,178 um2 (63%)
+     - 16,941 um2 (66%)
+     - 16,998 um2 (66%)
+   * - SLVT share of the cells
+     - 26.7%
+     - 25.0%
+     - 24.6%
+
+Routed figures come from the route stage's own extraction. The runs and what each decided are in ``runs/runs.csv``.

@@ -3,3 +3,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 02,place,-33.7,-428.6,7.7,0,0,16141,3ac56a0 with the flow before 5a95b37
 03,place,4.4,0.0,12.0,0,0,16188,3ac56a0 with the flow before 5a95b37
 04,place,-0.5,-0.5,8.7,0,0,16178,5a95b37
+05,cts,-1.9,-2.7,5.4,0,,16941,d61495e
+06,route,2.0,0.0,6.6,0,1088,16998,dbca342 with the flow before d61495e
+07,route,-0.9,-1.1,5.5,0,0,16998,d61495e
