@@ -294,4 +294,25 @@ Results
      - 25.0%
      - 24.6%
 
-Routed figures come from the route stage's own extraction. The runs and what each decided are in ``runs/runs.csv``.
+Routed figures come from the route stage's own extraction. The sign-off timing of run 07, in every mode at SS, TT and FF with its own extraction, passed the slack, electrical and clock checks.
+
+.. list-table:: Sign-off of run 07 (slack, electrical, clocks)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Setup slack, func at SS
+     - 1.9 ps
+   * - Hold slack, func and shift at FF
+     - 6.3 ps
+   * - Mean clock latency at SS
+     - 259 ps
+   * - Clock skew
+     - 26.6 ps
+   * - Port register skew
+     - 13.0 ps
+   * - Clock slew at the registers
+     - 24.5 ps
+
+The runs and what each decided are in ``runs/runs.csv``.

@@ -40,3 +40,12 @@ The route stage now places a V4 obstruction 48 nm wide over the pin edge of ever
 The row of run 06 in the run list holds its global-route estimates, since that run never reached extraction.
 
 Two endpoints miss setup after routing, both in lane 4's multiplier, from the broadcast replicas (``u_bcast.g_lane[4].replica[9]``) to ``g_lane[4].u_lane.product_q[27]`` at -0.9 ps and ``product_i[16]`` at -0.2 ps.
+
+Sign-off timing of run 07 reads both of them as met, with its own extraction, and passes the slack, electrical and clock checks. So no ECO stage was run.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 425 s
+   PASS  slack        36 of 36 items passed, 427 s
+   PASS  clocks       10 of 10 items passed, 1380 s
+   figures: period_ns=0.68 setup_slack_ns=0.001877 hold_slack_ns=0.006342
