@@ -69,9 +69,9 @@ check-floorplan: $(BUILD)/place.def
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: ci model-test cases-check signoff-function signoff-early
+.PHONY: ci model-test cases-check signoff-function signoff-early check-route
 
-ci: model-test cases-check signoff-function place check-floorplan signoff-early
+ci: model-test cases-check signoff-function place check-floorplan signoff-early gds check-route check-vt fourstate scan-shift
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -84,6 +84,11 @@ signoff-function:
 
 signoff-early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/early
+
+# Unrouted nets, loose supply pins, illegal macros, router violations and
+# negative slack of the routed layout, unless signoff/pending lists them
+check-route: $(BUILD)/final.def
+	$(call layout_check,scripts/check_route.tcl)
 
 # Own checks: reset from four states, clock tree, thresholds, scan shift,
 # the block's views and the abutted pair
