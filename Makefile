@@ -246,3 +246,19 @@ pair-reset:
 	@mkdir -p $(CHECKS)/pair_reset
 	$(call simulate_check,$(RTL) $(MODELS) tests/pair_reset_tb.sv,pair_reset_tb,) > $(CHECKS)/pair_reset/sim.log 2>&1; \
 	    status=$$?; grep -E "pair_reset:|ERROR" $(CHECKS)/pair_reset/sim.log; exit $$status
+
+# Hand-off views for chip integration: GDS, abstract, Liberty at SS, TT and
+# FF, netlist, parasitics, constraints and the column pin order
+HANDOFF = build/handoff
+
+.PHONY: handoff
+
+handoff: gds views
+	@mkdir -p $(HANDOFF)
+	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(HANDOFF)/$(TOP).v CHECK_SPEF_OUT=$(HANDOFF)/$(TOP).spef \
+	    $(call layout_check,scripts/write_netlist.tcl) > $(HANDOFF)/netlist.log 2>&1 || { tail -5 $(HANDOFF)/netlist.log; exit 1; }
+	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib $(HANDOFF)/
+	cp $(FUNC_SDC) constraints/$(TOP).shift.sdc $(HANDOFF)/
+	$(PYTHON) scripts/pin_order.py $(BUILD)/final.def $(HANDOFF)/$(TOP).pins.csv
+	cmp $(HANDOFF)/$(TOP).pins.csv doc/pin_order.csv
+	@ls -l $(HANDOFF)
