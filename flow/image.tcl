@@ -12,10 +12,13 @@ foreach macro $macro_masters {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw the supply nets only where asked, as they hide the cells
+# Draw the supply nets and the signal wires only where asked, as they hide the cells
 set options {}
 if {!$::env(IMAGE_POWER)} {
     lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
-save_image -width 1200 {*}$options $::env(IMAGE_FILE)
+if {![info exists ::env(IMAGE_WIRES)] || !$::env(IMAGE_WIRES)} {
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width {*}$options $::env(IMAGE_FILE)
