@@ -1,6 +1,7 @@
 # hibiscus_prc
 
 include tools/tools.mk
+include tools/equiv.mk
 
 TOP = hibiscus_prc
 BUILD = build/$(TOP)
@@ -182,6 +183,17 @@ pair: $(CHECK_DB)
 	        grep -E "^pair:|Error" $(CHECKS)/pair/$${mode}_$$corner.log; \
 	    done; \
 	done; exit $$status
+
+# Equivalence of the routed netlist with the RTL
+EQUIV = build/equiv
+
+.PHONY: equiv
+
+equiv: $(CHECK_DB)
+	@mkdir -p $(EQUIV)/in
+	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(EQUIV)/in/routed.v \
+	    $(call layout_check,scripts/write_netlist.tcl) > $(EQUIV)/netlist.log 2>&1 || { tail -5 $(EQUIV)/netlist.log; exit 1; }
+	@$(call equivalence_layout,$(EQUIV),$(EQUIV)/in/routed.v,$(NETLIST),$(FUNC_SDC),$(RTL))
 
 # Scan chains, stitched by location
 INPUTS_stitch = $(BUILD)/place.def $(FUNC_SDC) flow/settings.tcl flow/stitch.tcl tools/tools.mk
