@@ -51,12 +51,12 @@ The plan was reviewed against the requirements before design work, by working co
      - The kit charges about 4 mW for each ungated SRAM clock pin, and sign-off adds 3 mW for each SRAM, about 130 mW against a grid sized for 45.
      - serious
      - Every SRAM clock is gated. The grid is sized for Liberty power plus 3 mW for each SRAM, with an M7 strap over every SRAM.
-     - power and IR sign-off on the first routed database
+     - sign-off run 08: SRAM power 64.3 mW of 105.5, IR drop 3.11% and 3.68%, pending
    * - R9
      - Between abutted copies at FF only about 27 ps of hold margin remain before skew.
      - serious
      - The north input and south output minimum delays are at most 0, so each copy repairs its own share of the pair's hold.
-     - pair timing run at FF
+     - ``make pair``: abutted hold +56.1 ps at FF, south group clocked 0.8 ps before the north group below
    * - R10
      - With the SRAM inside the lane, four lanes kept four coefficient SRAMs and half of the sets.
      - minor
