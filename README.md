@@ -6,6 +6,8 @@ hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulat
 
 **Status: not signed off.** The full design is routed at 680 ps and has had a whole sign-off run in both modes (run 08). Every check passes except the static IR drop, which stands in `signoff/pending` with its figure and cause, beside one figure of the flow's own timing. The sign-off command is `signoff`, which the project needs installed; its last verdict was SIGNOFF FAIL on IR drop, scan port budgets and the missing record, and the last two have since been answered in the configuration.
 
+The RTL is frozen at commit 3ac56a0 (Specification, RTL freeze).
+
 ## Targets and results
 
 Figures come from the sign-off run of record 08 on the routed layout of commit d61495e, unless the row names another source.
