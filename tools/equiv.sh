@@ -13,7 +13,7 @@ shift 5
 sources=("$@")
 
 top=hibiscus_prc
-wall_s=900
+wall_s=${EQUIV_WALL_S:-900}
 lib_dir=$PLATFORM_DIR/lib/NLDM
 
 # Resolve the work folder, because eqcheck refuses a path through a symbolic
