@@ -70,9 +70,9 @@ check-floorplan: $(BUILD)/place.def
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: ci model-test cases-check signoff-function signoff-early check-route
+.PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv
 
-ci: model-test cases-check signoff-function place check-floorplan signoff-early gds check-route check-vt fourstate scan-shift
+ci: model-test cases-check signoff-function place check-floorplan signoff-early gds check-route check-vt fourstate scan-shift ci-equiv
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -85,6 +85,18 @@ signoff-function:
 
 signoff-early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/early
+
+# Prove the routed netlist equal to the RTL. A proof without an answer in
+# its budget fails, unless signoff/pending lists it; a difference always fails.
+ci-equiv: $(BUILD)/final.def
+	@$(MAKE) --no-print-directory equiv > build/equiv.log 2>&1; status=$$?; tail -20 build/equiv.log; \
+	if [ $$status -ne 0 ]; then \
+	    if grep -q "equiv: FAIL, no answer within the budget" build/equiv.log && grep -q "^equiv_routed_netlist " signoff/pending; then \
+	        echo "ci: the equivalence proof has no answer and is listed in signoff/pending"; \
+	    else \
+	        exit 1; \
+	    fi; \
+	fi
 
 # Unrouted nets, loose supply pins, illegal macros, router violations and
 # negative slack of the routed layout, unless signoff/pending lists them
