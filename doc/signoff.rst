@@ -120,6 +120,11 @@ The south group of a copy is clocked 0.8 ps (FF) to 1.2 ps (SS) before the north
 
 Each check was also seen to fail on a bad input: the placed layout without a clock tree (skew 6,802 ps), the placed DEF for the SLVT share (28.5%), a run with no reset at all, a chain length one flop short, the FF view checked as the SS one (223.3 ps), and a pass-through that clears its timing register in reset (41 cycles changed). The pair check fails when the clock tree check has not given the mean register arrival.
 
+Routed layout and equivalence in CI
+-----------------------------------
+
+Two more checks run in CI after the flow. ``make check-route`` reads the routed database and fails on an unrouted signal net, a supply pin off its net, a macro outside the core or in an orientation other than R0 or MY, a router violation, and negative setup or hold slack in the flow's own timing, unless ``signoff/pending`` lists the figure under ``flow_`` and its name. It was seen to fail on the routed layout of run 07 before the pending row existed (setup -0.9 ps). ``make equiv`` proves the netlist written from the routed database equal to the RTL, with ``scan_en`` held at 0 and the scan outputs left out. Only a proof passes. On a netlist copy with one gate changed it fails in 152 s. On the routed netlist it gives no answer within its 900 s budget, because 36 compare points of the PRU gain product stay open, and that item stands in the pending list.
+
 What sign-off covers instead
 ----------------------------
 
