@@ -7,3 +7,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 06,route,2.0,0.0,6.6,0,1088,16998,dbca342 with the flow before d61495e
 07,route,-0.9,-1.1,5.5,0,0,16998,d61495e
 08,signoff,1.9,0.0,6.3,0,0,16858,d61495e
+09,signoff,1.9,0.0,6.3,0,0,16858,d61495e

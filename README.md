@@ -4,13 +4,13 @@ hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulat
 
 <img src="doc/images/layout.png" width="480" alt="routed hibiscus_prc">
 
-**Status: not signed off.** The full design is routed at 680 ps and has had a whole sign-off run in both modes (run 08). Every check passes except the static IR drop, which stands in `signoff/pending` with its figure and cause, beside one figure of the flow's own timing. The sign-off command is `signoff`, which the project needs installed; its last verdict was SIGNOFF FAIL on IR drop, scan port budgets and the missing record, and the last two have since been answered in the configuration.
+**Status: not signed off.** The full design is routed at 680 ps and has had a whole sign-off run in both modes. The last one (run 09) ends SIGNOFF OPEN: 27 checks pass, and the only open check is the static IR drop, which stands in `signoff/pending` with its figure and cause. Two own items stand there too: the equivalence proof of the routed netlist, which gives no answer within its budget while the sign-off command's own equivalence and RTL checks pass, and the flow's own estimate of the setup slack. The sign-off command is `signoff`, which the project needs installed.
 
 The RTL is frozen at commit 3ac56a0 (Specification, RTL freeze).
 
 ## Targets and results
 
-Figures come from the sign-off run of record 08 on the routed layout of commit d61495e, unless the row names another source.
+Figures come from the sign-off runs 08 and 09 on the routed layout of commit d61495e, unless the row names another source.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
