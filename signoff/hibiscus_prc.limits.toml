@@ -43,9 +43,19 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.270]
 
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.270]
+
 # east edge
 [[timing.port]]
 name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.300]
 
@@ -81,3 +91,8 @@ max = 24
 [[goal]]
 figure = "bench_latency_cycles"
 max = 88
+
+# outline at 64% starting utilisation of the frozen netlist, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 26250

@@ -46,15 +46,3 @@ plusargs = ["+test=backoff", "+test=lock_edge", "+test=record_copy"]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# The scan ports sit on the west and east edges beside in_* and out_*, so in
-# functional mode they take the same budgets as the requirements' west input
-# and east output delays.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.270]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.300]
