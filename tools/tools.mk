@@ -32,3 +32,7 @@ simulate_check = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_TH
 
 # The same on a netlist with the kit's cell models, timing left out
 simulate_gates = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify $(1) --top $(2) --seed 1 $(3)
+
+# Two-state simulation of a check bench from a random start state of every
+# register and SRAM word of one module: $(call simulate_random,FILES,TOP,SEED,MODULE,PLUSARGS)
+simulate_random = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4) $(5)
