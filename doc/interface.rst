@@ -312,9 +312,21 @@ The statistics SRAM holds the last 32 records, frame *n* at words 8(n mod 32) + 
      - data
      - bits 25k+24:25k of the 75-bit payload {6'b0, frame number (5 bits), R\ :sub:`f`}
 
-``south_tlm`` in cycle *c* equals ``north_tlm`` in cycle *c* - 2 when bit 33 of that word is 1. A word with bit 33 = 0 is an empty slot: the copy may put its next queued word there, and otherwise forwards it unchanged. The copy never alters a valid word, so copies higher in the column take slots first. The order of a copy's words is fixed. The cycle in which each goes out is not, and depends on the free slots.
+``south_tlm`` in cycle *c* equals ``north_tlm`` in cycle *c* - 2 when bit 33 of that word is 1. A word with bit 33 = 0 is an empty slot: the copy may put its next queued word there, and otherwise forwards it unchanged. The copy never alters a valid word, so copies higher in the column take slots first. The order of a copy's words is fixed. The cycle in which each goes out depends on the free slots and on the copy's send buffer, as follows.
 
-When a frame closes while the record in its history slot (frame *n* - 32) is still queued or part sent, that record's unsent words are lost and event 7 is counted. With eight copies in a column the chain carries 192 words a frame, so every record is sent when the frames last at least 192 cycles (8 vectors at full rate) and the chain has no other traffic.
+In the rules below, *K* is the close cycle of a frame, and a word is taken in cycle *u* when it appears on ``south_tlm`` in cycle *u* + 1.
+
+1. A record closed in cycle *K* is queued in cycle *K* + 13. The copy reads the oldest queued record from the statistics SRAM one feed (three words) a cycle, into a buffer that holds four feeds.
+2. A read in cycle *t* puts its feed into the buffer from cycle *t* + 2. A read is made only when the buffer and the read of the cycle before hold fewer than four feeds together.
+3. Nothing is read in cycles *K* + 3 and *K* + 6 to *K* + 13 of any close, because the SRAM is busy with the loss check and the record write.
+4. One word at a time is on offer. The first buffered word is put on offer in any cycle in which no word is on offer or the word on offer is taken, except cycle *K* + 3 of a close.
+5. A word put on offer in cycle *t* is taken in the first cycle *u* > *t* in which ``north_tlm`` in cycle *u* - 1 is an empty slot.
+
+On a free chain with nothing queued, the record closed in cycle *K* therefore goes out in cycles *K* + 18 to *K* + 41.
+
+When frame *n* closes in cycle *K* while the record in its history slot (frame *n* - 32) is still queued, buffered or on offer, that record loses in cycle *K* + 3 every word that is not taken in that cycle. One event 7 is counted for it in frame *n* + 1, the frame that is current when frame *n* closes. With eight copies in a column the chain carries 192 words a frame, so every record is sent when the frames last at least 192 cycles (8 vectors at full rate) and the chain has no other traffic.
+
+Take a reset in which ``rst_n`` is low in cycles *r* to *e* - 1. The copy takes no word in cycles *r* + 1 to *e* + 2, and it empties its queue, its buffer and its offer at the edge that ends cycle *r* + 3. So a record that is part sent when ``rst_n`` falls has its last word on ``south_tlm`` in cycle *r* + 1 at the latest. Its other words are lost, and no event 7 is counted for them or for the records still queued.
 
 Order where requests meet
 -------------------------

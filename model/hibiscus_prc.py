@@ -338,6 +338,123 @@ def record_words(frame, copy):
     return words
 
 
+@dataclass
+class Close:
+    cycle: int
+    number: int
+    queued: bool
+    words: list
+    counting_frame: Frame
+
+
+class TelemetrySender:
+    """Queue of closed records, feed-word buffer and slot insertion of one copy (Interface, Telemetry)."""
+
+    BUFFER_FEEDS = 4
+    CHECK_STEP = 3
+    WRITE_STEPS = range(6, 14)
+    QUEUE_STEP = 13
+    CLOSE_STEPS = 14
+
+    def __init__(self):
+        self.starting = {}
+        self.sent = []
+        self.lost = []
+        self.south = 0
+        self._clear()
+
+    def _clear(self):
+        self.close = None
+        self.queue = deque()
+        self.read_feed = 0
+        self.reading = None
+        self.buffer = deque()
+        self.part = 0
+        self.offer = None
+        self.loss = None
+
+    def close_frame(self, close):
+        self.starting[close.cycle + 2] = close
+
+    def tick(self, cycle, held, insert_blocked, reset):
+        """Advance one cycle and return the frame that counts a lost record now, if any."""
+        take = self.offer is not None and not held >> 33 & 1 and not insert_blocked
+        self.south = self.offer[1] if take else held
+        if take:
+            self.sent.append((cycle + 1, self.offer[1]))
+
+        loss, self.loss = self.loss, None
+        if reset:
+            self.starting = {key: close for key, close in self.starting.items() if key > cycle}
+            self._clear()
+            return None
+
+        # steps of the close in progress
+        close = self.close
+        step = cycle - close.cycle if close is not None else None
+        check = step == self.CHECK_STEP
+        writing = step in self.WRITE_STEPS
+        number = close.number if close is not None else None
+
+        # the record of the closing frame's history slot loses its unsent words
+        drop_head = check and bool(self.queue) and self.queue[0][0] == number
+        drop_reading = check and self.reading is not None and self.reading[0] == number
+        drop_entries = 0
+        if check:
+            drop_entries = sum(1 for entry in self.buffer if entry[0] == number)
+        drop_offer = check and self.offer is not None and not take and self.offer[0] == number
+        if drop_head or drop_reading or drop_entries or drop_offer:
+            self.loss = close.counting_frame
+            self.lost.append((close.cycle, number))
+
+        # read one feed word of the oldest record while the buffer has room
+        fetch = (bool(self.queue) and not writing and not check
+                 and len(self.buffer) + (self.reading is not None) < self.BUFFER_FEEDS)
+        load = (self.offer is None or take) and bool(self.buffer) and not check
+
+        # next offer
+        if load:
+            entry = self.buffer[0]
+            self.offer = (entry[0], entry[1][self.part])
+        elif take or drop_offer:
+            self.offer = None
+
+        # buffer
+        if check:
+            if drop_entries and self.buffer[0][0] == number:
+                self.part = 0
+            for _ in range(drop_entries):
+                self.buffer.popleft()
+        elif load and self.part == 2:
+            self.buffer.popleft()
+            self.part = 0
+        elif load:
+            self.part += 1
+        if self.reading is not None and not drop_reading:
+            self.buffer.append(self.reading)
+
+        # history read and queue
+        head = self.queue[0] if self.queue else None
+        self.reading = (head[0], head[1][3 * self.read_feed: 3 * self.read_feed + 3]) if fetch else None
+        if drop_head:
+            self.read_feed = 0
+            self.queue.popleft()
+        elif fetch:
+            if self.read_feed == FEEDS - 1:
+                self.queue.popleft()
+            self.read_feed = (self.read_feed + 1) % FEEDS
+        if step == self.QUEUE_STEP and close.queued:
+            self.queue.append((number, close.words))
+
+        # close steps
+        if step is not None and step >= self.CLOSE_STEPS - 1:
+            self.close = None
+        started = self.starting.pop(cycle, None)
+        if started is not None:
+            self.close = started
+        return loss
+
+
 # Cycle model
 
 class Precoder:
@@ -348,6 +465,7 @@ class Precoder:
         self.records = []
         self.tlm_words = []
         self.tlm_resets = []
+        self.telemetry = TelemetrySender()
         self.outputs = {}
         self.north = deque([(0, 0), (0, 0)], maxlen=2)
 
@@ -419,8 +537,10 @@ class Precoder:
                 self.backoffs = update_backoff(frame, self.backoffs)
             enabled = bool(self.registers.telemetry >> 8 & 1)
             copy = self.registers.telemetry & 7
+            words = record_words(frame, copy)
             if enabled:
-                self.tlm_words.extend(record_words(frame, copy))
+                self.tlm_words.extend(words)
+            self.telemetry.close_frame(Close(cycle, frame.number, enabled, words, self.frame))
             self.records.append({
                 "frame": frame.number, "power": list(frame.power),
                 "clips": list(frame.clips), "events": list(frame.events),
@@ -487,6 +607,7 @@ class Precoder:
         cycle = self.cycle
 
         south_tmg, south_tlm = self.north[0]
+        held = self.north[1][1]
         self.north.append((north_tmg, north_tlm))
 
         result = self.outputs.pop(cycle, None)
@@ -497,6 +618,7 @@ class Precoder:
             "out_data": data,
             "south_tmg": south_tmg,
             "south_tlm_passthru": south_tlm,
+            "south_tlm": self.telemetry.south,
         }
 
         if not rst_n:
@@ -509,6 +631,8 @@ class Precoder:
                 f"reset from cycle {self.reset_start} to {cycle - 1} is shorter than 4 cycles")
 
         in_reset = not rst_n or not all(self.reset_pins)
+        insert_blocked = not self.reset_pins[-1] or not self.reset_pins[0]
+        reset_acts = not self.reset_pins[0]
         self.reset_pins.append(rst_n)
 
         if not in_reset and in_valid:
@@ -518,6 +642,11 @@ class Precoder:
                 self._vector_beat(cycle, in_sof, in_data)
         if not in_reset:
             self._close_frames(cycle)
+
+        # telemetry insertion, and event 7 in the frame after the one that closed
+        lost = self.telemetry.tick(cycle, held, insert_blocked, reset_acts)
+        if lost is not None and any(lost is bank for bank in self.banks):
+            count_event(lost, self.events_total, EVENT_LOST)
 
         self.cycle += 1
         return out

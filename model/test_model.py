@@ -37,6 +37,7 @@ class Bench:
     def __init__(self):
         self.model = Precoder()
         self.outputs = {}
+        self.north = {}
         self.idle(5, rst_n=0)
         self.idle(3)
 
@@ -46,6 +47,7 @@ class Bench:
 
     def beat(self, **pins):
         cycle = self.model.cycle
+        pins.setdefault("north_tlm", self.north.get(cycle, 0))
         self.outputs[cycle] = self.model.step(**pins)
         return cycle
 
@@ -285,6 +287,109 @@ def test_frames_and_telemetry():
           f"frame 2 feed 3 payload {payload:#x}")
 
 
+def telemetry_bench(copy=5):
+    bench = Bench()
+    bench.config(reg_word(0x16, 0x100 | copy))
+    bench.load_set(0, identity((16384, 0)), uniform((0, 0)))
+    bench.idle(2)
+    return bench
+
+
+def one_vector_frames(bench, count, spacing):
+    starts = []
+    for _ in range(count):
+        starts.append(bench.vector([(700, -300)] * 8, sof=1))
+        bench.idle(spacing - 1)
+    return starts
+
+
+def test_telemetry_slots():
+    # free chain: the record closed in K goes out in K + 18 to K + 41
+    bench = telemetry_bench()
+    model = bench.model
+    starts = one_vector_frames(bench, 3, 100)
+    bench.idle(60)
+    closes = [record["close"] for record in model.records]
+    check(closes == starts[:3], f"closes {closes}, starts {starts}")
+    cycles = [cycle for cycle, _ in model.telemetry.sent]
+    wanted = [cycle for close in closes for cycle in range(close + 18, close + 42)]
+    check(cycles == wanted, f"free chain: words in {cycles[:3]}..., expected from {wanted[0]}")
+    check([word for _, word in model.telemetry.sent] == model.tlm_words, "words in record order")
+    check(all(bench.outputs[cycle]["south_tlm"] == word for cycle, word in model.telemetry.sent),
+          "south_tlm carries each word in its cycle")
+
+    # every other slot taken: words only where north_tlm two cycles earlier is empty
+    bench = telemetry_bench()
+    model = bench.model
+    for cycle in range(2000):
+        bench.north[cycle] = (cycle % 2) << 33 | cycle
+    starts = one_vector_frames(bench, 3, 100)
+    bench.idle(80)
+    cycles = [cycle for cycle, _ in model.telemetry.sent]
+    check(len(cycles) == 72, f"{len(cycles)} words on a half-busy chain")
+    check(all(not bench.north.get(cycle - 2, 0) >> 33 for cycle in cycles), "words only in empty slots")
+    first = starts[0] + 18
+    check(cycles[:3] == [first + (first % 2), first + (first % 2) + 2, first + (first % 2) + 4],
+          f"half-busy chain: first words in {cycles[:3]}")
+    passed = all(bench.outputs[cycle]["south_tlm"] == bench.north.get(cycle - 2, 0)
+                 for cycle in range(starts[0] + 2, model.cycle) if cycle not in set(cycles))
+    check(passed, "every other cycle passes north_tlm through")
+
+
+def test_record_lost():
+    # a full chain for 33 closes, then free: frame 0's record is lost when frame 32 closes
+    bench = telemetry_bench()
+    model = bench.model
+    starts = one_vector_frames(bench, 2, 50)
+    for cycle in range(starts[1], starts[1] + 50 * 34):
+        bench.north[cycle] = 1 << 33 | cycle
+    starts += one_vector_frames(bench, 34, 50)
+    bench.idle(1400)
+
+    lost = model.telemetry.lost
+    check(len(lost) >= 1 and lost[0][1] == 0, f"lost records {lost}")
+    check(model.events_total[7] == len(lost), f"event 7 counted {model.events_total[7]}")
+    by_frame = {}
+    for record in model.records:
+        by_frame.setdefault(record["frame"], []).append(record)
+    after = by_frame[1][1] if len(by_frame[1]) > 1 else None
+    check(after is not None and after["events"][7] == 1, "the loss counted in frame 33, the next after 32")
+    sent = len(model.telemetry.sent)
+    check(sent == len(model.tlm_words) - 24 * len(lost), f"{sent} words sent, {len(lost)} records lost")
+    check(all(not bench.north.get(cycle - 2, 0) >> 33 for cycle, _ in model.telemetry.sent),
+          "words only in empty slots")
+
+
+def test_record_cut_by_reset():
+    # rst_n falls in K + 28: words go out up to r + 1, the rest is lost without a count
+    bench = telemetry_bench()
+    model = bench.model
+    starts = one_vector_frames(bench, 1, 100)
+    starts.append(bench.vector([(700, -300)] * 8, sof=1))
+    close = model.records[-1]["close"]
+    check(close == starts[1], f"frame 0 closes in {close}")
+    while model.cycle < close + 28:
+        bench.idle(1)
+    reset = model.cycle
+    bench.idle(4, rst_n=0)
+    bench.idle(200)
+    cycles = [cycle for cycle, _ in model.telemetry.sent]
+    cut = [cycle for cycle in cycles if cycle >= close + 18]
+    check(cut == list(range(close + 18, reset + 2)), f"cut record went out in {cut[:1]} to {cut[-1:]}")
+    check(len(cut) == 12, f"{len(cut)} words of the cut record sent")
+
+    # after reset the copy sends only records that close after it, none counting the loss
+    bench.config(reg_word(0x16, 0x106))
+    bench.config(commit_word(0))
+    again = one_vector_frames(bench, 2, 100)
+    bench.idle(60)
+    later = [(cycle, word) for cycle, word in model.telemetry.sent if cycle > reset + 1]
+    check([cycle for cycle, _ in later] == [cycle for start in again for cycle in range(start + 18, start + 42)],
+          "after reset the frame 31 and frame 0 records go out on a free chain")
+    check(all(word >> 30 & 7 == 6 for _, word in later), "copy index written after reset")
+    check(model.events_total[7] == 0 and not model.telemetry.lost, "no event 7 for the cut record")
+
+
 def test_bank_free():
     # frame 0 closes at its vector + 88, and its bank is free 12 cycles later
     for offset, refused in ((LAT + 11, 1), (LAT + 12, 0)):
@@ -349,8 +454,8 @@ def test_speed():
 
 def main():
     tests = [test_seed_table, test_output_rounding, test_overflow, test_clip_magnitude, test_spacing,
-             test_commit_and_stale, test_frames_and_telemetry,
-             test_bank_free, test_reset, test_unknown_coefficients, test_speed]
+             test_commit_and_stale, test_frames_and_telemetry, test_telemetry_slots, test_record_lost,
+             test_record_cut_by_reset, test_bank_free, test_reset, test_unknown_coefficients, test_speed]
     for test in tests:
         before = len(FAILURES)
         print(f"{test.__name__} ...")
