@@ -8,11 +8,9 @@ module hibiscus_prc_tb;
   localparam int EXPECT_DEPTH = 4096;
   localparam int ACCEPT_DEPTH = 4096;
   localparam int TLM_DEPTH = 4096;
-  localparam int RX_DEPTH = 8192;
   localparam int CYCLE_DEPTH = 16384;
   localparam int META_DEPTH = 16;
   localparam int LATENCY = 88;
-  localparam int WORDS_PER_RECORD = 24;
   localparam int MAX_ERRORS = 8;
   localparam logic [31:0] FORMAT_TAG = 32'h4842_3031;
 
@@ -57,7 +55,7 @@ module hibiscus_prc_tb;
   logic [287:0] stim_mem [STIM_DEPTH];
   logic [227:0] expect_mem [EXPECT_DEPTH];
   logic [35:0]  accept_mem [ACCEPT_DEPTH];
-  logic [35:0]  tlm_mem [TLM_DEPTH];
+  logic [67:0]  tlm_mem [TLM_DEPTH];
   logic [31:0]  meta_mem [META_DEPTH];
 
   int unsigned stim_count;
@@ -83,11 +81,12 @@ module hibiscus_prc_tb;
   int unsigned results;
   int unsigned stim_index;
   int unsigned expect_index;
+  int unsigned tlm_index;
   bit          result_due [CYCLE_DEPTH];
 
   // telemetry words inserted by this copy
-  logic [33:0] rx_words [RX_DEPTH];
   int unsigned rx_count;
+  int unsigned event7;
 
   // north history for the two-cycle check
   logic [23:0] tmg_delay [2];
@@ -130,18 +129,6 @@ module hibiscus_prc_tb;
                 seen[24*f +: 12], seen[24*f + 12 +: 12],
                 wanted[24*f +: 12], wanted[24*f + 12 +: 12])};
     return text;
-  endfunction
-
-  // feed and part of a telemetry word
-  function automatic int word_slot(logic [33:0] word);
-    return int'(word[29:27]) * 3 + int'(word[26:25]);
-  endfunction
-
-  // mask the event 7 count, which is carried in part 2 of feed 7
-  function automatic logic [33:0] tlm_mask(logic [33:0] word);
-    if (word_slot(word) == 7 * 3 + 2)
-      return word & ~34'h0_0000_3FC0;
-    return word;
   endfunction
 
   function automatic bit file_exists(string name);
@@ -221,93 +208,42 @@ module hibiscus_prc_tb;
     end
   endtask
 
-  // south buses against north two cycles earlier
+  // south buses against north two cycles earlier, with this copy's words in their cycles
   task automatic check_chain(int unsigned at);
     logic [23:0] tmg_then = tmg_delay[1];
     logic [33:0] tlm_then = tlm_delay[1];
+    logic [33:0] tlm_want = tlm_then;
+    bit          insert = 1'b0;
+
+    if (tlm_index < tlm_count && tlm_mem[tlm_index][67:36] <= at) begin
+      if (tlm_mem[tlm_index][67:36] < at)
+        fail($sformatf("tlm.hex line %0d is out of order", tlm_index));
+      insert = 1'b1;
+      tlm_want = tlm_mem[tlm_index][33:0];
+      tlm_index++;
+    end
 
     if (at >= 2) begin
       if (south_tmg !== tmg_then)
         error($sformatf("south_tmg %h, north_tmg two cycles earlier %h", south_tmg, tmg_then));
-      if (tlm_then[33] === 1'b1) begin
-        if (south_tlm !== tlm_then)
+      if (at >= tlm_from && south_tlm !== tlm_want) begin
+        if (insert)
+          error($sformatf("south_tlm %h, expected this copy's word %h", south_tlm, tlm_want));
+        else if (tlm_then[33] === 1'b1)
           error($sformatf("south_tlm %h altered a valid word %h", south_tlm, tlm_then));
-      end else if (south_tlm !== tlm_then && at >= tlm_from) begin
-        if (south_tlm[33] !== 1'b1)
-          error($sformatf("south_tlm %h altered an empty slot %h", south_tlm, tlm_then));
-        else if (rx_count < RX_DEPTH) begin
-          rx_words[rx_count] = south_tlm;
-          rx_count++;
-        end
+        else
+          error($sformatf("south_tlm %h in an empty slot %h where no word of this copy is due",
+                          south_tlm, tlm_then));
+      end else if (insert) begin
+        rx_count++;
+        if (tlm_want[29:25] == 5'b111_10)
+          event7 += int'(tlm_want[13:6]);
       end
     end
     tmg_delay[1] = tmg_delay[0];
     tlm_delay[1] = tlm_delay[0];
     tmg_delay[0] = north_tmg;
     tlm_delay[0] = north_tlm;
-  endtask
-
-  // received records against the model's, losses against event 7
-  task automatic check_telemetry();
-    int unsigned records = tlm_count / WORDS_PER_RECORD;
-    int unsigned next_record = 0;
-    int unsigned losses = 0;
-    int unsigned event7 = 0;
-    int unsigned segments = 0;
-    int unsigned index = 0;
-
-    if (tlm_count % WORDS_PER_RECORD != 0) begin
-      fail($sformatf("tlm.hex holds %0d words, not whole records", tlm_count));
-      return;
-    end
-
-    for (int unsigned k = 0; k < rx_count; k++)
-      if (word_slot(rx_words[k]) == 7 * 3 + 2)
-        event7 += int'(rx_words[k][13:6]);
-
-    // split into records, each cut short at most
-    while (index < rx_count) begin
-      int unsigned length = 1;
-      int found = -1;
-      if (word_slot(rx_words[index]) != 0) begin
-        error($sformatf("telemetry word %0d (%h) does not start a record", index, rx_words[index]));
-        return;
-      end
-      while (index + length < rx_count && length < WORDS_PER_RECORD
-             && word_slot(rx_words[index + length]) == length)
-        length++;
-      for (int unsigned record = next_record; record < records && found < 0; record++) begin
-        bit same = 1'b1;
-        for (int unsigned w = 0; w < length; w++)
-          if (tlm_mask(rx_words[index + w]) !== tlm_mask(tlm_mem[record * WORDS_PER_RECORD + w][33:0]))
-            same = 1'b0;
-        if (same)
-          found = int'(record);
-      end
-      if (found < 0) begin
-        error($sformatf("telemetry record from word %0d (%h) matches no expected record from %0d on",
-                        index, rx_words[index], next_record));
-        for (int unsigned w = 0; w < length && next_record < records; w++)
-          if (tlm_mask(rx_words[index + w]) !== tlm_mask(tlm_mem[next_record * WORDS_PER_RECORD + w][33:0]))
-            $display("  word %0d: %h, record %0d expects %h", w, rx_words[index + w], next_record,
-                     tlm_mem[next_record * WORDS_PER_RECORD + w][33:0]);
-        return;
-      end
-      losses += int'(found) - next_record;
-      if (length < WORDS_PER_RECORD)
-        losses++;
-      next_record = found + 1;
-      index += length;
-      segments++;
-    end
-    losses += records - next_record;
-
-    $display("telemetry: %0d words in %0d records received, %0d expected, %0d lost, event 7 count %0d",
-             rx_count, segments, records, losses, event7);
-    if (rx_count >= RX_DEPTH)
-      error("telemetry capture overflowed");
-    if (losses != event7)
-      error($sformatf("%0d telemetry records missing or cut short, but event 7 counts %0d", losses, event7));
   endtask
 
   // clock from +period_ns
@@ -433,7 +369,9 @@ module hibiscus_prc_tb;
 
     if (expect_index != expect_count)
       error($sformatf("%0d expected results lie past the run", expect_count - expect_index));
-    check_telemetry();
+    if (tlm_index != tlm_count)
+      error($sformatf("%0d expected telemetry words lie past the run", tlm_count - tlm_index));
+    $display("telemetry: %0d words inserted in their cycles, event 7 count %0d", rx_count, event7);
 
     // figures
     $display("FIGURE cycles %0d", cycle);
@@ -463,7 +401,9 @@ module hibiscus_prc_tb;
     results = 0;
     stim_index = 0;
     expect_index = 0;
+    tlm_index = 0;
     rx_count = 0;
+    event7 = 0;
     beat_head = 0;
     beat_tail = 0;
     latency_max = 0;

@@ -11,7 +11,8 @@
 #               out_sof and out_data are 0 in every other cycle.
 #   accept.hex  cycle (8), flags (1) of every accepted vector beat. Flag 1 means
 #               that its result is due 88 cycles later (no reset cut it).
-#   tlm.hex     this copy's telemetry words in order (9).
+#   tlm.hex     cycle (8), word (9) of every telemetry word that this copy puts on
+#               south_tlm. In every other cycle south_tlm is north_tlm two cycles earlier.
 #   meta.hex    format tag, then the counts and cycles listed in META_FIELDS.
 
 import argparse
@@ -254,6 +255,9 @@ class Case:
                 raise AssertionError(f"{self.name}: model output without out_valid in {cycle}")
             if cycle >= 2 and (out["south_tmg"], out["south_tlm_passthru"]) != north_seen[0]:
                 raise AssertionError(f"{self.name}: model pass-through differs in {cycle}")
+            if out["south_tlm"] != out["south_tlm_passthru"] and (
+                    out["south_tlm_passthru"] >> 33 or (cycle, out["south_tlm"]) not in model.telemetry.sent[-2:]):
+                raise AssertionError(f"{self.name}: model inserts a word outside an empty slot in {cycle}")
             north_seen = [north_seen[1], (tmg, tlm)]
         self.cycles = end
 
@@ -290,13 +294,13 @@ class Case:
         folder.mkdir(parents=True, exist_ok=True)
         first_reset = min(self.reset_low)
         meta = [FORMAT_TAG, len(self.lines), self.cycles, len(self.results), len(self.accepts),
-                len(self.model.tlm_words), first_reset + 4, first_reset + 6, self.options,
+                len(self.model.telemetry.sent), first_reset + 4, first_reset + 2, self.options,
                 self.window[0], self.window[1]]
         files = {
             "stim.hex": self.lines,
             "expect.hex": [f"{cycle:08x}_{sof:x}_{data:048x}" for cycle, sof, data in self.results],
             "accept.hex": [f"{cycle:08x}_{due:x}" for cycle, due in self.accepts],
-            "tlm.hex": [f"{word:09x}" for word in self.model.tlm_words],
+            "tlm.hex": [f"{cycle:08x}_{word:09x}" for cycle, word in self.model.telemetry.sent],
             "meta.hex": [f"{value:08x} // {name}"
                          for value, name in zip(meta, ("format tag",) + META_FIELDS)],
         }
@@ -307,8 +311,8 @@ class Case:
     def summary(self):
         events = self.model.events_total
         return (f"{self.name}: {self.cycles} cycles, {len(self.accepts)} vectors accepted, "
-                f"{len(self.results)} results, {len(self.model.tlm_words) // 24} records, "
-                f"events {events}")
+                f"{len(self.results)} results, {len(self.model.tlm_words) // 24} records queued, "
+                f"{len(self.model.telemetry.sent)} telemetry words sent, events {events}")
 
 
 # Common steps
@@ -1098,10 +1102,18 @@ def generate(folder, only=None):
         print(case.summary(), flush=True)
 
 
+def case_names():
+    return [make.__name__.removeprefix("case_") for make in CASES]
+
+
+def hex_files(folder):
+    return {path.relative_to(folder) for name in case_names() for path in (folder / name).glob("*.hex")}
+
+
 def compare(fresh, committed):
     differences = []
-    fresh_files = {path.relative_to(fresh) for path in fresh.rglob("*.hex")}
-    committed_files = {path.relative_to(committed) for path in committed.rglob("*.hex")}
+    fresh_files = hex_files(fresh)
+    committed_files = hex_files(committed)
     for name in sorted(fresh_files | committed_files):
         if name not in committed_files:
             differences.append(f"missing in tests/cases: {name}")
@@ -1120,8 +1132,9 @@ def main():
     args = parser.parse_args()
 
     if not args.check:
-        if not args.only and CASES_DIR.exists():
-            shutil.rmtree(CASES_DIR)
+        for name in case_names():
+            if (CASES_DIR / name).exists() and args.only in (None, name):
+                shutil.rmtree(CASES_DIR / name)
         generate(CASES_DIR, args.only)
         return 0
 
