@@ -483,11 +483,15 @@ def case_frames():
         gains = [(REG_GAIN + f, rng.randint(0x6800, 0x8000)) for f in range(8)]
         case.registers([(REG_THRESHOLD + f, threshold) for f in range(8)] + gains,
                        at=beats[k - 1] + 1)
+
+    # then eight frames whose backoff gains floor at odd values, once frame 7's bank is free
+    floors = backoff_frames(case, beats[-1] + 96, beats[-1] + 1)
     case.tail = 200
 
     model = case.run()
     accepted = model.accepted
-    case.expect([entry[0] for entry in accepted] == beats, "every vector accepted")
+    case.expect([entry[0] for entry in accepted] == beats + floors, "every vector accepted")
+    check_backoff_frames(case, floors)
     for k in (3, 9, 15, 21, 27):
         case.expect((accepted[k - 1][2], accepted[k][2]) == (16, 0), f"waits at boundary {k}")
 
@@ -915,15 +919,11 @@ def case_mixed():
     return case
 
 
-def case_backoff():
-    case = Case("backoff", 1013)
+def backoff_frames(case, first, settings_at):
+    """Place eight frames of 4 vectors from cycle first whose backoff gains floor at odd values."""
     rng = case.rng
-    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 2)] + frame_registers(rng))
-    case.load_set(0, precoding_matrix(rng), feedback_matrix(rng))
 
-    # eight frames of 4 vectors at full rate, of samples off the constellations,
-    # so that one unit of a gain moves some rounding
-    first = first_beat(case, case.cursor + 2, wait=3)
+    # samples off the constellations, so that one unit of a gain moves some rounding
     beats = [first + k * PERIOD for k in range(32)]
     for k, cycle in enumerate(beats):
         samples = [(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(8)]
@@ -943,20 +943,22 @@ def case_backoff():
         4: floor_zero + low,
         5: [(REG_CLIP_BUDGET, 0xFFFF), (REG_STEP_UP, 0x0300), (REG_BACKOFF_MIN, 0x2000)] + high,
     }
-    case.registers(settings[0], at=case.cursor)
+    case.registers(settings[0], at=settings_at)
     for frame, values in settings.items():
         if frame:
             case.registers(values, at=beats[4 * frame - 1] + 1)
-    case.tail = 150
+    return beats
 
-    model = case.run()
-    case.expect([entry[0] for entry in model.accepted] == beats, "every vector accepted")
+
+def check_backoff_frames(case, beats):
+    """Check the gains of the frames that backoff_frames placed, and that they show in the outputs."""
     gains = {number: case.frame_of[beats[4 * number]].backoff for number in range(8)}
-    case.expect(gains[3] == [0x5F01] * 8, f"frame 3 gains {[hex(b) for b in gains[3]]}")
-    case.expect(gains[4] == [0x6101] * 8, f"frame 4 gains {[hex(b) for b in gains[4]]}")
-    case.expect(gains[6] == [0x4B03] * 8, f"frame 6 gains {[hex(b) for b in gains[6]]}")
-    case.expect(gains[7] == [0x4E03] * 8, f"frame 7 gains {[hex(b) for b in gains[7]]}")
-    case.expect(case.frame_of[beats[12]].gain[5] == 0xC000, "gain above 1.0 in frame 3")
+    base = case.frame_of[beats[0]].number
+    case.expect(gains[3] == [0x5F01] * 8, f"frame {base + 3} gains {[hex(b) for b in gains[3]]}")
+    case.expect(gains[4] == [0x6101] * 8, f"frame {base + 4} gains {[hex(b) for b in gains[4]]}")
+    case.expect(gains[6] == [0x4B03] * 8, f"frame {base + 6} gains {[hex(b) for b in gains[6]]}")
+    case.expect(gains[7] == [0x4E03] * 8, f"frame {base + 7} gains {[hex(b) for b in gains[7]]}")
+    case.expect(case.frame_of[beats[12]].gain[5] == 0xC000, f"gain above 1.0 in frame {base + 3}")
 
     # the low bit of the floor and bit 8 of beam 2 each show in the outputs
     for number, mask in ((3, [1] * 8), (4, [0, 0, 0x100, 0, 0, 0, 0, 0]), (6, [1] * 8)):
@@ -965,7 +967,23 @@ def case_backoff():
             frame = copy.copy(case.frame_of[beat])
             frame.backoff = [b ^ m for b, m in zip(frame.backoff, mask)]
             changed.append(case.precode_with(beat, frame, 0) != case.result_of(beat))
-        case.expect(any(changed), f"frame {number} gains do not show in the outputs")
+        case.expect(any(changed), f"frame {base + number} gains do not show in the outputs")
+
+
+def case_backoff():
+    case = Case("backoff", 1013)
+    rng = case.rng
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 2)] + frame_registers(rng))
+    case.load_set(0, precoding_matrix(rng), feedback_matrix(rng))
+
+    # eight frames of 4 vectors at full rate
+    first = first_beat(case, case.cursor + 2, wait=3)
+    beats = backoff_frames(case, first, case.cursor)
+    case.tail = 150
+
+    model = case.run()
+    case.expect([entry[0] for entry in model.accepted] == beats, "every vector accepted")
+    check_backoff_frames(case, beats)
     return case
 
 
