@@ -263,10 +263,10 @@ module reset_tb;
   endtask
 
   // Pass the telemetry stream over every reset that acted before this cycle.
-  // Words queued before a reset may go out up to cycle r + 5 and are lost
+  // Words queued before a reset may go out up to cycle r + 1 and are lost
   // after it without a count.
   task automatic pass_resets(int unsigned at);
-    while (next_reset < reset_count && at >= reset_start(next_reset) + 6) begin
+    while (next_reset < reset_count && at >= reset_start(next_reset) + 2) begin
       int unsigned queued = reset_queued(next_reset);
       int unsigned lost = queued > tlm_position ? queued - tlm_position : 0;
       bit must_cut = reset_mem[next_reset][0];
@@ -299,7 +299,10 @@ module reset_tb;
       end else if (south_tlm !== tlm_then) begin
         if (south_tlm[33] !== 1'b1)
           error($sformatf("south_tlm %h altered the empty slot %h", south_tlm, tlm_then));
-        else if (at >= reset_start(0) + 6) begin
+        else if (at >= reset_start(0) + 2) begin
+          for (int unsigned k = 0; k < reset_count; k++)
+            if (at >= reset_start(k) + 2 && at <= reset_end(k) + 3)
+              error($sformatf("telemetry word %h inserted while reset %0d holds the copy", south_tlm, k));
           pass_resets(at);
           tlm_inserted++;
           if (tlm_position >= tlm_count)
