@@ -801,7 +801,14 @@ def case_telemetry():
 
     # chain free again: two full frames, time to drain, and a last start
     again = vector_train(case, free + 10, 16, source)
-    case.vector(again[-1] + 900, source.vector(), 1)
+    cut_close = case.vector(again[-1] + 900, source.vector(), 1)
+
+    # rst_n falls when 12 words of that frame's record are out, then frames on copy 6
+    reset_start = cut_close + 28
+    end_of_reset = case.reset(reset_start, 4)
+    case.registers([(REG_TELEMETRY, TELEMETRY_ON | 6)], at=end_of_reset)
+    case.config(commit_word(0))
+    after = [case.vector(case.cursor + 10 + 100 * k, source.vector(), 1) for k in range(3)]
     case.tail = 250
 
     model = case.run()
@@ -812,6 +819,19 @@ def case_telemetry():
     case.expect(records == len(model.records), "every record queued")
     copies = {record["frame"]: (record["close"], record["copy"]) for record in model.records[:3]}
     case.expect(copies[0] == (first_close, 2) and copies[1][1] == 5, f"copy index at the close {copies}")
+    case.expect(len(model.telemetry.lost) == 6, f"records lost on the full chain {model.telemetry.lost}")
+
+    # the cut record goes out up to r + 1, and nothing more until the records after reset
+    sent = [cycle for cycle, _ in model.telemetry.sent if cycle >= cut_close]
+    cut = [cycle for cycle in sent if cycle < after[0]]
+    case.expect(cut == list(range(cut_close + 18, reset_start + 2)), f"cut record sent in {cut}")
+    later = [cycle for cycle in sent if cycle >= after[0]]
+    case.expect(later == [cycle for start in after for cycle in range(start + 18, start + 42)],
+                "records after reset on a free chain")
+    renewed = [record for record in model.records if record["close"] > reset_start]
+    case.expect([record["frame"] for record in renewed] == [31, 0, 1]
+                and all(record["events"][7] == 0 and record["copy"] == 6 for record in renewed),
+                f"records after reset {renewed}")
     return case
 
 
