@@ -300,8 +300,8 @@ def case_traffic(length):
 
     # Frame 2 closes 88 cycles after its last vector, since frame 3 has
     # started by then. The reset ends 125 cycles after that vector, so it acts
-    # about 36 cycles into the record, and the 36-cycle gap puts a result in
-    # the last reset cycle.
+    # about 36 cycles after the close while the record is on the chain, and
+    # the 36-cycle gap puts a result in the last reset cycle.
     last = beats[-1]
     beats += [case.vector(last + 36 + PERIOD * k, int(k == 0)) for k in range(4)]
     end = last + 125
