@@ -1,0 +1,64 @@
+Hand-off views
+==============
+
+hibiscus_prc is delivered to the modulator chip as one hard macro. ``make handoff`` writes its views from the routed layout into ``build/handoff``, with this page as the folder's ``README.rst``. Every file describes the same layout, and the outline, pins and obstructions are those of ``hibiscus_prc.lef``. The Integration notes tell you how to place, clock, power and test the copies in the column.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``hibiscus_prc.gds``
+     - layout, with the standard cells as instances and the SRAMs as empty cells of the kit's names
+   * - ``hibiscus_prc.lef``
+     - abstract with the signal pins, the VDD and VSS pins on M7, and obstructions on M1 to M7
+   * - ``hibiscus_prc_ss.lib``, ``hibiscus_prc_tt.lib``, ``hibiscus_prc_ff.lib``
+     - timing views, each written in a session of its own corner
+   * - ``hibiscus_prc.v``
+     - routed netlist
+   * - ``hibiscus_prc_ss.spef``, ``hibiscus_prc_tt.spef``, ``hibiscus_prc_ff.spef``
+     - parasitics of the routed netlist for each corner
+   * - ``hibiscus_prc.func.sdc``, ``hibiscus_prc.shift.sdc``
+     - the block's constraints in functional and scan shift mode
+   * - ``hibiscus_prc.pins.csv``
+     - edge, order, layer and offset of every signal pin
+
+Timing the block
+----------------
+
+At the chip you time the copies through the Liberty views. To time one copy on its own, read the cell libraries of one corner, the netlist, the SPEF file of that corner and the SDC file of the mode. The constraints hold only resolved values and source nothing, so they need no file of the block's flow. They keep the clock, its uncertainty, the propagated clock tree, the case analysis of ``scan_en``, the port budgets, the port driver and load, and the derates of the sign-off.
+
+The port budgets count from the clock arrival at one register of the netlist, named in the header of each SDC file. That register lies within 0.1 ps of the mean register arrival at SS, TT and FF, and the header gives both figures for every corner. The port driver names the cell ``BUFx4_ASAP7_75t_R`` and no library, so it takes the cell from the corner that you load. You must therefore read the kit's RVT buffer library of that corner too.
+
+The kit's extraction rules for ASAP7 hold a single model, so no separate maximum and minimum RC corners exist. The three SPEF files carry the same extraction, made as the sign-off made it, with the via resistance of the kit's RC settings. SS, TT and FF differ only in the cell libraries.
+
+Abstract and pins
+-----------------
+
+The obstructions cover the whole block on every layer from M1 to M7, including the pin shapes, as OpenROAD's abstract writer draws them. Every signal pin touches the block's edge, so your router reaches it from outside the block. M8 and M9 are free for your power grid.
+
+``hibiscus_prc.pins.csv`` gives each pin's offset from the block's lower left corner, along the edge that the pin lies on, to the centre of the pin. The south pins have the offsets, layers and widths of the north pins of the same name, so the copies abut without wires.
+
+Checks
+------
+
+``make handoff`` stops when one of these checks fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Passes when
+   * - Abstract
+     - the LEF has the die's size and origin, every pin of the DEF with the same layer and shape, the north and south pins at identical x, VDD and VSS on M7 only, and no opening in the obstructions of M1 to M7 farther than one routing pitch from a pin of that layer
+   * - Pin order
+     - the pin file matches the final DEF row by row, and so does the committed ``doc/pin_order.csv``
+   * - Constraints
+     - each SDC file names no local path, sources no file, uses no variable and runs only constraint commands, the case analysis has its reason above it, and the written constraints give every port the slack of the project's constraints at SS, TT and FF within 0.01 ps
+   * - Parasitics
+     - the kit's extraction rules hold exactly one model
