@@ -145,7 +145,7 @@ def main():
         for fault in faults[:20]:
             print(f"pin_order: {fault}")
         if faults:
-            print(f"pin_order: FAIL {csv_path}, {len(faults)} row{'s' if len(faults) > 1 else ''} differ from {args.def_file}")
+            print(f"pin_order: FAIL {csv_path} differs from {args.def_file} in {len(faults)} of its pins")
             failed = True
         else:
             print(f"pin_order: PASS {csv_path} matches {args.def_file}, {len(rows)} pins")
