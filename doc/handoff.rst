@@ -39,7 +39,7 @@ The kit's extraction rules for ASAP7 hold a single model, so no separate maximum
 Abstract and pins
 -----------------
 
-The obstructions cover the whole block on every layer from M1 to M7, including the pin shapes, as OpenROAD's abstract writer draws them. Every signal pin touches the block's edge, so your router reaches it from outside the block. M8 and M9 are free for your power grid.
+The obstructions cover the whole block on every layer from M1 to M7, including the pin shapes, as OpenROAD's abstract writer draws them. Every signal pin touches the block's edge, so your router reaches it along its layer from outside the block. The kit's SRAM abstracts are drawn the same way, and the block's own router reaches their pins like that. M8 and M9 are free for your power grid.
 
 ``hibiscus_prc.pins.csv`` gives each pin's offset from the block's lower left corner, along the edge that the pin lies on, to the centre of the pin. The south pins have the offsets, layers and widths of the north pins of the same name, so the copies abut without wires.
 

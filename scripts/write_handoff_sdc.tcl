@@ -199,7 +199,9 @@ if {$phase eq "check"} {
             }
             if {$gap > 0.01} {
                 incr gaps
-                puts "write_handoff_sdc: $kind $name slack $a ps from the project's constraints, $b ps from the written ones"
+                if {$gaps <= 20} {
+                    puts "write_handoff_sdc: $kind $name slack $a ps from the project's constraints, $b ps from the written ones"
+                }
             }
         }
     }
