@@ -41,6 +41,9 @@ proc sdc_faults {path} {
         if {[regexp {(/opt/|/work/|/var/|/home/|/tmp/|/root/|/usr/|~/|\.\./|(^|[^A-Za-z0-9_.])build/)} $line match]} {
             lappend faults "$where names a local path ([string trim $match])"
         }
+        if {[regexp {\.lib\y|_(SS|TT|FF)_nldm} $line match]} {
+            lappend faults "$where names a corner's library ($match)"
+        }
         if {$line eq "" || [string index $line 0] eq "#"} {
             set previous $line
             continue
@@ -102,7 +105,7 @@ proc check_files {paths} {
     set failed 0
     foreach path $paths {
         set faults [sdc_faults $path]
-        foreach fault $faults {
+        foreach fault [lrange $faults 0 19] {
             puts "check_handoff_sdc: $fault"
         }
         if {[llength $faults]} {
