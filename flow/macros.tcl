@@ -93,12 +93,13 @@ proc place_sram {inst x y orient} {
 }
 
 # Stack a column of SRAMs centred on the core's height, and block the
-# narrow gaps between them and beyond its ends, so no cell is trapped there
+# narrow gaps between them and beyond its ends, so no cell is trapped there.
+# Stacked SRAMs share one halo, as the blocked gap between them holds no cell.
 proc place_column {insts x orient} {
-    global core_bottom core_top macro_halo grid_y dbu
+    global core_bottom core_top macro_halo stack_gap grid_y dbu
     set heights [lmap inst $insts { expr {[[$inst getMaster] getHeight] / double($dbu)} }]
     set width [expr {[[[lindex $insts 0] getMaster] getWidth] / double($dbu)}]
-    set gap [expr {2 * $macro_halo}]
+    set gap $stack_gap
 
     # Stack from 0 on the grid, then centre the stack
     set offsets {}
@@ -134,13 +135,13 @@ proc place_column {insts x orient} {
 # Fill columns of SRAMs from x, inwards by step (1 east, -1 west), and
 # return the inner edge of the band
 proc place_band {insts x step orient} {
-    global core_bottom core_top macro_halo column_gap grid_x dbu
+    global core_bottom core_top macro_halo stack_gap column_gap grid_x dbu
     set room [expr {$core_top - $core_bottom}]
     set column {}
     set used 0.0
     foreach inst $insts {
         set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-        if {[llength $column] && $used + 2 * $macro_halo + $height > $room} {
+        if {[llength $column] && $used + $stack_gap + $height > $room} {
             set x [place_band_column $column $x $step $orient]
             set column {}
             set used 0.0
@@ -149,7 +150,7 @@ proc place_band {insts x step orient} {
             error "macros: [$inst getName] is taller than the core"
         }
         lappend column $inst
-        set used [expr {$used + $height + ([llength $column] > 1 ? 2 * $macro_halo : 0)}]
+        set used [expr {$used + $height + ([llength $column] > 1 ? $stack_gap : 0)}]
     }
     return [place_band_column $column $x $step $orient]
 }
