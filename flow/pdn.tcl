@@ -74,7 +74,8 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Core grid: rails on M1 and M2, straps on M5 and M6, and M7 straps as the
-# block's supply pins
+# block's supply pins. The M7 straps run on over the SRAMs, so that the
+# chip's M8 feeds reach each SRAM from above.
 define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -88,13 +89,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The kit's default V6 arrays stand closer than its spacing rule allows.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
-# SRAM grid: M5 straps across the M4 supply pins, and one M7 pair over each
+# SRAM grid: M5 straps across the M4 supply pins, joined to the core's M6
+# straps, which run on over the SRAMs with the M7 straps
 define_pdn_grid -name sram -macro -cells [join $macro_masters |] -halo $sram_grid_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 0.54
-add_pdn_stripe -grid sram -layer M7 -width $m7_width -spacing 0.544 -pitch $sram_m7_pitch -offset 1.0 -number_of_straps 2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
 

@@ -30,13 +30,13 @@ set netlist $build_dir/synth/hibiscus_prc.v
 set sdc_file constraints/hibiscus_prc.func.sdc
 
 # Floorplan
-# The core holds the first full synthesis at 64%, in a 2:1 die (Physical
-# design, Floorplan). Widths are whole multiples of 0.432 um and heights of
-# 2.16 um, so rows, sites and SRAM pins all fall on their grids.
+# The core holds the frozen netlist at 64%, in a 2:1 die (Physical design,
+# Floorplan). Widths are whole multiples of 0.432 um and heights of 2.16 um,
+# so rows, sites and SRAM pins all fall on their grids.
 set site asap7sc7p5t
 set planned_utilisation 64.0
-set core_width 228.96
-set core_height 112.32
+set core_width 224.64
+set core_height 110.16
 set core_margin 2.16
 
 # Routing
@@ -46,6 +46,7 @@ set max_routing_layer M7
 # Macros
 set macro_halo 2.16
 set macro_pin_halo 4.32
+set stack_gap 2.16
 set west_channel 12.96
 set east_channel 12.96
 set column_gap 8.64
@@ -63,10 +64,9 @@ set row_min_width 4.32
 set sram_grid_halo 1.08
 set m5_pitch 4.32
 set m6_pitch 4.32
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m7_width 0.544
 set sram_m5_pitch 2.16
-set sram_m7_pitch 3.24
 set v6_cut_pitch {0.34 0.08}
 
 # Scan
