@@ -16,16 +16,49 @@ set db [ord::get_db]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Collect the scan flops and the scan ports
+# Collect the scan flops with their clock branch: the net on the clock pin,
+# which is a clock gate's output for a gated register and clk for the rest
 set flops {}
+set sizes [dict create]
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
+        set branch [[[$inst findITerm CLK] getNet] getName]
+        lappend flops [list $inst $x $y $branch]
+        dict incr sizes $branch
     }
 }
 if {[llength $flops] == 0} {
     error "stitch: no scan flops in the placed design"
+}
+puts "stitch: [llength $flops] scan flops on [dict size $sizes] clock branches"
+
+# Split a branch larger than a chain into horizontal bands, since its tree
+# has leaves of its own in each part of the core anyway
+set band_size [expr {[llength $flops] / $scan_chains}]
+set core [$block getCoreArea]
+set band_height [expr {([$core yMax] - [$core yMin]) / $scan_chains + 1}]
+set branches [dict create]
+set flops [lmap flop $flops {
+    lassign $flop inst x y branch
+    if {[dict get $sizes $branch] > $band_size} {
+        set branch "$branch/[expr {($y - [$core yMin]) / $band_height}]"
+    }
+    dict lappend branches $branch [list $x $y]
+    list $inst $x $y $branch
+}]
+puts "stitch: [dict size $branches] groups after splitting the large branches"
+
+# Find each branch's centre
+set centres [dict create]
+dict for {branch places} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+        incr sum_x [lindex $place 0]
+        incr sum_y [lindex $place 1]
+    }
+    dict set centres $branch [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
 }
 
 proc port_y {name} {
@@ -43,34 +76,58 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set chains [lsort -integer -index 1 $chains]
 
-# Cut the flops into bands of equal count from south to north, and give
-# the southmost band to the chain whose scan_in pin lies furthest south
-set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
-set count [llength $flops]
+# Shift paths between clock branches need hold buffers, because the branches'
+# arrivals differ by the tree's skew. Keep each branch together: sort the
+# flops by their branch's centre from south to north and cut them into bands
+# of equal count, one a chain, so a branch splits at most at a band's edge.
+set keyed {}
+foreach flop $flops {
+    lassign [dict get $centres [lindex $flop 3]] centre_x centre_y
+    lappend keyed [list {*}$flop $centre_x $centre_y]
+}
+set keyed [lsort -integer -index 2 $keyed]
+set keyed [lsort -integer -index 1 $keyed]
+set keyed [lsort -dictionary -index 3 $keyed]
+set keyed [lsort -integer -index 4 $keyed]
+set keyed [lsort -integer -index 5 $keyed]
+set count [llength $keyed]
 set column_width [expr {round($scan_column_width * [$block getDbUnitsPerMicron])}]
 set orders {}
+set crossings 0
 for {set band 0} {$band < $scan_chains} {incr band} {
     set first [expr {$band * $count / $scan_chains}]
     set last [expr {($band + 1) * $count / $scan_chains - 1}]
-    set members [lrange $flops $first $last]
 
-    # Snake through columns from west to east, up one column and down the next
-    set columns [dict create]
-    foreach flop $members {
-        dict lappend columns [expr {[lindex $flop 1] / $column_width}] $flop
+    # Order the band's branches from west to east by their centres
+    set groups [dict create]
+    foreach flop [lrange $keyed $first $last] {
+        dict lappend groups [lindex $flop 3] $flop
     }
+    set group_order [lsort -integer -index 1 [lmap branch [dict keys $groups] {
+        list $branch [lindex [dict get $centres $branch] 0]
+    }]]
+
+    # Snake through each branch's flops by columns, up one and down the next
     set order {}
     set upward 1
-    foreach column [lsort -integer [dict keys $columns]] {
-        set sorted [lsort -integer -index 2 [dict get $columns $column]]
-        if {!$upward} {
-            set sorted [lreverse $sorted]
+    foreach entry $group_order {
+        set columns [dict create]
+        foreach flop [dict get $groups [lindex $entry 0]] {
+            dict lappend columns [expr {[lindex $flop 1] / $column_width}] $flop
         }
-        lappend order {*}[lmap flop $sorted { lindex $flop 0 }]
-        set upward [expr {!$upward}]
+        foreach column [lsort -integer [dict keys $columns]] {
+            set sorted [lsort -integer -index 2 [dict get $columns $column]]
+            if {!$upward} {
+                set sorted [lreverse $sorted]
+            }
+            lappend order {*}[lmap flop $sorted { lindex $flop 0 }]
+            set upward [expr {!$upward}]
+        }
     }
+    incr crossings [expr {[dict size $groups] - 1}]
     dict set orders [lindex $chains $band 0] $order
 }
+puts "stitch: $crossings shift paths cross from one clock branch to another"
 
 # Take the ties off the scan outputs
 foreach chain [dict keys $orders] {
