@@ -65,14 +65,67 @@ $(BUILD)/place.def: $(STAMPS)/place.sum
 check-floorplan: $(BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl
 
-# Continuous integration: model, cases, the function checks of sign-off,
-# the flow as far as it reaches, the early sign-off and the floorplan rules
+# Continuous integration: model, cases, reset runs, the function checks of
+# sign-off, the flow as far as it reaches, the early sign-off, the floorplan
+# and routing rules, the own checks and the equivalence proof. Every step
+# runs even after a failure, so the log shows each result.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_CHECKS = lock,design,bench,mutants,coverage
+CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
+    gds feeds check-route check-vt fourstate scan-shift ci-equiv
 
-.PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv
+.PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 
-ci: model-test cases-check signoff-function place check-floorplan signoff-early gds check-route check-vt fourstate scan-shift ci-equiv
+ci:
+	@status=0; passed=""; failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: ---- $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "ci: $$step PASS"; passed="$$passed $$step"; \
+	    else \
+	        echo "ci: $$step FAIL"; failed="$$failed $$step"; status=1; \
+	    fi; \
+	done; \
+	echo "ci: passed:$$passed"; \
+	echo "ci: failed:$${failed:- none}"; \
+	exit $$status
+
+# Whole sign-off: the block rebuilt to GDS, the sign-off command and every
+# own check, each run even after a failure
+SIGNOFF_STEPS = gds feeds signoff-run check-floorplan check-route check-clock check-vt fourstate \
+    reset-check scan-shift views check-views pair pair-reset handoff equiv
+
+signoff:
+	@status=0; passed=""; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: ---- $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "signoff: $$step PASS"; passed="$$passed $$step"; \
+	    else \
+	        echo "signoff: $$step FAIL"; failed="$$failed $$step"; status=1; \
+	    fi; \
+	done; \
+	echo "signoff: passed:$$passed"; \
+	echo "signoff: failed:$${failed:- none}"; \
+	exit $$status
+
+.PHONY: signoff-run
+
+signoff-run: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# Feed points of the assumed chip grid on the routed layout's supply pins;
+# the committed list must match the layout that sign-off reads
+FEEDS = signoff/$(TOP).power.toml
+
+feeds: $(BUILD)/final.def
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/feed_points.py $(BUILD)/final.def $(CHECKS)/$(TOP).power.toml
+	@cmp -s $(CHECKS)/$(TOP).power.toml $(FEEDS) || { echo "feeds: FAIL, $(FEEDS) differs from the layout's (make feeds-update)"; exit 1; }
+	@echo "feeds: $(FEEDS) matches the layout"
+
+feeds-update: $(BUILD)/final.def
+	$(PYTHON) scripts/feed_points.py $(BUILD)/final.def $(FEEDS)
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -100,7 +153,7 @@ ci-equiv: $(BUILD)/final.def
 
 # Unrouted nets, loose supply pins, illegal macros, router violations and
 # negative slack of the routed layout, unless signoff/pending lists them
-check-route: $(BUILD)/final.def
+check-route: $(BUILD)/final.def $(TIMING_FIGURES)
 	$(call layout_check,scripts/check_route.tcl)
 
 # Own checks: reset from four states, clock tree, thresholds, scan shift,
@@ -115,16 +168,46 @@ fourstate:
 	$(call simulate_check,$(RTL) $(MODELS) tests/fourstate_tb.sv,fourstate_tb,) > $(CHECKS)/fourstate/sim.log 2>&1; \
 	    status=$$?; grep -E "fourstate:|ERROR" $(CHECKS)/fourstate/sim.log; exit $$status
 
+# Reset from a random start state: every run and seed must pass, and the
+# 1-cycle resets, one below the minimum, must fail on their results
+RESET_SEEDS = 1 2 3 4 5 6 7 8
+RESET_RUNS = idle_4 traffic_4 first_4 idle_3 traffic_3 first_3 idle_2 traffic_2 first_2
+RESET_SHORT = traffic_1 first_1
+
+.PHONY: reset-check
+
+reset-check:
+	@mkdir -p $(CHECKS)/reset
+	$(PYTHON) tests/gen_reset_cases.py --check
+	@status=0; for run in $(RESET_RUNS) $(RESET_SHORT); do \
+	    for seed in $(RESET_SEEDS); do \
+	        log=$(CHECKS)/reset/$${run}_$$seed.log; \
+	        $(call simulate_random,$(RTL) $(MODELS) tests/reset_tb.sv,reset_tb,$$seed,$(TOP),+run=$$run) > $$log 2>&1; \
+	        result=$$?; \
+	        line=$$(grep -E "reset_tb: (PASS|FAIL)" $$log | head -1); \
+	        if echo " $(RESET_SHORT) " | grep -q " $$run "; then \
+	            if [ $$result -ne 0 ] && grep -q "FAIL run $$run: [0-9]* errors" $$log; then \
+	                echo "reset-check: $$run seed $$seed fails as it must: $$line"; \
+	            else \
+	                echo "reset-check: FAIL, $$run seed $$seed passed or did not run: $$line"; status=1; \
+	            fi; \
+	        else \
+	            echo "reset-check: $$run seed $$seed: $$line"; \
+	            if [ $$result -ne 0 ] || ! grep -q "PASS run $$run," $$log; then status=1; fi; \
+	        fi; \
+	    done; \
+	done; exit $$status
+
 # Clock tree at SS and FF, each corner in its own session
 CHECK_DB ?= $(BUILD)/final.odb
 CHECK_DEF ?= $(BUILD)/final.def
 
 .PHONY: check-clock check-vt
 
-check-clock: $(CHECK_DB)
+check-clock: $(CHECK_DB) $(SPEF)
 	@mkdir -p $(CHECKS)/clock
 	@status=0; for corner in ss ff; do \
-	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_REPORT=$(CHECKS)/clock/$$corner.txt \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(SPEF) CHECK_REPORT=$(CHECKS)/clock/$$corner.txt \
 	        $(call layout_check,scripts/clock_tree.tcl) > $(CHECKS)/clock/$$corner.log 2>&1 || status=1; \
 	    grep -E "^(read_layout|clock_tree):|Error" $(CHECKS)/clock/$$corner.log; \
 	done; exit $$status
@@ -155,19 +238,19 @@ VIEW_CORNERS = ss tt ff
 
 .PHONY: views check-views
 
-views: $(CHECK_DB) $(FUNC_SDC)
+views: $(CHECK_DB) $(FUNC_SDC) $(SPEF)
 	@mkdir -p $(CHECKS)/views $(VIEWS)
 	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEW_SDC)
 	@for corner in $(VIEW_CORNERS); do \
-	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(SPEF) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
 	        $(call layout_check,scripts/write_views.tcl) > $(CHECKS)/views/write_$$corner.log 2>&1 || { tail -5 $(CHECKS)/views/write_$$corner.log; exit 1; }; \
 	    grep -E "^(read_layout|write_views):" $(CHECKS)/views/write_$$corner.log; \
 	done
 
-check-views: $(CHECK_DB)
+check-views: $(CHECK_DB) $(SPEF)
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	    for phase in flat view; do \
-	        CHECK_PHASE=$$phase CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/views \
+	        CHECK_PHASE=$$phase CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(SPEF) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/views \
 	            $(call layout_check,scripts/check_views.tcl) > $(CHECKS)/views/check_$${phase}_$$corner.log 2>&1 || status=1; \
 	        grep -E "^check_views:|Error" $(CHECKS)/views/check_$${phase}_$$corner.log; \
 	    done; \
@@ -180,9 +263,9 @@ PAIR_CORNERS = ss ff
 
 .PHONY: pair
 
-pair: $(CHECK_DB)
+pair: $(CHECK_DB) $(SPEF)
 	@mkdir -p $(CHECKS)/pair
-	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(CHECKS)/pair/$(TOP).v CHECK_SPEF_OUT=$(CHECKS)/pair/$(TOP).spef \
+	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(CHECKS)/pair/$(TOP).v \
 	    $(call layout_check,scripts/write_netlist.tcl) > $(CHECKS)/pair/netlist.log 2>&1 || { tail -5 $(CHECKS)/pair/netlist.log; exit 1; }
 	@status=0; for corner in $(PAIR_CORNERS); do \
 	    test -f $(CHECKS)/clock/$$corner.log || { echo "pair: FAIL, no clock tree check at $$corner (make check-clock)"; exit 1; }; \
@@ -190,7 +273,7 @@ pair: $(CHECK_DB)
 	    mean=$$(sed -n 's/^clock_tree: .* register mean \([-0-9.]*\) ps.*/\1/p' $(CHECKS)/clock/$$corner.log); \
 	    for mode in views flat; do \
 	        PAIR_MODE=$$mode PAIR_MEAN_ARRIVAL=$$mean CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/pair \
-	        PAIR_NETLIST=$(CHECKS)/pair/$(TOP).v PAIR_SPEF=$(CHECKS)/pair/$(TOP).spef \
+	        PAIR_NETLIST=$(CHECKS)/pair/$(TOP).v PAIR_SPEF=$(SPEF) \
 	            $(call layout_check,scripts/pair.tcl) > $(CHECKS)/pair/$${mode}_$$corner.log 2>&1 || status=1; \
 	        grep -E "^pair:|Error" $(CHECKS)/pair/$${mode}_$$corner.log; \
 	    done; \
@@ -240,6 +323,28 @@ $(BUILD)/final.def: $(STAMPS)/route.sum
 	$(call layout,flow/route.tcl) > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	@cat $(BUILD)/reports/route/figures.txt
 
+# Parasitics of the routed layout, extracted with the kit's rules and via
+# resistance in the open timer, which sign-off also uses; the router's own
+# extraction reads about 9% more capacitance and no via resistance
+SPEF = $(BUILD)/spef/$(TOP)_ss.spef
+
+$(SPEF): $(BUILD)/final.def scripts/write_spef.tcl
+	@mkdir -p $(BUILD)/spef
+	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF_DIR=$(BUILD)/spef \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/write_spef.tcl > $(BUILD)/spef.log 2>&1 || { tail -20 $(BUILD)/spef.log; exit 1; }
+	@grep -E "^write_spef:" $(BUILD)/spef.log
+
+# Routed timing at SS and FF, each corner in its own session
+TIMING_FIGURES = $(BUILD)/reports/final/figures_ss.txt $(BUILD)/reports/final/figures_ff.txt
+
+.PHONY: timing
+
+timing: $(TIMING_FIGURES)
+
+$(BUILD)/reports/final/figures_%.txt: $(SPEF) flow/timing.tcl $(FUNC_SDC)
+	TIMING_CORNER=$* TIMING_SPEF=$(SPEF) $(call layout,flow/timing.tcl) > $(BUILD)/timing_$*.log 2>&1 || { tail -20 $(BUILD)/timing_$*.log; exit 1; }
+	@grep -E "^timing:" $(BUILD)/timing_$*.log
+
 # Stream to GDS and draw the routed layout
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -272,17 +377,28 @@ pair-reset:
 	    status=$$?; grep -E "pair_reset:|ERROR" $(CHECKS)/pair_reset/sim.log; exit $$status
 
 # Hand-off views for chip integration: GDS, abstract, Liberty at SS, TT and
-# FF, netlist, parasitics, constraints and the column pin order
+# FF, netlist, parasitics by corner, stand-alone constraints by mode and the
+# column pin order, each checked against the final layout
 HANDOFF = build/handoff
+HANDOFF_WORK = $(CHECKS)/handoff
 
 .PHONY: handoff
 
-handoff: gds views
-	@mkdir -p $(HANDOFF)
-	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(HANDOFF)/$(TOP).v CHECK_SPEF_OUT=$(HANDOFF)/$(TOP).spef \
-	    $(call layout_check,scripts/write_netlist.tcl) > $(HANDOFF)/netlist.log 2>&1 || { tail -5 $(HANDOFF)/netlist.log; exit 1; }
-	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib $(HANDOFF)/
-	cp $(FUNC_SDC) constraints/$(TOP).shift.sdc $(HANDOFF)/
-	$(PYTHON) scripts/pin_order.py $(BUILD)/final.def $(HANDOFF)/$(TOP).pins.csv
-	cmp $(HANDOFF)/$(TOP).pins.csv doc/pin_order.csv
+handoff: gds views $(SPEF)
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
+	    $(call layout_check,scripts/write_netlist.tcl) > $(HANDOFF_WORK)/netlist.log 2>&1 || { tail -5 $(HANDOFF_WORK)/netlist.log; exit 1; }
+	cp $(BUILD)/spef/$(TOP)_ss.spef $(BUILD)/spef/$(TOP)_tt.spef $(BUILD)/spef/$(TOP)_ff.spef $(HANDOFF)/
+	@for mode in func shift; do for phase in write check; do \
+	    HANDOFF_MODE=$$mode HANDOFF_PHASE=$$phase HANDOFF_DIR=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK) CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF_DIR=$(HANDOFF) \
+	        $(call layout_check,scripts/write_handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$${phase}_$$mode.log 2>&1; status=$$?; \
+	    grep -E "^(write_handoff_sdc|check_handoff_sdc):|Error" $(HANDOFF_WORK)/sdc_$${phase}_$$mode.log; \
+	    test $$status -eq 0 || exit 1; \
+	done; done
+	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib $(HANDOFF)/
+	cp doc/handoff.rst $(HANDOFF)/README.rst
+	$(PYTHON) scripts/check_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/$(TOP).lef $(CHECK_DEF)
+	$(PYTHON) scripts/pin_order.py $(CHECK_DEF) $(HANDOFF)/$(TOP).pins.csv --check doc/pin_order.csv
 	@ls -l $(HANDOFF)

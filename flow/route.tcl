@@ -78,41 +78,12 @@ write_def $build_dir/final.def
 drt::check_drc -output_file $report_dir/drc_final.rpt
 set drc [regexp -all -line {^\s*violation type} [exec cat $report_dir/drc_final.rpt]]
 
-# Report timing at SS and FF on extracted wires
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/route.spef
-read_spef -corner ss $build_dir/route.spef
-read_spef -corner ff $build_dir/route.spef
-set setup_wns [sta::worst_slack -max]
-set setup_tns [sta::total_negative_slack -max]
-set hold_wns [sta::worst_slack -min]
-unset_case_analysis [get_ports scan_en]
-set shift_hold_wns [sta::worst_slack -min]
-set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded -fields {slew cap input fanout} -digits 1 > $report_dir/setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded -digits 1 > $report_dir/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
-report_clock_skew -corner ss -digits 1 > $report_dir/skew_ss.rpt
+# Report area; timing is read from the extracted wires in a stage of its own
 report_design_area > $report_dir/area.rpt
-
-# Write the figures for the run record
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-    if {![string match ICG* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
-        lappend sinks [get_property $pin arrival_max_rise]
-    }
-}
-set sinks [lsort -real $sinks]
 if {![regexp {area ([0-9.]+) um\^2 ([0-9.]+)% } [exec cat $report_dir/area.rpt] -> area utilisation]} {
     error "route: no area in the design area report"
 }
 set figures [open $report_dir/figures.txt w]
-puts $figures [format "setup_wns_ps %.1f" $setup_wns]
-puts $figures [format "setup_tns_ps %.1f" $setup_tns]
-puts $figures [format "hold_wns_ps %.1f" $hold_wns]
-puts $figures [format "shift_hold_wns_ps %.1f" $shift_hold_wns]
-puts $figures [format "insertion_ss_ps %.1f to %.1f" [lindex $sinks 0] [lindex $sinks end]]
-puts $figures [format "skew_ss_ps %.1f" [expr {[lindex $sinks end] - [lindex $sinks 0]}]]
 puts $figures [format "router_drc %d" $drc]
 puts $figures [format "area_um2 %s" $area]
 puts $figures [format "utilisation_pct %s" $utilisation]

@@ -3,7 +3,8 @@
 source flow/settings.tcl
 
 set layout [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
-set figures_file $build_dir/reports/route/figures.txt
+set figure_files [list $build_dir/reports/route/figures.txt \
+    $build_dir/reports/final/figures_ss.txt $build_dir/reports/final/figures_ff.txt]
 set pending_file signoff/pending
 set failures {}
 
@@ -68,19 +69,26 @@ if {$illegal > 0} {
 }
 
 # Compare the flow's routed figures with the pending list
-if {![file exists $figures_file]} {
-    puts "check_route: FAIL no figures in $figures_file"
-    exit 1
-}
 set figures [dict create]
-foreach line [split [read [open $figures_file]] "\n"] {
-    if {[regexp {^(\S+) (-?[0-9.]+)$} $line -> key value]} {
-        dict set figures $key $value
+foreach figures_file $figure_files {
+    if {![file exists $figures_file]} {
+        puts "check_route: FAIL no figures in $figures_file"
+        exit 1
+    }
+    foreach line [split [read [open $figures_file]] "\n"] {
+        if {[regexp {^(\S+) (-?[0-9.]+)$} $line -> key value]} {
+            dict set figures $key $value
+        } elseif {[string trim $line] ne ""} {
+            puts "check_route: FAIL unread line '$line' in $figures_file"
+            exit 1
+        }
     }
 }
-foreach key {setup_wns_ps hold_wns_ps shift_hold_wns_ps router_drc} {
+set checked {setup_wns_ps {< 0} hold_wns_ss_ps {< 0} hold_wns_ff_ps {< 0}
+    shift_hold_wns_ss_ps {< 0} shift_hold_wns_ff_ps {< 0} router_drc {> 0}}
+foreach {key bad} $checked {
     if {![dict exists $figures $key]} {
-        puts "check_route: FAIL $key missing from $figures_file"
+        puts "check_route: FAIL $key missing from the figures"
         exit 1
     }
 }
@@ -88,7 +96,7 @@ set pending ""
 if {[file exists $pending_file]} {
     set pending [read [open $pending_file]]
 }
-foreach {key bad} {setup_wns_ps {< 0} hold_wns_ps {< 0} shift_hold_wns_ps {< 0} router_drc {> 0}} {
+foreach {key bad} $checked {
     set value [dict get $figures $key]
     puts "check_route: $key $value"
     if {[expr "$value $bad"]} {

@@ -30,17 +30,11 @@ if {[file extension $design] eq ".odb"} {
     read_def $design
 }
 
-# Read the constraints with the clock propagated
-set ::clock_tree_built 1
-set check_sdc $sdc_file
-if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
-    set check_sdc $::env(CHECK_SDC)
-}
-read_sdc $check_sdc
-set_propagated_clock [all_clocks]
-
-# Take parasitics from a SPEF where one is given, extract them from a
-# routed layout, and estimate them from the placement otherwise
+# Take parasitics from the SPEF of a routed layout, and estimate them from
+# the placement otherwise. They come ahead of the constraints, so that the
+# port budgets count from the real clock arrivals. The router's own
+# extraction reads more capacitance than the kit's and leaves out the via
+# resistance, so a routed layout without a SPEF is an error.
 source $platform/setRC.tcl
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -53,16 +47,20 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     set parasitics "read from $::env(CHECK_SPEF)"
 } elseif {$routed} {
-    # The extraction reaches the timer only through a SPEF.
-    set spef build/checks/parasitics/[file rootname [file tail $design]].spef
-    file mkdir [file dirname $spef]
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    set parasitics "extracted with the kit's rcx_patterns.rules into $spef"
+    error "read_layout: $design is routed, and CHECK_SPEF names no SPEF for it"
 } else {
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
     set parasitics "estimated from the placement (layout not routed)"
 }
+
+# Read the constraints with the clock propagated
+set ::clock_tree_built 1
+set check_sdc $sdc_file
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+    set check_sdc $::env(CHECK_SDC)
+}
+read_sdc $check_sdc
+set_propagated_clock [all_clocks]
+
 puts "read_layout: $design at $corner, constraints $check_sdc, parasitics $parasitics"

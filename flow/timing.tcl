@@ -1,0 +1,39 @@
+# hibiscus_prc routed timing at one corner
+
+source flow/settings.tcl
+
+set corner $::env(TIMING_CORNER)
+switch $corner {
+    ss { set libs $liberty_files }
+    ff { set libs $liberty_files_fast }
+    default { error "timing: corner $corner is neither ss nor ff" }
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $build_dir/final.odb
+
+# Read the parasitics before the constraints, so the port budgets count from
+# the extracted clock arrivals
+set ::clock_tree_built 1
+read_spef $::env(TIMING_SPEF)
+read_sdc $sdc_file
+
+set report_dir $build_dir/reports/final
+file mkdir $report_dir
+set figures [open $report_dir/figures_$corner.txt w]
+
+# Report setup, and hold in both modes' settings of scan_en
+if {$corner eq "ss"} {
+    puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+    puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+    report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $report_dir/setup_$corner.rpt
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input fanout} -digits 1 >> $report_dir/setup_$corner.rpt
+}
+puts $figures [format "hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min]]
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $report_dir/hold_$corner.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_dir/hold_$corner.rpt
+unset_case_analysis [get_ports scan_en]
+puts $figures [format "shift_hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min]]
+close $figures
+puts "timing: [string map {\n {, }} [string trim [exec cat $report_dir/figures_$corner.txt]]]"
