@@ -217,7 +217,7 @@ module hibiscus_prc_tb;
 
     if (tlm_index < tlm_count && tlm_mem[tlm_index][67:36] <= at) begin
       if (tlm_mem[tlm_index][67:36] < at)
-        fail($sformatf("tlm.hex line %0d is out of order", tlm_index));
+        fail($sformatf("tlm.hex entry %0d is out of order", tlm_index));
       insert = 1'b1;
       tlm_want = tlm_mem[tlm_index][33:0];
       tlm_index++;
