@@ -112,3 +112,28 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - They are dropped and counted (event 1) until a start-of-frame selects a committed set.
      - ``no_config``, ``reset``
+   * - R21
+     - The outline was sized from the first synthesis (75,434 cells), so the frozen netlist (67,834 cells) started near 61% in it, not at the planned 64%.
+     - minor
+     - The outline is derived again from the frozen netlist: a core of 224.64 x 110.16 um (63.3%) in a die of 228.96 x 114.48 um. Stacked SRAMs share one halo, so the column of three input-buffer SRAMs still fits.
+     - floorplan check script, run 11
+   * - R22
+     - The assumed chip M8 grid (21.6 um a rail) did not divide the block's height, so each copy in the column saw the feed rows at another phase, and it left about 20 um unfed at the north and south edges. The M7 straps stopped at every SRAM, so no feed reached the M7 over them, and the IR drop was 3.11% on VDD and 3.68% on VSS.
+     - serious
+     - Six M8 rows of each rail in the block's height (19.08 um), stated in the Integration notes. M7 straps every 5.4 um run on over the SRAMs and are all supply pins.
+     - IR drop of run 11 (0.85% and 1.07%)
+   * - R23
+     - Chains stitched by location crossed between clock gate branches at almost every column, and 5,737 hold buffers went in, most on shift paths.
+     - minor
+     - Each clock branch is stitched in one piece, with 92 crossings in all; 3,706 hold buffers remain.
+     - scan shift simulation, run 11
+   * - R24
+     - The flow's timing of the routed layout read -0.9 ps where sign-off read +1.9 ps, because the router's own extraction reads about 9% more capacitance and no via resistance.
+     - minor
+     - The flow extracts in the open timer with the kit's via resistance and times one corner a session; it reads +6.4 ps against sign-off's +6.3 ps.
+     - run 11, routing rules check
+   * - R25
+     - The proof of the routed netlist against the RTL had no answer in 900 s or 3,000 s on 36 points of the PRU gain product.
+     - minor
+     - See the Own sign-off checks page for the method of the proof.
+     - equivalence proof in CI

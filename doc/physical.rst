@@ -1,14 +1,14 @@
 Physical design notes
 =====================
 
-hibiscus_prc is hardened as one ASAP7 block of 233.28 x 116.64 um, twice as wide east-west as it is tall, so that eight copies stack in a column on the modulator chip. Data enters on the west edge, flows east through the input buffer, the eight lanes and the PRU, and leaves on the east edge from the output buffer. The north and south edges carry the timing and telemetry buses from one copy to the next. This page derives the outline, places the 15 SRAMs, the pins and the power grid, and records the placement result.
+hibiscus_prc is hardened as one ASAP7 block of 228.96 x 114.48 um, twice as wide east-west as it is tall, so that eight copies stack in a column on the modulator chip. Data enters on the west edge, flows east through the input buffer, the eight lanes and the PRU, and leaves on the east edge from the output buffer. The north and south edges carry the timing and telemetry buses from one copy to the next. This page derives the outline, places the 15 SRAMs, the pins and the power grid, and records the placement result.
 
 You build the layout from the repository root. ``make synth`` writes the netlist, ``make floorplan`` runs the floorplan, macro, pin, scan and power grid stages, and ``make place`` places the cells, writes the timing reports to ``build/hibiscus_prc/reports/place`` and draws ``doc/images/placement.png``. ``make stitch``, ``make cts`` and ``make route`` continue from there, and ``make gds`` writes ``build/hibiscus_prc/final.gds`` and draws ``doc/images/layout.png``. ``make all`` runs every step. Each step runs again only when the content of its inputs changes, and each stage writes its own database and DEF under ``build/hibiscus_prc``. ``make check-floorplan`` then checks the placed layout against the rules of this page. The tools behind each step are listed in the Tools page.
 
 Floorplan
 ---------
 
-The core is sized from the first full synthesis of the RTL (commit 72d792b) at 64% starting utilisation. Every flop is later swapped for the kit's SDFH scan flop, which is 0.27 um wider on its 0.27 um row, so the scan area is counted in from the start.
+The core is sized from the frozen netlist (commit 3ac56a0) at 64% starting utilisation. Every flop is later swapped for the kit's SDFH scan flop, which is 0.27 um wider on its 0.27 um row, so the scan area is counted in from the start.
 
 .. list-table::
    :header-rows: 1
@@ -17,12 +17,12 @@ The core is sized from the first full synthesis of the RTL (commit 72d792b) at 6
    * - Item
      - Count
      - Area (um2)
-   * - Standard cells of the first synthesis
-     - 75,434
-     - 10,454.7
+   * - Standard cells of the frozen netlist
+     - 67,834
+     - 9,573.2
    * - Scan growth of 0.0729 um2 a flop
-     - 11,116
-     - 810.4
+     - 11,026
+     - 803.8
    * - fakeregfile_128x64, 8.36 x 33.6 um
      - 6
      - 1,685.4
@@ -34,14 +34,14 @@ The core is sized from the first full synthesis of the RTL (commit 72d792b) at 6
      - 702.2
    * - Total
      -
-     - 16,541.9
+     - 15,653.8
    * - Core at 64%
      -
-     - 25,846.7
+     - 24,459.1
 
-The die is the core with a margin of 2.16 um on every side, and it must be exactly twice as wide as it is tall. With a core height H this gives a core width of 2H + 4.32 um, and H (2H + 4.32) = 25,846.7 um2 gives H = 112.6 um. Heights are whole multiples of 2.16 um (eight rows), which puts the SRAM pins on the M4 tracks, and widths are whole multiples of 0.432 um, which holds both the site and the M5 pitch. The core is therefore 228.96 x 112.32 um (25,716.8 um2, 64.3%), and the die is 233.28 x 116.64 um.
+The die is the core with a margin of 2.16 um on every side, and it must be exactly twice as wide as it is tall. With a core height H this gives a core width of 2H + 4.32 um, and H (2H + 4.32) = 24,459.1 um2 gives H = 109.5 um. Heights are whole multiples of 2.16 um (eight rows), which puts the SRAM pins on the M4 tracks, and widths are whole multiples of 0.432 um, which holds both the site and the M5 pitch. The next height on that grid gives a core of 224.64 x 110.16 um (24,746.3 um2, 63.3% starting utilisation), and the die is 228.96 x 114.48 um (26,211.3 um2, within the limit of 26,250 um2). The floorplan check allows 5 points either side of the planned 64%.
 
-Later RTL changes reduced the logic to 67,834 cells and 9,573.2 um2 (11,026 flops), so the placed core runs at 62.9% with repair buffers and taps. The floorplan check allows 5 points either side of the planned 64%.
+An earlier outline of 233.28 x 116.64 um had been sized from the first synthesis (75,434 cells), in which the frozen netlist started near 61%. Run 11 is the first on the present outline, and its placement met timing with 6.9 ps to spare, where run 04 on the old outline missed by 0.5 ps.
 
 Band plan
 ---------
@@ -66,31 +66,31 @@ The SRAMs sit in bands that follow the data flow. An SRAM is placed in R0 or MY 
      - 3
      - 15.12
      - MY
-     - one column, y 2.16, 41.04 and 79.92, word 0 at the bottom
+     - one column, y 4.32, 41.04 and 77.76, word 0 at the bottom
    * - Lanes
      - 8
-     - 38.45, 76.46, 114.48, 152.93
+     - 38.02, 74.74, 111.89, 149.04
      - R0
      - feeds 0 to 3 flush with the north core edge, 4 to 7 flush with the south, feed f + 4 below feed f
    * - Output buffer
      - 3
-     - 184.46
+     - 180.14
      - R0
      - one column, at the heights of the input buffer
    * - Statistics
      - 1
-     - 201.31
+     - 196.99
      - R0
      - centred at y 36.72
    * - East channel
      - none
-     - 218.03 to 231.12
+     - 213.71 to 226.80
      -
      - output flops and port buffers
 
-Three input-buffer SRAMs with their halos need 111.36 um, which fits the 112.32 um core, so the west band has one column. The lanes share the space between the two bands in four columns of 38.1 um, and each coefficient SRAM sits at the top or bottom of its lane's column.
+Three input-buffer SRAMs stacked with one shared halo of 2.16 um between them need 107.04 um, which fits the 110.16 um core, so the west band has one column. The gaps of 3.12 um inside the column are blocked and hold no cell, so a single halo serves both SRAMs beside a gap. The lanes share the space between the two bands in four columns of 37.0 um, and each coefficient SRAM sits at the top or bottom of its lane's column.
 
-Every SRAM has a halo of 2.16 um, and 4.32 um on its pin side. Placement blockages cover the pin-side keep-outs, the gaps inside a column (any gap under 10.8 um) and the 8.64 um channel between the output buffer and the statistics SRAM, which only the statistics SRAM's pins use. Rows are cut under every blockage before the taps are placed, so each piece of row begins with a tap of its own. Without that cut, cells beside the blocked channels lay over 30 um from a tap.
+Every SRAM has a halo of 2.16 um, and 4.32 um on its pin side, except between SRAMs of one column. Placement blockages cover the pin-side keep-outs, the gaps inside a column (any gap under 10.8 um) and the 8.64 um channel between the output buffer and the statistics SRAM, which only the statistics SRAM's pins use. Rows are cut under every blockage before the taps are placed, so each piece of row begins with a tap of its own. Without that cut, cells beside the blocked channels lay over 30 um from a tap.
 
 Pins
 ----
@@ -108,7 +108,7 @@ Pins are placed by script at fixed offsets, so every copy of the block has them 
    * - West
      - ``scan_in[3:0]``, ``in_data[95:0]``, ``in_valid``, ``in_cfg``, ``clk``, ``in_sof``, ``rst_n``, ``scan_en``, ``in_data[191:96]``, ``scan_in[7:4]``
      - M4, M6
-     - middle 70% of the edge, y 17.5 to 99.1 um
+     - middle 70% of the edge, y 17.2 to 97.3 um
    * - East
      - ``scan_out[3:0]``, ``out_data[95:0]``, ``out_valid``, ``out_sof``, ``out_data[191:96]``, ``scan_out[7:4]``
      - M4, M6
@@ -116,13 +116,13 @@ Pins are placed by script at fixed offsets, so every copy of the block has them 
    * - North
      - ``north_tmg[23:0]``, ``north_tlm[33:0]``
      - M5, M7
-     - x 208.3 to 219.9 um
+     - x 204.0 to 215.6 um
    * - South
      - ``south_tmg[23:0]``, ``south_tlm[33:0]``
      - M5, M7
      - the same offsets as north
 
-Consecutive pins alternate between the two layers of their edge. ``clk`` lies at y 58.14 um, the middle of the west edge, with a free place on either side. The north and south buses are centred in the widest stretch of the north edge that no SRAM halo reaches, and each south pin has the x offset of its north pin, so a copy's south pins meet the north pins of the copy below.
+Consecutive pins alternate between the two layers of their edge. ``clk`` lies at y 57.04 um, the middle of the west edge, with a free place on either side. The north and south buses are centred in the widest stretch of the north edge that no SRAM halo reaches, and each south pin has the x offset of its north pin, so a copy's south pins meet the north pins of the copy below.
 
 Power grid
 ----------
@@ -151,18 +151,33 @@ The grid uses M1 to M7. M8 and M9 are left free for the chip.
      - core straps, also across the SRAMs
    * - M7
      - 0.544
-     - 10.8
-     - core straps and the block's supply pins
+     - 5.4
+     - straps across the whole core, SRAMs included, and the block's supply pins
    * - M5 over SRAMs
      - 0.12
      - 2.16
-     - straps across the SRAMs' M4 supply pins
-   * - M7 over SRAMs
-     - 0.544
-     - 3.24
-     - a pair of straps over every SRAM
+     - straps across the SRAMs' M4 supply pins, joined to the M6 straps above
 
-Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um, because the default arrays place the V6 cuts closer than the kit's spacing rule allows. The SRAM grid has a halo of 1.08 um, inside the row cut of 2.16 um, so the rails beside an SRAM still reach a strap.
+The M7 straps run the full height of the core without a break, also over the SRAMs, which block only M1 to M4. Each SRAM is then fed from the M7 straps straight above it, through M6 and its own M5 straps, wherever the chip's M8 straps cross. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um, because the default arrays place the V6 cuts closer than the kit's spacing rule allows. The SRAM grid has a halo of 1.08 um, inside the row cut of 2.16 um, so the rails beside an SRAM still reach a strap.
+
+Static IR drop is judged with the block fed only where an assumed chip grid of horizontal M8 straps crosses the M7 pins: six straps of each rail in the height of the block, a pitch of 19.08 um, VDD at 4.77 um above the block's lower edge and VSS 9.54 um above each VDD strap. The pitch divides the block's height, so every copy in the column sees the straps at the same offsets. The Integration notes give it as the block's requirement on the chip. ``scripts/feed_points.py`` writes the feed points into ``signoff/hibiscus_prc.power.toml`` from the routed DEF, and ``make feeds`` checks that the committed list matches the layout.
+
+.. list-table:: Static IR drop at the workload's power (Liberty power plus 3 mW for each SRAM)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Run 09: M7 every 10.8 um, stopping at the SRAMs; M8 every 21.6 um, not repeating with the block
+     - 3.11% (21.8 mV)
+     - 3.68% (25.7 mV)
+   * - Run 10: as run 09 with M7 straps of 1.088 um
+     - 2.56%
+     - 3.98%
+   * - Run 11: M7 every 5.4 um across the SRAMs; M8 every 19.08 um, six a rail a copy
+     - 0.85% (5.9 mV)
+     - 1.07% (7.5 mV)
 
 Signals route on M2 to M7.
 
@@ -171,26 +186,24 @@ Placement
 
 Placement is timing driven at a target density of 0.70. The ports are then buffered, slew, load and fanout are repaired (``scan_en`` gets its buffer tree here), and the late paths are sized and buffered with the thresholds and pins that synthesis chose. Timing is read at SS with the 5% derates, 10% on the SRAMs, 20 ps of setup uncertainty and ideal clocks, with scan flops and clock gates in.
 
-.. list-table:: Run 04 (commit 5a95b37)
+.. list-table:: Run 11 (commit 9f578d8)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Setup WNS
-     - -0.5 ps
+     - +6.9 ps
    * - Setup TNS
-     - -0.5 ps
+     - 0.0 ps
    * - Hold WNS (ideal clocks)
-     - 8.7 ps
+     - 4.2 ps
    * - Crowded places in a trial global route
      - 0
    * - Placement faults
      - 0
    * - Cells and macros
-     - 16,178 um2 (63%)
-   * - SLVT share of the cells
-     - 26.7%
+     - 16,160 um2 (65%)
 
 .. image:: images/placement.png
    :width: 100%
@@ -198,7 +211,7 @@ Placement is timing driven at a target density of 0.70. The ports are then buffe
 Scan chains
 -----------
 
-The 11,026 scan flops are stitched into 8 chains after placement. The flops are cut by height into 8 bands of equal count, and the southmost band goes to the chain whose ``scan_in`` pin lies furthest south. Inside a band the chain snakes through columns 4.32 um wide, from the west edge to the east. Each chain starts at its ``scan_in`` port through a buffer, joins each QN to the next SI, and drives ``scan_out`` from the last QN through a buffer, in place of the tie of the RTL. The SDFH flop has only QN, so every chain inverts at each stage. The stage stops if any SE pin is not reached from ``scan_en`` through buffers and an even number of inverters. The chain order is written to ``build/hibiscus_prc/reports/scan_chains.txt``, one line per flop with chain, position and instance, for the shift simulation.
+The 11,026 scan flops are stitched into 8 chains after placement, one clock branch at a time. A branch is the net on the flops' clock pins before the tree is built: the output of a clock gate, or ``clk`` itself. A shift path between two branches needs hold buffers, because the tree balances the branches only to its skew, so each branch is kept in one piece as far as the chains allow. A branch with more flops than a chain holds is cut into 8 horizontal bands, since its tree has separate leaves in each part of the core anyway. The branches are sorted by their centres from south to north and cut into 8 chains of equal count, and the southmost chain goes to the ``scan_in`` pin that lies furthest south. Inside a chain the branches follow each other from west to east, and each branch is walked in columns 4.32 um wide, up one column and down the next. 92 shift paths cross from one branch to another. Each chain starts at its ``scan_in`` port through a buffer, joins each QN to the next SI, and drives ``scan_out`` from the last QN through a buffer, in place of the tie of the RTL. The SDFH flop has only QN, so every chain inverts at each stage. The stage stops if any SE pin is not reached from ``scan_en`` through buffers and an even number of inverters. The chain order is written to ``build/hibiscus_prc/reports/scan_chains.txt``, one line per flop with chain, position and instance, for the shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -227,15 +240,15 @@ One tree is built from ``clk`` on the west edge over every flop, every clock gat
    * - Insertion delay, every register and SRAM clock pin
      - at most 380 ps
      - 300 ps
-     - 248 to 290 ps
+     - 241.6 to 277.3 ps (run 11)
    * - Skew over the same pins
      - at most 60 ps
      - 40 ps
-     - 41.9 ps
+     - 35.6 ps (run 11)
 
 Latencies are read with the late derate on every pin, so the skew holds 5% of the insertion on top of the tree's own.
 
-After the tree the constraints are read again with the tree marked as built, so the port budgets follow the real arrivals. Setup is then repaired at SS, and hold at FF, with the SS and FF Liberty of the LVT and SLVT cells and the SRAMs' one view loaded in both corners. Thresholds stay as synthesis chose them. Hold is repaired with ``scan_en`` left free, so the shift paths from QN to SI get their buffers along with the functional paths. Hold does not depend on the period, so this covers the shift mode's hold checks in the same pass. About 5,100 hold buffers went in, most of them on the chains, because a chain stitched by location crosses between gated branches.
+After the tree the constraints are read again with the tree marked as built, so the port budgets follow the real arrivals. Setup is then repaired at SS, and hold at FF, with the SS and FF Liberty of the LVT and SLVT cells and the SRAMs' one view loaded in both corners. Thresholds stay as synthesis chose them. Hold is repaired with ``scan_en`` left free, so the shift paths from QN to SI get their buffers along with the functional paths. Hold does not depend on the period, so this covers the shift mode's hold checks in the same pass. In run 11 the clock tree and routing stages put in 3,706 hold buffers, against 5,737 when the chains were stitched by location across the branches. They delay 252 SI pins, 943 D pins and 841 other inputs, most of them SRAM address and data pins.
 
 Routing
 -------
@@ -244,7 +257,7 @@ Signals route on M2 to M7 and clocks on M4 to M7, with a global routing adjustme
 
 The SRAMs' signal pins are 24 nm squares at the macro edge, level with M4 supply stripes that start 48 nm inside it. A via dropped onto a pin from M5 brings its M4 enclosure within spacing of the stripe. A V4 obstruction 48 nm wide over the pin edge of every SRAM makes the router reach each pin along M4 from outside the macro.
 
-The route stage writes ``route.odb``, ``final.odb`` and ``final.def``, runs the router's checker on the final wires, and reads timing from extracted parasitics at SS and FF. It stops if the checker finds any violation.
+The route stage writes ``route.odb``, ``final.odb`` and ``final.def``, runs the router's checker on the final wires, and stops if the checker finds any violation. The open timer then extracts the final DEF with the kit's rules and via resistance into ``build/hibiscus_prc/spef``, and ``make timing`` reads setup at SS and hold at SS and FF from that SPEF, one corner a session, with the constraints read after the parasitics, as sign-off reads them. The router's own extraction is not used for timing, because it reads about 9% more capacitance and no via resistance (run 11). The clock tree, views and pair checks read the same SPEF.
 
 Stream
 ------

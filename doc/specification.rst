@@ -270,7 +270,7 @@ Floorplan and clocking
 
 The floorplan follows the data flow from west to east and is derived in the Floorplan section of the physical design notes, from the cell area of the first synthesis at 64% starting utilisation in a 2:1 outline. The clock enters at the middle of the west edge, and the tree is balanced over every register and SRAM clock pin together. The targets are an insertion delay of at most 380 ps and a skew of at most 60 ps.
 
-The power grid ends on M7, whose straps are the block's supply pins, and M8 and M9 belong to the chip. Static IR drop is judged with the block fed only where an assumed chip M8 grid crosses those M7 pins: horizontal M8 straps of each rail every 21.6 um, VDD at 10.8 um above the block's lower edge and VSS 10.8 um above that. The drop is at most 2% per rail at the workload's power, counting the Liberty power plus 3 mW for each SRAM. That 2% is the block's share, since the chip grid's own drop adds to it.
+The power grid ends on M7, whose straps are the block's supply pins, and M8 and M9 belong to the chip. Static IR drop is judged with the block fed only where an assumed chip M8 grid crosses those M7 pins: six horizontal M8 straps of each rail in the block's height (a pitch of 19.08 um), VDD at 4.77 um above the block's lower edge and VSS 9.54 um above each VDD strap. The pitch divides the block's height, so the grid repeats with the column and every copy sees it at the same offsets. The drop is at most 2% per rail at the workload's power, counting the Liberty power plus 3 mW for each SRAM. That 2% is the block's share, since the chip grid's own drop adds to it.
 
 RTL freeze
 ----------
