@@ -103,13 +103,13 @@ Ports
 Reset
 -----
 
-``rst_n`` is registered at the west edge and distributed through two more register levels, so it acts three cycles late. Take a reset in which ``rst_n`` is low in cycles *r* to *e* - 1. The minimum length is 4 cycles (*e* - *r* >= 4).
+``rst_n`` is registered at the west edge and distributed through two more register levels, so it acts three cycles late. Take a reset in which ``rst_n`` is low in cycles *r* to *e* - 1. The minimum length is 2 cycles (*e* - *r* >= 2), for the reason that the Specification gives under Reset, modes and test.
 
 * A beat in cycles *r* to *e* + 2 is ignored. The first beat that can be accepted is in cycle *E* = *e* + 3, which this page calls the end of reset.
 * Every control register, counter, configuration register and pipeline valid bit takes its reset value at the edge that ends cycle *r* + 3. Results due in cycles up to *r* + 3 still appear. ``out_valid`` is 0 from cycle *r* + 4 until the first result after reset.
 * A coefficient write whose beat came before cycle *r* is still written into its SRAM. Every other effect of beats before *r* is cleared. SRAM contents are never reset.
 * After reset no coefficient set is selectable or active, every gain and threshold has its reset value, and the backoff gains are 1.0.
-* The north-to-south registers of both buses have no reset. A copy in reset forwards ``north_tmg`` and every ``north_tlm`` word unchanged. It inserts nothing into ``south_tlm`` from cycle *r* + 6 until a record closes after reset, and records still queued when the reset acts are lost without a count.
+* The north-to-south registers of both buses have no reset. A copy in reset forwards ``north_tmg`` and every ``north_tlm`` word unchanged. It takes no word for ``south_tlm`` in cycles *r* + 1 to *e* + 2, and records still queued when the reset acts are lost without a count (Telemetry, below).
 
 Vector beats
 ------------

@@ -225,7 +225,7 @@ There is one clock, ``clk``, and no asynchronous input, so the block has no cloc
 
 The minimum reset length is 2 cycles. The west input ignores a beat while either the west register or the last level of the tree holds the reset, and these two copies of ``rst_n`` are two cycles apart. With ``rst_n`` low in cycles *r* to *e* - 1 (Interface, Reset) and *e* - *r* >= 2 they leave no gap, so every beat from cycle *r* to *e* + 2 is ignored and the window grid starts at *E* = *e* + 3. After a 1-cycle reset the beat in cycle *e* falls between them and is taken, and a coefficient write in that cycle can reach its SRAM. The telemetry insertion is held by the same two copies, so after a 1-cycle reset the copy can also take a word in cycle *r* + 2. The Verification page, section Reset runs, shows both lengths. The depth of the tree only delays the reset and does not add to the minimum.
 
-Functional mode holds ``scan_en`` at 0. Scan shift holds it at 1 and runs ``clk`` at 10 ns. Every flop is a scan flop (SDFH, whose QN output inverts the chain) in 8 chains of about equal length, stitched by location from ``scan_in`` on the west edge to ``scan_out`` on the east. Clock gates are the kit's ICG cells behind ``hib_clock_gate``, with the test enable on ``scan_en``. They gate the SRAM clocks, idle lanes, PRU stages, the configuration shadow registers and the statistics accumulators. The RTL ties ``scan_out`` to 0, and the layout flow connects it.
+Functional mode holds ``scan_en`` at 0. Scan shift holds it at 1 and runs ``clk`` at 10 ns. Every flop is a scan flop (SDFH, whose QN output inverts the chain) in 8 chains of about equal length, stitched one clock branch at a time from ``scan_in`` on the west edge to ``scan_out`` on the east. Clock gates are the kit's ICG cells behind ``hib_clock_gate``, with the test enable on ``scan_en``. They gate the SRAM clocks, idle lanes, PRU stages, the configuration shadow registers and the statistics accumulators. The RTL ties ``scan_out`` to 0, and the layout flow connects it.
 
 Units
 -----
