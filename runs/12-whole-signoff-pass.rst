@@ -82,4 +82,4 @@ The whole sign-off ran in both modes on the routed layout of run 11 (flow of com
      - pass, pass, 0
      - pass, pass, 0
 
-Power rose by 0.3 mW: clock power rose from 6.2 to 6.9 mW, more than the shorter wires saved elsewhere. The equivalence check notes that 825 of 34,894 compare points rest on 20,000 random cycles, all in the lane products, and the project's own proof of the routed netlist is listed in ``signoff/pending`` until it has an answer. DRC ran on 56 of the die's 276 windows, as the command draws them.
+Power rose by 0.3 mW: clock power rose from 6.2 to 6.9 mW, more than the shorter wires saved elsewhere. The equivalence check notes that 825 of 34,894 compare points rest on 20,000 random cycles (the first it names are lane product bits), and the project's own proof of the routed netlist is listed in ``signoff/pending`` until it has an answer. DRC ran on 56 of the die's 276 windows, as the command draws them.
