@@ -1,61 +1,66 @@
 Integration notes
 =================
 
-hibiscus_prc is delivered as one hard macro of 233.28 x 116.64 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. This page gives what you need to place, connect, time and power the copies.
+hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of run 11 (commit 9f578d8), checked by the whole sign-off of run 12 and the own checks of the Own sign-off checks page.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout into ``build/handoff``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - File
-     - Contents
-   * - ``hibiscus_prc.gds``
-     - layout, standard cells as instances, SRAMs as empty cells of the kit's names
-   * - ``hibiscus_prc.lef``
-     - abstract with pins and obstructions, M1 to M7
-   * - ``hibiscus_prc_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing views, each written in a session of its own corner
-   * - ``hibiscus_prc.v``, ``hibiscus_prc.spef``
-     - routed netlist and its parasitics
-   * - ``hibiscus_prc.func.sdc``, ``hibiscus_prc.shift.sdc``
-     - the block's constraints by mode
-   * - ``hibiscus_prc.pins.csv``
-     - the pin order, also committed as ``doc/pin_order.csv``
+``make handoff`` builds the views from the routed layout into ``build/handoff``. The folder's ``README.rst`` (the Hand-off views page) lists the files: the GDS, the abstract LEF, Liberty views at SS, TT and FF, the routed netlist, SPEF for each corner, stand-alone constraints for the functional and scan shift modes, and the pin order. Each is checked against the final layout before the folder is written.
 
 The timing views hold their arcs without the 5% derates of the block's constraints, so your top must apply the same derates. Paths through the SRAMs rest on the kit's typical view, derated by 10%, and are estimates.
 
 Placement in the column
 -----------------------
 
-Place every copy in R0 with the copies stacked north to south at a pitch of 116.64 um. Each ``south_*`` pin has exactly the x offset of its ``north_*`` pin, so the south pins of one copy meet the north pins of the copy below without a wire. The bus pins lie between x = 208.3 and 219.9 um on M5 and M7. Tie the north inputs of the top copy to 0 and leave the south outputs of the bottom copy to the telemetry collector.
+Place every copy in R0, stacked north to south at a pitch of 114.48 um, so that the die edges abut. Each ``south_*`` pin has exactly the x offset, layer and width of its ``north_*`` pin, so the south pins of one copy meet the north pins of the copy below without a wire. The bus pins lie between x = 204.0 and 215.6 um and alternate between M5 and M7. Tie the north inputs of the top copy to 0 and take the south outputs of the bottom copy to the telemetry collector.
 
-The west and east pins lie in the middle 70% of each edge on M4 and M6, in bit order, as ``doc/pin_order.csv`` lists them. ``clk`` is at y = 58.14 um on the west edge.
+The west and east pins lie in the middle 70% of their edges (y = 17.2 to 97.3 um) on M4 and M6, in bit order. ``doc/pin_order.csv`` gives every pin's edge, order, layer and offset, and ``make handoff`` checks it against the layout. ``clk`` is at y = 57.04 um on the west edge.
 
-Clock and timing
-----------------
+Clock
+-----
 
-Drive one clock of 680 ps to every copy. Measured on the routed layout, the insertion delay from the ``clk`` pin is 256 ps on average at SS (at most 268 ps) and 155 ps at FF, with a skew of 39 ps at SS. Balance the chip's clock to the ``clk`` pins of all copies, so that every copy sees the same latency.
+Drive one clock of 680 ps to the ``clk`` pin of every copy, and balance the chip's tree to those pins so that every copy sees the same latency. The pin's load is 2.49 fF at SS and 2.94 fF at FF.
 
-The port budgets count from the mean clock arrival at the block's registers:
+.. list-table:: Clock tree from the ``clk`` pin over every register and SRAM clock pin (run 11)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Insertion delay, latest sink
+     - 277.3 ps
+     - 167.3 ps
+     - 380 ps
+   * - Mean register arrival
+     - 261.5 ps
+     - 157.7 ps
+     -
+   * - Skew
+     - 35.6 ps
+     - 22.5 ps
+     - 60 ps
+
+Port budgets
+------------
+
+The port budgets count from the mean clock arrival at the block's registers (261.5 ps at SS, 157.7 ps at FF), so a budget of 270 ps leaves the chip 270 ps after that arrival to bring an input to the pin. The stand-alone SDC of the hand-off names the register whose arrival stands for the mean.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 36 20 20 24
 
    * - Ports
      - Input delay
      - Output delay
      - Minimum delay
-   * - ``in_*``, ``rst_n``
+   * - ``in_*``, ``rst_n``, ``scan_in*``
      - 270 ps
      -
      - 0
-   * - ``out_*``
+   * - ``out_*``, ``scan_out*``
      -
      - 300 ps
      - 0
@@ -63,20 +68,45 @@ The port budgets count from the mean clock arrival at the block's registers:
      - 240 ps
      - 240 ps
      - 0
+   * - every port in scan shift
+     - 3 ns
+     - 3 ns
+     - 0
 
-Two abutted copies were timed through the views and flat through both netlists with their parasitics. The abutted paths have 257 ps of setup slack at SS and 56 ps of hold slack at FF, and the south register group of one copy is clocked about 1 ps before the north group of the copy below.
+Two abutted copies were timed through the views and flat through both netlists with their parasitics (run 11). The abutted paths have 303 ps of setup slack at SS and 76 ps of hold slack at FF, and the two methods agree within 0.6 ps.
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and every copy may be reset on its own. Hold it low for at least 4 cycles. It acts three cycles after the pin, beats are ignored until three cycles after it rises, and a copy in reset still forwards both north-south buses unchanged. Write each copy's index into its ``telemetry`` register (Interface, Registers) after reset, so that its telemetry words can be told apart.
+``rst_n`` is synchronous and active low, and every copy may be reset on its own. Hold it low for at least 2 cycles. It acts three cycles after the pin. With ``rst_n`` low in cycles *r* to *e* - 1, beats in cycles *r* to *e* + 2 are ignored and the first beat that can be accepted is in cycle *e* + 3. A vector in that first cycle is dropped and counted as event 1, because no coefficient set is active until a start-of-frame selects a committed one, while a configuration word in that cycle is taken. A copy in reset still forwards both north-south buses unchanged, two cycles late. Write each copy's index into its ``telemetry`` register (Interface, Registers) after reset, so that its telemetry words can be told apart.
 
 Power
 -----
 
-The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, across the whole height of the block. M8 and M9 are free for the chip's grid. The static IR drop was judged with the block fed only where horizontal M8 straps cross those pins, every 21.6 um for each rail, with VDD at 10.8 um above the block's lower edge and VSS 10.8 um above that. If your grid is sparser, the block's drop will be larger than the sign-off figure.
+The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um across the whole height of the core. M8 and M9 are free for the chip's grid. The block's static IR drop of 0.85% on VDD and 1.07% on VSS (run 12) holds only if your grid feeds it at least as the sign-off assumed:
+
+.. list-table:: Chip grid that the block requires
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Requirement
+   * - Layer and direction
+     - horizontal M8 straps, each joined to every M7 pin of its rail that it crosses
+   * - Pitch
+     - 19.08 um for each rail, six straps of each rail in the block's height
+   * - VDD straps
+     - 4.77, 23.85, 42.93, 62.01, 81.09 and 100.17 um above each copy's lower edge
+   * - VSS straps
+     - 14.31, 33.39, 52.47, 71.55, 90.63 and 109.71 um above each copy's lower edge
+   * - Supply at the straps
+     - ideal; the drop of your M8 and M9 grid and bumps adds to the block's
+
+The pitch is the column pitch of 114.48 um divided by six, so the straps fall at the same offsets in every copy of the column. Six is the smallest number of straps a copy for which the pitch is not sparser than the 21.6 um that the first plan of the chip's grid assumed. A sparser grid or another phase gives a larger drop than the sign-off figure. The 2% limit is the block's share, so your grid's own drop must be budgeted on top.
+
+At the workload of the testbench the block draws 105.8 mW at TT (run 12), of which 64.3 mW is the SRAMs' (their Liberty power plus 3 mW each, as the Specification assumes), 6.9 mW the clock tree and 2.2 mW leakage.
 
 Test
 ----
 
-Every flop is a scan flop in 8 chains of 1,378 or 1,379 flops, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east. Each chain inverts once for every flop, because the kit's scan flop has only an inverting output. Hold ``scan_en`` at 0 in functional mode and at 1 for scan shift, which runs at 10 ns.
+Every flop is a scan flop, in 8 chains of 1,378 or 1,379 flops, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east. Each chain inverts once for every flop, because the kit's scan flop has only an inverting output, so a bit shifted in comes out inverted when the chain length is odd (1,379) and true when it is even (1,378). Hold ``scan_en`` at 0 in functional mode and at 1 for scan shift, which runs ``clk`` at 10 ns. The clock gates pass the clock while ``scan_en`` is 1.
