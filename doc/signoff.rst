@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-hibiscus_prc is signed off by the sign-off command with the configuration in ``signoff/hibiscus_prc.toml``, and by a few checks of the project's own for what that command does not measure: the clock tree against the targets of the Specification, the share of SLVT cells, reset from unknown register contents, the scan chains, the block's timing views and the timing of two abutted copies. Each own check is a make target, prints its progress, and ends with a line that says PASS or FAIL and gives the figure. A check that can't read its input, finds no sinks or ports, or leaves a path untimed fails.
+hibiscus_prc is signed off by the sign-off command with the configuration in ``signoff/hibiscus_prc.toml``, and by a few checks of the project's own for what that command does not measure: the clock tree against the targets of the Specification, the share of SLVT cells, reset from unknown and from random register contents, the scan chains, the feed points of the IR drop, the block's timing views and hand-off files, and the timing of two abutted copies. Each own check is a make target, prints its progress, and ends with a line that says PASS or FAIL and gives the figure. A check that can't read its input, finds no sinks or ports, or leaves a path untimed fails.
 
 You run the layout checks on the routed layout, ``build/hibiscus_prc/final.odb`` and ``final.def``. To run them on an earlier stage, name its database, for example ``make check-clock CHECK_DB=build/hibiscus_prc/cts.odb``. Every check writes its logs and reports under ``build/checks``.
 
@@ -33,6 +33,15 @@ Checks
    * - ``pair``
      - two abutted copies, ``south_tmg`` and ``south_tlm`` of the upper copy into ``north_tmg`` and ``north_tlm`` of the lower one, at SS and FF, through the views and flat
      - setup and hold slack at least 0
+   * - ``reset-check``
+     - the reset runs of the Verification page from a random start state, eight seeds each, at 4, 3 and 2 cycles, and at 1 cycle, which must fail
+     - every run at 2 cycles or more passes, every 1-cycle run fails on its results
+   * - ``feeds``
+     - the feed points of the assumed chip grid written again from the routed DEF, against ``signoff/hibiscus_prc.power.toml``
+     - equal
+   * - ``handoff``
+     - the stand-alone constraints against the project's at every port and corner, the abstract LEF against the final DEF, and the pin order against the DEF (Hand-off views, Checks)
+     - equal, within 0 ps
    * - ``pair-reset``
      - two simulated copies with the lower one in reset for 40 cycles: its south buses carry the upper copy's north words 4 cycles later, unchanged
      - no changed word
@@ -42,7 +51,7 @@ Clock tree
 
 The latency of a sink is taken midway between its early and late arrival, with the derates of the constraints, and from the clock pin of the block, so the port driver is not counted. The register files have a read and a write clock, and both are sinks. The check also gives the mean arrival of all registers and of the two pass-through groups. The north group is every register that the north ports reach, and the south group every register that drives a south port.
 
-Parasitics are extracted from the routed layout with the kit's rules and handed to the timer through a SPEF. You can give your own with ``CHECK_SPEF``. On a layout without wires the check estimates them from the placement and says so.
+Parasitics of a routed layout come from the SPEF that the open timer extracts from the final DEF with the kit's rules and via resistance (``build/hibiscus_prc/spef``), as sign-off extracts them; the router's own extraction reads about 9% more capacitance and no via resistance, so a routed layout without a SPEF is an error. The parasitics are read before the constraints, so the port budgets count from the extracted arrivals. On a layout without wires the check estimates them from the placement and says so.
 
 Views and pair
 ~~~~~~~~~~~~~~
@@ -54,7 +63,7 @@ The pair is built from the views, with one clock to both copies, the derates and
 Results
 -------
 
-Every figure below comes from the routed layout of commit d61495e, checked with the scripts of commit 553040c.
+Every figure below comes from the routed layout of run 11 (commit 9f578d8), checked with the scripts of commit 083435f.
 
 .. list-table::
    :header-rows: 1
@@ -65,35 +74,35 @@ Every figure below comes from the routed layout of commit d61495e, checked with 
      - FF
      - Limit
    * - Insertion delay, latest sink
-     - 268.2 ps
-     - 161.9 ps
+     - 277.3 ps
+     - 167.3 ps
      - 380 ps
    * - Skew
-     - 38.7 ps
-     - 22.4 ps
+     - 35.6 ps
+     - 22.5 ps
      - 60 ps
    * - Mean register arrival
-     - 256.0 ps
-     - 155.0 ps
+     - 261.5 ps
+     - 157.7 ps
      -
    * - North pass-through group, mean
-     - 253.0 ps
-     - 155.4 ps
+     - 259.7 ps
+     - 159.3 ps
      -
    * - South pass-through group, mean
-     - 251.8 ps
-     - 154.6 ps
+     - 260.8 ps
+     - 161.0 ps
      -
    * - Abutted setup slack, views and flat
-     - 256.6 and 257.8 ps
-     - 450.5 and 451.2 ps
+     - 303.2 and 303.8 ps
+     - 468.7 and 469.3 ps
      - 0
    * - Abutted hold slack, views and flat
-     - 114.0 and 114.0 ps
-     - 56.1 and 56.1 ps
+     - 148.8 and 148.8 ps
+     - 76.0 and 75.9 ps
      - 0
 
-The south group of a copy is clocked 0.8 ps (FF) to 1.2 ps (SS) before the north group of the copy below, so skew takes about 1 ps of the abutted hold margin at FF (Design review, row R9).
+The south group of a copy is clocked 1.1 ps (SS) to 1.7 ps (FF) after the north group of the copy below, so skew adds to the abutted hold margin (Design review, row R9).
 
 .. list-table::
    :header-rows: 1
@@ -103,27 +112,33 @@ The south group of a copy is clocked 0.8 ps (FF) to 1.2 ps (SS) before the north
      - Result
      - Limit
    * - SLVT share
-     - 24.6% (19,559 of 79,493 cells)
+     - 26.0% (20,117 of 77,326 cells)
      - 28%
    * - Views against the flat block, largest gap over 1,044 port checks
-     - SS 0.8 ps, TT 0.4 ps, FF 0.4 ps
+     - SS 0.8 ps, TT 0.3 ps, FF 0.4 ps
      - 10 ps
    * - Four-state reset
      - 394 cycles known from *r* + 4
      - every cycle
+   * - Reset from a random start
+     - 72 runs at 2 to 4 cycles pass, 16 runs at 1 cycle fail
+     - as required
    * - Scan shift
-     - 8 chains of 1,378 and 1,379 flops, 12,646 bits, none wrong
+     - 8 chains of 1,378 and 1,379 flops, none wrong
      - every bit
    * - Pass-through in reset
      - 290 cycles unchanged, 40 of them in reset
      - every cycle
+   * - Hand-off constraints, abstract and pin order
+     - pass, 524 signal pins
+     - equal
 
 Each check was also seen to fail on a bad input: the placed layout without a clock tree (skew 6,802 ps), the placed DEF for the SLVT share (28.5%), a run with no reset at all, a chain length one flop short, the FF view checked as the SS one (223.3 ps), and a pass-through that clears its timing register in reset (41 cycles changed). The pair check fails when the clock tree check has not given the mean register arrival.
 
 Routed layout and equivalence in CI
 -----------------------------------
 
-Two more checks run in CI after the flow. ``make check-route`` reads the routed database and fails on an unrouted signal net, a supply pin off its net, a macro outside the core or in an orientation other than R0 or MY, a router violation, and negative setup or hold slack in the flow's own timing, unless ``signoff/pending`` lists the figure under ``flow_`` and its name. It was seen to fail on the routed layout of run 07 before the pending row existed (setup -0.9 ps). ``make equiv`` proves the netlist written from the routed database equal to the RTL, with ``scan_en`` held at 0 and the scan outputs left out. Only a proof passes. On a netlist copy with one gate changed it fails in 152 s. On the routed netlist it gives no answer within its 900 s budget, because 36 compare points of the PRU gain product stay open, and that item stands in the pending list.
+Two more checks run in CI after the flow. ``make check-route`` reads the routed database and fails on an unrouted signal net, a supply pin off its net, a macro outside the core or in an orientation other than R0 or MY, a router violation, and negative setup or hold slack in the flow's timing of the open timer's SPEF at SS and FF (``make timing``), unless ``signoff/pending`` lists the figure under ``flow_`` and its name. It was seen to fail on the routed layout of run 07 before the pending row existed (setup -0.9 ps). ``make equiv`` proves the netlist written from the routed database equal to the RTL, with ``scan_en`` held at 0 and the scan outputs left out. Only a proof passes. On a netlist copy with one gate changed it fails in 152 s. On the routed netlist it gives no answer within its 900 s budget, because 36 compare points of the PRU gain product stay open, and that item stands in the pending list.
 
 What sign-off covers instead
 ----------------------------
@@ -133,6 +148,6 @@ The sign-off command extracts its own parasitics and times every mode and corner
 Known gaps
 ----------
 
-* The four-state check passes with a reset of a single cycle on both the RTL and the routed netlist, so it shows that 4 cycles are enough but not that fewer would fail.
-* The abstract LEF is written but not checked against the layout, for example by the pin positions that the pair relies on.
+* The four-state check passes with a reset of a single cycle on both the RTL and the routed netlist. The reset runs from a random start (``reset-check``) show why the minimum is 2 cycles, but they run in two states, so they show no unknown value.
+* The Python model takes resets of 4 cycles or more only; the shorter reset runs are checked against a 4-cycle reset that ends in the same cycle, with no beat, result or frame close in the cycles where the two differ.
 * The pair timing joins the two copies with no wire between the abutted pins, and the flat timing leaves those joined nets partly without parasitics.
