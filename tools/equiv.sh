@@ -6,7 +6,7 @@ set -euo pipefail
 
 work_arg=$1
 netlist=$(realpath "$2")
-flow_netlist=$3
+flow_netlist=$(realpath "$3")
 sdc=$4
 threads=$5
 shift 5
@@ -14,13 +14,17 @@ sources=("$@")
 
 top=hibiscus_prc
 wall_s=${EQUIV_WALL_S:-900}
+search_wall_s=${EQUIV_SEARCH_WALL_S:-900}
+certificate=$(realpath "$(dirname "$0")/equiv_synth.cert.tar.xz")
 lib_dir=$PLATFORM_DIR/lib/NLDM
+start=$(date +%s)
 
 # Resolve the work folder, because eqcheck refuses a path through a symbolic
 # link and any input in its own folder
-mkdir -p "$work_arg/in"
+mkdir -p "$work_arg"
 work=$(realpath "$work_arg")
-inputs=$work/in
+rm -rf "$work/layout" "$work/synth"
+mkdir -p "$work/layout/in" "$work/synth/in"
 
 # Gather the libraries that synthesis reads, SRAMs last
 libs=()
@@ -33,53 +37,80 @@ done
 for macro in fakeregfile_128x64 fakeram7_128x64 fakeram_256x64; do
     libs+=("$lib_dir/$macro.lib")
 done
+lib_list=$(printf "'%s', " "${libs[@]}" | sed 's/, $//')
 
-# Synthesize again with the inner stages as hints
-echo "equiv: synthesis with stages into $inputs/synth"
-start=$(date +%s)
-gatesyn tools/equiv_synth.tcl "$inputs/synth" "$threads" "$sdc" "${sources[@]}" > "$work/synth.log" 2>&1 \
-    || { tail -20 "$work/synth.log"; echo "equiv: FAIL, synthesis with stages"; exit 1; }
-if cmp -s "$inputs/synth/$top.v" "$flow_netlist"; then
-    echo "equiv: the stages come from a netlist equal to the flow's"
-else
-    echo "equiv: warning, the netlist of the stages differs from $flow_netlist, so the hints fit less"
-fi
+# Copy a netlist without fill, tap and decap cells, and with scan_out as an
+# internal wire, because synthesis ties it to 0 and the layout drives the chains
+strip_netlist() {
+    sed -E -e '/^module /,/\);/ s/([ (])scan_out, */\1/' \
+        -e 's/^( *)output +(\[7:0\] +)?scan_out;/\1wire \2scan_out;/' \
+        -e '/^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$/d' "$1" > "$2"
+    grep -qE '^ *wire +\[7:0\] +scan_out;' "$2" || { echo "equiv: FAIL, no scan_out port in $1"; exit 1; }
+}
 
-# Write the reference without the scan outputs, which the RTL ties to 0
-echo "equiv: reference $inputs/ref.v"
+# Report the verdict of one job and stop unless it passed
+verdict() {
+    local step=$1 status=$2 folder=$3
+    tail -3 "$folder/eqcheck.out" | sed -n 's/.*\] Verdict: /equiv: eqcheck: /p' | cut -c1-400
+    case $status in
+        0) echo "equiv: $step: PASS ($(( $(date +%s) - start )) s)" ;;
+        1) echo "equiv: FAIL, $step: not equivalent ($(( $(date +%s) - start )) s)"; exit 1 ;;
+        2) echo "equiv: FAIL, $step: no answer within the budget ($(( $(date +%s) - start )) s)"; exit 2 ;;
+        *) echo "equiv: FAIL, $step: eqcheck exit $status ($(( $(date +%s) - start )) s)"; exit "$status" ;;
+    esac
+}
+
+# Step 1: routed netlist against the synthesized netlist, gate to gate. The
+# layout keeps every register name, so registers are paired. scan_en is held
+# at 0. The control rule is off, because it counts each scan input pin as a
+# reader that synthesis lacks.
+echo "equiv: routed netlist $netlist against $flow_netlist"
+layout=$work/layout
+strip_netlist "$flow_netlist" "$layout/in/synth.v"
+strip_netlist "$netlist" "$layout/in/routed.v"
+echo "equiv: $(grep -cE '^ *([A-Za-z0-9]+_ASAP7_75t_[A-Z]+|fake[a-z0-9_]+) ' "$layout/in/routed.v") cells in the routed copy"
+{
+    echo "input_paths: ['in/synth.v', 'in/routed.v']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo "liberty_files: [$lib_list]"
+    echo "registers: paired"
+    echo "mode: strict"
+    echo "clock: ['clk']"
+    echo "constants: {scan_en: 0}"
+    echo "control_rule: off"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+    echo "budget_wall_s: $wall_s"
+    echo "threads: $threads"
+} > "$layout/job.yaml"
+status=0
+(cd "$layout" && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$?
+verdict "routed against synthesized" $status "$layout"
+
+# Step 2: synthesized netlist against the RTL, scan_out included
+echo "equiv: synthesized netlist $flow_netlist against the RTL"
+synth=$work/synth
 ref_libs=()
 for lib in "${libs[@]}"; do
     ref_libs+=(--lib "$lib")
 done
-gatesyn ref --top $top "${ref_libs[@]}" -o "$inputs/ref.v" --findings "$inputs/ref.findings" \
-    --remove-port scan_out --threads "$threads" "${sources[@]}" > "$work/ref.log" 2>&1 \
-    || { tail -20 "$work/ref.log"; echo "equiv: FAIL, reference"; exit 1; }
-
-# Copy the netlist without fill, tap and decap cells, and with scan_out as
-# an internal wire
-echo "equiv: netlist copy $inputs/net.v"
-awk '
-    /^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$/ { next }
-    header && /^ *scan_out,$/ { next }
-    header && /\);$/ { header = 0 }
-    /^module / { header = 1 }
-    /^ *output +\[7:0\] +scan_out;$/ { sub(/output/, "wire"); found = 1 }
-    { print }
-    END { if (!found) exit 1 }
-' "$netlist" > "$inputs/net.v" || { echo "equiv: FAIL, no scan_out port in $netlist"; exit 1; }
-echo "equiv: $(grep -cE '^ *([A-Za-z0-9]+_ASAP7_75t_[A-Z]+|fake[a-z0-9_]+) ' "$inputs/net.v") cells in the copy"
+gatesyn ref --top $top "${ref_libs[@]}" -o "$synth/in/ref.v" --findings "$synth/in/ref.findings" \
+    --threads "$threads" "${sources[@]}" > "$synth/ref.log" 2>&1 \
+    || { tail -20 "$synth/ref.log"; echo "equiv: FAIL, reference"; exit 1; }
+cp "$flow_netlist" "$synth/in/net.v"
 
 # Write the job with the reset held through the three stages of the reset
-# pipeline and the first edge behind them. The reference reads past the end of a payload array
-# (SV-276), which it gives as x, so an x of the reference may take any value.
-job=$work/job.yaml
-{
+# pipeline and the first edge behind them. The reference reads past the end
+# of a payload array (SV-276), which it gives as x, so an x of the reference
+# may take any value.
+write_job() {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
     echo "  - ['in/net.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
-    echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
+    echo "liberty_files: [$lib_list]"
     echo "mode: replace"
     echo "golden_x: dont_care"
     echo "coarse_cells: true"
@@ -87,24 +118,46 @@ job=$work/job.yaml
     echo "constants: {scan_en: 0}"
     echo "reset: {rst_n: 0}"
     echo "reset_cycles: 4"
-    echo "hints: ['in/synth/stages']"
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"
-    echo "budget_wall_s: $wall_s"
     echo "threads: $threads"
-} > "$job"
+}
 
-# Prove the netlist; only exit 0 passes
-echo "equiv: eqcheck --config $job"
-cd "$work"
-status=0
-eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
-tail -15 eqcheck.out
-elapsed=$(( $(date +%s) - start ))
-case $status in
-    0) echo "equiv: PASS, $netlist equals the RTL ($elapsed s)" ;;
-    1) echo "equiv: FAIL, not equivalent ($elapsed s)" ;;
-    2) echo "equiv: FAIL, no answer within the budget ($elapsed s)" ;;
-    *) echo "equiv: FAIL, eqcheck exit $status ($elapsed s)" ;;
-esac
-exit $status
+# Check the kept certificate of this proof first. The search takes about
+# 13 minutes on 8 threads, because the PRU gain products (u_pru.low_i and
+# low_q) stay open on the stages and fall to a search of the whole design.
+status=1
+if [ -f "$certificate" ]; then
+    echo "equiv: checking the kept certificate $certificate"
+    { write_job; echo "budget_wall_s: $wall_s"; } > "$synth/check.yaml"
+    mkdir -p "$synth/certificate"
+    tar -xJf "$certificate" -C "$synth/certificate" --strip-components=1
+    status=0
+    (cd "$synth" && eqcheck --config check.yaml --check "$synth/certificate" > eqcheck.out 2>&1) || status=$?
+    [ $status -eq 0 ] || echo "equiv: the certificate does not serve (eqcheck exit $status), so the proof is searched"
+fi
+
+# Search the proof with the inner synthesis stages as hints, and keep its
+# certificate
+if [ $status -ne 0 ]; then
+    echo "equiv: synthesis with stages into $synth/in/synth"
+    gatesyn "$(dirname "$0")/equiv_synth.tcl" "$synth/in/synth" "$threads" "$sdc" "${sources[@]}" > "$synth/synth.log" 2>&1 \
+        || { tail -20 "$synth/synth.log"; echo "equiv: FAIL, synthesis with stages"; exit 1; }
+    if cmp -s "$synth/in/synth/$top.v" "$flow_netlist"; then
+        echo "equiv: the stages come from a netlist equal to the flow's"
+    else
+        echo "equiv: warning, the netlist of the stages differs from $flow_netlist, so the hints fit less"
+    fi
+    { write_job; echo "hints: ['in/synth/stages']"; echo "budget_wall_s: $search_wall_s"; } > "$synth/job.yaml"
+    rm -rf "$synth/certificate"
+    echo "equiv: eqcheck --config $synth/job.yaml, up to $search_wall_s s"
+    status=0
+    (cd "$synth" && eqcheck --config job.yaml --keep "$synth/certificate" > eqcheck.out 2>&1) || status=$?
+    if [ $status -eq 0 ]; then
+        tar -cJf "$work/equiv_synth.cert.tar.xz" -C "$synth" certificate
+        echo "equiv: a new certificate stands in $work/equiv_synth.cert.tar.xz; commit it as tools/equiv_synth.cert.tar.xz"
+    fi
+fi
+verdict "synthesized against the RTL" $status "$synth"
+
+echo "equiv: PASS, $netlist equals the RTL ($(( $(date +%s) - start )) s)"
