@@ -139,17 +139,9 @@ signoff-function:
 signoff-early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/early
 
-# Prove the routed netlist equal to the RTL. A proof without an answer in
-# its budget fails, unless signoff/pending lists it; a difference always fails.
+# Prove the routed netlist equal to the RTL; only a proof passes
 ci-equiv: $(BUILD)/final.def
-	@$(MAKE) --no-print-directory equiv > build/equiv.log 2>&1; status=$$?; tail -20 build/equiv.log; \
-	if [ $$status -ne 0 ]; then \
-	    if grep -q "equiv: FAIL, no answer within the budget" build/equiv.log && grep -q "^equiv_routed_netlist " signoff/pending; then \
-	        echo "ci: the equivalence proof has no answer and is listed in signoff/pending"; \
-	    else \
-	        exit 1; \
-	    fi; \
-	fi
+	@$(MAKE) --no-print-directory equiv > build/equiv.log 2>&1; status=$$?; tail -20 build/equiv.log; exit $$status
 
 # Unrouted nets, loose supply pins, illegal macros, router violations and
 # negative slack of the routed layout, unless signoff/pending lists them

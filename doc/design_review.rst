@@ -135,5 +135,5 @@ The plan was reviewed against the requirements before design work, by working co
    * - R25
      - The proof of the routed netlist against the RTL had no answer in 900 s or 3,000 s on 36 points of the PRU gain product.
      - minor
-     - See the Own sign-off checks page for the method of the proof.
-     - equivalence proof in CI
+     - The proof is made in two steps, the routed netlist against the synthesized one gate to gate and the synthesized netlist against the RTL from a kept certificate; it passes in 28 s.
+     - equivalence proof in CI (run 11 layout)

@@ -138,7 +138,7 @@ Each check was also seen to fail on a bad input: the placed layout without a clo
 Routed layout and equivalence in CI
 -----------------------------------
 
-Two more checks run in CI after the flow. ``make check-route`` reads the routed database and fails on an unrouted signal net, a supply pin off its net, a macro outside the core or in an orientation other than R0 or MY, a router violation, and negative setup or hold slack in the flow's timing of the open timer's SPEF at SS and FF (``make timing``), unless ``signoff/pending`` lists the figure under ``flow_`` and its name. It was seen to fail on the routed layout of run 07 before the pending row existed (setup -0.9 ps). ``make equiv`` proves the netlist written from the routed database equal to the RTL, with ``scan_en`` held at 0 and the scan outputs left out. Only a proof passes. On a netlist copy with one gate changed it fails in 152 s. On the routed netlist it gives no answer within its 900 s budget, because 36 compare points of the PRU gain product stay open, and that item stands in the pending list.
+Two more checks run in CI after the flow. ``make check-route`` reads the routed database and fails on an unrouted signal net, a supply pin off its net, a macro outside the core or in an orientation other than R0 or MY, a router violation, and negative setup or hold slack in the flow's timing of the open timer's SPEF at SS and FF (``make timing``), unless ``signoff/pending`` lists the figure under ``flow_`` and its name. It was seen to fail on the routed layout of run 07 before the pending row existed (setup -0.9 ps). ``make equiv`` proves the netlist written from the routed database equal to the RTL in two steps, with ``scan_en`` held at 0, and only a proof of both passes. The routed netlist is first proved equal to the synthesized netlist gate to gate, with every register paired by name and the scan outputs left out, in about 15 s. The synthesized netlist is then proved equal to the RTL from a kept proof certificate (``tools/equiv_synth.cert.tar.xz``), which takes about 10 s to check. A direct proof of the routed netlist had no answer in 3,000 s, because the synthesized gain products of the PRU (``u_pru.low_i`` and ``low_q``) match no stage of the synthesis hints and the fallback search does not close on the routed structure. Where the certificate no longer fits, because the RTL, the synthesis or a tool changed, the second step searches for the proof again within 900 s and writes a new certificate under ``build/equiv`` to be committed. The proof passes on the routed layout of run 11 in 28 s. A routed netlist with one gate changed fails as not equivalent in 7 s. Glitches on clocks and resets are not looked for in the first step.
 
 What sign-off covers instead
 ----------------------------
