@@ -12,6 +12,11 @@ NETLIST = $(BUILD)/synth/$(TOP).v
 FLOORPLAN_STAGES = floorplan macros pins scan pdn
 PYTHON ?= python3
 
+# Routed layout's parasitics and timing figures, named here because the
+# check rules below list them as prerequisites
+SPEF = $(BUILD)/spef/$(TOP)_ss.spef
+TIMING_FIGURES = $(BUILD)/reports/final/figures_ss.txt $(BUILD)/reports/final/figures_ff.txt
+
 .PHONY: all synth floorplan place check-floorplan stitch cts route gds FORCE
 
 all: check-floorplan gds
@@ -318,7 +323,6 @@ $(BUILD)/final.def: $(STAMPS)/route.sum
 # Parasitics of the routed layout, extracted with the kit's rules and via
 # resistance in the open timer, which sign-off also uses; the router's own
 # extraction reads about 9% more capacitance and no via resistance
-SPEF = $(BUILD)/spef/$(TOP)_ss.spef
 
 $(SPEF): $(BUILD)/final.def scripts/write_spef.tcl
 	@mkdir -p $(BUILD)/spef
@@ -327,7 +331,6 @@ $(SPEF): $(BUILD)/final.def scripts/write_spef.tcl
 	@grep -E "^write_spef:" $(BUILD)/spef.log
 
 # Routed timing at SS and FF, each corner in its own session
-TIMING_FIGURES = $(BUILD)/reports/final/figures_ss.txt $(BUILD)/reports/final/figures_ff.txt
 
 .PHONY: timing
 
