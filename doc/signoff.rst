@@ -63,7 +63,7 @@ The pair is built from the views, with one clock to both copies, the derates and
 Results
 -------
 
-Every figure below comes from the routed layout of run 11 (commit 9f578d8), checked with the scripts of commit 083435f.
+Every figure below comes from the routed layout of run 11 (commit 9f578d8), checked with the scripts of commit 083435f. The release run 13 (commit d574f13) rebuilt the same layout from a clean checkout and gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -11,3 +11,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 10,route (IR trial),-1.9,-2.0,5.7,0,0,17025,d61495e with M7 1.088 um (not committed)
 11,route,6.4,0.0,6.4,0,0,16773,9f578d8
 12,signoff,6.3,0.0,6.5,0,0,16640,9f578d8
+13,signoff (release),6.3,0.0,6.5,0,0,16640,d574f13
