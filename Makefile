@@ -93,6 +93,7 @@ ci:
 	done; \
 	echo "ci: passed:$$passed"; \
 	echo "ci: failed:$${failed:- none}"; \
+	echo "ci: $$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed"; \
 	exit $$status
 
 # Whole sign-off: the block rebuilt to GDS, the sign-off command and every
@@ -112,6 +113,7 @@ signoff:
 	done; \
 	echo "signoff: passed:$$passed"; \
 	echo "signoff: failed:$${failed:- none}"; \
+	echo "signoff: $$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed"; \
 	exit $$status
 
 .PHONY: signoff-run
@@ -397,3 +399,6 @@ handoff: gds views $(SPEF)
 	$(PYTHON) scripts/check_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/$(TOP).lef $(CHECK_DEF)
 	$(PYTHON) scripts/pin_order.py $(CHECK_DEF) $(HANDOFF)/$(TOP).pins.csv --check doc/pin_order.csv
 	@ls -l $(HANDOFF)
+
+# ECO 1 on the release 1.0 layout
+include eco/eco1/rules.mk
