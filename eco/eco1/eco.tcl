@@ -237,26 +237,35 @@ filler_placement $fill_cells
 global_connect
 check_placement -report_file_name $report_dir/check_placement_final.rpt
 
-# Check that every east output is driven by its register alone
+# Check that every east output is driven by its register, through the
+# inverter after QN and the port buffer and nothing else
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
 set unregistered {}
 foreach bterm [$block getBTerms] {
     if {![string match "out_*" [$bterm getName]]} {
         continue
     }
-    set drivers {}
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [[[$iterm getInst] getMaster] getName]
-        }
+    set path {}
+    set driver [driver_of [$bterm getNet]]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        lappend path [[$driver getMaster] getName]
+        set driver [driver_of [[$driver findITerm A] getNet]]
     }
-    if {[llength $drivers] != 1 || ![string match "SDF*" [lindex $drivers 0]]} {
-        lappend unregistered "[$bterm getName] ($drivers)"
+    if {$driver eq "NULL" || ![string match "SDF*" [[$driver getMaster] getName]] || [llength $path] > 2} {
+        lappend unregistered "[$bterm getName] ($path)"
     }
 }
 if {[llength $unregistered]} {
-    error "eco: outputs not driven by a register alone: $unregistered"
+    error "eco: [llength $unregistered] outputs not driven by a register and its port buffer, such as [lrange $unregistered 0 2]"
 }
-note "every out_* port is driven by its register alone"
+note "every out_* port is driven by its register through an inverter and its port buffer alone"
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def

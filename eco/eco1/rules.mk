@@ -46,3 +46,47 @@ $(ECO_NETLIST): $(STAMPS)/eco1-synth.sum
 	@mkdir -p $(ECO_BUILD)/synth
 	$(call synthesize,$(ECO_BUILD)/synth,$(FUNC_SDC),$(ECO_RTL)) > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
 	@grep -E "^synth:" $(ECO_BUILD)/synth/synth.log
+
+# Layout ECO on the routed database of release 1.0
+ECO_DEF = $(ECO_BUILD)/final.def
+ECO_DB = $(ECO_BUILD)/final.odb
+ECO_SPEF = $(ECO_BUILD)/spef/$(TOP)_ss.spef
+ECO_FIGURES = $(ECO_BUILD)/reports/final/figures_ss.txt $(ECO_BUILD)/reports/final/figures_ff.txt
+INPUTS_eco1-layout = $(BUILD)/final.def $(ECO_DIR)/eco.tcl flow/settings.tcl tools/tools.mk
+
+.PHONY: eco eco-timing eco-gds
+
+eco: $(ECO_DEF)
+
+$(STAMPS)/eco1-layout.sum: $(BUILD)/final.def
+
+$(ECO_DEF): $(STAMPS)/eco1-layout.sum
+	@mkdir -p $(ECO_BUILD)
+	$(call layout,$(ECO_DIR)/eco.tcl) > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	@grep -E "^eco: (sample 0|[0-9]+ (cells|fill|nets)|every|cells_added)" $(ECO_BUILD)/eco.log
+
+# Parasitics and timing of the ECO layout at SS and FF
+$(ECO_SPEF): $(ECO_DEF) scripts/write_spef.tcl
+	@mkdir -p $(ECO_BUILD)/spef
+	CHECK_DEF=$(ECO_DEF) CHECK_SPEF_DIR=$(ECO_BUILD)/spef \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/write_spef.tcl > $(ECO_BUILD)/spef.log 2>&1 || { tail -20 $(ECO_BUILD)/spef.log; exit 1; }
+	@grep -E "^write_spef:" $(ECO_BUILD)/spef.log
+
+eco-timing: $(ECO_FIGURES)
+
+$(ECO_BUILD)/reports/final/figures_%.txt: $(ECO_SPEF) scripts/timing_figures.tcl $(FUNC_SDC)
+	CHECK_CORNER=$* CHECK_DESIGN=$(ECO_DB) CHECK_SPEF=$(ECO_SPEF) TIMING_DIR=$(ECO_BUILD)/reports/final \
+	    $(call layout_check,scripts/timing_figures.tcl) > $(ECO_BUILD)/timing_$*.log 2>&1 || { tail -20 $(ECO_BUILD)/timing_$*.log; exit 1; }
+	@grep -E "^timing:" $(ECO_BUILD)/timing_$*.log
+
+# GDS of the ECO layout
+INPUTS_eco1-gds = $(ECO_DEF) scripts/stream_gds.py
+
+eco-gds: $(ECO_BUILD)/final.gds
+
+$(STAMPS)/eco1-gds.sum: $(ECO_DEF)
+
+$(ECO_BUILD)/final.gds: $(STAMPS)/eco1-gds.sum
+	$(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) --gds $(CELL_GDS) \
+	    --allow-empty 'fake*' --top $(TOP) $(ECO_DEF) $@ > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@grep -E "^stream_gds:" $(ECO_BUILD)/gds.log
