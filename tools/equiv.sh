@@ -1,8 +1,22 @@
 #!/bin/bash
 # Equivalence of a layout netlist with the RTL
 #
-# Usage: tools/equiv.sh WORK_DIR NETLIST FLOW_NETLIST SDC THREADS RTL...
+# Usage: tools/equiv.sh [--certificate FILE] [--expect-difference NAME]
+#                       WORK_DIR NETLIST FLOW_NETLIST SDC THREADS RTL...
 set -euo pipefail
+
+# Take the certificate of step 2 and, for a failing case, the name that
+# must differ
+certificate=$(dirname "$0")/equiv_synth.cert.tar.xz
+expected=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --certificate) certificate=$2; shift 2 ;;
+        --expect-difference) expected=$2; shift 2 ;;
+        *) break ;;
+    esac
+done
+[ $# -ge 6 ] || { echo "equiv: FAIL, usage: $0 [--certificate FILE] [--expect-difference NAME] WORK_DIR NETLIST FLOW_NETLIST SDC THREADS RTL..."; exit 1; }
 
 work_arg=$1
 netlist=$(realpath "$2")
@@ -15,7 +29,8 @@ sources=("$@")
 top=hibiscus_prc
 wall_s=${EQUIV_WALL_S:-900}
 search_wall_s=${EQUIV_SEARCH_WALL_S:-900}
-certificate=$(realpath "$(dirname "$0")/equiv_synth.cert.tar.xz")
+certificate_name=$certificate
+certificate=$(realpath "$certificate")
 lib_dir=$PLATFORM_DIR/lib/NLDM
 start=$(date +%s)
 
@@ -48,10 +63,47 @@ strip_netlist() {
     grep -qE '^ *wire +\[7:0\] +scan_out;' "$2" || { echo "equiv: FAIL, no scan_out port in $1"; exit 1; }
 }
 
-# Report the verdict of one job and stop unless it passed
+# List every compare point of a failed paired job in FOLDER/points.txt, by
+# one sweep of the same job. The failed proof names only the points that its
+# witnesses reached.
+sweep_points() {
+    local folder=$1 status=0
+    { grep -vE '^(report_json|log_file):' "$folder/job.yaml"; echo "search: points"
+      echo "report_json: points.json"; echo "log_file: points.log"; } > "$folder/points.yaml"
+    (cd "$folder" && eqcheck --config points.yaml > points.out 2>&1) || status=$?
+    python3 - "$folder/points.json" > "$folder/points.txt" <<'EOF_PY' || { echo "equiv: FAIL, no list of points in $folder/points.json (eqcheck exit $status)"; exit 1; }
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+points = [item.split(" ", 1)[1] for reason in report["reasons"] for item in reason.get("objects", [])
+          if item.startswith("differs ")]
+if not points:
+    sys.exit(1)
+print("\n".join(points))
+EOF_PY
+    sed -n 's/.*\] Verdict: [A-Z-]* (exit [0-9]*): points-left /equiv: sweep: /p' "$folder/points.out" | cut -c1-200
+    echo "equiv: differs at $(paste -sd ' ' "$folder/points.txt" | sed 's/ /, /g')"
+}
+
+# Report the verdict of one job and stop unless it passed. A failing case
+# passes only where the proof ends in a difference that names the expected
+# signal.
 verdict() {
-    local step=$1 status=$2 folder=$3
+    local step=$1 status=$2 folder=$3 points
     tail -3 "$folder/eqcheck.out" | sed -n 's/.*\] Verdict: /equiv: eqcheck: /p' | cut -c1-400
+    points=$(sed -n 's/.*\] Found difference for PO: \(.*\) (index [0-9]*)$/\1/p' "$folder/eqcheck.out")
+    if [ $status -eq 1 ] && grep -q '^registers: paired' "$folder/job.yaml" 2>/dev/null; then
+        sweep_points "$folder"
+        points+=$'\n'$(cat "$folder/points.txt")
+    elif [ -n "$points" ]; then
+        echo "equiv: differs at $(echo $points | sed 's/ /, /g')"
+    fi
+    if [ -n "$expected" ] && [ $status -eq 1 ]; then
+        grep -qF "$expected" <<< "$points" || { echo "equiv: FAIL, $step: not equivalent, but not at $expected"; exit 1; }
+        echo "equiv: PASS, $step differs at $expected as expected ($(( $(date +%s) - start )) s)"
+        exit 0
+    fi
     case $status in
         0) echo "equiv: $step: PASS ($(( $(date +%s) - start )) s)" ;;
         1) echo "equiv: FAIL, $step: not equivalent ($(( $(date +%s) - start )) s)"; exit 1 ;;
@@ -154,10 +206,11 @@ if [ $status -ne 0 ]; then
     status=0
     (cd "$synth" && eqcheck --config job.yaml --keep "$synth/certificate" > eqcheck.out 2>&1) || status=$?
     if [ $status -eq 0 ]; then
-        tar -cJf "$work/equiv_synth.cert.tar.xz" -C "$synth" certificate
-        echo "equiv: a new certificate stands in $work/equiv_synth.cert.tar.xz; commit it as tools/equiv_synth.cert.tar.xz"
+        tar -cJf "$work/$(basename "$certificate")" -C "$synth" certificate
+        echo "equiv: a new certificate stands in $work/$(basename "$certificate"); commit it as $certificate_name"
     fi
 fi
 verdict "synthesized against the RTL" $status "$synth"
 
+[ -z "$expected" ] || { echo "equiv: FAIL, the proof passed, where $expected must differ"; exit 1; }
 echo "equiv: PASS, $netlist equals the RTL ($(( $(date +%s) - start )) s)"
