@@ -17,6 +17,17 @@ PYTHON ?= python3
 SPEF = $(BUILD)/spef/$(TOP)_ss.spef
 TIMING_FIGURES = $(BUILD)/reports/final/figures_ss.txt $(BUILD)/reports/final/figures_ff.txt
 
+# Layout and sources that the own checks read: release 1.0's, unless the
+# ECO's rules set them on make's command line
+CHECK_DB = $(BUILD)/final.odb
+CHECK_DEF = $(BUILD)/final.def
+CHECK_GDS = $(BUILD)/final.gds
+LAYOUT_SPEF = $(SPEF)
+LAYOUT_FIGURES = $(BUILD)/reports/route/figures.txt $(TIMING_FIGURES)
+FLOORPLAN_DEF = $(BUILD)/place.def
+CHECK_RTL = $(RTL)
+CHECK_SRC =
+
 .PHONY: all synth floorplan place check-floorplan stitch cts route gds FORCE
 
 all: check-floorplan gds
@@ -67,8 +78,8 @@ $(BUILD)/place.def: $(STAMPS)/place.sum
 	    openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
 
 # Floorplan rules on the placed layout
-check-floorplan: $(BUILD)/place.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place.def flow/settings.tcl
+check-floorplan: $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) flow/settings.tcl
 
 # Continuous integration: model, cases, reset runs, the function checks of
 # sign-off, the flow as far as it reaches, the early sign-off, the floorplan
@@ -77,7 +88,7 @@ check-floorplan: $(BUILD)/place.def
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
-    gds feeds check-route check-vt fourstate scan-shift ci-equiv
+    gds feeds check-route check-vt fourstate scan-shift ci-equiv $(ECO_CI_STEPS)
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 
@@ -99,13 +110,17 @@ ci:
 # Whole sign-off: the block rebuilt to GDS, the sign-off command and every
 # own check, each run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run check-floorplan check-route check-clock check-vt fourstate \
-    reset-check scan-shift views check-views pair pair-reset handoff equiv
+    reset-check scan-shift views check-views pair pair-reset handoff-1.0 equiv $(ECO_SIGNOFF_STEPS)
 
 signoff:
 	@status=0; passed=""; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: ---- $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    case $$step in \
+	        eco1:*) target="eco-check STEP=$${step#eco1:}" ;; \
+	        *) target=$$step ;; \
+	    esac; \
+	    if $(MAKE) --no-print-directory $$target; then \
 	        echo "signoff: $$step PASS"; passed="$$passed $$step"; \
 	    else \
 	        echo "signoff: $$step FAIL"; failed="$$failed $$step"; status=1; \
@@ -118,16 +133,16 @@ signoff:
 
 .PHONY: signoff-run
 
-signoff-run: $(BUILD)/final.gds
+signoff-run: $(CHECK_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Feed points of the assumed chip grid on the routed layout's supply pins;
 # the committed list must match the layout that sign-off reads
 FEEDS = signoff/$(TOP).power.toml
 
-feeds: $(BUILD)/final.def
+feeds: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/feed_points.py $(BUILD)/final.def $(CHECKS)/$(TOP).power.toml
+	$(PYTHON) scripts/feed_points.py $(CHECK_DEF) $(CHECKS)/$(TOP).power.toml
 	@cmp -s $(CHECKS)/$(TOP).power.toml $(FEEDS) || { echo "feeds: FAIL, $(FEEDS) differs from the layout's (make feeds-update)"; exit 1; }
 	@echo "feeds: $(FEEDS) matches the layout"
 
@@ -152,8 +167,8 @@ ci-equiv: $(BUILD)/final.def
 
 # Unrouted nets, loose supply pins, illegal macros, router violations and
 # negative slack of the routed layout, unless signoff/pending lists them
-check-route: $(BUILD)/final.def $(TIMING_FIGURES)
-	$(call layout_check,scripts/check_route.tcl)
+check-route: $(CHECK_DEF) $(LAYOUT_FIGURES)
+	CHECK_DB=$(CHECK_DB) CHECK_FIGURES="$(LAYOUT_FIGURES)" $(call layout_check,scripts/check_route.tcl)
 
 # Own checks: reset from four states, clock tree, thresholds, scan shift,
 # the block's views and the abutted pair
@@ -164,7 +179,7 @@ MODELS = $(sort $(wildcard tb/models/*.v))
 
 fourstate:
 	@mkdir -p $(CHECKS)/fourstate
-	$(call simulate_check,$(RTL) $(MODELS) tests/fourstate_tb.sv,fourstate_tb,) > $(CHECKS)/fourstate/sim.log 2>&1; \
+	$(call simulate_check,$(CHECK_RTL) $(MODELS) $(CHECK_SRC)tests/fourstate_tb.sv,fourstate_tb,) > $(CHECKS)/fourstate/sim.log 2>&1; \
 	    status=$$?; grep -E "fourstate:|ERROR" $(CHECKS)/fourstate/sim.log; exit $$status
 
 # Reset from a random start state: every run and seed must pass, and the
@@ -177,11 +192,11 @@ RESET_SHORT = traffic_1 first_1
 
 reset-check:
 	@mkdir -p $(CHECKS)/reset
-	$(PYTHON) tests/gen_reset_cases.py --check
+	$(PYTHON) $(CHECK_SRC)tests/gen_reset_cases.py --check
 	@status=0; for run in $(RESET_RUNS) $(RESET_SHORT); do \
 	    for seed in $(RESET_SEEDS); do \
 	        log=$(CHECKS)/reset/$${run}_$$seed.log; \
-	        $(call simulate_random,$(RTL) $(MODELS) tests/reset_tb.sv,reset_tb,$$seed,$(TOP),+run=$$run) > $$log 2>&1; \
+	        $(call simulate_random,$(CHECK_RTL) $(MODELS) $(CHECK_SRC)tests/reset_tb.sv,reset_tb,$$seed,$(TOP),+run=$$run +cases=$(CHECK_SRC)tests/cases) > $$log 2>&1; \
 	        result=$$?; \
 	        line=$$(grep -E "reset_tb: (PASS|FAIL)" $$log | head -1); \
 	        if echo " $(RESET_SHORT) " | grep -q " $$run "; then \
@@ -198,15 +213,13 @@ reset-check:
 	done; exit $$status
 
 # Clock tree at SS and FF, each corner in its own session
-CHECK_DB ?= $(BUILD)/final.odb
-CHECK_DEF ?= $(BUILD)/final.def
 
 .PHONY: check-clock check-vt
 
-check-clock: $(CHECK_DB) $(SPEF)
+check-clock: $(CHECK_DB) $(LAYOUT_SPEF)
 	@mkdir -p $(CHECKS)/clock
 	@status=0; for corner in ss ff; do \
-	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(SPEF) CHECK_REPORT=$(CHECKS)/clock/$$corner.txt \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_REPORT=$(CHECKS)/clock/$$corner.txt \
 	        $(call layout_check,scripts/clock_tree.tcl) > $(CHECKS)/clock/$$corner.log 2>&1 || status=1; \
 	    grep -E "^(read_layout|clock_tree):|Error" $(CHECKS)/clock/$$corner.log; \
 	done; exit $$status
@@ -225,7 +238,7 @@ scan-shift: $(CHECK_DB) $(SCAN_CHAINS)
 	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(CHECKS)/scan/$(TOP).v \
 	    $(call layout_check,scripts/write_netlist.tcl) > $(CHECKS)/scan/netlist.log 2>&1 || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
 	$(PYTHON) scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(CHECKS)/scan/$(TOP).v \
-	    --bench tests/scan_shift_tb.sv --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECKS)/scan $(MODELS)
+	    --bench $(CHECK_SRC)tests/scan_shift_tb.sv --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECKS)/scan $(MODELS)
 	@$(call simulate_gates,-f $(CHECKS)/scan/sim.f,scan_shift_tb,) > $(CHECKS)/scan/sim.log 2>&1; \
 	    status=$$?; grep -E "scan_shift:|ERROR" $(CHECKS)/scan/sim.log; exit $$status
 
@@ -237,19 +250,19 @@ VIEW_CORNERS = ss tt ff
 
 .PHONY: views check-views
 
-views: $(CHECK_DB) $(FUNC_SDC) $(SPEF)
+views: $(CHECK_DB) $(FUNC_SDC) $(LAYOUT_SPEF)
 	@mkdir -p $(CHECKS)/views $(VIEWS)
 	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEW_SDC)
 	@for corner in $(VIEW_CORNERS); do \
-	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(SPEF) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
 	        $(call layout_check,scripts/write_views.tcl) > $(CHECKS)/views/write_$$corner.log 2>&1 || { tail -5 $(CHECKS)/views/write_$$corner.log; exit 1; }; \
 	    grep -E "^(read_layout|write_views):" $(CHECKS)/views/write_$$corner.log; \
 	done
 
-check-views: $(CHECK_DB) $(SPEF)
+check-views: $(CHECK_DB) $(LAYOUT_SPEF)
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	    for phase in flat view; do \
-	        CHECK_PHASE=$$phase CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(SPEF) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/views \
+	        CHECK_PHASE=$$phase CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/views \
 	            $(call layout_check,scripts/check_views.tcl) > $(CHECKS)/views/check_$${phase}_$$corner.log 2>&1 || status=1; \
 	        grep -E "^check_views:|Error" $(CHECKS)/views/check_$${phase}_$$corner.log; \
 	    done; \
@@ -262,7 +275,7 @@ PAIR_CORNERS = ss ff
 
 .PHONY: pair
 
-pair: $(CHECK_DB) $(SPEF)
+pair: $(CHECK_DB) $(LAYOUT_SPEF)
 	@mkdir -p $(CHECKS)/pair
 	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(CHECKS)/pair/$(TOP).v \
 	    $(call layout_check,scripts/write_netlist.tcl) > $(CHECKS)/pair/netlist.log 2>&1 || { tail -5 $(CHECKS)/pair/netlist.log; exit 1; }
@@ -272,7 +285,7 @@ pair: $(CHECK_DB) $(SPEF)
 	    mean=$$(sed -n 's/^clock_tree: .* register mean \([-0-9.]*\) ps.*/\1/p' $(CHECKS)/clock/$$corner.log); \
 	    for mode in views flat; do \
 	        PAIR_MODE=$$mode PAIR_MEAN_ARRIVAL=$$mean CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/pair \
-	        PAIR_NETLIST=$(CHECKS)/pair/$(TOP).v PAIR_SPEF=$(SPEF) \
+	        PAIR_NETLIST=$(CHECKS)/pair/$(TOP).v PAIR_SPEF=$(LAYOUT_SPEF) \
 	            $(call layout_check,scripts/pair.tcl) > $(CHECKS)/pair/$${mode}_$$corner.log 2>&1 || status=1; \
 	        grep -E "^pair:|Error" $(CHECKS)/pair/$${mode}_$$corner.log; \
 	    done; \
@@ -370,7 +383,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 
 pair-reset:
 	@mkdir -p $(CHECKS)/pair_reset
-	$(call simulate_check,$(RTL) $(MODELS) tests/pair_reset_tb.sv,pair_reset_tb,) > $(CHECKS)/pair_reset/sim.log 2>&1; \
+	$(call simulate_check,$(CHECK_RTL) $(MODELS) $(CHECK_SRC)tests/pair_reset_tb.sv,pair_reset_tb,) > $(CHECKS)/pair_reset/sim.log 2>&1; \
 	    status=$$?; grep -E "pair_reset:|ERROR" $(CHECKS)/pair_reset/sim.log; exit $$status
 
 # Hand-off views for chip integration: GDS, abstract, Liberty at SS, TT and
@@ -379,21 +392,24 @@ pair-reset:
 HANDOFF = build/handoff
 HANDOFF_WORK = $(CHECKS)/handoff
 
-.PHONY: handoff
+.PHONY: handoff-layout handoff-1.0
 
-handoff: gds views $(SPEF)
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff-layout HANDOFF=build/handoff-1.0
+
+handoff-layout: $(CHECK_GDS) views $(LAYOUT_SPEF)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
 	    $(call layout_check,scripts/write_netlist.tcl) > $(HANDOFF_WORK)/netlist.log 2>&1 || { tail -5 $(HANDOFF_WORK)/netlist.log; exit 1; }
-	cp $(BUILD)/spef/$(TOP)_ss.spef $(BUILD)/spef/$(TOP)_tt.spef $(BUILD)/spef/$(TOP)_ff.spef $(HANDOFF)/
+	cp $(addprefix $(dir $(LAYOUT_SPEF))$(TOP)_,ss.spef tt.spef ff.spef) $(HANDOFF)/
 	@for mode in func shift; do for phase in write check; do \
 	    HANDOFF_MODE=$$mode HANDOFF_PHASE=$$phase HANDOFF_DIR=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK) CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF_DIR=$(HANDOFF) \
 	        $(call layout_check,scripts/write_handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$${phase}_$$mode.log 2>&1; status=$$?; \
 	    grep -E "^(write_handoff_sdc|check_handoff_sdc):|Error" $(HANDOFF_WORK)/sdc_$${phase}_$$mode.log; \
 	    test $$status -eq 0 || exit 1; \
 	done; done
-	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(CHECK_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib $(HANDOFF)/
 	cp doc/handoff.rst $(HANDOFF)/README.rst
 	$(PYTHON) scripts/check_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/$(TOP).lef $(CHECK_DEF)

@@ -138,7 +138,9 @@ def main():
         if component["orient"] in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
-        used_area += width * height
+        # Leave fill out of the utilisation, so that a routed layout reads as placed
+        if not component["master"].startswith("FILLER"):
+            used_area += width * height
         if component["halo"] is not None or component["master"].startswith("fake"):
             macros.append((component, box))
         else:

@@ -5,6 +5,9 @@ source flow/settings.tcl
 set layout [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
 set figure_files [list $build_dir/reports/route/figures.txt \
     $build_dir/reports/final/figures_ss.txt $build_dir/reports/final/figures_ff.txt]
+if {[info exists ::env(CHECK_FIGURES)]} {
+    set figure_files $::env(CHECK_FIGURES)
+}
 set pending_file signoff/pending
 set failures {}
 

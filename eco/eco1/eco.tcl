@@ -70,7 +70,7 @@ proc add_cell {name master inputs} {
     foreach {pin net} $inputs {
         [$inst findITerm $pin] connect $net
     }
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     [$inst findITerm Y] connect $net
     lappend ::added_cells $inst
     return $net

@@ -90,3 +90,58 @@ $(ECO_BUILD)/final.gds: $(STAMPS)/eco1-gds.sum
 	$(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) --gds $(CELL_GDS) \
 	    --allow-empty 'fake*' --top $(TOP) $(ECO_DEF) $@ > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	@grep -E "^stream_gds:" $(ECO_BUILD)/gds.log
+
+$(ECO_DB): $(ECO_DEF)
+
+# Own checks of the ECO layout and the patched sources, with the rules of
+# release 1.0 pointed at them
+ECO_CHECK_VARS = CHECK_DB=$(ECO_DB) CHECK_DEF=$(ECO_DEF) CHECK_GDS=$(ECO_BUILD)/final.gds \
+    LAYOUT_SPEF=$(ECO_SPEF) LAYOUT_FIGURES="$(ECO_BUILD)/reports/eco/figures.txt $(ECO_FIGURES)" \
+    FLOORPLAN_DEF=$(ECO_DEF) CHECK_RTL="$(ECO_RTL)" CHECK_SRC=$(ECO_SRC)/ CHECKS=$(ECO_BUILD)/checks \
+    VIEWS=$(ECO_BUILD)/views SIGNOFF_CONFIG=$(ECO_CONFIG)
+ECO_CHECKS = feeds check-floorplan check-route check-clock check-vt fourstate reset-check scan-shift \
+    views check-views pair pair-reset
+
+.PHONY: eco-check
+
+# make eco-check STEP=check-clock runs one own check on the ECO
+eco-check: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(STEP)
+
+# Release 1.1 hand-off from the ECO layout, compared with release 1.0's
+.PHONY: handoff handoff-compare
+
+handoff: handoff-1.0 $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) handoff-layout HANDOFF=build/handoff
+	@$(MAKE) --no-print-directory handoff-compare
+
+# The abstract and pin order must be equal. Every pin whose Liberty differs
+# must have a net with new parasitics on its worst paths in one layout.
+COMPARE_WORK = $(ECO_BUILD)/checks/handoff_compare
+
+handoff-compare:
+	@rm -rf $(COMPARE_WORK)
+	$(PYTHON) scripts/compare_handoff.py build/handoff-1.0 build/handoff --work $(COMPARE_WORK)
+	@for corner in $(VIEW_CORNERS); do \
+	    for side in old new; do \
+	        if [ $$side = old ]; then db=$(BUILD)/final.odb; spef=$(SPEF); else db=$(ECO_DB); spef=$(ECO_SPEF); fi; \
+	        CHECK_CORNER=$$corner CHECK_DESIGN=$$db CHECK_SPEF=$$spef TRACE_PORTS=$(COMPARE_WORK)/pins_$$corner.txt \
+	        TRACE_OUT=$(COMPARE_WORK)/trace_$${side}_$$corner.txt \
+	            $(call layout_check,scripts/trace_ports.tcl) > $(COMPARE_WORK)/trace_$${side}_$$corner.log 2>&1 \
+	            || { tail -5 $(COMPARE_WORK)/trace_$${side}_$$corner.log; exit 1; }; \
+	        grep -E "^trace_ports:" $(COMPARE_WORK)/trace_$${side}_$$corner.log; \
+	    done; \
+	done
+	$(PYTHON) scripts/compare_handoff.py build/handoff-1.0 build/handoff --work $(COMPARE_WORK) --explain $(SPEF) $(ECO_SPEF)
+
+# Sign-off and CI steps of the ECO; an eco1: step is the rule of release 1.0
+# run on the ECO
+ECO_SIGNOFF_STEPS = eco-model-test eco-cases-check eco-gds eco1:feeds eco1:signoff-run eco1:check-floorplan \
+    eco1:check-route eco1:check-clock eco1:check-vt eco1:fourstate eco1:reset-check eco1:scan-shift \
+    eco1:views eco1:check-views eco1:pair eco1:pair-reset handoff eco-equiv
+ECO_CI_STEPS = eco-src eco-model-test eco-cases-check eco eco-signoff-function eco-equiv
+
+.PHONY: eco-signoff-function
+
+eco-signoff-function: $(ECO_SRC)/applied
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_function
