@@ -138,10 +138,27 @@ handoff-compare:
 # run on the ECO
 ECO_SIGNOFF_STEPS = eco-model-test eco-cases-check eco-gds eco1:feeds eco1:signoff-run eco1:check-floorplan \
     eco1:check-route eco1:check-clock eco1:check-vt eco1:fourstate eco1:reset-check eco1:scan-shift \
-    eco1:views eco1:check-views eco1:pair eco1:pair-reset handoff eco-equiv
-ECO_CI_STEPS = eco-src eco-model-test eco-cases-check eco eco-signoff-function eco-equiv
+    eco1:views eco1:check-views eco1:pair eco1:pair-reset handoff eco-equiv eco-equiv-unpatched
+ECO_CI_STEPS = eco-src eco-model-test eco-cases-check eco eco-signoff-function eco-equiv eco-equiv-unpatched
 
 .PHONY: eco-signoff-function
 
 eco-signoff-function: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_function
+
+# Equivalence of the ECO's routed netlist with the patched RTL, and the same
+# proof against the released RTL, which must fail at out_data
+ECO_EQUIV = $(ECO_BUILD)/equiv
+
+.PHONY: eco-equiv eco-equiv-unpatched
+
+$(ECO_EQUIV)/in/routed.v: $(ECO_DB)
+	@mkdir -p $(ECO_EQUIV)/in
+	@CHECK_DESIGN=$(ECO_DB) CHECK_NETLIST=$@ $(call layout_check,scripts/write_netlist.tcl) > $(ECO_EQUIV)/netlist.log 2>&1 \
+	    || { rm -f $@; tail -5 $(ECO_EQUIV)/netlist.log; exit 1; }
+
+eco-equiv: $(ECO_EQUIV)/in/routed.v $(ECO_NETLIST)
+	@$(call equivalence_eco,$(ECO_EQUIV)/patched,$(ECO_EQUIV)/in/routed.v,$(ECO_NETLIST),$(FUNC_SDC),tools/equiv_eco1_synth.cert.tar.xz,$(ECO_RTL))
+
+eco-equiv-unpatched: $(ECO_EQUIV)/in/routed.v $(NETLIST)
+	@$(call equivalence_differs,$(ECO_EQUIV)/unpatched,$(ECO_EQUIV)/in/routed.v,$(NETLIST),$(FUNC_SDC),out_data,$(RTL))
