@@ -71,7 +71,7 @@ Ports
      - ``out_data``
      - out
      - 192
-     - feed *f* in bits 24f+23:24f with I in the low 12 bits, Q1.11; 0 when ``out_valid`` is 0
+     - feed *f* in bits 24f+23:24f with I in the low 12 bits, Q1.11 from -2047 to +2047; 0 when ``out_valid`` is 0
    * - East
      - ``scan_out``
      - out
@@ -99,6 +99,8 @@ Ports
      - ``north_tlm`` two cycles later, with this copy's words in empty slots
 
 ``out_sof`` and ``out_data`` are 0 in every cycle in which ``out_valid`` is 0. ``scan_out`` carries the chains in scan shift and has no function in functional mode.
+
+Release 1.1 limits every output sample to the symmetric range -2047 to +2047, so ``out_data`` never carries 0x800 in I or Q. Release 1.0 gives -2048 (0x800) where the rounded value is -2048 or below. The ports, the schedule and the latency are the same in both releases.
 
 Reset
 -----
@@ -245,7 +247,7 @@ Statistics and backoff
 
 For each frame and feed the bank counts:
 
-* power, the sum of I\ :sup:`2` + Q\ :sup:`2` of the feed's output samples, saturating at 2\ :sup:`40` - 1;
+* power, the sum of I\ :sup:`2` + Q\ :sup:`2` of the feed's output samples as they leave the block (-2047 for a clamped part in release 1.1), saturating at 2\ :sup:`40` - 1;
 * clips, the number of clips of the feed in passes 0 and 1 of the frame's vectors, saturating at 0xFFFF;
 * events 0 to 7 of the table below, each in feed slot *k* = event number, saturating at 0xFF.
 

@@ -36,7 +36,7 @@ A vector is eight complex beam symbols s(j), 12-bit Q1.11 I and Q. A coefficient
      - w2 = F e1
      - ``hib_lane``
    * - Output
-     - y = round(x1 + w2), saturated to Q1.11
+     - y = round(x1 + w2), saturated to -2047 to +2047 in Q1.11
      - ``hib_outbuf``
 
 The final pass is not clipped. Every step is exact integer arithmetic on the raw two's complement values, as below, and the Python reference model follows it bit for bit. ``>>`` is an arithmetic shift right (floor), and sat\ :sub:`n` clamps to the *n*-bit signed range.
@@ -62,7 +62,9 @@ Clip
    7. Noise: e = sat\ :sub:`12`\ ((c - a + 2) >> 2) for I and Q, in Q1.11, the symbols' format, so one multiplier format serves every pass.
 
 Output
-   v = x1 + w2 in 33 bits (Q8.25), then y = sat\ :sub:`12`\ (round half to even of v / 2\ :sup:`14`) for I and Q. The sum reaches about 88 at the format limits, past the 32-bit range, so the add is 33 bits.
+   v = x1 + w2 in 33 bits (Q8.25), then r = sat\ :sub:`12`\ (round half to even of v / 2\ :sup:`14`) for I and Q. The sum reaches about 88 at the format limits, past the 32-bit range, so the add is 33 bits. The output is y = max(r, -2047), so a rounded value of -2048 or below leaves the block as -2047 (0x801) and code 0x800 never appears on ``out_data``. The modulator can then negate or conjugate any sample without overflow.
+
+   The symmetric range belongs to release 1.1, whose layout is ECO 1 on the routed layout of release 1.0. Release 1.0 gives y = r, with -2048 (0x800) where release 1.1 gives -2047. The clamp acts on the output of the rounding register, ahead of the output SRAMs and the output register, so the schedule and the latency of 88 cycles are those of release 1.0. The noise samples e keep the full range of sat\ :sub:`12`. The frame power in telemetry is summed from the samples as they leave the block, so it counts 2047\ :sup:`2` for a clamped part.
 
 The seed table has 48 entries (idx 16 to 63) and is generated from the formula in step 4 by the model's table generator. With a seed within 1.6% of 1/sqrt, one Newton step leaves the clipped magnitude within about 0.05% of A.
 
