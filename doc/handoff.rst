@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-hibiscus_prc is delivered to the modulator chip as one hard macro. ``make handoff`` writes its views from the routed layout into ``build/handoff``, with this page as the folder's ``README.rst``. Every file describes the same layout, and the outline, pins and obstructions are those of ``hibiscus_prc.lef``. The Integration notes tell you how to place, clock, power and test the copies in the column.
+hibiscus_prc is delivered to the modulator chip as one hard macro. ``make handoff`` writes the views of release 1.1 from the routed layout of ECO 1 into ``build/handoff``, with this page as the folder's ``README.rst``. ``make handoff-1.0`` writes those of release 1.0 into ``build/handoff-1.0`` in the same way. Every file describes the same layout, and the outline, pins and obstructions are those of ``hibiscus_prc.lef``. The Integration notes tell you how to place, clock, power and test the copies in the column.
 
 Files
 -----
@@ -62,3 +62,9 @@ Checks
      - each SDC file names no local path, sources no file, uses no variable and runs only constraint commands, the case analysis has its reason above it, and the written constraints give every port the slack of the project's constraints at SS, TT and FF within 0.01 ps
    * - Parasitics
      - the kit's extraction rules hold exactly one model
+
+Release 1.1 against release 1.0
+-------------------------------
+
+ECO 1 adds 64 cells inside the block and keeps its outline, pins and placement, so ``make handoff`` compares the two hand-off folders before it ends. The abstract (without its first line, which names the writer) and the pin file must be equal line by line. The Liberty views may differ only where the ECO changed timing. Each pin whose arcs differ must have, on one of its five worst setup or hold paths in either layout, a net whose extracted capacitance differs between the two layouts. The clock tree's nets stand in for the paths of ``clk``. The check stops on a pin without such a net.
+

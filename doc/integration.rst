@@ -1,12 +1,23 @@
 Integration notes
 =================
 
-hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of run 11 (commit 9f578d8), checked by the whole sign-off of run 12 and the own checks of the Own sign-off checks page.
+hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.0 (run 11, commit 9f578d8), checked by the whole sign-off of run 12 and the own checks of the Own sign-off checks page, unless a section names release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the routed layout of release 1.0. It limits every output sample to -2047 to +2047, so ``out_data`` never carries 0x800 and the modulator can negate or conjugate any sample without overflow. For the chip, the rest stays as in release 1.0:
+
+* The outline, the abstract, the pins, the pin order and the supply pins are equal, so a floorplan and a power grid made for release 1.0 take release 1.1 unchanged.
+* The ports, the schedule, the latency of 88 cycles, the reset and the scan chains are those of release 1.0.
+* The clock tree is unchanged, and the ECO moved no cell. Its 64 cells sit inside the block, between the rounding register and the output registers and SRAMs.
+
+Only the timing views change, by small amounts. The router rerouted 276 nets of the block, and the parasitics of nets near them changed too. In the Liberty views 319 of the 524 pins differ, by at most 5.3 ps at SS, 4.1 ps at TT and 3.2 ps at FF, and ``make handoff`` traces each of these pins to a net with new parasitics. Time the chip again with the views of release 1.1. The largest changes are on ``north_tlm``, ``out_data[161]``, ``out_data[159]`` and ``out_valid``, whose worst paths run through nets beside the rerouted ones.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed layout into ``build/handoff``. The folder's ``README.rst`` (the Hand-off views page) lists the files: the GDS, the abstract LEF, Liberty views at SS, TT and FF, the routed netlist, SPEF for each corner, stand-alone constraints for the functional and scan shift modes, and the pin order. Each is checked against the final layout before the folder is written.
+``make handoff`` builds the views of release 1.1 from the ECO's routed layout into ``build/handoff``, and ``make handoff-1.0`` those of release 1.0 into ``build/handoff-1.0``. The folder's ``README.rst`` (the Hand-off views page) lists the files: the GDS, the abstract LEF, Liberty views at SS, TT and FF, the routed netlist, SPEF for each corner, stand-alone constraints for the functional and scan shift modes, and the pin order. Each is checked against the final layout before the folder is written.
 
 The timing views hold their arcs without the 5% derates of the block's constraints, so your top must apply the same derates. Paths through the SRAMs rest on the kit's typical view, derated by 10%, and are estimates.
 
