@@ -79,8 +79,8 @@ $(ECO_BUILD)/reports/final/figures_%.txt: $(ECO_SPEF) scripts/timing_figures.tcl
 	    $(call layout_check,scripts/timing_figures.tcl) > $(ECO_BUILD)/timing_$*.log 2>&1 || { tail -20 $(ECO_BUILD)/timing_$*.log; exit 1; }
 	@grep -E "^timing:" $(ECO_BUILD)/timing_$*.log
 
-# GDS of the ECO layout
-INPUTS_eco1-gds = $(ECO_DEF) scripts/stream_gds.py
+# GDS and picture of the ECO layout
+INPUTS_eco1-gds = $(ECO_DEF) scripts/stream_gds.py scripts/draw_layout.py
 
 eco-gds: $(ECO_BUILD)/final.gds
 
@@ -90,6 +90,8 @@ $(ECO_BUILD)/final.gds: $(STAMPS)/eco1-gds.sum
 	$(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) --gds $(CELL_GDS) \
 	    --allow-empty 'fake*' --top $(TOP) $(ECO_DEF) $@ > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	@grep -E "^stream_gds:" $(ECO_BUILD)/gds.log
+	$(PYTHON) scripts/draw_layout.py --def $(ECO_DEF) --lef $(LEFS) --highlight 'eco1_*' --width 900 --out doc/images/layout_eco1.png \
+	    > $(ECO_BUILD)/layout_image.log 2>&1 || { tail -20 $(ECO_BUILD)/layout_image.log; exit 1; }
 
 $(ECO_DB): $(ECO_DEF)
 
