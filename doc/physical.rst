@@ -329,3 +329,49 @@ Routed figures come from the route stage's own extraction. The sign-off timing o
      - 24.5 ps
 
 The runs and what each decided are in ``runs/runs.csv``.
+
+ECO 1
+-----
+
+Release 1.1 changes the function of the routed layout of release 1.0 by an ECO, ``eco/eco1/eco.tcl``, a stage of its own on ``build/hibiscus_prc/final.odb``. It writes ``build/eco1/final.odb``, ``final.def`` and ``final.v``, and the usual extraction, timing and stream follow. Nothing of release 1.0 is rebuilt or changed.
+
+The clamp goes after the rounding register ``u_outbuf.result``, not ahead of it. The register's inputs have 18 to 34 ps of setup slack at SS in release 1.0, too little for three more gates, while its outputs reach the output registers and the output SRAMs with about 300 ps to spare. The register's scan flops give each sample inverted on QN. For each of the 16 samples the stage finds the 12 QN nets by the register's name, adds two AND5x1, one NAND2x1 and one OA21x2, and moves the functional loads of bit 0 to the new output:
+
+    QN0' = QN0 & (QN11 | ~(QN1 & QN2 & ... & QN10))
+
+The scan input of the next flop in the chain stays on the old net, so the chains are unchanged. The estimate written ahead of the first run was 64 cells, and the run added exactly 64.
+
+Each new cell is placed over a run of fill cells that has exactly its width, at the run nearest to the middle of the pins that it connects. The fill gives way, and no start cell moves. The 64 cells took the place of 240 fill cells, each named in ``build/eco1/reports/eco/eco.rpt``. Half of the cells lie within 0.9 um of the middle of their pins, and the farthest, the OA21 of sample 6, lies 14.7 um away, where the nearest free run of its width was. No fill is added, because every gap is filled exactly.
+
+The stage opens an incremental global route before the edits, removes the wires of the 256 nets whose pins changed, closes the global route and routes in detail. The router's checker finds no violation. The sign-off command counts 276 rerouted nets, because the router also rerouted 20 neighbours. At the end the stage checks that every ``out_*`` port is still driven by its register through one inverter and the port buffer, since the east budget of 300 ps assumes it.
+
+.. list-table:: ECO 1 on the routed layout of release 1.0 (run 14, timing from the open timer's SPEF)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup WNS at SS
+     - +6.4 ps
+     - +6.3 ps
+   * - Hold WNS at SS, FF
+     - +17.1 ps, +6.4 ps
+     - +17.1 ps, +6.4 ps
+   * - Setup and hold slack through the ECO cells
+     -
+     - +94.3 ps at SS, +28.3 ps at FF
+   * - Cells added, removed, resized, moved
+     -
+     - 64, 0, 0, 0
+   * - Nets rerouted
+     -
+     - 276
+   * - Cell area and utilisation
+     - 16,773 um2, 67.8%
+     - 16,780 um2, 67.8%
+   * - Router violations
+     - 0
+     - 0
+
+The path through the ECO cells that has least setup slack runs from ``u_outbuf.result[77]`` through sample 6's cells and two hold buffers to ``u_outbuf.out_data[72]``, so the block's worst path is still the lane multiplier's of release 1.0.
