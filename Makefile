@@ -83,8 +83,9 @@ check-floorplan: $(FLOORPLAN_DEF)
 
 # Continuous integration: model, cases, reset runs, the function checks of
 # sign-off, the flow as far as it reaches, the early sign-off, the floorplan
-# and routing rules, the own checks and the equivalence proof. Every step
-# runs even after a failure, so the log shows each result.
+# and routing rules, the own checks and the equivalence proof, then the ECO
+# stage, its function checks and its proofs. Every step runs even after a
+# failure, so the log shows each result.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
@@ -107,8 +108,9 @@ ci:
 	echo "ci: $$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed"; \
 	exit $$status
 
-# Whole sign-off: the block rebuilt to GDS, the sign-off command and every
-# own check, each run even after a failure
+# Whole sign-off: release 1.0 rebuilt to GDS with the sign-off command and
+# every own check, then ECO 1 on it with the same, each step run even after
+# a failure
 SIGNOFF_STEPS = gds feeds signoff-run check-floorplan check-route check-clock check-vt fourstate \
     reset-check scan-shift views check-views pair pair-reset handoff-1.0 equiv $(ECO_SIGNOFF_STEPS)
 

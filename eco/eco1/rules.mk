@@ -111,11 +111,14 @@ eco-check: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(STEP)
 
 # Release 1.1 hand-off from the ECO layout, compared with release 1.0's
-.PHONY: handoff handoff-compare
+.PHONY: handoff handoff-eco handoff-compare
 
-handoff: handoff-1.0 $(ECO_SRC)/applied
-	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) handoff-layout HANDOFF=build/handoff
+handoff: handoff-1.0
+	@$(MAKE) --no-print-directory handoff-eco
 	@$(MAKE) --no-print-directory handoff-compare
+
+handoff-eco: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) handoff-layout HANDOFF=build/handoff
 
 # The abstract and pin order must be equal. Every pin whose Liberty differs
 # must have a net with new parasitics on its worst paths in one layout.
@@ -140,7 +143,8 @@ handoff-compare:
 # run on the ECO
 ECO_SIGNOFF_STEPS = eco-model-test eco-cases-check eco-gds eco1:feeds eco1:signoff-run eco1:check-floorplan \
     eco1:check-route eco1:check-clock eco1:check-vt eco1:fourstate eco1:reset-check eco1:scan-shift \
-    eco1:views eco1:check-views eco1:pair eco1:pair-reset handoff eco-equiv eco-equiv-unpatched
+    eco1:views eco1:check-views eco1:pair eco1:pair-reset handoff-eco handoff-compare eco-equiv \
+    eco-equiv-unpatched
 ECO_CI_STEPS = eco-src eco-model-test eco-cases-check eco eco-signoff-function eco-equiv eco-equiv-unpatched
 
 .PHONY: eco-signoff-function
