@@ -48,18 +48,18 @@ Run 15: whole sign-off of ECO 1, recorded
    * - Figure (sign-off)
      - Release 1.0 (run 13)
      - ECO 1 (run 15)
-   * - Setup slack at SS
-     - +6.3 ps
-     - +6.3 ps
-   * - Hold slack at FF, SS
-     - +6.5 ps, +17.1 ps
-     - +6.5 ps, +17.1 ps
+   * - Setup slack at SS, FF
+     - +6.3 ps, +241.6 ps
+     - +6.3 ps, +241.1 ps
+   * - Hold slack at SS, FF
+     - +17.1 ps, +6.5 ps
+     - +17.1 ps, +6.5 ps
    * - Static IR drop, VDD and VSS
      - 0.85%, 1.07%
      - 0.85%, 1.07%
-   * - Workload power at TT
-     - 105.8 mW
-     - 105.8 mW
+   * - Workload power at TT (SRAMs, clock, leakage)
+     - 105.8 mW (64.3, 6.9, 2.2)
+     - 105.8 mW (64.3, 6.9, 2.2)
    * - Clock latency, skew and slew at SS
      - 262 ps, 28.5 ps, 26.9 ps
      - 262 ps, 28.5 ps, 26.9 ps
