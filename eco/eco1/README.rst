@@ -47,3 +47,10 @@ Estimate of the cells added, written ahead of the first layout run: 64 cells
 (4 for each of the 16 samples). No fill cell is added, because each new cell
 is placed over a run of fill cells of exactly its width. The sign-off goals
 allow up to twice the estimate (128 cells added) and no start cell moved.
+
+Run 14 added exactly 64 cells over 240 fill cells, moved none and rerouted 276 nets, of which 256 were touched by the ECO. Run 15 signed off the ECO configuration (SIGNOFF PASS), and the records of both runs are in ``runs/``.
+
+Make targets
+------------
+
+``make eco`` runs the layout stage on release 1.0's routed database, ``make eco-timing`` and ``make eco-gds`` extract, time and stream its result, and ``make eco-check STEP=NAME`` runs one own check of release 1.0 on it. ``make eco-equiv`` proves the routed netlist equal to the patched RTL, and ``make eco-equiv-unpatched`` passes only if the same proof against the released RTL fails at ``out_data``.
