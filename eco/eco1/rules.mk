@@ -107,7 +107,7 @@ ECO_CHECKS = feeds check-floorplan check-route check-clock check-vt fourstate re
 .PHONY: eco-check
 
 # make eco-check STEP=check-clock runs one own check on the ECO
-eco-check: $(ECO_SRC)/applied
+eco-check: $(ECO_SRC)/applied $(ECO_NETLIST)
 	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(STEP)
 
 # Release 1.1 hand-off from the ECO layout, compared with release 1.0's
@@ -141,7 +141,7 @@ handoff-compare:
 
 # Sign-off and CI steps of the ECO; an eco1: step is the rule of release 1.0
 # run on the ECO
-ECO_SIGNOFF_STEPS = eco-model-test eco-cases-check eco-gds eco1:feeds eco1:signoff-run eco1:check-floorplan \
+ECO_SIGNOFF_STEPS = eco-model-test eco-cases-check eco-synth eco-gds eco1:feeds eco1:signoff-run eco1:check-floorplan \
     eco1:check-route eco1:check-clock eco1:check-vt eco1:fourstate eco1:reset-check eco1:scan-shift \
     eco1:views eco1:check-views eco1:pair eco1:pair-reset handoff-eco handoff-compare eco-equiv \
     eco-equiv-unpatched
