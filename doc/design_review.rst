@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, and rows R26 to R29 from the review of ECO 1 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,24 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - The proof is made in two steps, the routed netlist against the synthesized one gate to gate and the synthesized netlist against the RTL from a kept certificate; it passes in 28 s.
      - equivalence proof in CI (run 11 layout)
+   * - R26
+     - A clamp ahead of the rounding register adds a zero detect of ten bits and an OR to paths that have 18 to 34 ps of setup slack at SS in the layout of release 1.0.
+     - serious
+     - The clamp acts on the register's outputs, which reach the output registers and SRAMs with about 300 ps to spare. The register keeps its next state, so every other register's function is unchanged.
+     - runs 14 and 15, +94.3 ps through the ECO cells
+   * - R27
+     - Moving every load of bit 0's QN net to the clamped bit also moves the scan input of the next flop in the chain, so the chain would shift the clamped value and no longer equal a plain shift register.
+     - serious
+     - The ECO moves only the functional loads and leaves each scan input, also one behind a buffer chain, on the register's own net.
+     - scan shift simulation and equivalence with ``scan_en`` at 0, runs 15 and 16
+   * - R28
+     - The frame power in telemetry is summed from ``out_data``, so a clamped sample counts 2047\ :sup:`2`. A model that clamps only the output words would mismatch every record that holds a -2048 sample.
+     - minor
+     - The model sums the power of the clamped samples, and the Specification and Interface page say so.
+     - ``+test=overflow`` (frame powers of the clamped samples)
+   * - R29
+     - A rounded value of exactly -2048 and one below it both reach the clamp as 0x800, but only the saturating twin of ``+test=overflow`` drove that code in release 1.0, on the real part alone.
+     - minor
+     - The run drives rounded values of -2100, -2049, -2048 and -2047 on I and on Q of every feed through a diagonal set, and the testbench fails any run that puts 0x800 on ``out_data``.
+     - ``+test=overflow``, every run
+
