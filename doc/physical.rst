@@ -374,4 +374,9 @@ The stage opens an incremental global route before the edits, removes the wires 
      - 0
      - 0
 
+.. image:: images/layout_eco1.png
+   :width: 100%
+
+The picture shows the layout of release 1.1 with the SRAMs in blue, the M7 supply straps in red (VDD) and green (VSS), the density of the standard cells in grey and the 64 ECO cells ringed in magenta, drawn by ``scripts/draw_layout.py`` with the ECO's GDS.
+
 The path through the ECO cells that has least setup slack runs from ``u_outbuf.result[77]`` through sample 6's cells and two hold buffers to ``u_outbuf.out_data[72]``, so the block's worst path is still the lane multiplier's of release 1.0.
