@@ -140,6 +140,70 @@ Routed layout and equivalence in CI
 
 Two more checks run in CI after the flow. ``make check-route`` reads the routed database and fails on an unrouted signal net, a supply pin off its net, a macro outside the core or in an orientation other than R0 or MY, a router violation, and negative setup or hold slack in the flow's timing of the open timer's SPEF at SS and FF (``make timing``), unless ``signoff/pending`` lists the figure under ``flow_`` and its name. It was seen to fail on the routed layout of run 07 before the pending row existed (setup -0.9 ps). ``make equiv`` proves the netlist written from the routed database equal to the RTL in two steps, with ``scan_en`` held at 0, and only a proof of both passes. The routed netlist is first proved equal to the synthesized netlist gate to gate, with every register paired by name and the scan outputs left out, in about 15 s. The synthesized netlist is then proved equal to the RTL from a kept proof certificate (``tools/equiv_synth.cert.tar.xz``), which takes about 10 s to check. A direct proof of the routed netlist had no answer in 3,000 s, because the synthesized gain products of the PRU (``u_pru.low_i`` and ``low_q``) match no stage of the synthesis hints and the fallback search does not close on the routed structure. Where the certificate no longer fits, because the RTL, the synthesis or a tool changed, the second step searches for the proof again within 900 s and writes a new certificate under ``build/equiv`` to be committed. The proof passes on the routed layout of run 11 in 28 s. A routed netlist with one gate changed fails as not equivalent in 7 s. Glitches on clocks and resets are not looked for in the first step.
 
+ECO 1
+-----
+
+Release 1.1 is signed off with its own configuration, ``signoff/hibiscus_prc_eco1.toml`` (name ``hibiscus_prc-eco1``). It includes the locked limits unchanged, names the patched design, testbench and model in ``build/eco1/src``, the ECO layout and the synthesis of the patched RTL, and freezes the ports, pins, pin order, outline, clock tree and placement of release 1.0's routed DEF. Its own goals are at most 128 cells added, twice the estimate of 64 written ahead of the first run, and no cell moved. These goals stand only in the project's configuration.
+
+``make eco-check STEP=NAME`` runs each own check of the table above on the ECO layout and the patched sources, with the same limits. ``make signoff`` runs all of them after release 1.0's. Three checks belong to the ECO alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 53 25
+
+   * - Target
+     - Checks
+     - Limit
+   * - ``eco``
+     - the layout stage stops unless every ``out_*`` port is driven by its register through one inverter and the port buffer, and unless the router's checker finds no violation
+     - as stated
+   * - ``handoff-compare``
+     - the abstract and the pin file of the two releases line by line, then every pin whose Liberty differs against the nets on its five worst setup and hold paths in either layout
+     - equal, and a net with new parasitics on the paths of every pin that differs
+   * - ``eco-equiv``, ``eco-equiv-unpatched``
+     - the routed ECO netlist against the patched RTL, and against the RTL of release 1.0
+     - proved, and a proved difference at ``out_data``
+
+The comparison was seen to fail on an abstract with a die 0.04 um wider and on a Liberty view with one value of ``in_data[191]`` changed by 1 ps, a pin with no changed net on its paths. ``eco-equiv-unpatched`` fails on a proof that passes and on a difference named at another port.
+
+.. list-table:: Own checks of the two releases in run 16
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+   * - Insertion delay and skew, SS
+     - 277.3 ps, 35.6 ps
+     - 277.3 ps, 35.7 ps
+   * - Insertion delay and skew, FF
+     - 167.3 ps, 22.5 ps
+     - 167.3 ps, 22.6 ps
+   * - SLVT share
+     - 26.0%
+     - 26.0%
+   * - Routed setup at SS, hold at SS and FF (open timer's SPEF)
+     - +6.4 ps, +17.1 ps, +6.4 ps
+     - +6.3 ps, +17.1 ps, +6.4 ps
+   * - Views against the flat block, SS, TT, FF
+     - 0.8, 0.3, 0.4 ps
+     - 0.8, 0.3, 0.4 ps
+   * - Abutted setup at SS, views and flat
+     - 303.2 and 303.8 ps
+     - 303.2 and 303.8 ps
+   * - Abutted hold at FF, views and flat
+     - 76.0 and 75.9 ps
+     - 76.0 and 75.9 ps
+   * - Four-state reset, reset runs, scan shift, pass-through in reset
+     - pass
+     - pass, on the patched sources
+   * - Hand-off
+     - checked against the layout
+     - checked against the layout, abstract and pin order equal to release 1.0's, 319 of 524 pins of the Liberty differ by at most 5.3 ps (SS), 4.1 ps (TT) and 3.2 ps (FF), each with a net of new parasitics on its paths
+   * - Equivalence
+     - proved
+     - proved against the patched RTL, and a difference at ``out_data`` against release 1.0's RTL
+
 What sign-off covers instead
 ----------------------------
 
@@ -151,3 +215,8 @@ Known gaps
 * The four-state check passes with a reset of a single cycle on both the RTL and the routed netlist. The reset runs from a random start (``reset-check``) show why the minimum is 2 cycles, but they run in two states, so they show no unknown value.
 * The Python model takes resets of 4 cycles or more only; the shorter reset runs are checked against a 4-cycle reset that ends in the same cycle, with no beat, result or frame close in the cycles where the two differ.
 * The pair timing joins the two copies with no wire between the abutted pins, and the flat timing leaves those joined nets partly without parasitics.
+* The ECO's detailed route also rerouted 20 nets that the ECO did not touch, and the extraction then gave 5,689 nets new parasitics. The router holds no other net's wiring, so the timing views of release 1.1 differ from 1.0's at 319 pins, by up to 5.3 ps.
+* The hand-off comparison accepts a changed pin when any of the nets on its five worst paths has new parasitics. With so many nets changed in the east half, it shows where a change can come from more than it bounds the change.
+* For ``clk`` the comparison takes every net of the clock tree by the tree builder's names (``clknet_*``) in place of a path.
+* The failing case of the ECO proof ends in its first step, against the synthesized netlist of release 1.0, so its second step never runs against the released RTL.
+* The ECO proof rests on a kept certificate of 6.5 MB, which fits only the patched synthesis. Any change to the ECO's sources or synthesis needs a new search of about 13 minutes.

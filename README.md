@@ -2,40 +2,45 @@
 
 hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulator. Every 24 cycles it maps eight beam symbols onto eight feed samples with a precoding matrix, projects and clips each feed, and refines the result with two passes of clipping-noise feedback. It is hardened as one ASAP7 macro of 228.96 x 114.48 um with 15 SRAMs at 1.47 GHz (680 ps), and eight copies abut in a column on the chip.
 
-<img src="doc/images/layout.png" width="480" alt="routed hibiscus_prc">
+Release 1.1 limits every feed sample to the symmetric range -2047 to +2047, so that `out_data` never carries 0x800. It is ECO 1, a functional ECO on the routed layout of release 1.0, which adds 64 cells and keeps the outline, pins, placement and clock tree.
 
-**Release 1.0 (commit d574f13, sign-off run 13): signed off.** `make signoff` from a clean checkout of commit d574f13 with an empty `build/` (run 13) rebuilt the block to GDS, ran the sign-off command with the release bars, `signoff run signoff/hibiscus_prc.toml --release`, which ended in SIGNOFF PASS, and passed every own check of the project. `signoff/pending` lists nothing. The sign-off command is `signoff`, which the project needs installed.
+<img src="doc/images/layout_eco1.png" width="640" alt="release 1.1 layout: SRAMs in blue, M7 VDD and VSS straps in red and green, standard cells in grey, the 64 ECO cells ringed in magenta">
 
-The RTL is frozen at commit 3ac56a0 (Specification, RTL freeze).
+**Release 1.1 (commit b65eed4, sign-off run 16): signed off.** `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit b65eed4 with an empty `build/` (run 16) rebuilt release 1.0 to GDS and signed it off, applied ECO 1 to its routed database, and signed off the result. The sign-off command ended in SIGNOFF PASS for both configurations, `signoff/hibiscus_prc.toml` (release 1.0) and `signoff/hibiscus_prc_eco1.toml` (release 1.1), with the release bars, and every own check of the project passed on both. `signoff/pending` lists nothing. Commits after b65eed4 change only the README, the run records and documents, and the release is tagged v1.1. The sign-off command is `signoff`, which the project needs installed.
+
+Release 1.0 (tag v1.0, run 13) stays buildable as it was: `rtl/`, `model/`, `tests/`, `tb/`, `constraints/` and `flow/` hold it unchanged, and ECO 1 is kept as patches and a layout stage in `eco/eco1` (its notes are in `eco/eco1/README.rst`). The RTL of release 1.0 is frozen at commit 3ac56a0 (Specification, RTL freeze).
 
 ## Targets and results
 
-Every figure comes from run 13 on the routed layout of commit d574f13 (the layout of runs 11 and 12, rebuilt unchanged), unless the row names another source.
+Every figure comes from run 16 on the routed layout of release 1.1 (ECO 1), unless the row names another source. Release 1.0's own figures in the same run equal those of run 13.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Release 1.1 | Source |
 |---|---|---|---|
 | Clock period, SS 0.63 V 100 C, 5% OCV | 680 ps | setup slack +6.3 ps | sign-off |
 | Hold, FF (and SS, TT) | 0 | +6.5 ps | sign-off |
-| Insertion delay, skew over every register and SRAM clock pin | 380 ps, 60 ps | 277.3 ps and 35.6 ps at SS, 167.3 ps and 22.5 ps at FF | `check-clock` |
+| Insertion delay, skew over every register and SRAM clock pin | 380 ps, 60 ps | 277.3 ps and 35.7 ps at SS, 167.3 ps and 22.6 ps at FF | `check-clock` |
 | Vector interval | at most 24 cycles | 24 | bench `workload` |
 | Latency, constant | at most 88 cycles | 88 on every vector | bench, every run |
-| Cells | planned 68,000 (limit 160,000) | 67,834 synthesized, 77,326 placed | sign-off |
+| Output range | -2047 to +2047 | no 0x800 in any run; -2049, -2048 and below leave as -2047 on every feed, I and Q | bench `overflow` |
+| Cells | planned 68,000 (limit 160,000) | 67,261 synthesized from the patched RTL, 77,390 placed | sign-off |
+| ECO | at most 128 cells added (twice the estimate of 64), none moved | 64 added, 0 removed, 0 resized, 0 moved, 276 nets rerouted | sign-off |
 | Outline | 2:1, wider east-west, die at most 26,250 um2 | 228.96 x 114.48 um, 26,211 um2 | sign-off |
-| Starting utilisation | 64% | 63.3% planned, 65.3% placed, 67.8% routed | `check-floorplan`, sign-off |
+| Starting utilisation | 64% | 63.3% planned, 65.3% placed (release 1.0), 67.8% routed | `check-floorplan`, sign-off |
 | Routing layers | M1 to M7 | M2 to M7, M8 and M9 free | sign-off |
 | SLVT share | at most 28% of cells | 26.0% | `check-vt` |
 | Static IR drop, 3 mW per SRAM | 2% per rail | 0.85% VDD, 1.07% VSS | sign-off |
 | Power, workload at TT | | 105.8 mW, SRAMs 64.3 mW | sign-off |
 | DRC, LVS, router violations | none | pass, pass, 0 | sign-off |
-| Mutants, coverage (main bench alone) | 26 of 30 and 14 of 20, 90% | 28 and 18, 100% of lines, 99.7% of branches | sign-off |
-| Equivalence of the routed netlist | proved | proved in two steps | `equiv` |
+| Mutants, coverage of the patched RTL (main bench alone) | 26 of 30 and 14 of 20, 90% | 28 and 18, 100% of lines, 99.7% of branches | sign-off |
+| Equivalence of the routed netlist with the patched RTL | proved | proved in two steps; the same proof against the RTL of release 1.0 fails at `out_data`, as it must | `eco-equiv`, `eco-equiv-unpatched` |
 | Liberty views against the block | within 10 ps | 0.8 ps SS, 0.3 ps TT, 0.4 ps FF | `check-views` |
 | Abutted pair, SS setup and FF hold, views and flat | at least 0 | +303.2 and +303.8 ps, +76.0 and +75.9 ps | `pair` |
 | Reset at the minimum of 2 cycles, from a random start | every run | 72 runs pass, 16 runs at 1 cycle fail as they must | `reset-check` |
+| Hand-off against release 1.0 | abstract and pin order equal | equal; the Liberty of 319 of 524 pins differs by at most 5.3 ps, each pin traced to a net with new parasitics | `handoff` |
 
 The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates. DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
 
-Closed in this release: the outline at 64% of the frozen netlist (run 11), the static IR drop with a chip grid that repeats with the column (from 3.11% and 3.68% in run 09), the flow's timing within 0.1 ps of sign-off's, the scan chains stitched by clock branch (3,706 hold buffers against 5,737), and the equivalence proof of the routed netlist. Open: nothing in `signoff/pending`. The weaknesses that remain are listed in the Own sign-off checks and Verification pages (Known gaps).
+Closed in this release: the symmetric output range as a functional ECO, signed off at both configurations, with its own configuration, frozen start, goals, proof and failing case, and the own checks and hand-off of the ECO layout. Open: nothing in `signoff/pending`. The weaknesses that remain are listed in the Own sign-off checks and Verification pages (Known gaps).
 
 ## Using the repository
 
@@ -43,11 +48,14 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants, coverage), the flow through routing and GDS, the floorplan and routing rules, the early sign-off, the feed points, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof; it prints each step's result |
-| `make signoff` | the block rebuilt to GDS, the whole sign-off command and every own check; add `SIGNOFF_ARGS=--release` for the release bars |
+| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants, coverage), the flow through routing and GDS, the floorplan and routing rules, the early sign-off, the feed points, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof, then the ECO's patched sources, model self-test, cases, layout stage, function checks (lock, design, bench) and proofs; it prints each step's result and ends with the counts of passed and failed steps |
+| `make signoff` | release 1.0 rebuilt to GDS, the whole sign-off command and every own check, then ECO 1 applied and the same on it; add `SIGNOFF_ARGS=--release` for the release bars |
+| `make eco-src`, `eco-synth`, `eco`, `eco-timing`, `eco-gds` | the patched sources, their synthesis, and the ECO stage on release 1.0's routed database with its extraction, timing, GDS and picture |
+| `make eco-check STEP=NAME` | one own check (such as `check-clock` or `reset-check`) on the ECO layout and the patched sources |
+| `make eco-equiv`, `make eco-equiv-unpatched` | the ECO's routed netlist proved equal to the patched RTL, and the same proof against the RTL of release 1.0, which must fail at `out_data` |
 | `make synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `timing`, `gds` | the flow stages, each redone when its inputs change |
 | `make check-clock check-vt fourstate reset-check scan-shift views check-views pair pair-reset equiv feeds` | the project's own checks (Own sign-off checks) |
-| `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and pin order in `build/handoff`, each checked against the layout |
+| `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and pin order of release 1.1 in `build/handoff`, each checked against the layout and compared with release 1.0's (`make handoff-1.0`, in `build/handoff-1.0`) |
 | `make check-floorplan`, `make check-route` | floorplan rules on the placed layout, and the routed layout's nets, supplies, macros, router violations and slack |
 
 ## Documents
@@ -60,4 +68,5 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 - `doc/signoff.rst`: the project's own sign-off checks and their figures
 - `doc/integration.rst`: how to place, connect, clock, power and test the copies, and the chip grid that the block requires
 - `doc/handoff.rst`: the files of the hand-off folder
+- `eco/eco1/README.rst`: ECO 1, its patches, layout stage and estimate
 - `runs/`: the table of layout runs and a record of each run that decided something
