@@ -17,8 +17,8 @@ PYTHON ?= python3
 SPEF = $(BUILD)/spef/$(TOP)_ss.spef
 TIMING_FIGURES = $(BUILD)/reports/final/figures_ss.txt $(BUILD)/reports/final/figures_ff.txt
 
-# Layout and sources that the own checks read: release 1.0's, unless the
-# ECO's rules set them on make's command line
+# Layout and sources that the own checks read; each can be set on make's
+# command line to check another layout
 CHECK_DB = $(BUILD)/final.odb
 CHECK_DEF = $(BUILD)/final.def
 CHECK_GDS = $(BUILD)/final.gds
@@ -83,13 +83,12 @@ check-floorplan: $(FLOORPLAN_DEF)
 
 # Continuous integration: model, cases, reset runs, the function checks of
 # sign-off, the flow as far as it reaches, the early sign-off, the floorplan
-# and routing rules, the own checks and the equivalence proof, then the ECO
-# stage, its function checks and its proofs. Every step runs even after a
-# failure, so the log shows each result.
+# and routing rules, the own checks and the equivalence proof. Every step
+# runs even after a failure, so the log shows each result.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
-    gds feeds check-route check-vt fourstate scan-shift ci-equiv $(ECO_CI_STEPS)
+    gds feeds check-route check-vt fourstate scan-shift ci-equiv
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 
@@ -105,24 +104,19 @@ ci:
 	done; \
 	echo "ci: passed:$$passed"; \
 	echo "ci: failed:$${failed:- none}"; \
-	echo "ci: $$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed"; \
+	echo "$$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed"; \
 	exit $$status
 
-# Whole sign-off: release 1.0 rebuilt to GDS with the sign-off command and
-# every own check, then ECO 1 on it with the same, each step run even after
-# a failure
+# Whole sign-off: the block rebuilt to GDS with the sign-off command and
+# every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run check-floorplan check-route check-clock check-vt fourstate \
-    reset-check scan-shift views check-views pair pair-reset handoff-1.0 equiv $(ECO_SIGNOFF_STEPS)
+    reset-check scan-shift views check-views pair pair-reset handoff equiv
 
 signoff:
 	@status=0; passed=""; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: ---- $$step"; \
-	    case $$step in \
-	        eco1:*) target="eco-check STEP=$${step#eco1:}" ;; \
-	        *) target=$$step ;; \
-	    esac; \
-	    if $(MAKE) --no-print-directory $$target; then \
+	    if $(MAKE) --no-print-directory $$step; then \
 	        echo "signoff: $$step PASS"; passed="$$passed $$step"; \
 	    else \
 	        echo "signoff: $$step FAIL"; failed="$$failed $$step"; status=1; \
@@ -130,7 +124,7 @@ signoff:
 	done; \
 	echo "signoff: passed:$$passed"; \
 	echo "signoff: failed:$${failed:- none}"; \
-	echo "signoff: $$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed"; \
+	echo "$$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed"; \
 	exit $$status
 
 .PHONY: signoff-run
@@ -394,12 +388,9 @@ pair-reset:
 HANDOFF = build/handoff
 HANDOFF_WORK = $(CHECKS)/handoff
 
-.PHONY: handoff-layout handoff-1.0
+.PHONY: handoff
 
-handoff-1.0:
-	@$(MAKE) --no-print-directory handoff-layout HANDOFF=build/handoff-1.0
-
-handoff-layout: $(CHECK_GDS) views $(LAYOUT_SPEF)
+handoff: $(CHECK_GDS) views $(LAYOUT_SPEF)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
@@ -417,6 +408,3 @@ handoff-layout: $(CHECK_GDS) views $(LAYOUT_SPEF)
 	$(PYTHON) scripts/check_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/$(TOP).lef $(CHECK_DEF)
 	$(PYTHON) scripts/pin_order.py $(CHECK_DEF) $(HANDOFF)/$(TOP).pins.csv --check doc/pin_order.csv
 	@ls -l $(HANDOFF)
-
-# ECO 1 on the release 1.0 layout
-include eco/eco1/rules.mk

@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-hibiscus_prc is delivered to the modulator chip as one hard macro. ``make handoff`` writes the views of release 1.1 from the routed layout of ECO 1 into ``build/handoff``, with this page as the folder's ``README.rst``. ``make handoff-1.0`` writes those of release 1.0 into ``build/handoff-1.0`` in the same way. Every file describes the same layout, and the outline, pins and obstructions are those of ``hibiscus_prc.lef``. The Integration notes tell you how to place, clock, power and test the copies in the column.
+hibiscus_prc is delivered to the modulator chip as one hard macro. ``make handoff`` writes the views of the routed layout into ``build/handoff``, with this page as the folder's ``README.rst``. The views of an earlier release are built by the same target at that release's commit (README, Releases). Every file describes the same layout, and the outline, pins and obstructions are those of ``hibiscus_prc.lef``. The Integration notes tell you how to place, clock, power and test the copies in the column.
 
 Files
 -----

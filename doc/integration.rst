@@ -17,7 +17,7 @@ Only the timing views change, by small amounts. The router rerouted 276 nets of 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 1.1 from the ECO's routed layout into ``build/handoff``, and ``make handoff-1.0`` those of release 1.0 into ``build/handoff-1.0``. The folder's ``README.rst`` (the Hand-off views page) lists the files: the GDS, the abstract LEF, Liberty views at SS, TT and FF, the routed netlist, SPEF for each corner, stand-alone constraints for the functional and scan shift modes, and the pin order. Each is checked against the final layout before the folder is written.
+``make handoff`` builds the views of the routed layout into ``build/handoff``. Release 1.1's views were built from the ECO's routed layout at its commit f172dc4, and release 1.0's at 9fbdb53 (README, Releases). The folder's ``README.rst`` (the Hand-off views page) lists the files: the GDS, the abstract LEF, Liberty views at SS, TT and FF, the routed netlist, SPEF for each corner, stand-alone constraints for the functional and scan shift modes, and the pin order. Each is checked against the final layout before the folder is written.
 
 The timing views hold their arcs without the 5% derates of the block's constraints, so your top must apply the same derates. Paths through the SRAMs rest on the kit's typical view, derated by 10%, and are estimates.
 

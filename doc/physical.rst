@@ -333,6 +333,8 @@ The runs and what each decided are in ``runs/runs.csv``.
 ECO 1
 -----
 
+The ECO's stage, rules and configuration named in this section stand at the release 1.1 commit f172dc4 (tag v1.1). Since release 1.2 the clamp is part of the RTL, and the block is built from it by the flow alone.
+
 Release 1.1 changes the function of the routed layout of release 1.0 by an ECO, ``eco/eco1/eco.tcl``, a stage of its own on ``build/hibiscus_prc/final.odb``. It writes ``build/eco1/final.odb``, ``final.def`` and ``final.v``, and the usual extraction, timing and stream follow. Nothing of release 1.0 is rebuilt or changed.
 
 The clamp goes after the rounding register ``u_outbuf.result``, not ahead of it. The register's inputs have 18 to 34 ps of setup slack at SS in release 1.0, too little for three more gates, while its outputs reach the output registers and the output SRAMs with about 300 ps to spare. The register's scan flops give each sample inverted on QN. For each of the 16 samples the stage finds the 12 QN nets by the register's name, adds two AND5x1, one NAND2x1 and one OA21x2, and moves the functional loads of bit 0 to the new output:

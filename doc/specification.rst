@@ -279,3 +279,14 @@ RTL freeze
 
 The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layout (run 08) asked for no RTL change: timing, equivalence, structure, crossings and the bench passed, and its one miss, the static IR drop, lies in the power grid. A later RTL change needs a reason from a report, a review finding or a failing test, and is made as an ECO (a patch in ``eco/`` applied to a copy) with its own sign-off configuration.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Release
+     - Units
+     - Change and reason
+   * - 1.2 (first change)
+     - ``hib_outbuf``
+     - ECO 1 of release 1.1 folded into the RTL: each output sample is clamped to -2047 to +2047 after the rounding register ``u_outbuf.result``, so that ``out_data`` never carries 0x800 (Output). Release 1.1's function is now the product's, and release 1.2 is a new implementation of it. The model, the cases and the testbench take the same patches, and the testbench reads its cases from ``tests/cases``.
+

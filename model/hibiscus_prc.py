@@ -88,10 +88,11 @@ def clip(x, threshold):
 
 
 def round_output(v):
+    """Round half to even, then saturate to the symmetric range -2047 to +2047."""
     quotient, remainder = v >> 14, v & ((1 << 14) - 1)
     if remainder > (1 << 13) or (remainder == (1 << 13) and quotient & 1):
         quotient += 1
-    return saturate(quotient, 12)
+    return max(-2047, saturate(quotient, 12))
 
 
 def precode(symbols, precoding, feedback, gains, thresholds, backoffs):

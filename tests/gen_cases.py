@@ -709,29 +709,94 @@ def case_passthru():
     return case
 
 
+def symmetric(value):
+    """Return the 12-bit code of a rounded output in the symmetric range -2047 to +2047."""
+    return max(-2047, min(2047, value)) & 0xFFF
+
+
+def sample_value(code):
+    code &= 0xFFF
+    return code - 0x1000 if code & 0x800 else code
+
+
 def case_overflow():
     case = Case("overflow", 1008)
     precoding = uniform_matrix((-32768, 16384))
     feedback = uniform_matrix((-32768, 32767))
 
-    # g = 1.0 from reset, A = 0.5
+    # g = 1.0 from reset, A = 0.5, and set 1 with P = 1 + j on the diagonal and F = 0
     case.registers([(REG_TELEMETRY, TELEMETRY_ON | 0)]
                    + [(REG_THRESHOLD + f, 0x4000) for f in range(8)])
     case.load_set(0, precoding, feedback)
+    diagonal = [[(16384, 16384) if j == f else (0, 0) for j in range(8)] for f in range(8)]
+    case.load_set(1, diagonal, uniform_matrix((0, 0)))
 
     # s = -1 - 1j, then its negated twin, then both alternating
     low, high = [(-2048, -2048)] * 8, [(2047, 2047)] * 8
     first = first_beat(case, case.cursor + 2, wait=7)
     pattern = [low] * 4 + [high] * 4 + [low, high] * 2 + [low]
+    beats = []
     for k, samples in enumerate(pattern):
-        case.vector(first + k * PERIOD, samples, int(k in (0, 4, 8, 12)))
+        beats.append(case.vector(first + k * PERIOD, samples, int(k in (0, 4, 8, 12))))
+
+    # Set 1 gives y = (a - b, a + b) exactly, so each pair of rounded outputs
+    # below is reached on purpose. Every feed takes every pair on I and Q.
+    rounded = [(-2049, -2047), (-2047, -2049), (-2048, -2048), (2048, -2048),
+               (2047, 2047), (2047, -2047), (-2047, 2047), (2046, 2048),
+               (-2100, 0), (0, -2100), (-4095, -1), (-1, -4095),
+               (-2048, 2046), (2046, -2048)]
+    case.registers([(REG_NEXT_SET, 1)], at=beats[-1] + 1)
+    second = first + len(pattern) * PERIOD + 3 * PERIOD
+    chosen = []
+    for k in range(len(rounded)):
+        pairs = [rounded[(f + k) % len(rounded)] for f in range(8)]
+        samples = [((i + q) // 2, (q - i) // 2) for i, q in pairs]
+        case.expect(all((a - b, a + b) == pair and -2048 <= min(a, b) and max(a, b) <= 2047
+                        for (a, b), pair in zip(samples, pairs)), f"samples {samples}")
+        chosen.append((case.vector(second + k * PERIOD, samples, int(k % 4 == 0)), pairs))
+    closing = case.vector(chosen[-1][0] + 4 * PERIOD, low, 1)
     case.tail = 150
 
     model = case.run()
-    for (cycle, _, data), samples in zip(case.results, pattern):
-        real = [(data >> (24 * f)) & 0xFFF for f in range(8)]
-        wanted = 0x7FF if samples is low else 0x800
-        case.expect(real == [wanted] * 8, f"saturated real part in {cycle}: {real}")
+    accepted = [entry[0] for entry in model.accepted]
+    case.expect(accepted == beats + [beat for beat, _ in chosen] + [closing], "every vector accepted")
+    case.expect(model.events_total == [0] * 8, f"events {model.events_total}")
+
+    # both twins saturate on I and Q, the negative one at -2047
+    for beat, samples in zip(beats, pattern):
+        data = case.result_of(beat)
+        codes = [(data >> (12 * s)) & 0xFFF for s in range(16)]
+        wanted = 0x7FF if samples is low else 0x801
+        case.expect(codes == [wanted] * 16, f"saturated samples of beat {beat}: {[hex(c) for c in codes]}")
+
+    # rounded outputs of -2048 and below leave as 0x801, the others as they are
+    reached = set()
+    for beat, pairs in chosen:
+        data = case.result_of(beat)
+        for f, (i, q) in enumerate(pairs):
+            codes = ((data >> (24 * f)) & 0xFFF, (data >> (24 * f + 12)) & 0xFFF)
+            case.expect(codes == (symmetric(i), symmetric(q)),
+                        f"feed {f} of beat {beat}: rounded ({i}, {q}) gave {codes[0]:#x} {codes[1]:#x}")
+            case.expect(all(code == 0x801 for value, code in zip((i, q), codes) if value <= -2048),
+                        f"feed {f} of beat {beat}: -2048 or below not at 0x801")
+            reached.update({(f, "I", i), (f, "Q", q)})
+    needed = {(f, part, value) for f in range(8) for part in "IQ"
+              for value in (-2100, -2049, -2048, -2047, 2047, 2048)}
+    case.expect(needed <= reached, f"not reached: {sorted(needed - reached)}")
+    case.expect(all((data >> (12 * s)) & 0xFFF != 0x800 for _, _, data in case.results for s in range(16)),
+                "code 0x800 in a result")
+
+    # the frame power of each record follows the clamped samples
+    clamped = {}
+    for beat in accepted:
+        data = case.result_of(beat)
+        total = clamped.setdefault(case.frame_of[beat].number, [0] * 8)
+        for f in range(8):
+            total[f] += sample_value(data >> (24 * f)) ** 2 + sample_value(data >> (24 * f + 12)) ** 2
+    closed = {record["frame"]: record["power"] for record in model.records if record["frame"] != 31}
+    case.expect(len(closed) == 8 and all(closed[number] == clamped[number] for number in closed),
+                f"frame power {closed}, from the results {clamped}")
+    case.expect(closed[1] == [8 * 2047 ** 2] * 8, f"power of the negative twins {closed[1]}")
     return case
 
 

@@ -2,15 +2,23 @@
 
 hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulator. Every 24 cycles it maps eight beam symbols onto eight feed samples with a precoding matrix, projects and clips each feed, and refines the result with two passes of clipping-noise feedback. It is hardened as one ASAP7 macro of 228.96 x 114.48 um with 15 SRAMs at 1.47 GHz (680 ps), and eight copies abut in a column on the chip.
 
-Release 1.1 limits every feed sample to the symmetric range -2047 to +2047, so that `out_data` never carries 0x800. It is ECO 1, a functional ECO on the routed layout of release 1.0, which adds 64 cells and keeps the outline, pins, placement and clock tree.
+Release 1.2, a power and area recovery, is in progress on this branch: a new implementation of release 1.1's function from its RTL, at the same clock, outline, pins and latency. Until it is signed off, release 1.1 is the signed-off release. The sign-off command is `signoff`, which the project needs installed.
+
+## Releases
+
+| Release | Commit (tag) | Sign-off run | What it is |
+|---|---|---|---|
+| 1.0 | 9fbdb53 (v1.0) | run 13, SIGNOFF PASS | the block as first signed off |
+| 1.1 | f172dc4 (v1.1) | run 16, SIGNOFF PASS | ECO 1 on release 1.0's routed layout: every feed sample limited to -2047 to +2047, so that `out_data` never carries 0x800 |
+| 1.2 | in progress | none yet | release 1.1's function, built again from the RTL for less power and fewer cells |
+
+To rebuild a release, check out its commit and run `make signoff` (add `SIGNOFF_ARGS=--release` for the release bars), with the locked limits beside the checkout as the sign-off command expects. The locked testbench is now release 1.1's, with the clamp's cases, and the bench reads its cases from `tests/cases`. It differs from the copies at the commits of release 1.0 and 1.1 in the bench and 15 case files. A rebuild of release 1.0 or 1.1 at its own commit therefore fails the lock comparison only; every other check is as its run record gives it.
+
+Since release 1.2's first change, ECO 1 is part of `rtl/`, `model/`, `tests/` and `tb/` (Specification, RTL freeze). Its patches, layout stage and configuration stand at commit f172dc4.
 
 <img src="doc/images/layout_eco1.png" width="640" alt="release 1.1 layout: SRAMs in blue, M7 VDD and VSS straps in red and green, standard cells in grey, the 64 ECO cells ringed in magenta">
 
-**Release 1.1 (commit b65eed4, sign-off run 16): signed off.** `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit b65eed4 with an empty `build/` (run 16) rebuilt release 1.0 to GDS and signed it off, applied ECO 1 to its routed database, and signed off the result. The sign-off command ended in SIGNOFF PASS for both configurations, `signoff/hibiscus_prc.toml` (release 1.0) and `signoff/hibiscus_prc_eco1.toml` (release 1.1), with the release bars, and every own check of the project passed on both. `signoff/pending` lists nothing. Commits after b65eed4 change only the README, the run records and documents, and the release is tagged v1.1. The sign-off command is `signoff`, which the project needs installed.
-
-Release 1.0 (tag v1.0, run 13) stays buildable as it was: `rtl/`, `model/`, `tests/`, `tb/`, `constraints/` and `flow/` hold it unchanged, and ECO 1 is kept as patches and a layout stage in `eco/eco1` (its notes are in `eco/eco1/README.rst`). The RTL of release 1.0 is frozen at commit 3ac56a0 (Specification, RTL freeze).
-
-## Targets and results
+## Release 1.1: targets and results
 
 Every figure comes from run 16 on the routed layout of release 1.1 (ECO 1), unless the row names another source. Release 1.0's own figures in the same run equal those of run 13.
 
@@ -48,14 +56,11 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants, coverage), the flow through routing and GDS, the floorplan and routing rules, the early sign-off, the feed points, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof, then the ECO's patched sources, model self-test, cases, layout stage, function checks (lock, design, bench) and proofs; it prints each step's result and ends with the counts of passed and failed steps |
-| `make signoff` | release 1.0 rebuilt to GDS, the whole sign-off command and every own check, then ECO 1 applied and the same on it; add `SIGNOFF_ARGS=--release` for the release bars |
-| `make eco-src`, `eco-synth`, `eco`, `eco-timing`, `eco-gds` | the patched sources, their synthesis, and the ECO stage on release 1.0's routed database with its extraction, timing, GDS and picture |
-| `make eco-check STEP=NAME` | one own check (such as `check-clock` or `reset-check`) on the ECO layout and the patched sources |
-| `make eco-equiv`, `make eco-equiv-unpatched` | the ECO's routed netlist proved equal to the patched RTL, and the same proof against the RTL of release 1.0, which must fail at `out_data` |
+| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants, coverage), the flow through routing and GDS, the floorplan and routing rules, the early sign-off, the feed points, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof; it prints each step's result and ends with the counts of passed and failed steps |
+| `make signoff` | the block rebuilt to GDS, the whole sign-off command and every own check; add `SIGNOFF_ARGS=--release` for the release bars |
 | `make synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `timing`, `gds` | the flow stages, each redone when its inputs change |
 | `make check-clock check-vt fourstate reset-check scan-shift views check-views pair pair-reset equiv feeds` | the project's own checks (Own sign-off checks) |
-| `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and pin order of release 1.1 in `build/handoff`, each checked against the layout and compared with release 1.0's (`make handoff-1.0`, in `build/handoff-1.0`) |
+| `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and pin order in `build/handoff`, each checked against the layout |
 | `make check-floorplan`, `make check-route` | floorplan rules on the placed layout, and the routed layout's nets, supplies, macros, router violations and slack |
 
 ## Documents
@@ -68,5 +73,4 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 - `doc/signoff.rst`: the project's own sign-off checks and their figures
 - `doc/integration.rst`: how to place, connect, clock, power and test the copies, and the chip grid that the block requires
 - `doc/handoff.rst`: the files of the hand-off folder
-- `eco/eco1/README.rst`: ECO 1, its patches, layout stage and estimate
 - `runs/`: the table of layout runs and a record of each run that decided something
