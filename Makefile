@@ -210,7 +210,7 @@ reset-check:
 
 # Clock tree at SS and FF, each corner in its own session
 
-.PHONY: check-clock check-vt
+.PHONY: check-clock check-vt hold-cells
 
 check-clock: $(CHECK_DB) $(LAYOUT_SPEF)
 	@mkdir -p $(CHECKS)/clock
@@ -223,6 +223,12 @@ check-clock: $(CHECK_DB) $(LAYOUT_SPEF)
 # SLVT share of the final layout
 check-vt: $(CHECK_DEF)
 	$(PYTHON) scripts/check_vt.py $(CHECK_DEF)
+
+# Cells that hold repair added, by the kind of pin that they delay
+HOLD_CELLS_MAX = 2400
+
+hold-cells: $(CHECK_DEF)
+	$(PYTHON) scripts/hold_cells.py $(CHECK_DEF) --max $(HOLD_CELLS_MAX)
 
 # Scan shift through every chain of the final netlist
 SCAN_CHAINS = $(BUILD)/reports/scan_chains.txt
