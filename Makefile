@@ -224,6 +224,21 @@ check-clock: $(CHECK_DB) $(LAYOUT_SPEF)
 check-vt: $(CHECK_DEF)
 	$(PYTHON) scripts/check_vt.py $(CHECK_DEF)
 
+# Workload power breakdown
+POWER_RUN ?= build/signoff/$(TOP)
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(CHECKS)/power
+	@for pass in workload held; do \
+	    POWER_RUN=$(POWER_RUN) POWER_PASS=$$pass POWER_TABLE=$(CHECKS)/power/$$pass.tsv \
+	        $(call layout_check,scripts/power_breakdown.tcl) > $(CHECKS)/power/$$pass.log 2>&1 || { tail -5 $(CHECKS)/power/$$pass.log; exit 1; }; \
+	    grep -E "^power_breakdown:" $(CHECKS)/power/$$pass.log; \
+	done
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --workload $(CHECKS)/power/workload.tsv --held $(CHECKS)/power/held.tsv \
+	    --out $(CHECKS)/power/breakdown.txt
+
 # Cells that hold repair added, by the kind of pin that they delay
 HOLD_CELLS_MAX = 2400
 
