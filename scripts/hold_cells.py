@@ -73,7 +73,7 @@ def main():
     args = parser.parse_args()
 
     masters, nets = read_def(args.def_file)
-    hold = {name for name in masters if re.fullmatch(r"hold\d+", name)}
+    hold = {name for name in masters if re.fullmatch(r"hold(dly)?\d+", name)}
 
     # Map each hold cell to the net that its output drives
     output_net = {}
