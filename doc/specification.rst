@@ -227,7 +227,7 @@ There is one clock, ``clk``, and no asynchronous input, so the block has no cloc
 
 The minimum reset length is 2 cycles. The west input ignores a beat while either the west register or the last level of the tree holds the reset, and these two copies of ``rst_n`` are two cycles apart. With ``rst_n`` low in cycles *r* to *e* - 1 (Interface, Reset) and *e* - *r* >= 2 they leave no gap, so every beat from cycle *r* to *e* + 2 is ignored and the window grid starts at *E* = *e* + 3. After a 1-cycle reset the beat in cycle *e* falls between them and is taken, and a coefficient write in that cycle can reach its SRAM. The telemetry insertion is held by the same two copies, so after a 1-cycle reset the copy can also take a word in cycle *r* + 2. The Verification page, section Reset runs, shows both lengths. The depth of the tree only delays the reset and does not add to the minimum.
 
-Functional mode holds ``scan_en`` at 0. Scan shift holds it at 1 and runs ``clk`` at 10 ns. Every flop is a scan flop (SDFH, whose QN output inverts the chain) in 8 chains of about equal length, stitched one clock branch at a time from ``scan_in`` on the west edge to ``scan_out`` on the east. Clock gates are the kit's ICG cells behind ``hib_clock_gate``, with the test enable on ``scan_en``. They gate the SRAM clocks, idle lanes, PRU stages, the configuration shadow registers and the statistics accumulators. The RTL ties ``scan_out`` to 0, and the layout flow connects it.
+Functional mode holds ``scan_en`` at 0. Scan shift holds it at 1 and runs ``clk`` at 10 ns. Every flop is a scan flop (SDFH, whose QN output inverts the chain) in 8 chains of about equal length, stitched one clock branch at a time from ``scan_in`` on the west edge to ``scan_out`` on the east. Clock gates are the kit's ICG cells behind ``hib_clock_gate``, with the test enable on ``scan_en``. They gate the SRAM clocks, idle lanes, PRU stages, the configuration shadow registers, the statistics accumulators, the word buffer, telemetry queue and backoff gains of the statistics unit, and the slot tags of the scheduler. The RTL ties ``scan_out`` to 0, and the layout flow connects it.
 
 Units
 -----
@@ -289,4 +289,7 @@ The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layo
    * - 1.2 (first change)
      - ``hib_outbuf``
      - ECO 1 of release 1.1 folded into the RTL: each output sample is clamped to -2047 to +2047 after the rounding register ``u_outbuf.result``, so that ``out_data`` never carries 0x800 (Output). Release 1.1's function is now the product's, and release 1.2 is a new implementation of it. The model, the cases and the testbench take the same patches, and the testbench reads its cases from ``tests/cases``.
+   * - 1.2
+     - ``hib_stats``, ``hib_sched``, ``hibiscus_prc``
+     - Clock gates for the register groups that the workload's power breakdown of release 1.1 found clocked without a gate and almost never loaded. These are the word buffer (``u_stats.buffer_data``, ``buffer_slot``, ``buffer_copy`` and ``buffer_feed``, 300 flops, 0.536 mW of clock-pin power at TT), the telemetry queue (``u_stats.queue_slot`` and ``queue_copy``, 256 flops, 0.471 mW), the backoff gains (``u_stats.backoff``, 128 flops, 0.230 mW) and the slot tags (``u_sched.slot_tag``, 54 flops, 0.095 mW), so 738 flops and 1.332 mW in all. Each gate opens on the group's existing write strobe or while reset is asserted, and the flops keep their own load conditions, so every register holds the same value in every cycle and the function is unchanged. ``hib_sched`` gains a ``scan_en`` input for the test enable of its gate.
 

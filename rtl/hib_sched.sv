@@ -3,6 +3,7 @@
 module hib_sched (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic       acc_valid,
   input  logic [6:0] acc_addr,
   input  logic [3:0] acc_set,
@@ -64,6 +65,7 @@ module hib_sched (
   logic [1:0]  decide_remaining;
   logic        slot_free;
   logic        take;
+  logic        tag_clk;
 
   // Vector waiting for a window, at most one at a time
 
@@ -110,7 +112,15 @@ module hib_sched (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the slot tags' clock
+  hib_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (take || rst),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     for (int s = 0; s < 3; s++) begin
       if (take && decide_slot == 2'(s)) begin
         slot_tag[s] <= arriving;

@@ -336,9 +336,19 @@ module hib_stats (
   logic [31:0] product [2];
   logic [16:0] raised [2];
   logic [15:0] backoff [8];
+  logic        backoff_clk;
 
   assign update_issue = close_step >= 4'd1 && close_step <= 4'd4 && !close_prologue;
   assign update_beam = 2'(close_step - 4'd1);
+
+  // Gate the backoff gains' clock. One gate serves both lanes, because an
+  // array written on two clocks is left unmapped by the mutation prover.
+  hib_clock_gate u_backoff_gate (
+    .clk         (clk),
+    .enable      (select_valid != 2'd0 || rst),
+    .test_enable (scan_en),
+    .gated_clk   (backoff_clk)
+  );
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_update
     logic [2:0]  beam;
@@ -389,7 +399,7 @@ module hib_stats (
     end
 
     for (genvar j = lane * 4; j < lane * 4 + 4; j++) begin : g_beam
-      always_ff @(posedge clk)
+      always_ff @(posedge backoff_clk)
         if (rst)
           backoff[j] <= 16'h8000;
         else if (select_valid[lane] && select_beam[lane] == 3'(j))
@@ -435,6 +445,7 @@ module hib_stats (
   logic [2:0] head_copy;
   logic       drop_step;
   logic       drop_queue;
+  logic       queue_clk;
 
   assign queue_ready = queue_count != 6'd0;
   assign head_slot = queue_slot[queue_read];
@@ -445,7 +456,15 @@ module hib_stats (
   assign drop_step = close_step == 4'd1;
   assign drop_queue = drop_step && queue_ready && head_slot == close_number;
 
-  always_ff @(posedge clk)
+  // Gate the queue entries' clock
+  hib_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_push || rst),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk)
     if (queue_push) begin
       queue_slot[queue_write] <= close_number;
       queue_copy[queue_write] <= close_copy;
@@ -529,6 +548,7 @@ module hib_stats (
   logic [BUFFER_DEPTH-1:0] entry_lost;
   logic [COUNT_BITS-1:0]   lost_count;
   logic [1:0]  buffer_write;
+  logic        buffer_clk;
   logic [74:0] payload;
 
   assign buffer_write = buffer_read + 2'(buffer_count);
@@ -548,7 +568,15 @@ module hib_stats (
     end
   end
 
-  always_ff @(posedge clk)
+  // Gate the word buffer's clock
+  hib_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_push || rst),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk)
     if (buffer_push) begin
       buffer_data[buffer_write] <= stats_read;
       buffer_slot[buffer_write] <= pending_slot;

@@ -158,6 +158,7 @@ module hibiscus_prc (
   hib_sched u_sched (
     .clk           (clk),
     .rst           (rst[2]),
+    .scan_en       (scan_en),
     .acc_valid     (acc_valid),
     .acc_addr      (acc_addr),
     .acc_set       (acc_set),
