@@ -331,7 +331,7 @@ $(BUILD)/stitch.def: $(STAMPS)/stitch.sum
 	@grep -E "^stitch:" $(BUILD)/stitch.log
 
 # Clock tree and timing repair at SS and FF
-INPUTS_cts = $(BUILD)/stitch.def $(FUNC_SDC) flow/settings.tcl flow/cts.tcl tools/layout_hooks.tcl tools/tools.mk
+INPUTS_cts = $(BUILD)/stitch.def $(FUNC_SDC) flow/settings.tcl flow/cts.tcl flow/delay_cells.tcl tools/layout_hooks.tcl tools/tools.mk
 
 cts: $(BUILD)/cts.def
 
@@ -342,15 +342,31 @@ $(BUILD)/cts.def: $(STAMPS)/cts.sum
 	@cat $(BUILD)/reports/cts/figures.txt
 
 # Global and detailed routing, fill
-INPUTS_route = $(BUILD)/cts.def $(FUNC_SDC) flow/settings.tcl flow/route.tcl tools/tools.mk
+INPUTS_route = $(BUILD)/cts.def $(FUNC_SDC) flow/settings.tcl flow/route.tcl flow/delay_cells.tcl tools/tools.mk
 
-route: $(BUILD)/final.def
+route: $(BUILD)/route.def
 
 $(STAMPS)/route.sum: $(BUILD)/cts.def
 
-$(BUILD)/final.def: $(STAMPS)/route.sum
+$(BUILD)/route.def: $(STAMPS)/route.sum
 	$(call layout,flow/route.tcl) > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	@cat $(BUILD)/reports/route/figures.txt
+
+# Sizing down, SLVT to LVT and the last timing fixes on the routed layout
+INPUTS_recover = $(BUILD)/route.def $(FUNC_SDC) flow/settings.tcl flow/recover.tcl tools/tools.mk
+
+.PHONY: recover
+
+recover: $(BUILD)/final.def
+
+$(STAMPS)/recover.sum: $(BUILD)/route.def
+
+$(BUILD)/final.def: $(STAMPS)/recover.sum
+	@mkdir -p $(BUILD)/spef_route
+	CHECK_DEF=$(BUILD)/route.def CHECK_SPEF_DIR=$(BUILD)/spef_route \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/write_spef.tcl > $(BUILD)/spef_route.log 2>&1 || { tail -20 $(BUILD)/spef_route.log; exit 1; }
+	RECOVER_SPEF=$(BUILD)/spef_route/$(TOP)_ss.spef $(call layout,flow/recover.tcl) > $(BUILD)/recover.log 2>&1 || { tail -20 $(BUILD)/recover.log; exit 1; }
+	@cat $(BUILD)/reports/recover/figures.txt
 
 # Parasitics of the routed layout, extracted with the kit's rules and via
 # resistance in the open timer, which sign-off also uses; the router's own

@@ -43,7 +43,11 @@ repair_timing -setup -skip_pin_swap -skip_vt_swap
 # Repair hold at FF with scan_en left free, so the shift paths from QN to
 # SI are repaired along with the functional ones
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -skip_vt_swap
+source flow/delay_cells.tcl
+
+# Repair only the ends that the delay cells left short, because the repair
+# otherwise pads every end within 2 ps above its margin with buffers
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_vt_swap
 set shift_hold_wns [sta::worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -52,7 +52,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_vt_swap
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -skip_vt_swap
+source flow/delay_cells.tcl
+
+# Repair only the ends that the delay cells left short, because the repair
+# otherwise pads every end within 2 ps above its margin with buffers
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_vt_swap
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
@@ -71,8 +75,6 @@ check_placement -report_file_name $report_dir/check_placement.rpt
 
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
 
 # Count what the router's checker finds on the final wires
 drt::check_drc -output_file $report_dir/drc_final.rpt

@@ -102,6 +102,16 @@ set clock_max_sink_slew 60
 # Timing repair after the tree
 set hold_margin 5
 
+# Hold delay cells, smallest first, the hold slack at FF that each aims
+# for and the setup slack at SS that its pin must keep
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set delay_hold_target 6
+set delay_setup_margin 5
+
+# Recovery on the routed layout: the setup slack at SS that sizing down and
+# the last fixes keep, on the router's extraction
+set recover_setup_margin 7
+
 # Routing
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
