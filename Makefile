@@ -23,7 +23,7 @@ CHECK_DB = $(BUILD)/final.odb
 CHECK_DEF = $(BUILD)/final.def
 CHECK_GDS = $(BUILD)/final.gds
 LAYOUT_SPEF = $(SPEF)
-LAYOUT_FIGURES = $(BUILD)/reports/route/figures.txt $(TIMING_FIGURES)
+LAYOUT_FIGURES = $(BUILD)/reports/route/figures.txt $(BUILD)/reports/recover/figures.txt $(TIMING_FIGURES)
 FLOORPLAN_DEF = $(BUILD)/place.def
 CHECK_RTL = $(RTL)
 CHECK_SRC =
@@ -109,8 +109,8 @@ ci:
 
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
-SIGNOFF_STEPS = gds feeds signoff-run check-floorplan check-route check-clock check-vt fourstate \
-    reset-check scan-shift views check-views pair pair-reset handoff equiv
+SIGNOFF_STEPS = gds feeds signoff-run power-breakdown check-floorplan check-route check-clock check-vt hold-cells \
+    fourstate reset-check scan-shift views check-views pair pair-reset handoff equiv
 
 signoff:
 	@status=0; passed=""; failed=""; \
@@ -221,8 +221,12 @@ check-clock: $(CHECK_DB) $(LAYOUT_SPEF)
 	done; exit $$status
 
 # SLVT share of the final layout
+# The release's goal holds SLVT at release 1.1's count and share
+SLVT_GOAL_CELLS = 20117
+SLVT_GOAL_SHARE = 26.0
+
 check-vt: $(CHECK_DEF)
-	$(PYTHON) scripts/check_vt.py $(CHECK_DEF)
+	$(PYTHON) scripts/check_vt.py $(CHECK_DEF) --goal-cells $(SLVT_GOAL_CELLS) --goal-share $(SLVT_GOAL_SHARE)
 
 # Workload power breakdown
 POWER_RUN ?= build/signoff/$(TOP)
@@ -342,7 +346,7 @@ $(BUILD)/cts.def: $(STAMPS)/cts.sum
 	@cat $(BUILD)/reports/cts/figures.txt
 
 # Global and detailed routing, fill
-INPUTS_route = $(BUILD)/cts.def $(FUNC_SDC) flow/settings.tcl flow/route.tcl flow/delay_cells.tcl tools/tools.mk
+INPUTS_route = $(BUILD)/cts.def $(FUNC_SDC) flow/settings.tcl flow/route.tcl flow/delay_cells.tcl tools/layout_hooks.tcl tools/tools.mk
 
 route: $(BUILD)/route.def
 
@@ -353,7 +357,7 @@ $(BUILD)/route.def: $(STAMPS)/route.sum
 	@cat $(BUILD)/reports/route/figures.txt
 
 # Sizing down, SLVT to LVT and the last timing fixes on the routed layout
-INPUTS_recover = $(BUILD)/route.def $(FUNC_SDC) flow/settings.tcl flow/recover.tcl tools/tools.mk
+INPUTS_recover = $(BUILD)/route.def $(FUNC_SDC) flow/settings.tcl flow/recover.tcl flow/delay_cells.tcl scripts/write_spef.tcl tools/layout_hooks.tcl tools/tools.mk
 
 .PHONY: recover
 
@@ -445,3 +449,13 @@ handoff: $(CHECK_GDS) views $(LAYOUT_SPEF)
 	$(PYTHON) scripts/check_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/$(TOP).lef $(CHECK_DEF)
 	$(PYTHON) scripts/pin_order.py $(CHECK_DEF) $(HANDOFF)/$(TOP).pins.csv --check doc/pin_order.csv
 	@ls -l $(HANDOFF)
+
+# Hand-off compared with release 1.1's, which was built once at its commit:
+# the abstract and pin order must be equal, and the Liberty differences are
+# listed
+HANDOFF_REFERENCE = build/handoff-1.1
+
+.PHONY: handoff-compare
+
+handoff-compare:
+	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF) --work $(CHECKS)/handoff_compare

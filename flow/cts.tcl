@@ -45,9 +45,8 @@ repair_timing -setup -skip_pin_swap -skip_vt_swap
 unset_case_analysis [get_ports scan_en]
 source flow/delay_cells.tcl
 
-# Repair only the ends that the delay cells left short, because the repair
-# otherwise pads every end within 2 ps above its margin with buffers
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_vt_swap
+# Repair only the ends that the delay cells left short
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -skip_vt_swap
 set shift_hold_wns [sta::worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -16,6 +16,7 @@ set_dont_use $dont_use_cells
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+source tools/layout_hooks.tcl
 
 set report_dir $build_dir/reports/recover
 file delete -force $report_dir
@@ -66,24 +67,98 @@ set hold_before [sta::worst_slack -min]
 puts [format "recover: before, setup WNS %.1f ps, hold WNS %.1f ps, %d cells, %.1f um2, %d SLVT" \
     $setup_before $hold_before $cells_before $area_before $slvt_before]
 
-# Size down and move SLVT cells to LVT where setup slack is to spare, then
-# take the last setup and hold fixes, and route what changed
-follow_edits
+# Take the last setup fixes, then size down and move SLVT cells to LVT where
+# setup slack is to spare, mend hold, and route what changed
+open_edits
 
 # Bar SLVT while power is recovered, so that each threshold swap goes to LVT
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 set_dont_use $dont_use_cells
 unset_dont_use *_ASAP7_75t_SL
+puts [format "recover: after sizing down, setup WNS %.1f ps" [sta::worst_slack -max]]
 
-repair_timing -setup -setup_margin $recover_setup_margin -skip_pin_swap -skip_vt_swap
+# List the next smaller size of each usable cell, within its function and
+# threshold
+set smaller [dict create]
+set families [dict create]
+foreach lib_cell [get_lib_cells *] {
+    set name [get_name $lib_cell]
+    if {![regexp {^([A-Z0-9a-z]+?)x[0-9p]+f?(_ASAP7_75t_S?L)$} $name -> function flavour]
+        || [string match *xp* $name] || [string match *x1p* $name] || [get_property $lib_cell dont_use]} {
+        continue
+    }
+    dict set families $function$flavour $name [get_property $lib_cell area]
+}
+dict for {family sizes} $families {
+    set cells [lsort -real -index 0 [lmap {name area} $sizes {list $area $name}]]
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+        dict set smaller [lindex $cells $index 1] [lindex $cells [expr {$index - 1}] 1]
+    }
+}
+
+# Size down the cells whose outputs have slack to spare, and move SLVT cells
+# to LVT, in place; then take a change back on every path that falls under
+# the margin
+set swapped [dict create]
+set sized 0
+set moved 0
+foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {[string match clkbuf* [get_full_name $inst]] || [string match hold* [get_full_name $inst]]} {
+        continue
+    }
+    set slack 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    set target $master
+    if {$slack > $size_down_slack && [dict exists $smaller $master]} {
+        set target [dict get $smaller $master]
+        incr sized
+    }
+    if {$slack > $vt_swap_slack && [string match *_ASAP7_75t_SL $target]} {
+        set target [regsub {_SL$} $target _L]
+        incr moved
+    }
+    if {$target ne $master} {
+        replace_cell $inst $target
+        dict set swapped [get_full_name $inst] $master
+    }
+}
+puts "recover: tried $sized cells one size down and $moved SLVT cells in LVT"
+set taken_back 0
+for {set round 0} {$round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $recover_setup_margin]
+    if {![llength $ends]} {
+        break
+    }
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[catch {get_full_name [get_cells -of_objects $pin]} name]} {
+                continue
+            }
+            if {[dict exists $swapped $name]} {
+                replace_cell [get_cells $name] [dict get $swapped $name]
+                dict unset swapped $name
+                incr taken_back
+            }
+        }
+    }
+}
+puts [format "recover: %d cells changed in place, %d taken back, setup WNS %.1f ps" \
+    [dict size $swapped] $taken_back [sta::worst_slack -max]]
+repair_timing -setup -setup_margin $recover_setup_margin -skip_pin_swap
+
 unset_case_analysis [get_ports scan_en]
 source flow/delay_cells.tcl
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_vt_swap
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -skip_vt_swap
 set_case_analysis 0 [get_ports scan_en]
 set setup_edited [sta::worst_slack -max]
 set hold_edited [sta::worst_slack -min]
-set edits [follow_edits -detailed -extract_args [list -ext_model_file $extraction_rules]]
+set edits [route_edits $extraction_rules]
 puts "recover: routed the edits, $edits"
 
 # Fill the rows and join the new supply pins

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl
+source tools/layout_hooks.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 set report_dir $build_dir/reports/route
@@ -54,9 +55,8 @@ repair_timing -setup -skip_pin_swap -skip_vt_swap
 unset_case_analysis [get_ports scan_en]
 source flow/delay_cells.tcl
 
-# Repair only the ends that the delay cells left short, because the repair
-# otherwise pads every end within 2 ps above its margin with buffers
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_vt_swap
+# Repair only the ends that the delay cells left short
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -skip_vt_swap
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental

@@ -110,7 +110,12 @@ set delay_setup_margin 5
 
 # Recovery on the routed layout: the setup slack at SS that sizing down and
 # the last fixes keep, on the router's extraction
-set recover_setup_margin 7
+set recover_setup_margin 8
+
+# Output slack at SS from which an SLVT cell is tried in LVT, and from which
+# a cell is tried one size down
+set vt_swap_slack 30
+set size_down_slack 40
 
 # Routing
 set min_clock_routing_layer M4

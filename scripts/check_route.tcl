@@ -3,7 +3,7 @@
 source flow/settings.tcl
 
 set layout [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
-set figure_files [list $build_dir/reports/route/figures.txt \
+set figure_files [list $build_dir/reports/route/figures.txt $build_dir/reports/recover/figures.txt \
     $build_dir/reports/final/figures_ss.txt $build_dir/reports/final/figures_ff.txt]
 if {[info exists ::env(CHECK_FIGURES)]} {
     set figure_files $::env(CHECK_FIGURES)
