@@ -41,6 +41,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest SLVT share in percent")
+    parser.add_argument("--goal-share", type=float, help="release goal: largest SLVT share in percent")
+    parser.add_argument("--goal-cells", type=int, help="release goal: most SLVT cells")
     args = parser.parse_args()
 
     try:
@@ -68,9 +70,19 @@ def main():
         print("check_vt: FAIL, no standard cells")
         return 1
 
-    share = 100.0 * counts.get("SL", 0) / total
+    slvt = counts.get("SL", 0)
+    share = 100.0 * slvt / total
     verdict = "PASS" if share <= args.limit else "FAIL"
     print(f"check_vt: {verdict}, SLVT share {share:.1f}% (limit {args.limit:.0f}%)")
+
+    # Hold the release's own goals on the count and the share
+    if args.goal_cells is not None or args.goal_share is not None:
+        missed = (args.goal_cells is not None and slvt > args.goal_cells) or \
+            (args.goal_share is not None and round(share, 1) > args.goal_share)
+        print(f"check_vt: goal {'FAIL' if missed else 'PASS'}, {slvt} SLVT cells ({share:.1f}%), "
+              f"goal at most {args.goal_cells} and {args.goal_share}%")
+        if missed:
+            verdict = "FAIL"
     return 0 if verdict == "PASS" else 1
 
 

@@ -46,3 +46,17 @@ plusargs = ["+test=backoff", "+test=lock_edge", "+test=record_copy"]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+
+# Release 1.2 goals: workload power, standard-cell area and setup slack at SS
+# no worse than release 1.1's where they are not cut
+[[goal]]
+figure = "power_mw"
+max = 103.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11250
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0063
