@@ -88,7 +88,7 @@ check-floorplan: $(FLOORPLAN_DEF)
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
-    gds feeds check-route check-vt fourstate scan-shift ci-equiv
+    gds feeds check-route check-vt hold-cells fourstate scan-shift ci-equiv
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 

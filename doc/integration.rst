@@ -1,7 +1,18 @@
 Integration notes
 =================
 
-hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.0 (run 11, commit 9f578d8), checked by the whole sign-off of run 12 and the own checks of the Own sign-off checks page, unless a section names release 1.1.
+hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.0 (run 11, commit 9f578d8), checked by the whole sign-off of run 12 and the own checks of the Own sign-off checks page, unless a section names release 1.1 or 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function, built again from the RTL for less power and fewer cells. For the chip it changes only the timing views and the workload power:
+
+* The outline, the abstract, the pins, the pin order and the supply pins equal those of release 1.1, and ``make handoff-compare`` shows the abstract and the pin order equal line for line. A floorplan and a power grid made for release 1.1 take release 1.2 unchanged.
+* The ports, the function, the schedule, the latency of 88 cycles, the reset and the number and length of the scan chains are those of release 1.1. The order of the flops in each chain follows the new placement, so regenerate your scan patterns from the release 1.2 netlist.
+* The clock tree is built anew. Its insertion delay and skew are given in the Own sign-off checks page, and the pair check times two abutted copies with them.
+* Every Liberty pin of release 1.2 has other timing tables than release 1.1, because the whole layout is new. Time the chip again with the views of release 1.2.
+* The workload power falls as the README's table for release 1.2 gives. Budget the chip with that figure.
 
 Release 1.1
 -----------

@@ -3,7 +3,7 @@ Physical design notes
 
 hibiscus_prc is hardened as one ASAP7 block of 228.96 x 114.48 um, twice as wide east-west as it is tall, so that eight copies stack in a column on the modulator chip. Data enters on the west edge, flows east through the input buffer, the eight lanes and the PRU, and leaves on the east edge from the output buffer. The north and south edges carry the timing and telemetry buses from one copy to the next. This page derives the outline, places the 15 SRAMs, the pins and the power grid, and records the placement result.
 
-You build the layout from the repository root. ``make synth`` writes the netlist, ``make floorplan`` runs the floorplan, macro, pin, scan and power grid stages, and ``make place`` places the cells, writes the timing reports to ``build/hibiscus_prc/reports/place`` and draws ``doc/images/placement.png``. ``make stitch``, ``make cts`` and ``make route`` continue from there, and ``make gds`` writes ``build/hibiscus_prc/final.gds`` and draws ``doc/images/layout.png``. ``make all`` runs every step. Each step runs again only when the content of its inputs changes, and each stage writes its own database and DEF under ``build/hibiscus_prc``. ``make check-floorplan`` then checks the placed layout against the rules of this page. The tools behind each step are listed in the Tools page.
+You build the layout from the repository root. ``make synth`` writes the netlist, ``make floorplan`` runs the floorplan, macro, pin, scan and power grid stages, and ``make place`` places the cells, writes the timing reports to ``build/hibiscus_prc/reports/place`` and draws ``doc/images/placement.png``. ``make stitch``, ``make cts``, ``make route`` and ``make recover`` continue from there, and ``make gds`` writes ``build/hibiscus_prc/final.gds`` and draws ``doc/images/layout.png``. ``make all`` runs every step. Each step runs again only when the content of its inputs changes, and each stage writes its own database and DEF under ``build/hibiscus_prc``. ``make check-floorplan`` then checks the placed layout against the rules of this page. The tools behind each step are listed in the Tools page.
 
 Floorplan
 ---------
@@ -329,6 +329,19 @@ Routed figures come from the route stage's own extraction. The sign-off timing o
      - 24.5 ps
 
 The runs and what each decided are in ``runs/runs.csv``.
+
+Release 1.2
+-----------
+
+Release 1.2 builds the block again from the RTL with release 1.1's function, for less power and fewer cells at the same outline, pins, grid and clock. The floorplan, pins, grid, scan and clock tree stages are unchanged. Three things differ from the flow of release 1.1.
+
+Hold is mended by one delay cell a pin. After the tree and again on the global routes, ``flow/delay_cells.tcl`` frees the kit's delay cells (HB1xp67 to HB4xp67, LVT) from the dont-use list for its own step and bars them again at its end. It finds every end whose hold slack at FF is under 6 ps, with ``scan_en`` left free, and puts the smallest delay cell that lifts the end to 6 ps in front of its pin, trying each size in place. A size is kept only while the pin keeps 5 ps of setup slack at SS. Hold repair then mends only the ends that still miss its 5 ps margin. It no longer pads the ends that meet it, which added over 1,000 buffers on the global routes in the rebuild of run 17.
+
+The RTL clocks the statistics unit's word buffer, telemetry queue and backoff registers and the scheduler's slot tags through four new clock gates (Specification, RTL freeze), so 9,697 of the 11,026 flops now sit behind a gate.
+
+A recovery stage, ``make recover`` (``flow/recover.tcl``), follows routing. It reads the routed database with the open timer's SPEF of the routed layout in both corners, as sign-off times it. It moves each cell whose outputs keep 40 ps of setup slack at SS one size down within its function and threshold, and each SLVT cell whose outputs keep 30 ps to LVT, in place. It then takes the change back on every path that falls under 8 ps, takes the last setup fixes to 8 ps, gives the ends that miss 6 ps of hold a delay cell, routes the changed cells' nets in one incremental session, fills the rows and writes ``final.odb`` and ``final.def``. ``build/hibiscus_prc/reports/recover/figures.txt`` gives the cells changed and the slack before and after. The clock tree, the hold and delay cells and the port buffers are left as they are.
+
+The SRAM clock is not advanced. In the rebuild its pins arrive first, 40.1 ps before the latest register at SS, and an advance of 10 ps would leave under the 14 ps of the 60 ps limit that must stay in hand for the tree's spread. The M7 strap pitch stays 5.4 um, so the supply pins and the chip grid's feed points are unchanged.
 
 ECO 1
 -----

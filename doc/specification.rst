@@ -277,7 +277,7 @@ The power grid ends on M7, whose straps are the block's supply pins, and M8 and 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layout (run 08) asked for no RTL change: timing, equivalence, structure, crossings and the bench passed, and its one miss, the static IR drop, lies in the power grid. A later RTL change needs a reason from a report, a review finding or a failing test, and is made as an ECO (a patch in ``eco/`` applied to a copy) with its own sign-off configuration.
+The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layout (run 08) asked for no RTL change: timing, equivalence, structure, crossings and the bench passed, and its one miss, the static IR drop, lies in the power grid. A later RTL change needs a reason from a report, a review finding or a failing test, and each change has a row in the table below. Release 1.1 made its change as an ECO on the routed layout, and release 1.2 made its changes in the RTL and built the block again.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
