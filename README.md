@@ -4,13 +4,25 @@ hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulat
 
 Release 1.2, a power and area recovery, is in progress on this branch: a new implementation of release 1.1's function from its RTL, at the same clock, outline, pins and latency. Until it is signed off, release 1.1 is the signed-off release. The sign-off command is `signoff`, which the project needs installed.
 
+Release 1.2's layout of run 18 meets each of its targets in the sign-off command's size, power and slack checks and the own counts. Its whole sign-off, its own layout checks and its release run have not run yet, so it is not signed off.
+
+| Figure | Release 1.1 (run 16) | Release 1.2 goal | Run 18 | Source |
+|---|---|---|---|---|
+| Workload power at TT | 105.8 mW | at most 103.0 mW | 102.7 mW | sign-off `power_mw` |
+| Hold cells | 3,706 | at most 2,400 | 990 | `make hold-cells` |
+| Standard-cell area | 11,370 um2 | at most 11,250 um2 | 11,164 um2 | sign-off size check |
+| Setup slack at SS | +6.3 ps | at least +6.3 ps | +8.2 ps | sign-off `setup_slack_ns` |
+| SLVT cells | 20,117 (26.0%) | at most 20,117 and 26.0% | 10,738 (14.4%) | `make check-vt` |
+
+The breakdown and estimate are in run 17, and the measures in run 18: one delay cell a hold pin, clock gates for the rarely loaded registers of the statistics unit and the scheduler, and a recovery stage on the routed layout that sizes cells down and moves SLVT cells to LVT.
+
 ## Releases
 
 | Release | Commit (tag) | Sign-off run | What it is |
 |---|---|---|---|
 | 1.0 | 9fbdb53 (v1.0) | run 13, SIGNOFF PASS | the block as first signed off |
 | 1.1 | f172dc4 (v1.1) | run 16, SIGNOFF PASS | ECO 1 on release 1.0's routed layout: every feed sample limited to -2047 to +2047, so that `out_data` never carries 0x800 |
-| 1.2 | in progress | none yet | release 1.1's function, built again from the RTL for less power and fewer cells |
+| 1.2 | in progress | none yet (run 18 is the layout so far) | release 1.1's function, built again from the RTL for less power and fewer cells |
 
 To rebuild a release, check out its commit and run `make signoff` (add `SIGNOFF_ARGS=--release` for the release bars), with the locked limits beside the checkout as the sign-off command expects. The locked testbench is now release 1.1's, with the clamp's cases, and the bench reads its cases from `tests/cases`. It differs from the copies at the commits of release 1.0 and 1.1 in the bench and 15 case files. A rebuild of release 1.0 or 1.1 at its own commit therefore fails the lock comparison only; every other check is as its run record gives it.
 
@@ -58,7 +70,9 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 |---|---|
 | `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants, coverage), the flow through routing and GDS, the floorplan and routing rules, the early sign-off, the feed points, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof; it prints each step's result and ends with the counts of passed and failed steps |
 | `make signoff` | the block rebuilt to GDS, the whole sign-off command and every own check; add `SIGNOFF_ARGS=--release` for the release bars |
-| `make synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `timing`, `gds` | the flow stages, each redone when its inputs change |
+| `make synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `recover`, `timing`, `gds` | the flow stages, each redone when its inputs change |
+| `make power-breakdown`, `make hold-cells` | the workload power of a sign-off run by class, unit and register group, and the hold cells by the pins that they delay |
+| `make handoff-compare` | the hand-off against release 1.1's in `build/handoff-1.1`, built at its commit: abstract and pin order equal, Liberty differences listed |
 | `make check-clock check-vt fourstate reset-check scan-shift views check-views pair pair-reset equiv feeds` | the project's own checks (Own sign-off checks) |
 | `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and pin order in `build/handoff`, each checked against the layout |
 | `make check-floorplan`, `make check-route` | floorplan rules on the placed layout, and the routed layout's nets, supplies, macros, router violations and slack |
