@@ -161,7 +161,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The first power budget of release 1.2 counted the SRAMs' 1.93 mW of leakage a second time among the standard cells, so a cut to 101.5 mW needed over half of the clock tree at a workload whose lanes and PRU run every cycle.
      - serious
      - The power breakdown puts SRAM leakage with the SRAMs and names flop clock pins, the tree and logic as the recoverable power. The goal is 103.0 mW, since the estimate written before the measures (-2.59 mW) does not reach below it.
-     - run 17 (breakdown and estimate), release run 19 (``power_mw``)
+     - run 17 (breakdown and estimate), run 19 (``power_mw``)
    * - R31
      - A hold repair that picks one buffer type for every pin builds chains of about 1.8 small buffers a pin, and with the delay cells allowed it takes the largest everywhere, which saves little area and can break setup on pins with little slack.
      - serious
@@ -171,7 +171,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The SRAM clock pins already arrive first, so advancing them uses the skew limit, whose spread has varied from 35.6 to 42 ps between layouts.
      - serious
      - The SRAM clock is not advanced. The rebuild's skew at SS is 40.1 ps with the SRAM pins first, and a 10 ps advance would leave under the 14 ps to be kept in hand. The delay cells cover the SRAM inputs' 50 ps of hold.
-     - run 17, ``make check-clock`` on release run 19
+     - run 17, ``make check-clock`` on run 19
    * - R33
      - The locked testbench is release 1.1's, so a rebuild of release 1.0 or 1.1 at its own commit fails the lock comparison.
      - serious
@@ -181,4 +181,4 @@ The plan was reviewed against the requirements before design work, by working co
      - The SLVT share is a ratio, so removing about 1,850 LVT hold cells alone lifts 20,117 SLVT cells from 26.0% to 26.6%.
      - minor
      - The goal is a count and a share, at most 20,117 SLVT cells and 26.0%, both checked by ``make check-vt``. The recovery stage moves SLVT cells to LVT where setup slack allows.
-     - release run 19, ``make check-vt``
+     - run 19, ``make check-vt``

@@ -17,3 +17,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 16,signoff (release 1.1),6.3,0.0,6.5,0,0,16647,b65eed4
 17,rebuild (flow unchanged),2.0,0.0,7.1,0,0,16664,482e2ff
 18,recover (release 1.2 build),7.8,0.0,5.1,0,0,16441,e4cb9a0
+19,signoff (whole, no record),8.2,0.0,5.2,0,0,16441,051dd1c

@@ -4,7 +4,7 @@ hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulat
 
 Release 1.2, a power and area recovery, is in progress on this branch: a new implementation of release 1.1's function from its RTL, at the same clock, outline, pins and latency. Until it is signed off, release 1.1 is the signed-off release. The sign-off command is `signoff`, which the project needs installed.
 
-Release 1.2's layout of run 18 meets each of its targets in the sign-off command's size, power and slack checks and the own counts. Its whole sign-off, its own layout checks and its release run have not run yet, so it is not signed off.
+Release 1.2's layout of run 18 meets each of its targets. Its whole sign-off (run 19, without `--record`) passed every check and all six goals but record, which fails because power and wire length moved more than 2% from the recorded figures. The clock, views, pair, scan shift and equivalence checks passed on it too. The release run with `--record` from a clean checkout has not run yet, so release 1.2 is not signed off.
 
 | Figure | Release 1.1 (run 16) | Release 1.2 goal | Run 18 | Source |
 |---|---|---|---|---|
