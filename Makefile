@@ -450,12 +450,22 @@ handoff: $(CHECK_GDS) views $(LAYOUT_SPEF)
 	$(PYTHON) scripts/pin_order.py $(CHECK_DEF) $(HANDOFF)/$(TOP).pins.csv --check doc/pin_order.csv
 	@ls -l $(HANDOFF)
 
-# Hand-off compared with release 1.1's, which was built once at its commit:
-# the abstract and pin order must be equal, and the Liberty differences are
+# Hand-off compared with release 1.1's, built once at its commit: the
+# abstract and pin order must be equal, and the Liberty differences are
 # listed
+RELEASE_1_1 = f172dc4
 HANDOFF_REFERENCE = build/handoff-1.1
 
 .PHONY: handoff-compare
 
-handoff-compare:
+# Build release 1.1's hand-off from its own sources, in a folder of its own
+$(HANDOFF_REFERENCE)/$(TOP).lef:
+	rm -rf build/release-1.1 $(HANDOFF_REFERENCE)
+	mkdir -p build/release-1.1
+	git archive $(RELEASE_1_1) | tar -x -C build/release-1.1
+	$(MAKE) -C build/release-1.1 handoff > build/release-1.1.log 2>&1 || { tail -20 build/release-1.1.log; exit 1; }
+	cp -r build/release-1.1/build/handoff $(HANDOFF_REFERENCE)
+	sha256sum $(HANDOFF_REFERENCE)/*
+
+handoff-compare: $(HANDOFF_REFERENCE)/$(TOP).lef
 	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF) --work $(CHECKS)/handoff_compare

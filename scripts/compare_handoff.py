@@ -91,8 +91,42 @@ def numbers(values):
     return [float(x) for value in values for x in value.replace(",", " ").split()]
 
 
-def pin_features(tree):
-    """Map each pin to its values: attributes, and every table of every arc by its related pin and type."""
+def units(tree, path):
+    attributes = tree[2]
+    time = attributes.get("time_unit")
+    load = attributes.get("capacitive_load_unit")
+    if time != "1ps" or load != ["1", "fF"]:
+        raise ValueError(f"{path}: units {time} and {load}, expected 1ps and 1 fF")
+
+
+def templates(tree):
+    found = {}
+    for name, args, attributes, _ in tree[3]:
+        if name == "lu_table_template":
+            found[args[0]] = (numbers(attributes.get("index_1", [])), numbers(attributes.get("index_2", [])))
+    return found
+
+
+def table(group, known, path):
+    """Return a table's indices and its values as rows."""
+    _, args, attributes, _ = group
+    if args and args[0] not in known and args[0] != "scalar":
+        raise ValueError(f"{path}: table template {args[0]} is not defined")
+    index_1, index_2 = known.get(args[0], ([], [])) if args else ([], [])
+    index_1 = numbers(attributes["index_1"]) if "index_1" in attributes else index_1
+    index_2 = numbers(attributes["index_2"]) if "index_2" in attributes else index_2
+    rows = [numbers(row) for row in attributes.get("values", [])]
+    width = max(len(index_2), 1) if index_1 else 1
+    if index_2 and any(len(row) != len(index_2) for row in rows) or not index_2 and len(rows) == 1 and len(rows[0]) != max(len(index_1), 1):
+        raise ValueError(f"{path}: table {group[0]} does not match its indices ({len(index_1)} by {width})")
+    if not index_2 and index_1 and len(rows) == 1:
+        rows = [[value] for value in rows[0]]
+    return index_1, index_2, rows
+
+
+def pin_features(tree, path):
+    """Map each pin to its attributes and to every table of every arc, by related pin and arc type."""
+    known = templates(tree)
     cell = next(g for g in tree[3] if g[0] == "cell")
     features = {"(block)": {key: value for key, value in cell[2].items()}}
 
@@ -104,19 +138,15 @@ def pin_features(tree):
             return
         if name != "pin":
             return
-        values = {}
-        for key, value in attributes.items():
-            values[key] = value
+        values = dict(attributes)
         count = {}
         for arc in groups:
             if arc[0] != "timing":
                 continue
             label = (arc[2].get("related_pin"), arc[2].get("timing_type"), arc[2].get("timing_sense"), arc[2].get("when"))
             count[label] = count.get(label, 0) + 1
-            for table in arc[3]:
-                values[(label, count[label], table[0], "index_1")] = numbers(table[2].get("index_1", []))
-                values[(label, count[label], table[0], "index_2")] = numbers(table[2].get("index_2", []))
-                values[(label, count[label], table[0], "values")] = numbers(table[2].get("values", []))
+            for inner in arc[3]:
+                values[(label, count[label], inner[0])] = table(inner, known, path)
         features[args[0]] = values
 
     for group in cell[3]:
@@ -124,72 +154,99 @@ def pin_features(tree):
     return features
 
 
+def interpolate(points, values, x):
+    """Interpolate linearly along one index, extrapolating from the end segments as a timer does."""
+    if len(points) == 1:
+        return values[0]
+    upper = next((i for i in range(1, len(points)) if points[i] >= x), len(points) - 1)
+    lower = upper - 1
+    share = (x - points[lower]) / (points[upper] - points[lower])
+    return values[lower] + share * (values[upper] - values[lower])
+
+
+def lookup(entry, x, y):
+    index_1, index_2, rows = entry
+    if not index_1:
+        return rows[0][0]
+    column = [interpolate(index_2, row, y) if index_2 else row[0] for row in rows]
+    return interpolate(index_1, column, x)
+
+
+def table_difference(before, after):
+    """Largest difference of two tables at the points of the first; the flag tells whether the indices differ."""
+    if before[:2] == after[:2]:
+        return max(abs(a - b) for row_a, row_b in zip(before[2], after[2]) for a, b in zip(row_a, row_b)), False
+    difference = 0.0
+    for i, x in enumerate(before[0] or [0.0]):
+        for j, y in enumerate(before[1] or [0.0]):
+            difference = max(difference, abs(before[2][i][j] - lookup(after, x, y)))
+    return difference, True
+
+
+KIND = {"cell_rise": "delay", "cell_fall": "delay", "rise_transition": "transition", "fall_transition": "transition",
+        "rise_constraint": "constraint", "fall_constraint": "constraint"}
+KINDS = ("delay", "transition", "constraint", "other")
+CAPACITANCE = ("capacitance", "rise_capacitance", "fall_capacitance", "rise_capacitance_range", "fall_capacitance_range")
+
+
 def compare_liberty(old_dir, new_dir, corner):
-    """Return the pins whose values differ, with the largest difference in ps (inf where a table changed shape)."""
+    """List the pins whose timing differs, with the largest difference in ps, and the other attributes that differ."""
     name = f"{TOP}_{corner}.lib"
-    old = pin_features(liberty_tree(old_dir / name))
-    new = pin_features(liberty_tree(new_dir / name))
+    trees = {}
+    for side, folder in (("old", old_dir), ("new", new_dir)):
+        trees[side] = liberty_tree(folder / name)
+        units(trees[side], folder / name)
+    old = pin_features(trees["old"], old_dir / name)
+    new = pin_features(trees["new"], new_dir / name)
     if set(old) != set(new):
         print(f"compare_handoff: {name}: pins differ: {sorted(set(old) ^ set(new))[:10]}")
         return None
-    changed = {}
+
+    timing, reindexed, capacitance, attributes, arcs = {}, set(), {}, {}, set()
     for pin in old:
+        if pin == "(block)":
+            continue
         for key in set(old[pin]) | set(new[pin]):
             before, after = old[pin].get(key), new[pin].get(key)
             if before == after:
                 continue
-            if isinstance(before, list) and isinstance(after, list) and len(before) == len(after) and key[-1] == "values":
-                difference = max(abs(a - b) for a, b in zip(before, after))
+            if before is None or after is None:
+                arcs.add(pin)
+            elif isinstance(key, tuple):
+                difference, other = table_difference(before, after)
+                kinds = timing.setdefault(pin, dict.fromkeys(KINDS, 0.0))
+                kind = KIND.get(key[2], "other")
+                kinds[kind] = max(kinds[kind], difference)
+                if other:
+                    reindexed.add(pin)
+            elif key in CAPACITANCE:
+                difference = max(abs(a - b) for a, b in zip(numbers(before), numbers(after)))
+                capacitance[pin] = max(capacitance.get(pin, 0.0), difference)
             else:
-                difference = float("inf")
-            changed[pin] = max(changed.get(pin, 0.0), difference)
-    block = changed.pop("(block)", None)
-    if block is not None:
-        print(f"compare_handoff: {name}: the block's own attributes differ (area and leakage of the added cells)")
-    finite = [value for value in changed.values() if value != float("inf")]
-    reshaped = len(changed) - len(finite)
-    print(f"compare_handoff: {name}: {len(changed)} of {len(old) - 1} pins differ, by up to {max(finite, default=0.0):.2f} ps, "
-          f"{reshaped} of them with a table of other indices")
-    return changed
+                attributes.setdefault(key, set()).add(pin)
 
-
-def spef_caps(path):
-    """Map each net of a SPEF to its total capacitance."""
-    names = {}
-    caps = {}
-    with open(path) as spef:
-        for line in spef:
-            if line.startswith("*D_NET"):
-                _, net, cap = line.split()
-                caps[names.get(net, net)] = cap
-            elif line.startswith("*") and not caps:
-                words = line.split()
-                if len(words) == 2 and words[0][1:].isdigit():
-                    names[words[0]] = words[1]
-    if not caps:
-        print(f"compare_handoff: FAIL, no nets in {path}")
-        sys.exit(1)
-    return caps
-
-
-def read_traces(path):
-    if not path.exists():
-        print(f"compare_handoff: FAIL, no path trace {path}")
-        sys.exit(1)
-    traces = {}
-    for line in path.read_text().splitlines():
-        words = line.replace("{", "").replace("}", "").split()
-        traces[words[0]] = set(words[1:])
-    return traces
+    pins = len(old) - 1
+    largest = {kind: max((kinds[kind] for kinds in timing.values()), default=0.0) for kind in KINDS}
+    print(f"compare_handoff: {name}: {len(timing)} of {pins} pins differ in timing at the old view's table points, "
+          f"{len(reindexed)} of them with tables of other indices")
+    print(f"compare_handoff: {name}: largest differences: delay {largest['delay']:.2f} ps, transition {largest['transition']:.2f} ps, "
+          f"setup and hold {largest['constraint']:.2f} ps, other tables {largest['other']:.2f}")
+    print(f"compare_handoff: {name}: {len(capacitance)} of {pins} pins differ in capacitance, by up to {max(capacitance.values(), default=0.0):.3f} fF")
+    for key, names in sorted(attributes.items()):
+        print(f"compare_handoff: {name}: {key} differs on {len(names)} pins")
+    if arcs:
+        print(f"compare_handoff: {name}: {len(arcs)} pins have an arc or attribute in one view only: {sorted(arcs)[:10]}")
+    for key in sorted(set(old["(block)"]) | set(new["(block)"])):
+        if old["(block)"].get(key) != new["(block)"].get(key):
+            print(f"compare_handoff: {name}: the block's {key} is {old['(block)'].get(key)} in the old view and {new['(block)'].get(key)} in the new")
+    return timing
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off of two releases")
     parser.add_argument("old", type=Path)
     parser.add_argument("new", type=Path)
-    parser.add_argument("--work", type=Path, required=True, help="folder for the lists of changed pins and their traces")
-    parser.add_argument("--explain", nargs=2, type=Path, metavar=("OLD_SPEF", "NEW_SPEF"),
-                        help="explain each changed pin by a net whose parasitics differ on its worst paths")
+    parser.add_argument("--work", type=Path, required=True, help="folder for the lists of changed pins")
     args = parser.parse_args()
 
     print(f"compare_handoff: {args.old} against {args.new}")
@@ -198,33 +255,13 @@ def main():
         same_file(args.old, args.new, f"{TOP}.pins.csv"),
     ]
     args.work.mkdir(parents=True, exist_ok=True)
-    changed = {}
     for corner in CORNERS:
         pins = compare_liberty(args.old, args.new, corner)
         if pins is None:
             results.append(False)
             continue
-        changed[corner] = pins
-        (args.work / f"pins_{corner}.txt").write_text("".join(f"{pin}\n" for pin in sorted(pins)))
-
-    if args.explain:
-        old_caps = spef_caps(args.explain[0])
-        new_caps = spef_caps(args.explain[1])
-        touched = {net for net, cap in new_caps.items() if old_caps.get(net) != cap}
-        print(f"compare_handoff: {len(touched)} nets have new parasitics, {len(set(new_caps) - set(old_caps))} of them new nets")
-        for corner, pins in changed.items():
-            old_traces = read_traces(args.work / f"trace_old_{corner}.txt")
-            new_traces = read_traces(args.work / f"trace_new_{corner}.txt")
-            unexplained = []
-            for pin, difference in sorted(pins.items(), key=lambda item: -item[1]):
-                nets = old_traces.get(pin, set()) | new_traces.get(pin, set())
-                if not nets & touched:
-                    unexplained.append(f"{pin} ({difference:.2f} ps)")
-            if unexplained:
-                print(f"compare_handoff: {corner}: {len(unexplained)} pins differ with no changed net on their worst paths: {', '.join(unexplained[:10])}")
-                results.append(False)
-            else:
-                print(f"compare_handoff: {corner}: every pin that differs has a net with new parasitics on its worst paths")
+        (args.work / f"pins_{corner}.txt").write_text(
+            "pin " + " ".join(KINDS) + "\n" + "".join(f"{pin} " + " ".join(f"{pins[pin][kind]:.2f}" for kind in KINDS) + "\n" for pin in sorted(pins)))
 
     if not all(results):
         print("compare_handoff: FAIL")
