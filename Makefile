@@ -467,5 +467,7 @@ $(HANDOFF_REFERENCE)/$(TOP).lef:
 	cp -r build/release-1.1/build/handoff $(HANDOFF_REFERENCE)
 	sha256sum $(HANDOFF_REFERENCE)/*
 
+# Size each table's change at the constraints' output load of 10 fF and a
+# 20 ps input transition, besides its largest change over the table
 handoff-compare: $(HANDOFF_REFERENCE)/$(TOP).lef
-	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF) --work $(CHECKS)/handoff_compare
+	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF) --work $(CHECKS)/handoff_compare --at 20 10

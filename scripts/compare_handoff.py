@@ -103,7 +103,8 @@ def templates(tree):
     found = {}
     for name, args, attributes, _ in tree[3]:
         if name == "lu_table_template":
-            found[args[0]] = (numbers(attributes.get("index_1", [])), numbers(attributes.get("index_2", [])))
+            found[args[0]] = (numbers(attributes.get("index_1", [])), numbers(attributes.get("index_2", [])),
+                              (attributes.get("variable_1"), attributes.get("variable_2")))
     return found
 
 
@@ -112,7 +113,7 @@ def table(group, known, path):
     _, args, attributes, _ = group
     if args and args[0] not in known and args[0] != "scalar":
         raise ValueError(f"{path}: table template {args[0]} is not defined")
-    index_1, index_2 = known.get(args[0], ([], [])) if args else ([], [])
+    index_1, index_2, variables = known.get(args[0], ([], [], (None, None))) if args else ([], [], (None, None))
     index_1 = numbers(attributes["index_1"]) if "index_1" in attributes else index_1
     index_2 = numbers(attributes["index_2"]) if "index_2" in attributes else index_2
     rows = [numbers(row) for row in attributes.get("values", [])]
@@ -121,7 +122,7 @@ def table(group, known, path):
         raise ValueError(f"{path}: table {group[0]} does not match its indices ({len(index_1)} by {width})")
     if not index_2 and index_1 and len(rows) == 1:
         rows = [[value] for value in rows[0]]
-    return index_1, index_2, rows
+    return index_1, index_2, rows, variables
 
 
 def pin_features(tree, path):
@@ -165,16 +166,22 @@ def interpolate(points, values, x):
 
 
 def lookup(entry, x, y):
-    index_1, index_2, rows = entry
+    index_1, index_2, rows, _ = entry
     if not index_1:
         return rows[0][0]
     column = [interpolate(index_2, row, y) if index_2 else row[0] for row in rows]
     return interpolate(index_1, column, x)
 
 
+def at_point(entry, slew, load):
+    """Value of a table at one input transition and one output load."""
+    point = [load if variable and "capacitance" in variable else slew for variable in entry[3]]
+    return lookup(entry, *point)
+
+
 def table_difference(before, after):
     """Largest difference of two tables at the points of the first; the flag tells whether the indices differ."""
-    if before[:2] == after[:2]:
+    if before[:2] == after[:2] and len(before[2]) == len(after[2]):
         return max(abs(a - b) for row_a, row_b in zip(before[2], after[2]) for a, b in zip(row_a, row_b)), False
     difference = 0.0
     for i, x in enumerate(before[0] or [0.0]):
@@ -186,10 +193,11 @@ def table_difference(before, after):
 KIND = {"cell_rise": "delay", "cell_fall": "delay", "rise_transition": "transition", "fall_transition": "transition",
         "rise_constraint": "constraint", "fall_constraint": "constraint"}
 KINDS = ("delay", "transition", "constraint", "other")
+COLUMNS = KINDS + tuple(f"{kind}_at_point" for kind in KINDS)
 CAPACITANCE = ("capacitance", "rise_capacitance", "fall_capacitance", "rise_capacitance_range", "fall_capacitance_range")
 
 
-def compare_liberty(old_dir, new_dir, corner):
+def compare_liberty(old_dir, new_dir, corner, slew, load):
     """List the pins whose timing differs, with the largest difference in ps, and the other attributes that differ."""
     name = f"{TOP}_{corner}.lib"
     trees = {}
@@ -214,9 +222,12 @@ def compare_liberty(old_dir, new_dir, corner):
                 arcs.add(pin)
             elif isinstance(key, tuple):
                 difference, other = table_difference(before, after)
-                kinds = timing.setdefault(pin, dict.fromkeys(KINDS, 0.0))
+                change = at_point(after, slew, load) - at_point(before, slew, load)
+                kinds = timing.setdefault(pin, {column: 0.0 for column in COLUMNS})
                 kind = KIND.get(key[2], "other")
                 kinds[kind] = max(kinds[kind], difference)
+                if abs(change) > abs(kinds[kind + "_at_point"]):
+                    kinds[kind + "_at_point"] = change
                 if other:
                     reindexed.add(pin)
             elif key in CAPACITANCE:
@@ -231,6 +242,10 @@ def compare_liberty(old_dir, new_dir, corner):
           f"{len(reindexed)} of them with tables of other indices")
     print(f"compare_handoff: {name}: largest differences: delay {largest['delay']:.2f} ps, transition {largest['transition']:.2f} ps, "
           f"setup and hold {largest['constraint']:.2f} ps, other tables {largest['other']:.2f}")
+    for kind in ("delay", "transition", "constraint"):
+        changes = [kinds[kind + "_at_point"] for kinds in timing.values()]
+        print(f"compare_handoff: {name}: {kind} at {slew:g} ps and {load:g} fF changes by {min(changes, default=0.0):+.2f} to "
+              f"{max(changes, default=0.0):+.2f} ps")
     print(f"compare_handoff: {name}: {len(capacitance)} of {pins} pins differ in capacitance, by up to {max(capacitance.values(), default=0.0):.3f} fF")
     for key, names in sorted(attributes.items()):
         print(f"compare_handoff: {name}: {key} differs on {len(names)} pins")
@@ -247,6 +262,8 @@ def main():
     parser.add_argument("old", type=Path)
     parser.add_argument("new", type=Path)
     parser.add_argument("--work", type=Path, required=True, help="folder for the lists of changed pins")
+    parser.add_argument("--at", nargs=2, type=float, default=(20.0, 10.0), metavar=("SLEW_PS", "LOAD_FF"),
+                        help="input transition and output load at which the change of each table is given")
     args = parser.parse_args()
 
     print(f"compare_handoff: {args.old} against {args.new}")
@@ -256,12 +273,12 @@ def main():
     ]
     args.work.mkdir(parents=True, exist_ok=True)
     for corner in CORNERS:
-        pins = compare_liberty(args.old, args.new, corner)
+        pins = compare_liberty(args.old, args.new, corner, *args.at)
         if pins is None:
             results.append(False)
             continue
         (args.work / f"pins_{corner}.txt").write_text(
-            "pin " + " ".join(KINDS) + "\n" + "".join(f"{pin} " + " ".join(f"{pins[pin][kind]:.2f}" for kind in KINDS) + "\n" for pin in sorted(pins)))
+            "pin " + " ".join(COLUMNS) + "\n" + "".join(f"{pin} " + " ".join(f"{pins[pin][column]:.2f}" for column in COLUMNS) + "\n" for pin in sorted(pins)))
 
     if not all(results):
         print("compare_handoff: FAIL")
