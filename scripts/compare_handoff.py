@@ -192,7 +192,7 @@ def table_difference(before, after):
 
 KIND = {"cell_rise": "delay", "cell_fall": "delay", "rise_transition": "transition", "fall_transition": "transition",
         "rise_constraint": "constraint", "fall_constraint": "constraint"}
-KINDS = ("delay", "transition", "constraint", "other")
+KINDS = ("delay", "transition", "setup", "hold", "other")
 COLUMNS = KINDS + tuple(f"{kind}_at_point" for kind in KINDS)
 CAPACITANCE = ("capacitance", "rise_capacitance", "fall_capacitance", "rise_capacitance_range", "fall_capacitance_range")
 
@@ -225,6 +225,8 @@ def compare_liberty(old_dir, new_dir, corner, slew, load):
                 change = at_point(after, slew, load) - at_point(before, slew, load)
                 kinds = timing.setdefault(pin, {column: 0.0 for column in COLUMNS})
                 kind = KIND.get(key[2], "other")
+                if kind == "constraint":
+                    kind = "hold" if (key[0][1] or "").startswith(("hold", "removal")) else "setup"
                 kinds[kind] = max(kinds[kind], difference)
                 if abs(change) > abs(kinds[kind + "_at_point"]):
                     kinds[kind + "_at_point"] = change
@@ -241,8 +243,8 @@ def compare_liberty(old_dir, new_dir, corner, slew, load):
     print(f"compare_handoff: {name}: {len(timing)} of {pins} pins differ in timing at the old view's table points, "
           f"{len(reindexed)} of them with tables of other indices")
     print(f"compare_handoff: {name}: largest differences: delay {largest['delay']:.2f} ps, transition {largest['transition']:.2f} ps, "
-          f"setup and hold {largest['constraint']:.2f} ps, other tables {largest['other']:.2f}")
-    for kind in ("delay", "transition", "constraint"):
+          f"setup {largest['setup']:.2f} ps, hold {largest['hold']:.2f} ps, other tables {largest['other']:.2f}")
+    for kind in ("delay", "transition", "setup", "hold"):
         changes = [kinds[kind + "_at_point"] for kinds in timing.values()]
         print(f"compare_handoff: {name}: {kind} at {slew:g} ps and {load:g} fF changes by {min(changes, default=0.0):+.2f} to "
               f"{max(changes, default=0.0):+.2f} ps")
