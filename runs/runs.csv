@@ -18,3 +18,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 17,rebuild (flow unchanged),2.0,0.0,7.1,0,0,16664,482e2ff
 18,recover (release 1.2 build),7.8,0.0,5.1,0,0,16441,e4cb9a0
 19,signoff (whole, no record),8.2,0.0,5.2,0,0,16441,051dd1c
+20,handoff (release 1.1 at its commit),6.3,0.0,6.5,0,0,16647,f172dc4 built by the rule of 7183665
+21,signoff (record),8.2,0.0,5.2,0,0,16441,7183665
