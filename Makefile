@@ -110,7 +110,7 @@ ci:
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run power-breakdown check-floorplan check-route check-clock check-vt hold-cells \
-    fourstate reset-check scan-shift views check-views pair pair-reset handoff equiv
+    fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv
 
 signoff:
 	@status=0; passed=""; failed=""; \

@@ -69,7 +69,7 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants, coverage), the flow through routing and GDS, the floorplan and routing rules, the early sign-off, the feed points, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof; it prints each step's result and ends with the counts of passed and failed steps |
-| `make signoff` | the block rebuilt to GDS, the whole sign-off command and every own check; add `SIGNOFF_ARGS=--release` for the release bars |
+| `make signoff` | the block rebuilt to GDS, the whole sign-off command, every own check and the comparison with release 1.1's hand-off; add `SIGNOFF_ARGS=--release` for the release bars |
 | `make synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `recover`, `timing`, `gds` | the flow stages, each redone when its inputs change |
 | `make power-breakdown`, `make hold-cells` | the workload power of a sign-off run by class, unit and register group, and the hold cells by the pins that they delay |
 | `make handoff-compare` | the hand-off against release 1.1's, which the target builds once from release 1.1's commit into `build/handoff-1.1`: abstract and pin order equal, Liberty differences listed by pin and corner |
