@@ -161,17 +161,17 @@ The plan was reviewed against the requirements before design work, by working co
      - The first power budget of release 1.2 counted the SRAMs' 1.93 mW of leakage a second time among the standard cells, so a cut to 101.5 mW needed over half of the clock tree at a workload whose lanes and PRU run every cycle.
      - serious
      - The power breakdown puts SRAM leakage with the SRAMs and names flop clock pins, the tree and logic as the recoverable power. The goal is 103.0 mW, since the estimate written before the measures (-2.59 mW) does not reach below it.
-     - run 17 (breakdown and estimate), run 19 (``power_mw``)
+     - run 17 (breakdown and estimate), run 22 (``power_mw``)
    * - R31
      - A hold repair that picks one buffer type for every pin builds chains of about 1.8 small buffers a pin, and with the delay cells allowed it takes the largest everywhere, which saves little area and can break setup on pins with little slack.
      - serious
      - A scripted step gives each end that misses the hold target one delay cell, the smallest that meets it, and keeps it only where the pin keeps 5 ps of setup slack at SS. Hold repair then mends only the ends that still miss, without padding. The recovery stage on the routed layout sizes cells down for area.
-     - runs 18 and 19, ``make hold-cells`` and ``cell_area_um2``
+     - runs 18 and 22, ``make hold-cells`` and ``cell_area_um2``
    * - R32
      - The SRAM clock pins already arrive first, so advancing them uses the skew limit, whose spread has varied from 35.6 to 42 ps between layouts.
      - serious
-     - The SRAM clock is not advanced. The rebuild's skew at SS is 40.1 ps with the SRAM pins first, and a 10 ps advance would leave under the 14 ps to be kept in hand. The delay cells cover the SRAM inputs' 50 ps of hold.
-     - run 17, ``make check-clock`` on run 19
+     - The SRAM clock is not advanced. The rebuild's skew at SS was 40.1 ps with the SRAM pins first, and a 10 ps advance would have left under the 14 ps to be kept in hand. The release layout's skew of 33.0 ps would leave room, but the advance could save at most the 229 hold cells on SRAM inputs, under 0.04 mW, so it was not tried. The delay cells cover the SRAM inputs' 50 ps of hold.
+     - run 17, ``make check-clock`` in run 22
    * - R33
      - The locked testbench is release 1.1's, so a rebuild of release 1.0 or 1.1 at its own commit fails the lock comparison.
      - serious
@@ -181,4 +181,4 @@ The plan was reviewed against the requirements before design work, by working co
      - The SLVT share is a ratio, so removing about 1,850 LVT hold cells alone lifts 20,117 SLVT cells from 26.0% to 26.6%.
      - minor
      - The goal is a count and a share, at most 20,117 SLVT cells and 26.0%, both checked by ``make check-vt``. The recovery stage moves SLVT cells to LVT where setup slack allows.
-     - run 19, ``make check-vt``
+     - run 22, ``make check-vt``

@@ -1,18 +1,46 @@
 Integration notes
 =================
 
-hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.0 (run 11, commit 9f578d8), checked by the whole sign-off of run 12 and the own checks of the Own sign-off checks page, unless a section names release 1.1 or 1.2.
+hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.2, made and signed off with every own check by the release run (run 22, commit d1823a9), unless a section names release 1.0 or 1.1.
 
 Release 1.2
 -----------
 
-Release 1.2 is a new layout of release 1.1's function, built again from the RTL for less power and fewer cells. For the chip it changes only the timing views and the workload power:
+Release 1.2 is a new layout of release 1.1's function, built again from the RTL for less power and fewer cells. For the chip it changes the timing views, the load of the clock pin and the workload power:
 
 * The outline, the abstract, the pins, the pin order and the supply pins equal those of release 1.1, and ``make handoff-compare`` shows the abstract and the pin order equal line for line. A floorplan and a power grid made for release 1.1 take release 1.2 unchanged.
 * The ports, the function, the schedule, the latency of 88 cycles, the reset and the number and length of the scan chains are those of release 1.1. The order of the flops in each chain follows the new placement, so regenerate your scan patterns from the release 1.2 netlist.
-* The clock tree is built anew. Its insertion delay and skew are given in the Own sign-off checks page, and the pair check times two abutted copies with them.
-* Every Liberty pin of release 1.2 has other timing tables than release 1.1, because the whole layout is new. Time the chip again with the views of release 1.2.
-* The workload power falls as the README's table for release 1.2 gives. Budget the chip with that figure.
+* The clock tree is built anew, and the ``clk`` pin's load rises from 2.49 to 4.02 fF at SS and from 2.94 to 4.48 fF at FF. The insertion delay, the skew and the mean register arrival that the port budgets count from are in the Clock section.
+* The workload power falls from 105.8 to 102.7 mW at TT (Power). Budget the chip with the new figure.
+
+The timing views change, because every cell and net of the layout is new, so time the chip again with the views of release 1.2. ``make handoff-compare`` sizes each table's change at a 20 ps input transition and the constraints' output load of 10 fF:
+
+.. list-table:: Liberty of release 1.2 against release 1.1, at 20 ps and 10 fF
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Change
+     - SS
+     - TT
+     - FF
+   * - Clock-to-output delay
+     - -53.8 to +141.6 ps
+     - -35.8 to +91.9 ps
+     - -25.3 to +62.0 ps
+   * - Output transition
+     - -9.0 to +27.1 ps
+     - -10.4 to +21.5 ps
+     - -11.4 to +18.8 ps
+   * - Input setup requirement
+     - -69.6 to +25.8 ps
+     - -51.4 to +13.4 ps
+     - -41.3 to +7.7 ps
+   * - Input hold requirement
+     - -20.2 to +64.8 ps
+     - -11.6 to +47.2 ps
+     - -5.2 to +38.1 ps
+
+The largest rises in clock-to-output are on ``out_valid`` and some ``out_data`` bits, whose output registers now lie farther from their pins and whose port buffers moved to LVT where the 300 ps budget left slack. Every output still meets its budget at SS, and ``out_valid`` keeps 23.9 ps of it. The largest rise in hold requirement is on ``north_tlm``, whose inputs no longer carry the hold buffers that release 1.1's repair padded them with. The abutted pair absorbs it (Port budgets), because the neighbour's ``south_tlm`` leaves its register well over 300 ps after the clock.
 
 Release 1.1
 -----------
@@ -28,7 +56,7 @@ Only the timing views change, by small amounts. The router rerouted 276 nets of 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the routed layout into ``build/handoff``. Release 1.1's views were built from the ECO's routed layout at its commit f172dc4, and release 1.0's at 9fbdb53 (README, Releases). The folder's ``README.rst`` (the Hand-off views page) lists the files: the GDS, the abstract LEF, Liberty views at SS, TT and FF, the routed netlist, SPEF for each corner, stand-alone constraints for the functional and scan shift modes, and the pin order. Each is checked against the final layout before the folder is written.
+``make handoff`` builds the views of the routed layout into ``build/handoff``. Release 1.2's views are those of the release run at commit d1823a9, release 1.1's were built from the ECO's routed layout at its commit f172dc4, and release 1.0's at 9fbdb53 (README, Releases). The folder's ``README.rst`` (the Hand-off views page) lists the files: the GDS, the abstract LEF, Liberty views at SS, TT and FF, the routed netlist, SPEF for each corner, stand-alone constraints for the functional and scan shift modes, and the pin order. Each is checked against the final layout before the folder is written.
 
 The timing views hold their arcs without the 5% derates of the block's constraints, so your top must apply the same derates. Paths through the SRAMs rest on the kit's typical view, derated by 10%, and are estimates.
 
@@ -42,9 +70,9 @@ The west and east pins lie in the middle 70% of their edges (y = 17.2 to 97.3 um
 Clock
 -----
 
-Drive one clock of 680 ps to the ``clk`` pin of every copy, and balance the chip's tree to those pins so that every copy sees the same latency. The pin's load is 2.49 fF at SS and 2.94 fF at FF.
+Drive one clock of 680 ps to the ``clk`` pin of every copy, and balance the chip's tree to those pins so that every copy sees the same latency. The pin's load is 4.02 fF at SS and 4.48 fF at FF.
 
-.. list-table:: Clock tree from the ``clk`` pin over every register and SRAM clock pin (run 11)
+.. list-table:: Clock tree from the ``clk`` pin over every register and SRAM clock pin (run 22)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -53,22 +81,22 @@ Drive one clock of 680 ps to the ``clk`` pin of every copy, and balance the chip
      - FF
      - Limit
    * - Insertion delay, latest sink
-     - 277.3 ps
-     - 167.3 ps
+     - 270.0 ps
+     - 165.4 ps
      - 380 ps
    * - Mean register arrival
-     - 261.5 ps
-     - 157.7 ps
+     - 261.7 ps
+     - 160.0 ps
      -
    * - Skew
-     - 35.6 ps
-     - 22.5 ps
+     - 33.0 ps
+     - 21.7 ps
      - 60 ps
 
 Port budgets
 ------------
 
-The port budgets count from the mean clock arrival at the block's registers (261.5 ps at SS, 157.7 ps at FF), so a budget of 270 ps leaves the chip 270 ps after that arrival to bring an input to the pin. The stand-alone SDC of the hand-off names the register whose arrival stands for the mean.
+The port budgets count from the mean clock arrival at the block's registers (261.7 ps at SS, 160.0 ps at FF), so a budget of 270 ps leaves the chip 270 ps after that arrival to bring an input to the pin. The stand-alone SDC of the hand-off names the register whose arrival stands for the mean.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +123,7 @@ The port budgets count from the mean clock arrival at the block's registers (261
      - 3 ns
      - 0
 
-Two abutted copies were timed through the views and flat through both netlists with their parasitics (run 11). The abutted paths have 303 ps of setup slack at SS and 76 ps of hold slack at FF, and the two methods agree within 0.6 ps.
+Two abutted copies were timed through the views and flat through both netlists with their parasitics (run 22). The abutted paths have 343.6 ps of setup slack at SS and 57.3 ps of hold slack at FF, and the two methods agree within 0.9 ps.
 
 Reset
 -----
@@ -105,7 +133,7 @@ Reset
 Power
 -----
 
-The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um across the whole height of the core. M8 and M9 are free for the chip's grid. The block's static IR drop of 0.85% on VDD and 1.07% on VSS (run 12) holds only if your grid feeds it at least as the sign-off assumed:
+The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um across the whole height of the core. M8 and M9 are free for the chip's grid. The block's static IR drop of 0.70% on VDD and 1.04% on VSS (run 22) holds only if your grid feeds it at least as the sign-off assumed:
 
 .. list-table:: Chip grid that the block requires
    :header-rows: 1
@@ -126,7 +154,7 @@ The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um ac
 
 The pitch is the column pitch of 114.48 um divided by six, so the straps fall at the same offsets in every copy of the column. Six is the smallest number of straps a copy for which the pitch is not sparser than the 21.6 um that the first plan of the chip's grid assumed. A sparser grid or another phase gives a larger drop than the sign-off figure. The 2% limit is the block's share, so your grid's own drop must be budgeted on top.
 
-At the workload of the testbench the block draws 105.8 mW at TT (run 12), of which 64.3 mW is the SRAMs' (their Liberty power plus 3 mW each, as the Specification assumes), 6.9 mW the clock tree and 2.2 mW leakage.
+At the workload of the testbench the block draws 102.7 mW at TT (run 22), of which 64.3 mW is the SRAMs' (their Liberty power plus 3 mW each, as the Specification assumes), 5.8 mW the clock tree and its gates and 2.2 mW leakage. Release 1.0 and 1.1 drew 105.8 mW, with 6.9 mW in the clock tree.
 
 Test
 ----

@@ -257,7 +257,7 @@ Signals route on M2 to M7 and clocks on M4 to M7, with a global routing adjustme
 
 The SRAMs' signal pins are 24 nm squares at the macro edge, level with M4 supply stripes that start 48 nm inside it. A via dropped onto a pin from M5 brings its M4 enclosure within spacing of the stripe. A V4 obstruction 48 nm wide over the pin edge of every SRAM makes the router reach each pin along M4 from outside the macro.
 
-The route stage writes ``route.odb``, ``final.odb`` and ``final.def``, runs the router's checker on the final wires, and stops if the checker finds any violation. The open timer then extracts the final DEF with the kit's rules and via resistance into ``build/hibiscus_prc/spef``, and ``make timing`` reads setup at SS and hold at SS and FF from that SPEF, one corner a session, with the constraints read after the parasitics, as sign-off reads them. The router's own extraction is not used for timing, because it reads about 9% more capacitance and no via resistance (run 11). The clock tree, views and pair checks read the same SPEF.
+The route stage writes ``route.odb`` and ``route.def``, runs the router's checker on the final wires, and stops if the checker finds any violation. The recovery stage of release 1.2 follows it and writes ``final.odb`` and ``final.def``. The open timer then extracts the final DEF with the kit's rules and via resistance into ``build/hibiscus_prc/spef``, and ``make timing`` reads setup at SS and hold at SS and FF from that SPEF, one corner a session, with the constraints read after the parasitics, as sign-off reads them. The router's own extraction is not used for timing, because it reads about 9% more capacitance and no via resistance (run 11). The clock tree, views and pair checks read the same SPEF.
 
 Stream
 ------
@@ -339,9 +339,42 @@ Hold is mended by one delay cell a pin. After the tree and again on the global r
 
 The RTL clocks the statistics unit's word buffer, telemetry queue and backoff registers and the scheduler's slot tags through four new clock gates (Specification, RTL freeze), so 9,697 of the 11,026 flops now sit behind a gate.
 
-A recovery stage, ``make recover`` (``flow/recover.tcl``), follows routing. It reads the routed database with the open timer's SPEF of the routed layout in both corners, as sign-off times it. It moves each cell whose outputs keep 40 ps of setup slack at SS one size down within its function and threshold, and each SLVT cell whose outputs keep 30 ps to LVT, in place. It then takes the change back on every path that falls under 8 ps, takes the last setup fixes to 8 ps, gives the ends that miss 6 ps of hold a delay cell, routes the changed cells' nets in one incremental session, fills the rows and writes ``final.odb`` and ``final.def``. ``build/hibiscus_prc/reports/recover/figures.txt`` gives the cells changed and the slack before and after. The clock tree, the hold and delay cells and the port buffers are left as they are.
+A recovery stage, ``make recover`` (``flow/recover.tcl``), follows routing. It reads the routed database with the open timer's SPEF of the routed layout in both corners, as sign-off times it. It moves each cell whose outputs keep 40 ps of setup slack at SS one size down within its function and threshold, and each SLVT cell whose outputs keep 30 ps to LVT, in place. It then takes the change back on every path that falls under 8 ps, takes the last setup fixes to 8 ps, gives the ends that miss 6 ps of hold a delay cell, routes the changed cells' nets in one incremental session, fills the rows and writes ``final.odb`` and ``final.def``. ``build/hibiscus_prc/reports/recover/figures.txt`` gives the cells changed and the slack before and after. The clock tree and the hold and delay cells are left as they are. The port buffers count as any other cell, so an output whose port budget leaves slack can get a smaller or LVT buffer, and its clock-to-output in the timing views grows (Integration notes, Release 1.2).
 
-The SRAM clock is not advanced. In the rebuild its pins arrive first, 40.1 ps before the latest register at SS, and an advance of 10 ps would leave under the 14 ps of the 60 ps limit that must stay in hand for the tree's spread. The M7 strap pitch stays 5.4 um, so the supply pins and the chip grid's feed points are unchanged.
+The SRAM clock is not advanced. In the rebuild of run 17 its pins arrived first and the skew at SS was 40.1 ps, so an advance of 10 ps would have left under the 14 ps of the 60 ps limit that must stay in hand for the tree's spread. In the release layout the skew is 33.0 ps, and the earliest SRAM pin arrives 24.7 ps before the mean register arrival. An advance would now fit, but it was not tried, because it could save at most the 229 hold cells on SRAM inputs, and all 990 hold cells draw 0.04 mW (run 22). The M7 strap pitch stays 5.4 um, so the supply pins and the chip grid's feed points are unchanged.
+
+In the release run (run 22), the recovery stage resized 3,226 cells, moved 7,314 SLVT cells to LVT and took 730 changes back. Its hold step added 64 delay cells, and the router's checker found no violation after the edits. The setup WNS at SS went from +10.5 to +8.0 ps on the stage's own timing, and hold at FF from +1.0 to +5.1 ps.
+
+.. list-table:: Release 1.2 against release 1.1 (sign-off and own checks, runs 16 and 22)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup slack at SS, hold slack at FF
+     - +6.3 ps, +6.5 ps
+     - +8.2 ps, +5.2 ps
+   * - Placed cells, standard-cell area
+     - 77,390, 11,370 um2
+     - 74,615, 11,164 um2
+   * - Hold cells (``make hold-cells``)
+     - 3,706 on 2,036 pins
+     - 990 on 743 pins
+   * - SLVT cells
+     - 20,117 (26.0%)
+     - 10,738 (14.4%)
+   * - Clock insertion and skew at SS
+     - 277.3 ps, 35.7 ps
+     - 270.0 ps, 33.0 ps
+   * - Wire length
+     - 511,998 um
+     - 498,152 um
+   * - Workload power at TT
+     - 105.8 mW
+     - 102.7 mW
+
+The picture in the Stream section shows the layout of release 1.2.
 
 ECO 1
 -----

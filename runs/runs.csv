@@ -20,3 +20,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 19,signoff (whole, no record),8.2,0.0,5.2,0,0,16441,051dd1c
 20,handoff (release 1.1 at its commit),6.3,0.0,6.5,0,0,16647,f172dc4 built by the rule of 7183665
 21,signoff (record),8.2,0.0,5.2,0,0,16441,7183665
+22,signoff (release 1.2),8.2,0.0,5.2,0,0,16441,d1823a9

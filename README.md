@@ -2,19 +2,38 @@
 
 hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulator. Every 24 cycles it maps eight beam symbols onto eight feed samples with a precoding matrix, projects and clips each feed, and refines the result with two passes of clipping-noise feedback. It is hardened as one ASAP7 macro of 228.96 x 114.48 um with 15 SRAMs at 1.47 GHz (680 ps), and eight copies abut in a column on the chip.
 
-Release 1.2, a power and area recovery, is in progress on this branch: a new implementation of release 1.1's function from its RTL, at the same clock, outline, pins and latency. Until it is signed off, release 1.1 is the signed-off release. The sign-off command is `signoff`, which the project needs installed.
+Release 1.2 is the current release. It is a new implementation of release 1.1's function from its RTL, at the same clock, outline, pins and latency, that draws less power and uses fewer cells. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit d1823a9, with an empty `build/` and an empty home folder, ended in SIGNOFF PASS with every own check passing (run 22). The sign-off command is `signoff`, which the project needs installed.
 
-Release 1.2's layout of run 18 meets each of its targets. Its whole sign-off (run 19, without `--record`) passed every check and all six goals but record, which fails because power and wire length moved more than 2% from the recorded figures. The clock, views, pair, scan shift and equivalence checks passed on it too. The release run with `--record` from a clean checkout has not run yet, so release 1.2 is not signed off.
+## Release 1.2: targets and results
 
-| Figure | Release 1.1 (run 16) | Release 1.2 goal | Run 18 | Source |
+Every release 1.2 figure comes from run 22, and every release 1.1 figure from run 16, unless the row names another source.
+
+| Target | Limit or goal | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Workload power at TT | 105.8 mW | at most 103.0 mW | 102.7 mW | sign-off `power_mw` |
-| Hold cells | 3,706 | at most 2,400 | 990 | `make hold-cells` |
-| Standard-cell area | 11,370 um2 | at most 11,250 um2 | 11,164 um2 | sign-off size check |
-| Setup slack at SS | +6.3 ps | at least +6.3 ps | +8.2 ps | sign-off `setup_slack_ns` |
-| SLVT cells | 20,117 (26.0%) | at most 20,117 and 26.0% | 10,738 (14.4%) | `make check-vt` |
+| Workload power at TT | goal at most 103.0 mW | 105.8 mW | 102.7 mW | sign-off `power_mw` |
+| Hold cells | goal at most 2,400 | 3,706 | 990 | `make hold-cells` |
+| Standard-cell area | goal at most 11,250 um2 | 11,370 um2 | 11,164 um2 | sign-off `cell_area_um2` |
+| Setup slack at SS 0.63 V 100 C, 5% OCV, 680 ps | goal at least +6.3 ps | +6.3 ps | +8.2 ps | sign-off `setup_slack_ns` |
+| SLVT cells | goal at most 20,117 and 26.0%, limit 28% | 20,117 (26.0%) | 10,738 (14.4%) | `make check-vt` |
+| Hold slack at FF (and SS, TT) | 0 | +6.5 ps | +5.2 ps | sign-off |
+| Insertion delay, skew over every register and SRAM clock pin | 380 ps, 60 ps | 277.3 and 35.7 ps at SS, 167.3 and 22.6 ps at FF | 270.0 and 33.0 ps at SS, 165.4 and 21.7 ps at FF | `check-clock` |
+| Vector interval, latency | at most 24 and 88 cycles | 24, 88 on every vector | 24, 88 on every vector | bench |
+| Cells | planned 68,000 (limit 160,000) | 67,261 synthesized, 77,390 placed | 67,982 synthesized, 74,615 placed | sign-off |
+| Outline, utilisation | 228.96 x 114.48 um, 64% at the start | 67.8% routed | 67.0% routed | sign-off |
+| Static IR drop, 3 mW per SRAM | 2% per rail | 0.85% VDD, 1.07% VSS | 0.70% VDD, 1.04% VSS | sign-off |
+| DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | sign-off |
+| Mutants, coverage (main bench alone) | 26 of 30 and 14 of 20, 90% | 28 and 18, 100% of lines, 99.7% of branches | 28 and 18, 100% of lines, 99.7% of branches | sign-off |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved | sign-off, `equiv` |
+| Liberty views against the block | within 10 ps | 0.8, 0.3, 0.4 ps at SS, TT, FF | 1.0, 0.4, 0.6 ps | `check-views` |
+| Abutted pair, SS setup and FF hold, views and flat | at least 0 | +303.2 and +303.8 ps, +76.0 and +75.9 ps | +343.6 and +344.5 ps, +57.3 and +57.6 ps | `pair` |
+| Reset at 2 to 4 cycles from a random start, and at 1 cycle | every run passes, every 1-cycle run fails | 72 pass, 16 fail | 72 pass, 16 fail | `reset-check` |
+| Hand-off against release 1.1 | abstract and pin order equal | | equal; every Liberty pin differs, clock-to-output at SS by -53.8 to +141.6 ps at 20 ps and 10 fF | `handoff-compare` |
 
-The breakdown and estimate are in run 17, and the measures in run 18: one delay cell a hold pin, clock gates for the rarely loaded registers of the statistics unit and the scheduler, and a recovery stage on the routed layout that sizes cells down and moves SLVT cells to LVT.
+Run 17 holds the power breakdown of release 1.1 and the estimate written before any change, and run 18 the measures: one delay cell a hold pin, clock gates for the rarely loaded registers of the statistics unit and the scheduler, and a recovery stage on the routed layout that sizes cells down and moves SLVT cells to LVT. The figures were recorded by run 21. The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
+
+<img src="doc/images/layout.png" width="640" alt="release 1.2 layout as the layout viewer draws it, with the signal and clock wires over the cells and SRAMs">
+
+Closed in this release: the five targets of the power and area recovery, with every locked limit and every own check as for release 1.1, and the hand-off compared with release 1.1's. Open: nothing in `signoff/pending`. The SRAM clock was not advanced and the M7 strap pitch was not widened, for the reasons in the Physical design notes (Release 1.2). The timing views change for the chip as the Integration notes (Release 1.2) give, and the weaknesses that remain are listed in the Own sign-off checks and Verification pages (Known gaps).
 
 ## Releases
 
@@ -22,13 +41,11 @@ The breakdown and estimate are in run 17, and the measures in run 18: one delay 
 |---|---|---|---|
 | 1.0 | 9fbdb53 (v1.0) | run 13, SIGNOFF PASS | the block as first signed off |
 | 1.1 | f172dc4 (v1.1) | run 16, SIGNOFF PASS | ECO 1 on release 1.0's routed layout: every feed sample limited to -2047 to +2047, so that `out_data` never carries 0x800 |
-| 1.2 | in progress | none yet (run 18 is the layout so far) | release 1.1's function, built again from the RTL for less power and fewer cells |
+| 1.2 | d1823a9 (v1.2) | run 22, SIGNOFF PASS | release 1.1's function, built again from the RTL for less power and fewer cells |
 
 To rebuild a release, check out its commit and run `make signoff` (add `SIGNOFF_ARGS=--release` for the release bars), with the locked limits beside the checkout as the sign-off command expects. The locked testbench is now release 1.1's, with the clamp's cases, and the bench reads its cases from `tests/cases`. It differs from the copies at the commits of release 1.0 and 1.1 in the bench and 15 case files. A rebuild of release 1.0 or 1.1 at its own commit therefore fails the lock comparison only; every other check is as its run record gives it.
 
 Since release 1.2's first change, ECO 1 is part of `rtl/`, `model/`, `tests/` and `tb/` (Specification, RTL freeze). Its patches, layout stage and configuration stand at commit f172dc4.
-
-<img src="doc/images/layout_eco1.png" width="640" alt="release 1.1 layout: SRAMs in blue, M7 VDD and VSS straps in red and green, standard cells in grey, the 64 ECO cells ringed in magenta">
 
 ## Release 1.1: targets and results
 
@@ -60,7 +77,7 @@ Every figure comes from run 16 on the routed layout of release 1.1 (ECO 1), unle
 
 The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates. DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
 
-Closed in this release: the symmetric output range as a functional ECO, signed off at both configurations, with its own configuration, frozen start, goals, proof and failing case, and the own checks and hand-off of the ECO layout. Open: nothing in `signoff/pending`. The weaknesses that remain are listed in the Own sign-off checks and Verification pages (Known gaps).
+Closed in release 1.1: the symmetric output range as a functional ECO, signed off at both configurations, with its own configuration, frozen start, goals, proof and failing case, and the own checks and hand-off of the ECO layout.
 
 ## Using the repository
 
