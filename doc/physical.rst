@@ -376,6 +376,12 @@ In the release run (run 22), the recovery stage resized 3,226 cells, moved 7,314
 
 The picture in the Stream section shows the layout of release 1.2.
 
+These points of release 1.2 are left open:
+
+* The timer's own power recovery (``repair_timing -recover_power``) changed no cell on this layout (run 18), so the stage sizes by its own loop. It goes one size down only, on cells whose outputs keep 40 ps, and it does not size the clock tree.
+* Synthesis of the gated RTL gives 721 more cells than release 1.1's patched RTL (67,982 against 67,261), and the cause was not traced.
+* Some output registers, such as that of ``out_data[133]``, lie far from their pins, so their clock-to-output at SS grew by up to 141.6 ps (run 22). They meet their port budgets, and placement was not steered to pull them to the east edge.
+
 ECO 1
 -----
 

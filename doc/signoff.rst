@@ -20,7 +20,7 @@ Checks
      - 380 ps and 60 ps (Specification, Floorplan and clocking)
    * - ``check-vt``
      - SLVT cells among the standard cells of the final DEF, fill, tap and decap cells left out
-     - 28%
+     - 28%, and the goal of release 1.2 of at most 20,117 cells and 26.0%
    * - ``fourstate``
      - RTL from unknown registers through a 4-cycle reset: ``out_valid``, ``out_sof`` and bit 33 of ``south_tlm`` known in every cycle from *r* + 4, and ``out_data`` and ``out_sof`` 0 while ``out_valid`` is 0
      - no unknown or wrong cycle
@@ -45,6 +45,15 @@ Checks
    * - ``pair-reset``
      - two simulated copies with the lower one in reset for 40 cycles: its south buses carry the upper copy's north words 4 cycles later, unchanged
      - no changed word
+   * - ``hold-cells``
+     - the cells that hold repair and the delay cell step added (``hold*`` and ``holddly*``), by the kind of pin that they delay: scan input, flop D, SRAM input or other
+     - goal of release 1.2, at most 2,400
+   * - ``power-breakdown``
+     - the workload power of a sign-off run at TT by cell class, unit and register group, from the same activity and power setup, with each clock gate's enable traced
+     - total within 1% of sign-off's ``power_mw``
+   * - ``handoff-compare``
+     - the hand-off against release 1.1's, built from its commit: abstract and pin file line by line, the same Liberty pins, then each pin's change of delay, transition, setup and hold over the tables and at 20 ps and 10 fF, and of capacitance (Hand-off views, Release 1.2 against release 1.1)
+     - abstract and pin file equal, Liberty changes listed
 
 Clock tree
 ~~~~~~~~~~
@@ -135,10 +144,64 @@ The south group of a copy is clocked 1.1 ps (SS) to 1.7 ps (FF) after the north 
 
 Each check was also seen to fail on a bad input: the placed layout without a clock tree (skew 6,802 ps), the placed DEF for the SLVT share (28.5%), a run with no reset at all, a chain length one flop short, the FF view checked as the SS one (223.3 ps), and a pass-through that clears its timing register in reset (41 cycles changed). The pair check fails when the clock tree check has not given the mean register arrival.
 
+Release 1.2
+-----------
+
+The release run of release 1.2 (run 22, commit d1823a9) ran every check of the table on its routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.1 (run 16)
+     - Release 1.2 (run 22)
+   * - Insertion delay and skew, SS
+     - 277.3 ps, 35.7 ps
+     - 270.0 ps, 33.0 ps
+   * - Insertion delay and skew, FF
+     - 167.3 ps, 22.6 ps
+     - 165.4 ps, 21.7 ps
+   * - Mean register arrival, SS and FF
+     - 261.5 ps, 157.7 ps
+     - 261.7 ps, 160.0 ps
+   * - SLVT cells
+     - 20,117 (26.0%)
+     - 10,738 of 74,615 (14.4%)
+   * - Hold cells, on pins of scan inputs, flop D, SRAM inputs and others
+     - 3,706 on 2,036 pins
+     - 990 on 743 pins (67, 615, 229 and 79 cells)
+   * - Workload power by class, total against sign-off
+     - 105.846 mW, equal
+     - 102.701 mW, equal
+   * - Views against the flat block, SS, TT, FF
+     - 0.8, 0.3, 0.4 ps
+     - 1.0, 0.4, 0.6 ps
+   * - Abutted setup at SS, views and flat
+     - 303.2 and 303.8 ps
+     - 343.6 and 344.5 ps
+   * - Abutted hold at FF, views and flat
+     - 76.0 and 75.9 ps
+     - 57.3 and 57.6 ps
+   * - Four-state reset, reset runs, scan shift, pass-through in reset, feed points
+     - pass
+     - pass
+   * - Hand-off against the layout
+     - pass
+     - pass
+   * - Hand-off against release 1.1
+     -
+     - abstract and pin file equal, 523 of 524 Liberty pins changed
+   * - Equivalence
+     - proved
+     - proved
+
+``hold-cells`` was seen to fail on release 1.1's routed DEF (3,706 cells) and on a DEF without components, and ``power-breakdown`` without the sign-off run's power folder (run 21). ``handoff-compare`` was seen to fail on an abstract with one line changed and on a Liberty view that names an undefined table template.
+
 Routed layout and equivalence in CI
 -----------------------------------
 
-Two more checks run in CI after the flow. ``make check-route`` reads the routed database and fails on an unrouted signal net, a supply pin off its net, a macro outside the core or in an orientation other than R0 or MY, a router violation, and negative setup or hold slack in the flow's timing of the open timer's SPEF at SS and FF (``make timing``), unless ``signoff/pending`` lists the figure under ``flow_`` and its name. It was seen to fail on the routed layout of run 07 before the pending row existed (setup -0.9 ps). ``make equiv`` proves the netlist written from the routed database equal to the RTL in two steps, with ``scan_en`` held at 0, and only a proof of both passes. The routed netlist is first proved equal to the synthesized netlist gate to gate, with every register paired by name and the scan outputs left out, in about 15 s. The synthesized netlist is then proved equal to the RTL from a kept proof certificate (``tools/equiv_synth.cert.tar.xz``), which takes about 10 s to check. A direct proof of the routed netlist had no answer in 3,000 s, because the synthesized gain products of the PRU (``u_pru.low_i`` and ``low_q``) match no stage of the synthesis hints and the fallback search does not close on the routed structure. Where the certificate no longer fits, because the RTL, the synthesis or a tool changed, the second step searches for the proof again within 900 s and writes a new certificate under ``build/equiv`` to be committed. The proof passes on the routed layout of run 11 in 28 s. A routed netlist with one gate changed fails as not equivalent in 7 s. Glitches on clocks and resets are not looked for in the first step.
+Two more checks run in CI after the flow. ``make check-route`` reads the routed database and fails on an unrouted signal net, a supply pin off its net, a macro outside the core or in an orientation other than R0 or MY, a router violation, and negative setup or hold slack in the flow's timing of the open timer's SPEF at SS and FF (``make timing``), unless ``signoff/pending`` lists the figure under ``flow_`` and its name. It was seen to fail on the routed layout of run 07 before the pending row existed (setup -0.9 ps). ``make equiv`` proves the netlist written from the routed database equal to the RTL in two steps, with ``scan_en`` held at 0, and only a proof of both passes. The routed netlist is first proved equal to the synthesized netlist gate to gate, with every register paired by name and the scan outputs left out, in about 15 s. The synthesized netlist is then proved equal to the RTL from a kept proof certificate (``tools/equiv_synth.cert.tar.xz``), which takes about 10 s to check. A direct proof of the routed netlist had no answer in 3,000 s, because the synthesized gain products of the PRU (``u_pru.low_i`` and ``low_q``) match no stage of the synthesis hints and the fallback search does not close on the routed structure. Where the certificate no longer fits, because the RTL, the synthesis or a tool changed, the second step searches for the proof again within 900 s and writes a new certificate under ``build/equiv`` to be committed. The proof passed on the routed layout of run 11 in 28 s. The certificate was renewed for the clock gates of release 1.2 after a search of 812 s, and each step of the proof took 12 s on the layout of run 22. A routed netlist with one gate changed fails as not equivalent in 7 s. Glitches on clocks and resets are not looked for in the first step.
 
 ECO 1
 -----
@@ -159,7 +222,7 @@ Release 1.1 is signed off with its own configuration, ``signoff/hibiscus_prc_eco
    * - ``eco``
      - the layout stage stops unless every ``out_*`` port is driven by its register through one inverter and the port buffer, and unless the router's checker finds no violation
      - as stated
-   * - ``handoff-compare``
+   * - ``handoff-compare`` (as at f172dc4)
      - the abstract and the pin file of the two releases line by line, then every pin whose Liberty differs against the nets on its five worst setup and hold paths in either layout
      - equal, and a net with new parasitics on the paths of every pin that differs
    * - ``eco-equiv``, ``eco-equiv-unpatched``
@@ -217,8 +280,7 @@ Known gaps
 * The four-state check passes with a reset of a single cycle on both the RTL and the routed netlist. The reset runs from a random start (``reset-check``) show why the minimum is 2 cycles, but they run in two states, so they show no unknown value.
 * The Python model takes resets of 4 cycles or more only; the shorter reset runs are checked against a 4-cycle reset that ends in the same cycle, with no beat, result or frame close in the cycles where the two differ.
 * The pair timing joins the two copies with no wire between the abutted pins, and the flat timing leaves those joined nets partly without parasitics.
-* The ECO's detailed route also rerouted 20 nets that the ECO did not touch, and the extraction then gave 5,689 nets new parasitics. The router holds no other net's wiring, so the timing views of release 1.1 differ from 1.0's at 319 pins, by up to 5.3 ps.
-* The hand-off comparison accepts a changed pin when any of the nets on its five worst paths has new parasitics. With so many nets changed in the east half, it shows where a change can come from more than it bounds the change.
-* For ``clk`` the comparison takes every net of the clock tree by the tree builder's names (``clknet_*``) in place of a path.
+* The hand-off comparison lists the Liberty changes but judges none of them. It interpolates each new table linearly at the old table's points and extrapolates beyond its last index, and its operating point of 20 ps and 10 fF is an assumed one, since the chip's slews and loads are not known here.
+* Release 1.1's hand-off comparison with release 1.0 (at f172dc4) accepted a changed pin when any net on its five worst paths had new parasitics, so it showed where a change could come from more than it bounded the change.
 * The failing case of the ECO proof ends in its first step, against the synthesized netlist of release 1.0, so its second step never runs against the released RTL.
 * The ECO proof rests on a kept certificate of 6.5 MB, which fits only the patched synthesis. Any change to the ECO's sources or synthesis needs a new search of about 13 minutes.
