@@ -27,13 +27,13 @@ Every release 1.2 figure comes from run 22, and every release 1.1 figure from ru
 | Liberty views against the block | within 10 ps | 0.8, 0.3, 0.4 ps at SS, TT, FF | 1.0, 0.4, 0.6 ps | `check-views` |
 | Abutted pair, SS setup and FF hold, views and flat | at least 0 | +303.2 and +303.8 ps, +76.0 and +75.9 ps | +343.6 and +344.5 ps, +57.3 and +57.6 ps | `pair` |
 | Reset at 2 to 4 cycles from a random start, and at 1 cycle | every run passes, every 1-cycle run fails | 72 pass, 16 fail | 72 pass, 16 fail | `reset-check` |
-| Hand-off against release 1.1 | abstract and pin order equal | | equal; every Liberty pin differs, clock-to-output at SS by -53.8 to +141.6 ps at 20 ps and 10 fF | `handoff-compare` |
+| Hand-off against release 1.1 | abstract and pin order equal | | equal; 523 of 524 Liberty pins differ, clock-to-output at SS by -53.8 to +141.6 ps at 20 ps and 10 fF | `handoff-compare` |
 
 Run 17 holds the power breakdown of release 1.1 and the estimate written before any change, and run 18 the measures: one delay cell a hold pin, clock gates for the rarely loaded registers of the statistics unit and the scheduler, and a recovery stage on the routed layout that sizes cells down and moves SLVT cells to LVT. The figures were recorded by run 21. The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
 
 <img src="doc/images/layout.png" width="640" alt="release 1.2 layout as the layout viewer draws it, with the signal and clock wires over the cells and SRAMs">
 
-Closed in this release: the five targets of the power and area recovery, with every locked limit and every own check as for release 1.1, and the hand-off compared with release 1.1's. Open: nothing in `signoff/pending`. The SRAM clock was not advanced and the M7 strap pitch was not widened, for the reasons in the Physical design notes (Release 1.2). The timing views change for the chip as the Integration notes (Release 1.2) give, and the weaknesses that remain are listed in the Own sign-off checks and Verification pages (Known gaps).
+Closed in this release: the five targets of the power and area recovery, with every locked limit and every own check as for release 1.1, and the hand-off compared with release 1.1's. Open: nothing in `signoff/pending`. The SRAM clock was not advanced and the M7 strap pitch was not widened, for the reasons in the Physical design notes (Release 1.2). The timing views change for the chip as the Integration notes (Release 1.2) give, and the points left open are listed in the Physical design notes (Release 1.2) and the Own sign-off checks and Verification pages (Known gaps).
 
 ## Releases
 
