@@ -1,7 +1,13 @@
 # hibiscus_prc functional mode
 
 # Core clock
-create_clock -name clk -period 680 [get_ports clk]
+# The grade's period in ps comes from CLOCK_PERIOD_PS: 625 for the 1.6 GHz
+# grade, which the layout is built for, or 680 for the 1.47 GHz grade.
+set clock_period 625
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set clock_period $::env(CLOCK_PERIOD_PS)
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -71,7 +71,11 @@ if {$::env(CHECK_PHASE) eq "flat"} {
 read_liberty $view
 read_verilog $work_dir/wrapper.v
 link_design hibiscus_prc_view
-create_clock -name clk -period 680 [get_ports clk]
+set clock_period 625
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set clock_period $::env(CLOCK_PERIOD_PS)
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 set_case_analysis 0 [get_ports scan_en]
 set_load 10 [all_outputs]
 set_propagated_clock [all_clocks]
@@ -122,8 +126,8 @@ dict for {port pair} $slacks {
 }
 close $file
 set verdict [expr {$worst ne "Inf" && $worst <= $limit && $compared > 0 ? "PASS" : "FAIL"}]
-puts "check_views: $corner $compared port checks compared, worst at $worst_item"
-puts [format "check_views: %s %s largest gap %s ps (limit %.0f)" $verdict $corner [expr {$worst eq "Inf" ? "Inf" : [format %.1f $worst]}] $limit]
+puts "check_views: $corner at $clock_period ps, $compared port checks compared, worst at $worst_item"
+puts [format "check_views: %s %s at %s ps largest gap %s ps (limit %.0f)" $verdict $corner $clock_period [expr {$worst eq "Inf" ? "Inf" : [format %.1f $worst]}] $limit]
 if {$verdict ne "PASS"} {
     exit 1
 }

@@ -89,7 +89,11 @@ if {$mode eq "views"} {
 }
 
 # Drive both copies from one clock
-create_clock -name clk -period 680 [get_ports clk]
+set clock_period 625
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set clock_period $::env(CLOCK_PERIOD_PS)
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -134,11 +138,11 @@ foreach {check delay} {setup max hold min} {
     report_checks $through $abutted -path_delay $delay -format full_clock_expanded -digits 1 \
         > $work_dir/abutted_${check}_${mode}_$lower.rpt
 }
-puts [format "pair: %s %s %d abutted pins, setup slack %.1f ps, hold slack %.1f ps" $corner $mode [llength $abutted] $worst_setup $worst_hold]
-puts [format "pair: %s %s whole pair, setup WNS %.1f ps, hold WNS %.1f ps" $corner $mode [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "pair: %s at %s ps %s %d abutted pins, setup slack %.1f ps, hold slack %.1f ps" $corner $clock_period $mode [llength $abutted] $worst_setup $worst_hold]
+puts [format "pair: %s at %s ps %s whole pair, setup WNS %.1f ps, hold WNS %.1f ps" $corner $clock_period $mode [sta::worst_slack -max] [sta::worst_slack -min]]
 
 set verdict [expr {$worst_setup >= 0 && $worst_hold >= 0 ? "PASS" : "FAIL"}]
-puts [format "pair: %s %s %s abutted setup %.1f ps, hold %.1f ps" $verdict $corner $mode $worst_setup $worst_hold]
+puts [format "pair: %s %s at %s ps %s abutted setup %.1f ps, hold %.1f ps" $verdict $corner $clock_period $mode $worst_setup $worst_hold]
 if {$verdict ne "PASS"} {
     exit 1
 }

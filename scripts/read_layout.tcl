@@ -54,13 +54,17 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     set parasitics "estimated from the placement (layout not routed)"
 }
 
-# Read the constraints with the clock propagated
-set ::clock_tree_built 1
+# Read the constraints with the clock propagated, or ideal on a layout
+# without a clock tree (CHECK_IDEAL_CLOCK=1)
+set ideal_clock [expr {[info exists ::env(CHECK_IDEAL_CLOCK)] && $::env(CHECK_IDEAL_CLOCK)}]
+set ::clock_tree_built [expr {!$ideal_clock}]
 set check_sdc $sdc_file
 if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
     set check_sdc $::env(CHECK_SDC)
 }
 read_sdc $check_sdc
-set_propagated_clock [all_clocks]
+if {!$ideal_clock} {
+    set_propagated_clock [all_clocks]
+}
 
 puts "read_layout: $design at $corner, constraints $check_sdc, parasitics $parasitics"
