@@ -66,7 +66,9 @@ if {$counted == 0} {
     error "endpoint_slack: no endpoint has a setup slack"
 }
 
-# Write the failing groups, worst first
+# Write the failing groups, or every group with CHECK_ALL_GROUPS=1, worst
+# first
+set all_groups [expr {[info exists ::env(CHECK_ALL_GROUPS)] && $::env(CHECK_ALL_GROUPS)}]
 puts $report [format "%-60s %9s %7s %7s %7s %7s" group worst_ps ends "<0" "<-20" "<-50"]
 set rows {}
 foreach group [array names total] {
@@ -80,7 +82,7 @@ foreach row [lsort -real -index 1 $rows] {
     incr all0 $below0($group)
     incr all20 $below20($group)
     incr all50 $below50($group)
-    if {$below0($group) == 0} {
+    if {$below0($group) == 0 && !$all_groups} {
         continue
     }
     puts $report [format "%-60s %9.1f %7d %7d %7d %7d" $group $worst($group) $total($group) \
