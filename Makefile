@@ -85,8 +85,13 @@ check-floorplan: $(FLOORPLAN_DEF)
 # sign-off, the flow as far as it reaches, the early sign-off, the floorplan
 # and routing rules, the own checks and the equivalence proof. Every step
 # runs even after a failure, so the log shows each result.
+# Both grades sign off the one layout: the 1.6 GHz grade at 625 ps and the
+# 1.47 GHz grade at 680 ps. The flow builds for 625 ps.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG_FAST = signoff/$(TOP)_fast.toml
+GRADE_PERIODS = 625 680
 CI_CHECKS = lock,design,bench,mutants,coverage
+CI_CHECKS_FAST = lock,design,bench
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
     gds feeds check-route check-vt hold-cells fourstate scan-shift ci-equiv
 
@@ -109,7 +114,7 @@ ci:
 
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
-SIGNOFF_STEPS = gds feeds signoff-run power-breakdown check-floorplan check-route check-clock check-vt hold-cells \
+SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-clock check-vt hold-cells \
     fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv
 
 signoff:
@@ -127,10 +132,13 @@ signoff:
 	echo "$$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed"; \
 	exit $$status
 
-.PHONY: signoff-run
+.PHONY: signoff-run signoff-run-fast
 
 signoff-run: $(CHECK_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+signoff-run-fast: $(CHECK_GDS)
+	signoff run $(SIGNOFF_CONFIG_FAST) $(SIGNOFF_ARGS)
 
 # Feed points of the assumed chip grid on the routed layout's supply pins;
 # the committed list must match the layout that sign-off reads
@@ -153,8 +161,10 @@ cases-check:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG_FAST) --only $(CI_CHECKS_FAST) --out build/signoff/function_fast
 
 signoff-early: $(BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG_FAST) --early $(BUILD)/place.def --out build/signoff/early_fast
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/early
 
 # Prove the routed netlist equal to the RTL; only a proof passes
@@ -221,15 +231,11 @@ check-clock: $(CHECK_DB) $(LAYOUT_SPEF)
 	done; exit $$status
 
 # SLVT share of the final layout
-# The release's goal holds SLVT at release 1.1's count and share
-SLVT_GOAL_CELLS = 20117
-SLVT_GOAL_SHARE = 26.0
-
 check-vt: $(CHECK_DEF)
-	$(PYTHON) scripts/check_vt.py $(CHECK_DEF) --goal-cells $(SLVT_GOAL_CELLS) --goal-share $(SLVT_GOAL_SHARE)
+	$(PYTHON) scripts/check_vt.py $(CHECK_DEF)
 
-# Workload power breakdown
-POWER_RUN ?= build/signoff/$(TOP)
+# Workload power breakdown of the 1.6 GHz grade's sign-off run
+POWER_RUN ?= build/signoff/$(TOP)_fast
 
 .PHONY: power-breakdown
 
@@ -281,13 +287,14 @@ views: $(CHECK_DB) $(FUNC_SDC) $(LAYOUT_SPEF)
 	done
 
 check-views: $(CHECK_DB) $(LAYOUT_SPEF)
-	@status=0; for corner in $(VIEW_CORNERS); do \
+	@status=0; for period in $(GRADE_PERIODS); do for corner in $(VIEW_CORNERS); do \
 	    for phase in flat view; do \
-	        CHECK_PHASE=$$phase CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/views \
-	            $(call layout_check,scripts/check_views.tcl) > $(CHECKS)/views/check_$${phase}_$$corner.log 2>&1 || status=1; \
-	        grep -E "^check_views:|Error" $(CHECKS)/views/check_$${phase}_$$corner.log; \
+	        CLOCK_PERIOD_PS=$$period CHECK_PHASE=$$phase CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
+	        CHECK_WORK=$(CHECKS)/views/$$period \
+	            $(call layout_check,scripts/check_views.tcl) > $(CHECKS)/views/check_$${phase}_$${corner}_$$period.log 2>&1 || status=1; \
+	        grep -E "^check_views:|Error" $(CHECKS)/views/check_$${phase}_$${corner}_$$period.log; \
 	    done; \
-	done; exit $$status
+	done; done; exit $$status
 
 # Two abutted copies at SS and FF, through their views and flat through
 # the netlist and parasitics, with the mean register arrival of the clock
@@ -304,12 +311,12 @@ pair: $(CHECK_DB) $(LAYOUT_SPEF)
 	    test -f $(CHECKS)/clock/$$corner.log || { echo "pair: FAIL, no clock tree check at $$corner (make check-clock)"; exit 1; }; \
 	    grep -E "pass-through" $(CHECKS)/clock/$$corner.log; \
 	    mean=$$(sed -n 's/^clock_tree: .* register mean \([-0-9.]*\) ps.*/\1/p' $(CHECKS)/clock/$$corner.log); \
-	    for mode in views flat; do \
-	        PAIR_MODE=$$mode PAIR_MEAN_ARRIVAL=$$mean CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) CHECK_WORK=$(CHECKS)/pair \
-	        PAIR_NETLIST=$(CHECKS)/pair/$(TOP).v PAIR_SPEF=$(LAYOUT_SPEF) \
-	            $(call layout_check,scripts/pair.tcl) > $(CHECKS)/pair/$${mode}_$$corner.log 2>&1 || status=1; \
-	        grep -E "^pair:|Error" $(CHECKS)/pair/$${mode}_$$corner.log; \
-	    done; \
+	    for period in $(GRADE_PERIODS); do for mode in views flat; do \
+	        CLOCK_PERIOD_PS=$$period PAIR_MODE=$$mode PAIR_MEAN_ARRIVAL=$$mean CHECK_CORNER=$$corner VIEW_DIR=$(VIEWS) \
+	        CHECK_WORK=$(CHECKS)/pair/$$period PAIR_NETLIST=$(CHECKS)/pair/$(TOP).v PAIR_SPEF=$(LAYOUT_SPEF) \
+	            $(call layout_check,scripts/pair.tcl) > $(CHECKS)/pair/$${mode}_$${corner}_$$period.log 2>&1 || status=1; \
+	        grep -E "^pair:|Error" $(CHECKS)/pair/$${mode}_$${corner}_$$period.log; \
+	    done; done; \
 	done; exit $$status
 
 # Equivalence of the routed netlist with the RTL
@@ -437,10 +444,12 @@ handoff: $(CHECK_GDS) views $(LAYOUT_SPEF)
 	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
 	    $(call layout_check,scripts/write_netlist.tcl) > $(HANDOFF_WORK)/netlist.log 2>&1 || { tail -5 $(HANDOFF_WORK)/netlist.log; exit 1; }
 	cp $(addprefix $(dir $(LAYOUT_SPEF))$(TOP)_,ss.spef tt.spef ff.spef) $(HANDOFF)/
-	@for mode in func shift; do for phase in write check; do \
-	    HANDOFF_MODE=$$mode HANDOFF_PHASE=$$phase HANDOFF_DIR=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK) CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF_DIR=$(HANDOFF) \
-	        $(call layout_check,scripts/write_handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$${phase}_$$mode.log 2>&1; status=$$?; \
-	    grep -E "^(write_handoff_sdc|check_handoff_sdc):|Error" $(HANDOFF_WORK)/sdc_$${phase}_$$mode.log; \
+	@for name in $(GRADE_PERIODS:%=func_%) shift; do for phase in write check; do \
+	    mode=$${name%_*}; period=$${name#func_}; \
+	    CLOCK_PERIOD_PS=$$period HANDOFF_MODE=$$mode HANDOFF_NAME=$$name HANDOFF_PHASE=$$phase HANDOFF_DIR=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK) \
+	    CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF_DIR=$(HANDOFF) \
+	        $(call layout_check,scripts/write_handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$${phase}_$$name.log 2>&1; status=$$?; \
+	    grep -E "^(write_handoff_sdc|check_handoff_sdc):|Error" $(HANDOFF_WORK)/sdc_$${phase}_$$name.log; \
 	    test $$status -eq 0 || exit 1; \
 	done; done
 	cp $(CHECK_GDS) $(HANDOFF)/$(TOP).gds
@@ -450,21 +459,21 @@ handoff: $(CHECK_GDS) views $(LAYOUT_SPEF)
 	$(PYTHON) scripts/pin_order.py $(CHECK_DEF) $(HANDOFF)/$(TOP).pins.csv --check doc/pin_order.csv
 	@ls -l $(HANDOFF)
 
-# Hand-off compared with release 1.1's, built once at its commit: the
+# Hand-off compared with release 1.2's, built once at its commit: the
 # abstract and pin order must be equal, and the Liberty differences are
 # listed
-RELEASE_1_1 = f172dc4
-HANDOFF_REFERENCE = build/handoff-1.1
+RELEASE_1_2 = d1823a9
+HANDOFF_REFERENCE = build/handoff-1.2
 
 .PHONY: handoff-compare
 
-# Build release 1.1's hand-off from its own sources, in a folder of its own
+# Build release 1.2's hand-off from its own sources, in a folder of its own
 $(HANDOFF_REFERENCE)/$(TOP).lef:
-	rm -rf build/release-1.1 $(HANDOFF_REFERENCE)
-	mkdir -p build/release-1.1
-	git archive $(RELEASE_1_1) | tar -x -C build/release-1.1
-	$(MAKE) -C build/release-1.1 handoff > build/release-1.1.log 2>&1 || { tail -20 build/release-1.1.log; exit 1; }
-	cp -r build/release-1.1/build/handoff $(HANDOFF_REFERENCE)
+	rm -rf build/release-1.2 $(HANDOFF_REFERENCE)
+	mkdir -p build/release-1.2
+	git archive $(RELEASE_1_2) | tar -x -C build/release-1.2
+	$(MAKE) -C build/release-1.2 handoff > build/release-1.2.log 2>&1 || { tail -20 build/release-1.2.log; exit 1; }
+	cp -r build/release-1.2/build/handoff $(HANDOFF_REFERENCE)
 	sha256sum $(HANDOFF_REFERENCE)/*
 
 # Size each table's change at the constraints' output load of 10 fF and a

@@ -11,6 +11,7 @@ gds = "build/hibiscus_prc/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/hibiscus_prc.func.sdc"]
+vars = { CLOCK_PERIOD_PS = "680" }
 
 [[mode]]
 name = "shift"
@@ -46,17 +47,6 @@ plusargs = ["+test=backoff", "+test=lock_edge", "+test=record_copy"]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-
-# Release 1.2 goals: workload power, standard-cell area and setup slack at SS
-# no worse than release 1.1's where they are not cut
-[[goal]]
-figure = "power_mw"
-max = 103.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 11250
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0063
+# The 1.47 GHz part with release 1.2's power, area and slack figures ships
+# from release 1.2, so this grade keeps only the locked limits. The goals of
+# the layout stand in the 1.6 GHz grade's configuration.
