@@ -21,3 +21,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20,handoff (release 1.1 at its commit),6.3,0.0,6.5,0,0,16647,f172dc4 built by the rule of 7183665
 21,signoff (record),8.2,0.0,5.2,0,0,16441,7183665
 22,signoff (release 1.2),8.2,0.0,5.2,0,0,16441,d1823a9
+23,signoff (trial at 625 ps; release 1.2's RTL and flow),6.0,0.0,6.1,0,0,16949,2a2c0c7
