@@ -112,6 +112,12 @@ foreach inst [get_cells *] {
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
         set slack [expr {min($slack, [get_property $pin slack_max])}]
     }
+    # Leave untimed cells alone. The scan_en tree, which the constraints hold
+    # at 0, has no slack in this mode, and sized down it broke the slew limit
+    # in the shift mode (run 23).
+    if {$slack > 1e6} {
+        continue
+    }
     set target $master
     if {$slack > $size_down_slack && [dict exists $smaller $master]} {
         set target [dict get $smaller $master]
@@ -150,6 +156,39 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts [format "recover: %d cells changed in place, %d taken back, setup WNS %.1f ps" \
     [dict size $swapped] $taken_back [sta::worst_slack -max]]
+
+# Take back the changes that break a slew or load limit
+set electrical_back 0
+for {set round 0} {$round < 5} {incr round} {
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    set taken 0
+    foreach name [lsort -unique $drivers] {
+        if {[dict exists $swapped $name]} {
+            replace_cell [get_cells $name] [dict get $swapped $name]
+            dict unset swapped $name
+            incr taken
+        }
+    }
+    incr electrical_back $taken
+    if {!$taken} {
+        break
+    }
+}
+puts "recover: $electrical_back changes taken back for slew and load"
+repair_design
 repair_timing -setup -setup_margin $recover_setup_margin -skip_pin_swap
 
 unset_case_analysis [get_ports scan_en]
