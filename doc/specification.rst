@@ -119,6 +119,36 @@ Vectors come at least 24 cycles apart, so only the two previous vectors can hold
 
 ``LAT`` is 88, the requirement's limit. The vector with the longest wait (23) reaches the output register straight from the rounding register, and a result with a wait of 22 passes one holding register. Every other result waits in the output buffer SRAM, which is written at least two edges before it is read. The register after the input buffer read is kept because the SRAM's clock-to-output leaves too little of the cycle for the beam select and the backoff multiplier.
 
+Each lane multiplies in one stage and accumulates in the next. The multiply stage forms each of the real and imaginary products from 13 rows: six radix-4 Booth rows of the coefficient for each of its two 12 x 16 terms, and one constant row that collects the offsets of the rows' sign bits. A tree of 3:2 compressors in five levels reduces the 13 rows to two, and no carry is propagated in this stage. The product register holds these two rows of each product, whose sum modulo 2\ :sup:`32` is the product. The accumulate stage compresses the accumulator with the two rows and adds the result in 32 bits. The first product of a window forces the accumulator operand to 0 ahead of the compressor, because the two rows are not the product and a clear after the add would lose beam 0 of the window. The accumulators therefore hold the same values in every cycle as with a binary product.
+
+.. list-table:: Lane registers
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Register
+     - Bits
+     - Contents
+   * - ``coef_now``
+     - 32
+     - coefficient in use, c\ :sub:`I` in bits 15 to 0 and c\ :sub:`Q` in bits 31 to 16
+   * - ``coef_next``
+     - 32
+     - second coefficient of the last word read
+   * - ``product_first``
+     - 1
+     - the product register holds the first product of a window
+   * - ``product_sum_i``, ``product_carry_i``
+     - 32 each
+     - rows of the real product c\ :sub:`I` s\ :sub:`I` - c\ :sub:`Q` s\ :sub:`Q`
+   * - ``product_sum_q``, ``product_carry_q``
+     - 32 each
+     - rows of the imaginary product c\ :sub:`I` s\ :sub:`Q` + c\ :sub:`Q` s\ :sub:`I`
+   * - ``acc_i``, ``acc_q``
+     - 32 each
+     - accumulators, the lane's output ``acc``
+
+Their clock gates load the product register only from a valid sample and the accumulators only from a valid product.
+
 Recirculation
 -------------
 
@@ -253,7 +283,7 @@ Units
    * - ``hib_bcast``
      - backoff multiply, symbol or noise select, one replica register per lane
    * - ``hib_lane``
-     - coefficient register, 12 x 16 complex multiply, two 32-bit accumulators
+     - coefficient register, 12 x 16 complex multiply in carry-save form, two 32-bit accumulators
    * - ``hib_coef``
      - eight coefficient SRAMs, write slots and read addresses
    * - ``hib_pru``
@@ -293,3 +323,6 @@ The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layo
      - ``hib_stats``, ``hib_sched``, ``hibiscus_prc``
      - Clock gates for the register groups that the workload's power breakdown of release 1.1 found clocked without a gate and almost never loaded. These are the word buffer (``u_stats.buffer_data``, ``buffer_slot``, ``buffer_copy`` and ``buffer_feed``, 300 flops, 0.536 mW of clock-pin power at TT), the telemetry queue (``u_stats.queue_slot`` and ``queue_copy``, 256 flops, 0.471 mW), the backoff gains (``u_stats.backoff``, 128 flops, 0.230 mW) and the slot tags (``u_sched.slot_tag``, 54 flops, 0.095 mW), so 738 flops and 1.332 mW in all. Each gate opens on the group's existing write strobe or while reset is asserted, and the flops keep their own load conditions, so every register holds the same value in every cycle and the function is unchanged. ``hib_sched`` gains a ``scan_en`` input for the test enable of its gate.
 
+   * - 1.3
+     - ``hib_lane``
+     - The multiply stage ends in carry-save form for the 625 ps grade. The placed trial of release 1.2's RTL at 625 ps had the lane's product register as its worst group, at -7.8 ps for ``product_q`` (44 of 232 endpoints below 0) and -5.6 ps for ``product_i`` (51 below 0), on paths from the broadcast replicas through the multiplier and its carry-propagate adder. The product register now holds two 32-bit rows of each product (``product_sum_i``, ``product_carry_i``, ``product_sum_q`` and ``product_carry_q``, 128 flops a lane in place of 58), and the accumulate stage adds them to the accumulator (Schedule). The accumulators hold the same value in every cycle, so the function is unchanged.
