@@ -11,6 +11,7 @@ FUNC_SDC = constraints/$(TOP).func.sdc
 NETLIST = $(BUILD)/synth/$(TOP).v
 FLOORPLAN_STAGES = floorplan macros pins scan pdn
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
 # Routed layout's parasitics and timing figures, named here because the
 # check rules below list them as prerequisites
@@ -419,8 +420,8 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	$(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) --gds $(CELL_GDS) \
 	    --allow-empty 'fake*' --top $(TOP) $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@grep -E "^stream_gds:" $(BUILD)/gds.log
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_FILE=doc/images/layout.png IMAGE_POWER=0 IMAGE_WIRES=1 IMAGE_WIDTH=600 \
-	    openroad -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/draw_layout.py --def $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef --width 640 \
+	    --out doc/images/layout.png > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }
 
 # Pass-through of a simulated pair while the lower copy is in reset
 .PHONY: pair-reset

@@ -196,6 +196,9 @@ def read_def(path, wanted_layers):
     die = None
     components = None
     nets = None
+    regions = {}
+    groups = {}
+    blockages = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -238,15 +241,55 @@ def read_def(path, wanted_layers):
                     nets[words[1]] = (use.group(1) if use else None, shapes)
                 step(f"read {len(nets)} special nets")
 
-            # The routing of signal nets is of no use here
-            if scale and die and components is not None and nets is not None:
-                break
+            elif keyword == "REGIONS":
+                if scale is None:
+                    raise DrawError("REGIONS come before UNITS")
+                for text in statements(section_lines(handle, line)):
+                    words = text.split()
+                    values = [int(value) / scale for value in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+                              for value in value]
+                    if len(words) < 2 or words[0] != "-" or not values or len(values) % 4:
+                        raise DrawError(f"unreadable region: {text.strip()[:120]}")
+                    regions[words[1]] = [(min(values[i], values[i + 2]), min(values[i + 1], values[i + 3]),
+                                          max(values[i], values[i + 2]), max(values[i + 1], values[i + 3]))
+                                         for i in range(0, len(values), 4)]
+                step(f"read {len(regions)} regions")
+
+            elif keyword == "BLOCKAGES":
+                if scale is None:
+                    raise DrawError("BLOCKAGES come before UNITS")
+                for text in statements(section_lines(handle, line)):
+                    if not re.match(r"\s*-\s*PLACEMENT\b", text):
+                        continue
+                    values = [int(value) / scale for value in re.findall(r"-?\d+", text.split("RECT", 1)[-1])]
+                    if len(values) < 4:
+                        raise DrawError(f"unreadable placement blockage: {text.strip()[:120]}")
+                    blockages.append((min(values[0], values[2]), min(values[1], values[3]),
+                                      max(values[0], values[2]), max(values[1], values[3])))
+                step(f"read {len(blockages)} placement blockages")
+
+            elif keyword == "GROUPS":
+                for text in statements(section_lines(handle, line)):
+                    words = text.replace(";", " ").split()
+                    if len(words) < 2 or words[0] != "-":
+                        raise DrawError(f"unreadable group: {text.strip()[:120]}")
+                    region = re.search(r"\+\s*REGION\s+(\S+)", text)
+                    members = []
+                    for word in words[2:]:
+                        if word == "+":
+                            break
+                        members.append(word.replace("\\", ""))
+                    groups[words[1]] = (region.group(1) if region else None, members)
+                step(f"read {len(groups)} groups")
 
     for name, value in [("UNITS DISTANCE MICRONS", scale), ("DIEAREA", die),
                         ("COMPONENTS", components), ("SPECIALNETS", nets)]:
         if value is None:
             raise DrawError(f"the DEF has no {name}")
-    return scale, die, components, nets
+    for name, (region, _) in groups.items():
+        if region not in regions:
+            raise DrawError(f"group {name} names no region of the DEF")
+    return scale, die, components, nets, regions, groups, blockages
 
 
 def component_boxes(components, sizes, classes, skip):
@@ -397,7 +440,8 @@ def main():
     # Read the views
     sizes, classes, count = read_lef_sizes(args.lef_dir, args.lef)
     step(f"read {len(sizes)} masters from {count} LEF files")
-    scale, die, components, nets = read_def(args.def_file, {args.grid_layer, args.macro_grid_layer})
+    scale, die, components, nets, regions, region_groups, blockages = \
+        read_def(args.def_file, {args.grid_layer, args.macro_grid_layer})
     cells, macros, skipped = component_boxes(components, sizes, classes, skip)
     step(f"{len(cells)} cells, {len(macros)} macros, {skipped} cells of {' '.join(skip)} left out")
 
@@ -428,6 +472,14 @@ def main():
         sizes_text = " ".join(str(group[4]) for group in sorted(groups, key=lambda group: -group[4]))
         step(f"{len(marked)} cells match {' '.join(args.highlight)}, in {len(groups)} groups of {sizes_text}")
 
+    # Pick the members of the regions' groups
+    members = {member for _, names in region_groups.values() for member in names}
+    banded = [box for name, _, box in cells if name in members]
+    if len(banded) != len(members):
+        raise DrawError(f"{len(members) - len(banded)} members of the groups are no placed cell")
+    if region_groups:
+        step(f"{len(banded)} cells in {len(region_groups)} groups of {len(regions)} regions")
+
     # Size the picture with a strip for the legend under the die
     pixel = (die[2] - die[0]) / (args.width - 8)
     margin = 4 * pixel
@@ -444,6 +496,9 @@ def main():
     vss_layer = picture.layer(0x3a9a4a)
     plate_layer = picture.layer(0x7ea4d4)
     label_layer = picture.layer(0x10284a)
+    blockage_layer = picture.layer(0xb8c4d0, dither=5)
+    region_layer = picture.layer(0xe08000)
+    banded_layer = picture.layer(0xe08000, frame=0x603000)
     ring_layer = picture.layer(0xff00c0, frame=0x000000)
     marked_layer = picture.layer(0xff00c0, frame=0x000000)
     die_layer = picture.layer(0x404040, dither=1)
@@ -494,6 +549,17 @@ def main():
     for box in straps["GROUND"]:
         picture.box(vss_layer, box)
 
+    # Shade the placement blockages, outline the regions and mark their cells
+    for box in blockages:
+        picture.box(blockage_layer, box)
+    for boxes in regions.values():
+        for box in boxes:
+            picture.ring(region_layer, box, 1.5 * pixel)
+    for box in banded:
+        centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        half = max(1.0 * pixel, (box[2] - box[0]) / 2, (box[3] - box[1]) / 2)
+        picture.box(banded_layer, (centre_x - half, centre_y - half, centre_x + half, centre_y + half))
+
     # Mark every cell with a dot of at least 5 pixels and ring every group
     for box in marked:
         centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
@@ -506,6 +572,10 @@ def main():
     # Write the legend and scale bar
     entries = [(density_layers[2], "standard cells"), (sram_layer, "SRAM macros"),
                (vdd_layer, f"VDD straps ({args.grid_layer})"), (vss_layer, f"VSS straps ({args.grid_layer})")]
+    if blockages:
+        entries.append((blockage_layer, "placement blockages"))
+    if regions:
+        entries.append((banded_layer, f"port-register bands ({len(banded)} registers)"))
     if args.highlight:
         entries.append((marked_layer, f"{' '.join(args.highlight)} ({len(marked)} cells)"))
     x = die[0]
