@@ -66,7 +66,7 @@ $(BUILD)/pdn.def: $(STAMPS)/floorplan.sum
 	done
 
 # Placement and its picture
-INPUTS_place = $(BUILD)/pdn.def $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/image.tcl tools/tools.mk
+INPUTS_place = $(BUILD)/pdn.def $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/port_bands.tcl flow/image.tcl tools/tools.mk
 
 place: $(BUILD)/place.def
 
@@ -332,7 +332,7 @@ equiv: $(CHECK_DB)
 	@$(call equivalence_layout,$(EQUIV),$(EQUIV)/in/routed.v,$(NETLIST),$(FUNC_SDC),$(RTL))
 
 # Scan chains, stitched by location
-INPUTS_stitch = $(BUILD)/place.def $(FUNC_SDC) flow/settings.tcl flow/stitch.tcl tools/tools.mk
+INPUTS_stitch = $(BUILD)/place.def $(FUNC_SDC) flow/settings.tcl flow/stitch.tcl flow/port_bands.tcl tools/tools.mk
 
 stitch: $(BUILD)/stitch.def
 
@@ -365,7 +365,7 @@ $(BUILD)/route.def: $(STAMPS)/route.sum
 	@cat $(BUILD)/reports/route/figures.txt
 
 # Sizing down, SLVT to LVT and the last timing fixes on the routed layout
-INPUTS_recover = $(BUILD)/route.def $(FUNC_SDC) flow/settings.tcl flow/recover.tcl flow/delay_cells.tcl scripts/write_spef.tcl tools/layout_hooks.tcl tools/tools.mk
+INPUTS_recover = $(BUILD)/route.def $(FUNC_SDC) flow/settings.tcl flow/recover.tcl flow/port_bands.tcl flow/delay_cells.tcl scripts/write_spef.tcl tools/layout_hooks.tcl tools/tools.mk
 
 .PHONY: recover
 

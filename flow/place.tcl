@@ -16,6 +16,22 @@ set report_dir $build_dir/reports/place
 file delete -force $report_dir
 file mkdir $report_dir
 
+# Hold each edge's port registers in a band along that edge. The region is
+# inclusive, so other cells may sit in the band too, and every later
+# legalisation keeps the group's cells inside.
+source flow/port_bands.tcl
+set block [ord::get_db_block]
+foreach edge {west east north south} {
+    lassign [edge_port_cells $edge] registers
+    set region [odb::dbRegion_create $block port_band_$edge]
+    odb::dbBox_create $region {*}[band_box $edge]
+    set group [odb::dbGroup_create $region port_band_$edge]
+    foreach inst $registers {
+        $group addInst $inst
+    }
+    puts "place: [llength $registers] port registers in the $edge band, [dict get $port_band_depth $edge] um deep"
+}
+
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

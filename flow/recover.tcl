@@ -54,6 +54,22 @@ proc cell_figures {block} {
 
 remove_fillers
 set before [cell_masters $block]
+
+# Leave the port registers and port buffers as they are: no sizing, no
+# threshold swap and no move, so that the port timing stays as placed
+source flow/port_bands.tcl
+set port_cells [dict create]
+set port_names [dict create]
+foreach edge {west east north south} {
+    foreach inst [concat {*}[edge_port_cells $edge]] {
+        dict set port_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
+        $inst setPlacementStatus FIRM
+        set cell [get_cells [$inst getName]]
+        set_dont_touch $cell
+        dict set port_names [get_full_name $cell] 1
+    }
+}
+puts "recover: [dict size $port_cells] port registers and port cells held"
 lassign [cell_figures $block] cells_before area_before slvt_before
 
 # Time the routed wires from the open timer's extraction, as sign-off does,
@@ -105,7 +121,8 @@ set sized 0
 set moved 0
 foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
-    if {[string match clkbuf* [get_full_name $inst]] || [string match hold* [get_full_name $inst]]} {
+    if {[string match clkbuf* [get_full_name $inst]] || [string match hold* [get_full_name $inst]]
+        || [dict exists $port_names [get_full_name $inst]]} {
         continue
     }
     set slack 1e9
@@ -191,14 +208,45 @@ puts "recover: $electrical_back changes taken back for slew and load"
 repair_design
 repair_timing -setup -setup_margin $recover_setup_margin -skip_pin_swap
 
+# Free the port cells for the hold step, because no delay cell can go in
+# front of a pin under dont_touch. Their places stay held, and any size
+# that hold repair changes is set back.
+dict for {name held} $port_cells {
+    unset_dont_touch [get_cells $name]
+}
 unset_case_analysis [get_ports scan_en]
 source flow/delay_cells.tcl
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -skip_vt_swap
 set_case_analysis 0 [get_ports scan_en]
+set restored 0
+dict for {name held} $port_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $held 2]} {
+        replace_cell [get_cells $name] [lindex $held 2]
+        incr restored
+    }
+}
+puts "recover: $restored port cells set back to their size after hold repair"
 set setup_edited [sta::worst_slack -max]
 set hold_edited [sta::worst_slack -min]
 set edits [route_edits $extraction_rules]
 puts "recover: routed the edits, $edits"
+
+# Release the port cells' places, and stop if any of them changed
+set port_changed 0
+dict for {name held} $port_cells {
+    set inst [$block findInst $name]
+    lassign $held status location master
+    if {$inst eq "NULL" || [$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
+        puts "recover: port cell $name changed"
+        incr port_changed
+        continue
+    }
+    $inst setPlacementStatus $status
+}
+if {$port_changed} {
+    error "recover: $port_changed port registers or port cells changed"
+}
 
 # Fill the rows and join the new supply pins
 filler_placement $fill_cells
@@ -253,6 +301,7 @@ puts $figures [format "area_after_um2 %.1f" $area_after]
 puts $figures [format "slvt_before %d" $slvt_before]
 puts $figures [format "slvt_after %d" $slvt_after]
 puts $figures [format "router_drc %d" $drc]
+puts $figures [format "port_cells_held %d" [dict size $port_cells]]
 close $figures
 puts "recover: [exec cat $report_dir/figures.txt]"
 if {$drc} {

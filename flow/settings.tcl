@@ -79,6 +79,24 @@ set scan_twins {
     DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 
+# Port bands: the ports of each edge, whose capture and launch registers
+# are held within the band's depth from that edge and its overhang beyond
+# the pins (Physical design notes, Port bands), and the cells of logic that
+# a port may pass to reach them
+set port_band_ports {
+    west {in_* rst_n scan_in*}
+    east {out_* scan_out*}
+    north {north_*}
+    south {south_*}
+}
+set port_band_west 2.16
+set port_band_east 2.16
+set port_band_north 2.16
+set port_band_south 2.16
+set port_band_depth [dict create west $port_band_west east $port_band_east north $port_band_north south $port_band_south]
+set port_band_overhang 4.32
+set port_logic_levels 4
+
 # Placement
 set place_density 0.70
 set place_seed 1

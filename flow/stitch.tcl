@@ -129,6 +129,75 @@ for {set band 0} {$band < $scan_chains} {incr band} {
 }
 puts "stitch: $crossings shift paths cross from one clock branch to another"
 
+# Start each chain at a flop of the west band next to its scan_in pin and
+# end it at a flop of the east band next to its scan_out pin, since both
+# ends are timed in func against the port budgets. A flop of the branch
+# that the chain starts or ends with is taken if it lies no more than the
+# band overhang further from the pin, to save a branch crossing.
+set branch_of [dict create]
+foreach flop $flops {
+    dict set branch_of [lindex $flop 0] [lindex $flop 3]
+}
+proc band_flops {edge} {
+    set group [[ord::get_db_block] findGroup port_band_$edge]
+    if {$group eq "NULL"} {
+        error "stitch: the placed design has no $edge port band"
+    }
+    return [lmap inst [$group getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set inst
+    }]
+}
+proc pin_centre {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach [expr {round($port_band_overhang * [$block getDbUnitsPerMicron])}]
+set taken [dict create]
+set ends [dict create]
+foreach {edge port index} {west scan_in 0 east scan_out end} {
+    set candidates [band_flops $edge]
+    dict for {chain order} $orders {
+        lassign [pin_centre "$port\[$chain\]"] pin_x pin_y
+        set branch [dict get $branch_of [lindex $order $index]]
+        set best ""
+        set best_score 1e12
+        foreach inst $candidates {
+            if {[dict exists $taken $inst]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            set score [expr {$distance + ([dict get $branch_of $inst] eq $branch ? 0 : $reach)}]
+            if {$score < $best_score} {
+                set best $inst
+                set best_score $score
+            }
+        }
+        if {$best eq ""} {
+            error "stitch: no free flop in the $edge band for $port\[$chain\]"
+        }
+        dict set taken $best 1
+        dict set ends $chain $edge $best
+    }
+}
+dict for {chain order} $orders {
+    set order [lmap inst $order {
+        if {[dict exists $taken $inst]} continue
+        set inst
+    }]
+    dict set orders $chain [list [dict get $ends $chain west] {*}$order [dict get $ends $chain east]]
+}
+set crossings 0
+dict for {chain order} $orders {
+    for {set position 1} {$position < [llength $order]} {incr position} {
+        if {[dict get $branch_of [lindex $order $position]] ne [dict get $branch_of [lindex $order [expr {$position - 1}]]]} {
+            incr crossings
+        }
+    }
+}
+puts "stitch: $crossings shift paths cross from one clock branch to another with the chain ends in the bands"
+
 # Take the ties off the scan outputs
 foreach chain [dict keys $orders] {
     set net [$block findNet "scan_out\[$chain\]"]
@@ -173,12 +242,19 @@ dict for {chain order} $orders {
     }
 
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    lassign [[lindex $order end] getLocation] x y
-    $buffer setLocation $x $y
+    set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    $buffer setLocation [expr {[$box xMin] - [$buffer_master getWidth]}] [$box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect [$block findNet "scan_out\[$chain\]"]
-    puts "stitch: chain $chain has [llength $order] flops"
+    set first [lindex $order 0]
+    set last [lindex $order end]
+    lassign [pin_centre "scan_in\[$chain\]"] in_x in_y
+    lassign [pin_centre "scan_out\[$chain\]"] out_x out_y
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "stitch: chain %d has %d flops, from %s %.1f um from scan_in to %s %.1f um from scan_out" $chain [llength $order] \
+        [$first getName] [expr {(abs([lindex [$first getLocation] 0] - $in_x) + abs([lindex [$first getLocation] 1] - $in_y)) / double($dbu)}] \
+        [$last getName] [expr {(abs([lindex [$last getLocation] 0] - $out_x) + abs([lindex [$last getLocation] 1] - $out_y)) / double($dbu)}]]
 }
 close $chain_file
 
