@@ -173,9 +173,11 @@ ci-equiv: $(BUILD)/final.def
 	@$(MAKE) --no-print-directory equiv > build/equiv.log 2>&1; status=$$?; tail -20 build/equiv.log; exit $$status
 
 # Unrouted nets, loose supply pins, illegal macros, router violations and
-# negative slack of the routed layout, unless signoff/pending lists them
+# negative slack of the routed layout, unless signoff/pending lists them,
+# then the floorplan rules with the scan chain ends in their bands
 check-route: $(CHECK_DEF) $(LAYOUT_FIGURES)
 	CHECK_DB=$(CHECK_DB) CHECK_FIGURES="$(LAYOUT_FIGURES)" $(call layout_check,scripts/check_route.tcl)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF) flow/settings.tcl
 
 # Own checks: reset from four states, clock tree, thresholds, scan shift,
 # the block's views and the abutted pair
