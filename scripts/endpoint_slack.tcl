@@ -110,5 +110,8 @@ worst_path "broadcast replica to lane" -from [get_cells -hierarchical u_bcast.*r
 worst_path "scheduler to SRAM" -from [get_cells -hierarchical u_sched.*] -to $srams
 worst_path "east clock to output" -to [get_ports out_*]
 worst_path "south clock to output" -to [get_ports south_*]
+worst_path "scan chain end to output" -to [get_ports scan_out*]
+worst_path "west input to capture" -from [get_ports {in_* rst_n scan_in*}]
+worst_path "north input to capture" -from [get_ports north_*]
 close $report
 puts "endpoint_slack: $counted endpoints, $all0 below 0 ps, $all20 below -20 ps, $all50 below -50 ps"
