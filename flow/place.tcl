@@ -38,7 +38,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Buffer the ports, then repair slew, load and fanout; scan_en, which the
 # constraints hold at 0, gets its buffer tree here too
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
 repair_design -case_ports
 
 # Size and buffer the late paths. Thresholds and pins stay as synthesis

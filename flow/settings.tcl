@@ -100,6 +100,9 @@ set port_logic_levels 4
 # Placement
 set place_density 0.70
 set place_seed 1
+# The port buffers are LVT from the start, since the recovery stage leaves
+# them as they are
+set port_buffer BUFx2_ASAP7_75t_L
 set clock_wire_layer M5
 
 # Scan chains
