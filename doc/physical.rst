@@ -208,10 +208,64 @@ Placement is timing driven at a target density of 0.70. The ports are then buffe
 .. image:: images/placement.png
    :width: 100%
 
+Port bands
+~~~~~~~~~~
+
+Every register that captures an input port or launches an output port is held in a band along the edge of its port, so that clock to output and the hold needed at the pins do not depend on where the rest of the logic pulls it. Before global placement the place stage traces each port through at most four cells of logic (port buffers, inverters, delay cells and the reset gate of ``in_valid``) to its registers, and puts the registers of each edge into an inclusive region of that edge. Global placement, every later legalisation and the engineering changes of the routed layout keep them inside, and other cells may share the band. The chain ends join the bands when the chains are stitched, and the recovery stage leaves the port registers and the cells between them and the pins as they are (no sizing, no threshold swap, no move). The port buffers are therefore LVT from the start (BUFx2), because the recovery stage can no longer move SLVT ones to LVT. With SLVT buffers 506 of them stayed SLVT, and the layout held 20,357 SLVT cells, over the goal of 20,117.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 16 14 16
+
+   * - Edge
+     - Ports
+     - Registers
+     - Budget, time left at 625 ps
+     - Pin pitch
+     - Band (um)
+   * - West
+     - ``in_*``, ``rst_n``, ``scan_in*`` (first flop of each chain)
+     - 196
+     - 270 ps, 335 ps
+     - 0.387 um
+     - x 2.16 to 4.32, y 12.88 to 101.62
+   * - East
+     - ``out_*``, ``scan_out*`` (last flop of each chain)
+     - 194
+     - 300 ps, 305 ps
+     - 0.387 um
+     - x 224.64 to 226.80, y 12.88 to 101.62
+   * - North
+     - ``north_*``
+     - 58
+     - 240 ps, 365 ps
+     - 0.2 um
+     - x 199.69 to 219.95, y 110.16 to 112.32
+   * - South
+     - ``south_*``
+     - 58
+     - 240 ps, 365 ps
+     - 0.2 um
+     - x 199.69 to 219.95, y 2.16 to 4.32
+
+The time left is the period less the budget and the 20 ps of setup uncertainty, counted from the mean clock arrival. The west registers are the 192 data captures, ``in_valid``, ``in_cfg``, ``in_sof`` and the reset unit's ``rst_west``, and the 8 chain starts are taken from among them. The east registers are the 192 data launches, ``out_valid`` and ``out_sof``, which also give the 8 chain ends. The north and south registers are the first and second stages of the pass-through.
+
+Timing does not bound the depth at the size of the edge channels. A band register at SS takes about 70 to 100 ps from its clock pin to QN, 20 to 80 ps through the output inverter and 50 to 75 ps through the port buffer into the 10 fF load, about 170 to 230 ps in all. Against the 305 ps of the east edge this leaves 75 ps or more for the register's clock offset and the wire, and unbuffered wire costs about 1 ps/um (0.17 fF/um at about 6 ps/fF on an SDFHx1 or INVx1 output).
+
+The depth is set by the cells instead. On the west and east edges the registers stand in one column, one to a row of 0.27 um. The 196 west registers need 52.9 um of rows against the 80.1 um of the pin span, so one column is enough. 2.16 um is the least multiple of the 0.432 um grid that holds the widest scan flop (SDFHx4, 1.674 um) beside the tap cell (0.108 um) that starts a row at the west core edge. The band runs along the pin span and 4.32 um beyond each end, 328 rows, of which the registers fill 60%. On the north and south edges 2.16 um gives 8 rows. Over the 11.6 um of pins and 4.32 um beyond each end, each row holds 15 SDFHx1 (1.35 um), so 120 places serve 58 registers.
+
+A deeper band costs placement quality elsewhere, because the global placer keeps a region's area for its own members. Bands of 4.32 um, running 8.64 um beyond the pins, took 1,073 um2 from the other cells and raised their target density from 0.73 to 0.77. Routed setup at SS then fell from +6.0 to -8.2 ps. The bands above take 471 um2. Each lies in its channel, clear of every SRAM halo and blockage. The west band keeps the 8.64 um between it and the input-buffer halo (x 12.96) for the capture logic and the clock root. The east band lies inside the channel east of the statistics SRAM's halo (x 215.87). The north and south bands lie inside the stretch from x 192.82 to 226.80 in which the buses are centred, east of the output-buffer column's halo and blockages (x 190.66).
+
+The band holds the depth only. Along the edge a register can still lie away from its own pin where another load pulls it. For example, the inverter after ``out_data[179]`` also drives the statistics unit's ``result_copy[179]``, and in the routed layout at 625 ps that register lies 50 um south of its pin.
+
+``make check-floorplan`` traces each port of the DEF itself, through the same four levels of logic, and fails on any register outside the band of its edge. On a stitched layout it also checks that each ``scan_in`` reaches exactly one SI pin through its buffer and that each ``scan_out`` is driven from exactly one flop. On the placed layout, before stitching, it states that the chain ends are checked later. ``make check-route`` runs the same check on the routed layout.
+
 Scan chains
 -----------
 
 The 11,026 scan flops are stitched into 8 chains after placement, one clock branch at a time. A branch is the net on the flops' clock pins before the tree is built: the output of a clock gate, or ``clk`` itself. A shift path between two branches needs hold buffers, because the tree balances the branches only to its skew, so each branch is kept in one piece as far as the chains allow. A branch with more flops than a chain holds is cut into 8 horizontal bands, since its tree has separate leaves in each part of the core anyway. The branches are sorted by their centres from south to north and cut into 8 chains of equal count, and the southmost chain goes to the ``scan_in`` pin that lies furthest south. Inside a chain the branches follow each other from west to east, and each branch is walked in columns 4.32 um wide, up one column and down the next. 92 shift paths cross from one branch to another. Each chain starts at its ``scan_in`` port through a buffer, joins each QN to the next SI, and drives ``scan_out`` from the last QN through a buffer, in place of the tie of the RTL. The SDFH flop has only QN, so every chain inverts at each stage. The stage stops if any SE pin is not reached from ``scan_en`` through buffers and an even number of inverters. The chain order is written to ``build/hibiscus_prc/reports/scan_chains.txt``, one line per flop with chain, position and instance, for the shift simulation.
+
+The ends of each chain are then taken from the port bands, because ``scan_in`` and ``scan_out`` carry the west and east budgets in ``func``. The chain starts at the west band register nearest its ``scan_in`` pin and ends at the east band register nearest its ``scan_out`` pin, and both are taken out of the chains that they held before. A register of the branch that the chain starts or ends with is preferred when it lies no more than 4.32 um further from the pin, to save a branch crossing. In the routed layout at 625 ps the chain ends add 13 crossings (89 to 102), and every end lies within 14.5 um of its pin. Chains then hold 1,366 to 1,381 flops.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +275,8 @@ The 11,026 scan flops are stitched into 8 chains after placement, one clock bran
      - Flops a chain
      - Ends
    * - 0 to 7
-     - 1,378 (chains 3 and 7: 1,379)
-     - ``scan_in[k]`` on the west edge, ``scan_out[k]`` on the east
+     - 1,366 to 1,381
+     - ``scan_in[k]`` on the west edge, ``scan_out[k]`` on the east, first and last flop in the bands of these edges
 
 Clock tree
 ----------
@@ -339,7 +393,7 @@ Hold is mended by one delay cell a pin. After the tree and again on the global r
 
 The RTL clocks the statistics unit's word buffer, telemetry queue and backoff registers and the scheduler's slot tags through four new clock gates (Specification, RTL freeze), so 9,697 of the 11,026 flops now sit behind a gate.
 
-A recovery stage, ``make recover`` (``flow/recover.tcl``), follows routing. It reads the routed database with the open timer's SPEF of the routed layout in both corners, as sign-off times it. It moves each cell whose outputs keep 40 ps of setup slack at SS one size down within its function and threshold, and each SLVT cell whose outputs keep 30 ps to LVT, in place. It then takes the change back on every path that falls under 8 ps, takes the last setup fixes to 8 ps, gives the ends that miss 6 ps of hold a delay cell, routes the changed cells' nets in one incremental session, fills the rows and writes ``final.odb`` and ``final.def``. ``build/hibiscus_prc/reports/recover/figures.txt`` gives the cells changed and the slack before and after. The clock tree and the hold and delay cells are left as they are. The port buffers count as any other cell, so an output whose port budget leaves slack can get a smaller or LVT buffer, and its clock-to-output in the timing views grows (Integration notes, Release 1.2).
+A recovery stage, ``make recover`` (``flow/recover.tcl``), follows routing. It reads the routed database with the open timer's SPEF of the routed layout in both corners, as sign-off times it. It moves each cell whose outputs keep 40 ps of setup slack at SS one size down within its function and threshold, and each SLVT cell whose outputs keep 30 ps to LVT, in place. It then takes the change back on every path that falls under 8 ps, takes the last setup fixes to 8 ps, gives the ends that miss 6 ps of hold a delay cell, routes the changed cells' nets in one incremental session, fills the rows and writes ``final.odb`` and ``final.def``. ``build/hibiscus_prc/reports/recover/figures.txt`` gives the cells changed and the slack before and after. The clock tree and the hold and delay cells are left as they are. The port buffers count as any other cell, so an output whose port budget leaves slack can get a smaller or LVT buffer, and its clock-to-output in the timing views grows (Integration notes, Release 1.2). Since release 1.3 the stage leaves port registers and port buffers as they are (Placement, Port bands).
 
 The SRAM clock is not advanced. In the rebuild of run 17 its pins arrived first and the skew at SS was 40.1 ps, so an advance of 10 ps would have left under the 14 ps of the 60 ps limit that must stay in hand for the tree's spread. In the release layout the skew is 33.0 ps, and the earliest SRAM pin arrives 24.7 ps before the mean register arrival. An advance would now fit, but it was not tried, because it could save at most the 229 hold cells on SRAM inputs, and all 990 hold cells draw 0.04 mW (run 22). The M7 strap pitch stays 5.4 um, so the supply pins and the chip grid's feed points are unchanged.
 

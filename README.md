@@ -92,7 +92,7 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 | `make handoff-compare` | the hand-off against release 1.1's, which the target builds once from release 1.1's commit into `build/handoff-1.1`: abstract and pin order equal, Liberty differences listed by pin and corner |
 | `make check-clock check-vt fourstate reset-check scan-shift views check-views pair pair-reset equiv feeds` | the project's own checks (Own sign-off checks) |
 | `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and pin order in `build/handoff`, each checked against the layout |
-| `make check-floorplan`, `make check-route` | floorplan rules on the placed layout, and the routed layout's nets, supplies, macros, router violations and slack |
+| `make check-floorplan`, `make check-route` | floorplan rules and port bands on the placed layout, and the routed layout's nets, supplies, macros, router violations, slack and port bands with the scan chain ends |
 
 ## Documents
 
