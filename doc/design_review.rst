@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), and rows R30 to R34 from the review of the plan of release 1.2.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), rows R30 to R34 from the review of the plan of release 1.2, and rows R35 to R37 from the review of the plan of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,18 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - The goal is a count and a share, at most 20,117 SLVT cells and 26.0%, both checked by ``make check-vt``. The recovery stage moves SLVT cells to LVT where setup slack allows.
      - run 22, ``make check-vt``
+   * - R35
+     - With the product in two rows, a clear mux after the 32-bit add can give only acc + S + C or a constant. Beam 0 of window w + 1 reaches the accumulator in the cycle after beam 7 of window w, so a window sum of 3.0 followed by e(0) = 0.5 and F(0,0) = 1.0 gives 3.5 or 0 in place of 0.5, in every vector. Rows kept at the tree's own width and sign-extended apart can also be wrong by 2\ :sup:`29`.
+     - serious
+     - The clear forces the accumulator operand to 0 ahead of the 3:2 compressor, acc_next = (clear ? 0 : acc) + S + C, and the rows are formed modulo 2\ :sup:`32` (Specification, Schedule).
+     - every bench run on the RTL and the routed netlist (sign-off ``bench`` and ``gatesim``), whose vectors each have a nonzero beam 0 term after a nonzero window; ``make equiv-lane`` on a lane with the clear after the add ends in a difference
+   * - R36
+     - The carry-save lane holds two rows where release 1.2 holds the product, and the rebalanced PRU holds partial results in its stage registers. With free register values (S = 1, C = 0, P = 0) the old accumulator's next state is acc and the new one acc + 1, so a proof that pairs registers with release 1.2's RTL fails.
+     - serious
+     - The routed netlist is proved equal to the new RTL, as before. The change is shown by the locked testbench and by sequential proofs from reset where the tools decide them. The Verification page says which change has which proof, and lists the undecided ones.
+     - ``make equiv``, sign-off ``equiv`` and ``bench``, ``make equiv-lane``
+   * - R37
+     - ``rst_n`` and ``scan_in*`` carry the 270 ps west budget and ``scan_out*`` the 300 ps east budget in ``func``, so at 625 ps a chain's last flop, placed by stitching order, has 305 ps for clock to output where it had 360 ps. ``out_data[133]`` already kept only 41.2 ps at 680 ps with its register far from its pin.
+     - minor
+     - The ``rst_n`` capture register and the first and last flop of each chain join the port bands, and the floorplan check holds them there (Physical design notes, Port bands).
+     - ``make check-floorplan`` and ``check-route``, sign-off port timing at 625 ps

@@ -22,15 +22,17 @@ Files
      - routed netlist
    * - ``hibiscus_prc_ss.spef``, ``hibiscus_prc_tt.spef``, ``hibiscus_prc_ff.spef``
      - parasitics of the routed netlist for each corner
-   * - ``hibiscus_prc.func.sdc``, ``hibiscus_prc.shift.sdc``
-     - the block's constraints in functional and scan shift mode
+   * - ``hibiscus_prc.func_625.sdc``, ``hibiscus_prc.func_680.sdc``
+     - the block's constraints in functional mode, for the 1.6 GHz grade (625 ps) and the 1.47 GHz grade (680 ps)
+   * - ``hibiscus_prc.shift.sdc``
+     - the block's constraints in scan shift mode, for both grades
    * - ``hibiscus_prc.pins.csv``
      - edge, order, layer and offset of every signal pin
 
 Timing the block
 ----------------
 
-At the chip you time the copies through the Liberty views. To time one copy on its own, read the cell libraries of one corner, the netlist, the SPEF file of that corner and the SDC file of the mode. The constraints hold only resolved values and source nothing, so they need no file of the block's flow. They keep the clock, its uncertainty, the propagated clock tree, the case analysis of ``scan_en``, the port budgets, the port driver and load, and the derates of the sign-off.
+One layout serves both speed grades, so the Liberty views, the netlist and the parasitics are the same for both, and only the functional constraints differ, in their clock period. At the chip you time the copies through the Liberty views. To time one copy on its own, read the cell libraries of one corner, the netlist, the SPEF file of that corner and the SDC file of the grade and mode. The constraints hold only resolved values and source nothing, so they need no file of the block's flow. They keep the clock, its uncertainty, the propagated clock tree, the case analysis of ``scan_en``, the port budgets, the port driver and load, and the derates of the sign-off.
 
 The port budgets count from the clock arrival at one register of the netlist, named in the header of each SDC file. That register lies within 0.1 ps of the mean register arrival at SS, TT and FF, and the header gives both figures for every corner. The port driver names the cell ``BUFx4_ASAP7_75t_R`` and no library, so it takes the cell from the corner that you load. You must therefore read the kit's RVT buffer library of that corner too.
 
