@@ -173,32 +173,58 @@ That is 15 cycles from the last accumulation to reentry, against the requirement
 
 .. list-table:: PRU stage map (stage 0 is the snapshot bank)
    :header-rows: 1
-   :widths: 12 88
+   :widths: 8 52 40
 
    * - Stage
      - Work
+     - Registers
    * - 0
-     - snapshot bank of the eight accumulators
+     - snapshot bank of the eight accumulators, feed counter
+     - ``snapshot``, ``select_tag``, ``select_valid``
    * - 1
-     - feed select
-   * - 2, 3
-     - gain product in two halves and its rounding (pass 0), or x0 + w1 (pass 1), x store write
-   * - 4, 5
-     - squares of a, m and the clip decision 16 m > A\ :sup:`2`
+     - feed select, x store read of x0, gain g(f), or 1.0 on pass 1
+     - ``z``, ``prior``, ``gain``
+   * - 2
+     - z times the upper and the lower byte of the gain, with x0 as one more row on pass 1
+     - ``upper``, ``lower``
+   * - 3
+     - sum and rounding of the two products (x0 + w1 on pass 1), A(f) select
+     - ``x``, ``threshold3``
+   * - 4
+     - x store write, squares of a and A\ :sup:`2` / 16
+     - ``square_high``, ``square_low``, ``limit``
+   * - 5
+     - m and the clip decision 16 m > A\ :sup:`2`
+     - ``magnitude``, ``clip5``
    * - 6
      - leading zeros and the even normalising shift
+     - ``top6``, ``half_shift6``
    * - 7
-     - seed table
-   * - 8, 9
-     - Newton product t with q = A y0 beside it, then u
+     - seed table, A(f) select, and the six low rows of t and q
+     - ``y0``, ``y0_square``, ``top7``, ``threshold7``, ``t_low7``, ``q_low7``
+   * - 8
+     - rest of the Newton products t and q = A y0
+     - ``t8``, ``q8``
+   * - 9
+     - q u as q (3 x 2\ :sup:`15` - ceil(t / 2\ :sup:`14`)), in a high and a low part
+     - ``qu_high9``, ``qu_low9``
    * - 10
-     - Newton product K
-   * - 11, 12
-     - scale a K and the shift by 21 - sh / 2
+     - K from the two parts, x store read of a
+     - ``k10``, ``a10``
+   * - 11
+     - a times the upper and the lower byte of K, shift count 21 - sh / 2
+     - ``scaled_high11``, ``scaled_low11``, ``scale_shift11``
+   * - 12
+     - sum of the two products and the shift
+     - ``c12``
    * - 13
      - subtract, round and saturate e
+     - ``e``
    * - 14
      - broadcast replica registers (the lane input registers)
+     - in ``hib_bcast``
+
+Every stage also carries its valid bit and the tag (pass, slot, parity and feed), and the stages from 6 on carry the clip decision and the normalising shift. Stage 3's x is written into the x store at the edge that loads stage 4.
 
 The lane and the PRU may trade stages, but their sum from beam 7 to e(0) is fixed at 17.
 

@@ -206,40 +206,27 @@ module hib_pru (
     z_q <= acc_part(snapshot, tag[0].feed, 1);
     prior_i <= prior_entry[31:0];
     prior_q <= prior_entry[63:32];
-    gain <= gain_bank[tag[0].parity][tag[0].feed];
+    gain <= tag[0].pass ? 16'h8000 : gain_bank[tag[0].parity][tag[0].feed];
   end
 
   function automatic logic [31:0] acc_part(logic [511:0] bank, logic [2:0] feed, int half);
     return bank[64*feed + 32*half +: 32];
   endfunction
 
-  // Stage 2: gain products in two halves (pass 0) or x0 + w1 (pass 1)
+  // Stage 2: products of z with the upper and lower gain byte
 
-  logic signed [31:0] high_i;
-  logic signed [31:0] high_q;
-  logic        [31:0] low_i;
-  logic        [31:0] low_q;
-  logic signed [31:0] sum_i;
-  logic signed [31:0] sum_q;
-  logic signed [16:0] gain_signed;
+  logic [38:0] upper_i;
+  logic [38:0] upper_q;
+  logic [38:0] lower_i;
+  logic [38:0] lower_q;
 
-  assign sum_i = prior_i + z_i;
-  assign sum_q = prior_q + z_q;
-  assign gain_signed = {1'b0, gain};
-
-  // Pass x1 as high = x1 / 2 and low = its last bit at 2^15, which stage 3 maps back to x1
+  // Pass 1 runs at a gain of 1.0 with the prior x as one more row, so the
+  // product tree forms x0 + w1 and no choice sits behind it
   always_ff @(posedge stage_clk[2]) begin
-    if (tag[1].pass) begin
-      high_i <= sum_i >>> 1;
-      high_q <= sum_q >>> 1;
-      low_i <= {16'd0, sum_i[0], 15'd0};
-      low_q <= {16'd0, sum_q[0], 15'd0};
-    end else begin
-      high_i <= 32'($signed(z_i[31:16]) * gain_signed);
-      high_q <= 32'($signed(z_q[31:16]) * gain_signed);
-      low_i <= z_i[15:0] * gain;
-      low_q <= z_q[15:0] * gain;
-    end
+    upper_i <= 39'(48'(z_i) * 48'(gain[15:8]));
+    upper_q <= 39'(48'(z_q) * 48'(gain[15:8]));
+    lower_i <= 39'((48'(z_i) * 48'(gain[7:0]) + (tag[1].pass ? {1'b0, prior_i, 15'd0} : 48'd0)) >> 8);
+    lower_q <= 39'((48'(z_q) * 48'(gain[7:0]) + (tag[1].pass ? {1'b0, prior_q, 15'd0} : 48'd0)) >> 8);
   end
 
   // Stage 3: round the projection, select the threshold
@@ -247,8 +234,8 @@ module hib_pru (
   logic [15:0] threshold3;
 
   always_ff @(posedge stage_clk[3]) begin
-    x_i <= 32'(({high_i, 16'd0} + {16'd0, low_i} + 48'd16384) >> 15);
-    x_q <= 32'(({high_q, 16'd0} + {16'd0, low_q} + 48'd16384) >> 15);
+    x_i <= 32'((upper_i + lower_i + 39'd64) >> 7);
+    x_q <= 32'((upper_q + lower_q + 39'd64) >> 7);
     threshold3 <= threshold_bank[tag[2].parity][tag[2].feed];
   end
 
@@ -276,15 +263,21 @@ module hib_pru (
 
   // Stage 5: magnitude and clip decision (16 m > A^2 is m > A^2 >> 4)
 
-  logic [39:0] magnitude;
-  logic [39:0] magnitude_sum;
-  logic        clip5;
+  logic        [38:0] square_i;
+  logic        [38:0] square_q;
+  logic        [39:0] magnitude;
+  logic signed [41:0] clip_margin;
+  logic               clip5;
 
-  assign magnitude_sum = {1'b0, square_high_i, 1'b0, square_low_i} + {1'b0, square_high_q, 1'b0, square_low_q};
+  assign square_i = {square_high_i, 1'b0, square_low_i};
+  assign square_q = {square_high_q, 1'b0, square_low_q};
+
+  // Decide the clip on its own difference, apart from the sum that stage 6 reads
+  assign clip_margin = 42'(limit) - 42'(square_i) - 42'(square_q);
 
   always_ff @(posedge stage_clk[5]) begin
-    magnitude <= magnitude_sum;
-    clip5 <= magnitude_sum > {12'd0, limit};
+    magnitude <= 40'(square_i) + 40'(square_q);
+    clip5 <= clip_margin[41];
   end
 
   // Stage 6: normalise by an even shift
@@ -309,14 +302,17 @@ module hib_pru (
     clip6 <= clip5;
   end
 
-  // Stage 7: seed table, threshold again
+  // Stage 7: seed table, threshold again, and the low rows of t and q
 
   logic [15:0] seed;
   logic [15:0] seed_square;
+  logic [15:0] threshold_entry;
   logic [15:0] y0;
   logic [15:0] y0_square;
   logic [15:0] top7;
   logic [15:0] threshold7;
+  logic [21:0] t_low7;
+  logic [21:0] q_low7;
   logic [4:0]  half_shift7;
   logic        clip7;
 
@@ -326,11 +322,15 @@ module hib_pru (
     .y0sq (seed_square)
   );
 
+  assign threshold_entry = threshold_bank[tag[6].parity][tag[6].feed];
+
   always_ff @(posedge stage_clk[7]) begin
     y0 <= seed;
     y0_square <= seed_square;
     top7 <= top6;
-    threshold7 <= threshold_bank[tag[6].parity][tag[6].feed];
+    threshold7 <= threshold_entry;
+    t_low7 <= top6[5:0] * seed_square;
+    q_low7 <= threshold_entry * seed[5:0];
     half_shift7 <= half_shift6;
     clip7 <= clip6;
   end
@@ -344,23 +344,24 @@ module hib_pru (
 
   // t stays below 2^30 and q below 2^31 for every table entry
   always_ff @(posedge stage_clk[8]) begin
-    t8 <= 30'(top7 * y0_square);
-    q8 <= 16'((32'(threshold7) * 32'(y0)) >> 15);
+    t8 <= 30'(32'({top7[15:6], 6'd0}) * 32'(y0_square) + 32'(t_low7));
+    q8 <= 16'((32'(threshold7) * 32'({y0[15:6], 6'd0}) + 32'(q_low7)) >> 15);
     half_shift8 <= half_shift7;
     clip8 <= clip7;
   end
 
-  // Stage 9: u = 3 x 2^29 - t
+  // Stage 9: q u in two parts, with u = (3 x 2^29 - t) >> 14 = 3 x 2^15 - ceil(t / 2^14)
 
-  logic [16:0] u9;
-  logic [15:0] q9;
+  logic [23:0] qu_high9;
+  logic [23:0] qu_low9;
   logic [4:0]  half_shift9;
   logic        clip9;
 
-  // u lies between 2^30 - 2^25 and 2^30 + 2^25, so u >> 14 takes 17 bits
+  // Keep q u below bit 32 and without its last 8 bits, which no borrow of
+  // the high part reaches
   always_ff @(posedge stage_clk[9]) begin
-    u9 <= 17'((32'h6000_0000 - 32'(t8)) >> 14);
-    q9 <= q8;
+    qu_high9 <= q8 * t8[29:22];
+    qu_low9 <= 24'((32'(q8) * 32'd98304 - 32'(q8) * 32'(t8[21:14]) - (t8[13:0] != 14'd0 ? 32'(q8) : 32'd0)) >> 8);
     half_shift9 <= half_shift8;
     clip9 <= clip8;
   end
@@ -375,49 +376,52 @@ module hib_pru (
 
   // K stays below 2^16 because one Newton step from the table never overshoots
   always_ff @(posedge stage_clk[10]) begin
-    k10 <= 16'((33'(q9) * 33'(u9)) >> 16);
+    k10 <= 16'((qu_low9 - qu_high9) >> 8);
     a10_i <= scale_entry[19:0];
     a10_q <= scale_entry[39:20];
     half_shift10 <= half_shift9;
     clip10 <= clip9;
   end
 
-  // Stage 11: a K
+  // Stage 11: a K with the upper and lower byte of K, and the shift of stage 12
 
-  logic signed [16:0] k_signed;
-  logic signed [35:0] scaled11_i;
-  logic signed [35:0] scaled11_q;
+  logic signed [27:0] scaled_high11_i;
+  logic signed [27:0] scaled_high11_q;
+  logic signed [27:0] scaled_low11_i;
+  logic signed [27:0] scaled_low11_q;
   logic signed [19:0] a11_i;
   logic signed [19:0] a11_q;
-  logic [4:0]         half_shift11;
+  logic [4:0]         scale_shift11;
   logic               clip11;
 
-  assign k_signed = {1'b0, k10};
-
   always_ff @(posedge stage_clk[11]) begin
-    scaled11_i <= 36'(a10_i * k_signed);
-    scaled11_q <= 36'(a10_q * k_signed);
+    scaled_high11_i <= 28'(a10_i * $signed({1'b0, k10[15:8]}));
+    scaled_high11_q <= 28'(a10_q * $signed({1'b0, k10[15:8]}));
+    scaled_low11_i <= 28'(a10_i * $signed({1'b0, k10[7:0]}));
+    scaled_low11_q <= 28'(a10_q * $signed({1'b0, k10[7:0]}));
     a11_i <= a10_i;
     a11_q <= a10_q;
-    half_shift11 <= half_shift10;
+    scale_shift11 <= 5'd21 - half_shift10;
     clip11 <= clip10;
   end
 
   // Stage 12: c = a K >> (21 - sh / 2)
 
-  logic [4:0]         scale_shift;
+  logic signed [35:0] scaled_i;
+  logic signed [35:0] scaled_q;
   logic signed [16:0] c12_i;
   logic signed [16:0] c12_q;
   logic signed [19:0] a12_i;
   logic signed [19:0] a12_q;
   logic               clip12;
 
-  assign scale_shift = 5'd21 - half_shift11;
+  assign scaled_i = (36'(scaled_high11_i) <<< 8) + 36'(scaled_low11_i);
+  assign scaled_q = (36'(scaled_high11_q) <<< 8) + 36'(scaled_low11_q);
 
   // c stays within A / 4 in magnitude, so 17 bits hold it
   always_ff @(posedge stage_clk[12]) begin
-    c12_i <= 17'(scaled11_i >>> scale_shift);
-    c12_q <= 17'(scaled11_q >>> scale_shift);
+    c12_i <= 17'(scaled_i >>> scale_shift11);
+    c12_q <= 17'(scaled_q >>> scale_shift11);
     a12_i <= a11_i;
     a12_q <= a11_q;
     clip12 <= clip11;
