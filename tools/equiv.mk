@@ -42,3 +42,16 @@ equiv-lane:
 	    2) echo "equiv-lane: FAIL, no answer within the budget"; exit 2 ;; \
 	    *) echo "equiv-lane: FAIL, eqcheck exit $$status"; exit $$status ;; \
 	esac
+
+# PRU against its release 1.2 RTL, taken from git at run time
+PRU_RELEASE = d1823a9
+PRU_RTL = rtl/hib_pru.sv rtl/hib_pru_seed.sv rtl/hib_clock_gate.sv
+
+.PHONY: equiv-pru
+
+equiv-pru:
+	@mkdir -p build
+	tools/equiv_pru.sh build/equiv_pru $(EQUIV_THREADS) $(PRU_RELEASE) $(PRU_RTL)
+
+# Leave the Makefile's first target as the default goal
+.DEFAULT_GOAL :=
