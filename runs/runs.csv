@@ -22,3 +22,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 21,signoff (record),8.2,0.0,5.2,0,0,16441,7183665
 22,signoff (release 1.2),8.2,0.0,5.2,0,0,16441,d1823a9
 23,signoff (trial at 625 ps; release 1.2's RTL and flow),6.0,0.0,6.1,0,0,16949,2a2c0c7
+24,signoff (carry-save lane and port bands),6.7,0.0,6.1,0,0,16965,878715a
