@@ -211,7 +211,7 @@ Placement is timing driven at a target density of 0.70. The ports are then buffe
 Port bands
 ~~~~~~~~~~
 
-Every register that captures an input port or launches an output port is held in a band along the edge of its port, so that clock to output and the hold needed at the pins do not depend on where the rest of the logic pulls it. Before global placement the place stage traces each port through at most four cells of logic (port buffers, inverters, delay cells and the reset gate of ``in_valid``) to its registers, and puts the registers of each edge into an inclusive region of that edge. Global placement, every later legalisation and the engineering changes of the routed layout keep them inside, and other cells may share the band. The chain ends join the bands when the chains are stitched, and the recovery stage leaves the port registers and the cells between them and the pins as they are (no sizing, no threshold swap, no move). The port buffers are therefore LVT from the start (BUFx2), because the recovery stage can no longer move SLVT ones to LVT. With SLVT buffers 506 of them stayed SLVT, and the layout held 20,357 SLVT cells, over the goal of 20,117.
+Every register that captures an input port or launches an output port is held in a band along the edge of its port, so that clock to output and the hold needed at the pins do not depend on where the rest of the logic pulls it. Before global placement the place stage traces each port through at most four cells of logic (port buffers, inverters, delay cells and the reset gate of ``in_valid``) to its registers, and puts the registers of each edge into an inclusive region of that edge. Global placement, every later legalisation and the engineering changes of the routed layout keep them inside, and other cells may share the band. The chain ends join the bands when the chains are stitched, and the recovery stage leaves the port registers and the cells between them and the pins as they are (no sizing, no threshold swap, no move). The port buffers are therefore LVT from the start (BUFx2), because the recovery stage can no longer move SLVT ones to LVT. With SLVT buffers 506 of them stayed SLVT (run 24).
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ Timing does not bound the depth at the size of the edge channels. A band registe
 
 The depth is set by the cells instead. On the west and east edges the registers stand in one column, one to a row of 0.27 um. The 196 west registers need 52.9 um of rows against the 80.1 um of the pin span, so one column is enough. 2.16 um is the least multiple of the 0.432 um grid that holds the widest scan flop (SDFHx4, 1.674 um) beside the tap cell (0.108 um) that starts a row at the west core edge. The band runs along the pin span and 4.32 um beyond each end, 328 rows, of which the registers fill 60%. On the north and south edges 2.16 um gives 8 rows. Over the 11.6 um of pins and 4.32 um beyond each end, each row holds 15 SDFHx1 (1.35 um), so 120 places serve 58 registers.
 
-A deeper band costs placement quality elsewhere, because the global placer keeps a region's area for its own members. Bands of 4.32 um, running 8.64 um beyond the pins, took 1,073 um2 from the other cells and raised their target density from 0.73 to 0.77. Routed setup at SS then fell from +6.0 to -8.2 ps. The bands above take 471 um2. Each lies in its channel, clear of every SRAM halo and blockage. The west band keeps the 8.64 um between it and the input-buffer halo (x 12.96) for the capture logic and the clock root. The east band lies inside the channel east of the statistics SRAM's halo (x 215.87). The north and south bands lie inside the stretch from x 192.82 to 226.80 in which the buses are centred, east of the output-buffer column's halo and blockages (x 190.66).
+A deeper band costs placement quality elsewhere, because the global placer keeps a region's area for its own members. Bands of 4.32 um, running 8.64 um beyond the pins, took 1,073 um2 from the other cells and raised their target density from 0.73 to 0.77. Routed setup at SS then fell from +6.0 to -8.2 ps (run 24). The bands above take 471 um2. Each lies in its channel, clear of every SRAM halo and blockage. The west band keeps the 8.64 um between it and the input-buffer halo (x 12.96) for the capture logic and the clock root. The east band lies inside the channel east of the statistics SRAM's halo (x 215.87). The north and south bands lie inside the stretch from x 192.82 to 226.80 in which the buses are centred, east of the output-buffer column's halo and blockages (x 190.66).
 
 The band holds the depth only. Along the edge a register can still lie away from its own pin where another load pulls it. For example, the inverter after ``out_data[179]`` also drives the statistics unit's ``result_copy[179]``, and in the routed layout at 625 ps that register lies 50 um south of its pin.
 
