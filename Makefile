@@ -333,6 +333,15 @@ equiv: $(CHECK_DB)
 	    $(call layout_check,scripts/write_netlist.tcl) > $(EQUIV)/netlist.log 2>&1 || { tail -5 $(EQUIV)/netlist.log; exit 1; }
 	@$(call equivalence_layout,$(EQUIV),$(EQUIV)/in/routed.v,$(NETLIST),$(FUNC_SDC),$(RTL))
 
+# Constant bits of the lane's product rows, proved for every coefficient
+# and sample. PROOF_LANE can name another copy of the lane.
+PROOF_LANE = rtl/hib_lane.sv
+
+.PHONY: lane-constants
+
+lane-constants:
+	PROOF_LANE=$(PROOF_LANE) PROOF_WORK=build/lane-constants yosys -q -c scripts/lane_constants.tcl
+
 # Scan chains, stitched by location
 INPUTS_stitch = $(BUILD)/place.def $(FUNC_SDC) flow/settings.tcl flow/stitch.tcl flow/port_bands.tcl tools/tools.mk
 

@@ -119,7 +119,7 @@ Vectors come at least 24 cycles apart, so only the two previous vectors can hold
 
 ``LAT`` is 88, the requirement's limit. The vector with the longest wait (23) reaches the output register straight from the rounding register, and a result with a wait of 22 passes one holding register. Every other result waits in the output buffer SRAM, which is written at least two edges before it is read. The register after the input buffer read is kept because the SRAM's clock-to-output leaves too little of the cycle for the beam select and the backoff multiplier.
 
-Each lane multiplies in one stage and accumulates in the next. The multiply stage forms each of the real and imaginary products from 13 rows: six radix-4 Booth rows of the coefficient for each of its two 12 x 16 terms, and one constant row that collects the offsets of the rows' sign bits. A tree of 3:2 compressors in five levels reduces the 13 rows to two, and no carry is propagated in this stage. The product register holds these two rows of each product, whose sum modulo 2\ :sup:`32` is the product. The accumulate stage compresses the accumulator with the two rows and adds the result in 32 bits. The first product of a window forces the accumulator operand to 0 ahead of the compressor, because the two rows are not the product and a clear after the add would lose beam 0 of the window. The accumulators therefore hold the same values in every cycle as with a binary product.
+Each lane multiplies in one stage and accumulates in the next. The multiply stage forms each of the real and imaginary products from 13 rows: six radix-4 Booth rows of the coefficient for each of its two 12 x 16 terms, and one constant row that collects the offsets of the rows' sign bits. A tree of 3:2 compressors in five levels reduces the 13 rows to two, and no carry is propagated in this stage. The two rows of each product, a sum row and a carry row, add up to the product modulo 2\ :sup:`32`. For every coefficient and sample, bits 31 to 28 of the sum row are 1 and bits 31 to 29 and 2 to 0 of the carry row are 0. Only the constant row has ones above bit 26, and they reach the sum row without meeting another one, while the carries of the tree rise no higher than bit 28. At the low end, the last level never holds two ones in bit 0 or bit 1. The product register therefore holds only the other 54 bits of each product, and the accumulate stage puts the constant bits back as literals. The accumulate stage compresses the accumulator with the two rows and adds the result in 32 bits. The first product of a window forces the accumulator operand to 0 ahead of the compressor, because the two rows are not the product and a clear after the add would lose beam 0 of the window. The accumulators therefore hold the same values in every cycle as with a binary product.
 
 .. list-table:: Lane registers
    :header-rows: 1
@@ -137,12 +137,18 @@ Each lane multiplies in one stage and accumulates in the next. The multiply stag
    * - ``product_first``
      - 1
      - the product register holds the first product of a window
-   * - ``product_sum_i``, ``product_carry_i``
-     - 32 each
-     - rows of the real product c\ :sub:`I` s\ :sub:`I` - c\ :sub:`Q` s\ :sub:`Q`
-   * - ``product_sum_q``, ``product_carry_q``
-     - 32 each
-     - rows of the imaginary product c\ :sub:`I` s\ :sub:`Q` + c\ :sub:`Q` s\ :sub:`I`
+   * - ``product_sum_i``
+     - 28 (27 to 0)
+     - sum row of the real product c\ :sub:`I` s\ :sub:`I` - c\ :sub:`Q` s\ :sub:`Q`, bits 31 to 28 are 1
+   * - ``product_carry_i``
+     - 26 (28 to 3)
+     - carry row of the real product, bits 31 to 29 and 2 to 0 are 0
+   * - ``product_sum_q``
+     - 28 (27 to 0)
+     - sum row of the imaginary product c\ :sub:`I` s\ :sub:`Q` + c\ :sub:`Q` s\ :sub:`I`, bits 31 to 28 are 1
+   * - ``product_carry_q``
+     - 26 (28 to 3)
+     - carry row of the imaginary product, bits 31 to 29 and 2 to 0 are 0
    * - ``acc_i``, ``acc_q``
      - 32 each
      - accumulators, the lane's output ``acc``
@@ -351,4 +357,4 @@ The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layo
 
    * - 1.3
      - ``hib_lane``
-     - The multiply stage ends in carry-save form for the 625 ps grade. The placed trial of release 1.2's RTL at 625 ps had the lane's product register as its worst group, at -7.8 ps for ``product_q`` (44 of 232 endpoints below 0) and -5.6 ps for ``product_i`` (51 below 0), on paths from the broadcast replicas through the multiplier and its carry-propagate adder. The product register now holds two 32-bit rows of each product (``product_sum_i``, ``product_carry_i``, ``product_sum_q`` and ``product_carry_q``, 128 flops a lane in place of 58), and the accumulate stage adds them to the accumulator (Schedule). The accumulators hold the same value in every cycle, so the function is unchanged.
+     - The multiply stage ends in carry-save form for the 625 ps grade. The placed trial of release 1.2's RTL at 625 ps had the lane's product register as its worst group, at -7.8 ps for ``product_q`` (44 of 232 endpoints below 0) and -5.6 ps for ``product_i`` (51 below 0), on paths from the broadcast replicas through the multiplier and its carry-propagate adder. The product register now holds two rows of each product (``product_sum_i``, ``product_carry_i``, ``product_sum_q`` and ``product_carry_q``), less the 10 bits of each product that are constant for every input, so 108 flops a lane in place of 58, and the accumulate stage adds them to the accumulator (Schedule). The accumulators hold the same value in every cycle, so the function is unchanged.

@@ -56,10 +56,10 @@ module hib_lane (
   logic                   product_clk;
   logic                   product_valid;
   logic                   product_first;
-  logic [31:0]            product_sum_i;
-  logic [31:0]            product_carry_i;
-  logic [31:0]            product_sum_q;
-  logic [31:0]            product_carry_q;
+  logic [27:0]            product_sum_i;
+  logic [28:3]            product_carry_i;
+  logic [27:0]            product_sum_q;
+  logic [28:3]            product_carry_q;
 
   assign coef_i = coef_now[15:0];
   assign coef_q = coef_now[31:16];
@@ -178,12 +178,15 @@ module hib_lane (
     .gated_clk   (product_clk)
   );
 
+  // Register only the live bits. For every coefficient and sample, bits 31
+  // to 28 of the sum row are 1 and bits 31 to 29 and 2 to 0 of the carry row
+  // are 0, so those bits are left out and the accumulate stage restores them.
   always_ff @(posedge product_clk) begin
     product_first <= sample_first;
-    product_sum_i <= tree_i[0];
-    product_carry_i <= tree_i[1];
-    product_sum_q <= tree_q[0];
-    product_carry_q <= tree_q[1];
+    product_sum_i <= tree_i[0][27:0];
+    product_carry_i <= tree_i[1][28:3];
+    product_sum_q <= tree_q[0][27:0];
+    product_carry_q <= tree_q[1][28:3];
   end
 
   // Accumulators, cleared by the first product of a window. The clear zeroes
@@ -195,6 +198,10 @@ module hib_lane (
   logic [31:0] acc_q;
   logic [31:0] base_i;
   logic [31:0] base_q;
+  logic [31:0] sum_i;
+  logic [31:0] carry_i;
+  logic [31:0] sum_q;
+  logic [31:0] carry_q;
 
   hib_clock_gate u_acc_gate (
     .clk         (clk),
@@ -206,9 +213,15 @@ module hib_lane (
   assign base_i = product_first ? 32'd0 : acc_i;
   assign base_q = product_first ? 32'd0 : acc_q;
 
+  // Restore the constant bits of the rows
+  assign sum_i = {4'b1111, product_sum_i};
+  assign carry_i = {3'b000, product_carry_i, 3'b000};
+  assign sum_q = {4'b1111, product_sum_q};
+  assign carry_q = {3'b000, product_carry_q, 3'b000};
+
   always_ff @(posedge acc_clk) begin
-    acc_i <= sum3(base_i, product_sum_i, product_carry_i) + carry3(base_i, product_sum_i, product_carry_i);
-    acc_q <= sum3(base_q, product_sum_q, product_carry_q) + carry3(base_q, product_sum_q, product_carry_q);
+    acc_i <= sum3(base_i, sum_i, carry_i) + carry3(base_i, sum_i, carry_i);
+    acc_q <= sum3(base_q, sum_q, carry_q) + carry3(base_q, sum_q, carry_q);
   end
 
   assign acc = {acc_q, acc_i};
