@@ -1,7 +1,7 @@
 hibiscus-prc specification
 ==========================
 
-hibiscus-prc is one copy of the gateway precoder. For every symbol period it maps a cluster of eight beam symbols onto eight feed samples with a precoding matrix, projects each feed onto its power limit, clips the feed amplitude, and refines the result with two rounds of clipping-noise feedback. Eight copies are arrayed in a column on the modulator chip, 64 beams in all, and the feeds drive satellite amplifiers that compress on peaks. The block is hardened as one ASAP7 macro with 15 SRAMs, closed at 1.47 GHz (680 ps).
+hibiscus-prc is one copy of the gateway precoder. For every symbol period it maps a cluster of eight beam symbols onto eight feed samples with a precoding matrix, projects each feed onto its power limit, clips the feed amplitude, and refines the result with two rounds of clipping-noise feedback. Eight copies are arrayed in a column on the modulator chip, 64 beams in all, and the feeds drive satellite amplifiers that compress on peaks. The block is hardened as one ASAP7 macro with 15 SRAMs. Since release 1.3 one layout is closed at 1.6 GHz (625 ps) and signed off for two speed grades, 1.6 GHz and 1.47 GHz (680 ps).
 
 The ports, the configuration words and the rules that you can observe at the pins are in the Interface page. This page gives the arithmetic, the schedule inside the block, the memories, reset and test, and the floorplan and clocking.
 
@@ -339,7 +339,7 @@ The power grid ends on M7, whose straps are the block's supply pins, and M8 and 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layout (run 08) asked for no RTL change: timing, equivalence, structure, crossings and the bench passed, and its one miss, the static IR drop, lies in the power grid. A later RTL change needs a reason from a report, a review finding or a failing test, and each change has a row in the table below. Release 1.1 made its change as an ECO on the routed layout, and release 1.2 made its changes in the RTL and built the block again.
+The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layout (run 08) asked for no RTL change: timing, equivalence, structure, crossings and the bench passed, and its one miss, the static IR drop, lies in the power grid. A later RTL change needs a reason from a report, a review finding or a failing test, and each change has a row in the table below. Release 1.1 made its change as an ECO on the routed layout, and releases 1.2 and 1.3 made their changes in the RTL and built the block again.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -358,3 +358,6 @@ The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layo
    * - 1.3
      - ``hib_lane``
      - The multiply stage ends in carry-save form for the 625 ps grade. The placed trial of release 1.2's RTL at 625 ps had the lane's product register as its worst group, at -7.8 ps for ``product_q`` (44 of 232 endpoints below 0) and -5.6 ps for ``product_i`` (51 below 0), on paths from the broadcast replicas through the multiplier and its carry-propagate adder. The product register now holds two rows of each product (``product_sum_i``, ``product_carry_i``, ``product_sum_q`` and ``product_carry_q``), less the 10 bits of each product that are constant for every input, so 108 flops a lane in place of 58, and the accumulate stage adds them to the accumulator (Schedule). The accumulators hold the same value in every cycle, so the function is unchanged.
+   * - 1.3
+     - ``hib_pru``
+     - Work moved between the 13 PRU stages for the 625 ps grade. In the same trial the gain product (``low_q`` -1.1 ps, ``high_i`` -0.5 ps), the squares (``square_high_q`` -4.6 ps), the Newton products (``q8`` -2.8 ps, ``k10`` -1.5 ps) and the scaling product (``scaled11_q`` -6.5 ps) missed, while the feed select, the seed table and the final sum kept 70 to 340 ps. The gain and the scaling products are now split by bytes over two stages, the pass-1 sum enters the gain product as one more row, the clip is decided on its own difference, the seed stage forms the low rows of t and q, and q u is formed in two parts (stage map under Recirculation). The stage count, the latency and every output in every cycle are unchanged.
