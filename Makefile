@@ -342,6 +342,16 @@ PROOF_LANE = rtl/hib_lane.sv
 lane-constants:
 	PROOF_LANE=$(PROOF_LANE) PROOF_WORK=build/lane-constants yosys -q -c scripts/lane_constants.tcl
 
+# Lane against release 1.2's lane from reset, by induction with the product
+# lemma taken as given, and the lemma itself. PROOF_TASKS can add full (the
+# induction with the multiply inside) or pdr.
+PROOF_TASKS = split lemma
+
+.PHONY: lane-proof
+
+lane-proof:
+	PROOF_LANE=$(PROOF_LANE) PROOF_RELEASE=$(RELEASE_1_2) PROOF_TASKS="$(PROOF_TASKS)" PROOF_WORK=build/lane-proof scripts/lane_proof.sh
+
 # Scan chains, stitched by location
 INPUTS_stitch = $(BUILD)/place.def $(FUNC_SDC) flow/settings.tcl flow/stitch.tcl flow/port_bands.tcl tools/tools.mk
 
