@@ -23,7 +23,7 @@ proc row_bit {tree bit} {
   return "$tree carry bit [expr {$bit - 32}]"
 }
 
-# Prove one claim about a row bit: proof, counterexample or FAIL on anything else
+# Prove one claim about a row bit, as proved, refuted or unknown
 proc prove {signal value} {
   set log $::work/sat.log
   file delete $log

@@ -25,7 +25,9 @@ failed=""
 for task in $tasks; do
   echo "lane_proof: $task"
   start=$(date +%s)
-  (cd "$work" && sby -f lane_proof.sby "$task" > "$task.log" 2>&1)
+  # Stop a run that outlives its own time-out, because sby was seen to wait
+  # on a finished solver after one
+  (cd "$work" && timeout 900 sby -f lane_proof.sby "$task" > "$task.log" 2>&1)
   code=$?
   seconds=$(( $(date +%s) - start ))
   status=$(cut -d' ' -f1 "$work/lane_proof_$task/status" 2>/dev/null)
