@@ -44,4 +44,4 @@ if [ -n "$failed" ]; then
   echo "lane_proof: FAIL,$failed"
   exit 1
 fi
-echo "lane_proof: PASS, $lane gives the same acc as release 1.2's lane from reset ($tasks)"
+echo "lane_proof: PASS, every task proved on $lane ($tasks)"
