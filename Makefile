@@ -11,7 +11,7 @@ FUNC_SDC = constraints/$(TOP).func.sdc
 NETLIST = $(BUILD)/synth/$(TOP).v
 FLOORPLAN_STAGES = floorplan macros pins scan pdn
 PYTHON ?= python3
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 # Routed layout's parasitics and timing figures, named here because the
 # check rules below list them as prerequisites

@@ -475,15 +475,32 @@ def main():
     # Pick the members of the regions' groups
     members = {member for _, names in region_groups.values() for member in names}
     banded = [box for name, _, box in cells if name in members]
+    banded_registers = sum(1 for name, master, _ in cells if name in members and re.match(r"S?DFF|SDF", master))
     if len(banded) != len(members):
         raise DrawError(f"{len(members) - len(banded)} members of the groups are no placed cell")
     if region_groups:
         step(f"{len(banded)} cells in {len(region_groups)} groups of {len(regions)} regions")
 
-    # Size the picture with a strip for the legend under the die
+    # Size the picture with a strip for the legend under the die, in as many
+    # rows as its entries need
     pixel = (die[2] - die[0]) / (args.width - 8)
     margin = 4 * pixel
-    legend_height = 22 * pixel
+    labels = ["standard cells", "SRAM macros", f"VDD straps ({args.grid_layer})", f"VSS straps ({args.grid_layer})"]
+    if blockages:
+        labels.append("placement blockages")
+    if regions:
+        labels.append(f"port bands ({banded_registers} registers, {len(banded) - banded_registers} other cells)")
+    if args.highlight:
+        labels.append(f"{' '.join(args.highlight)} ({len(marked)} cells)")
+    legend_rows = 1
+    used = 0
+    for label in labels:
+        width = 34 + CHARACTER_WIDTH * 9 * len(label)
+        if used and used + width > args.width - 8 - 120:
+            legend_rows += 1
+            used = 0
+        used += width
+    legend_height = 22 * pixel * legend_rows
     window = (die[0] - margin, die[1] - margin - legend_height, die[2] + margin, die[3] + margin)
     height = round((window[3] - window[1]) / pixel)
 
@@ -575,16 +592,22 @@ def main():
     if blockages:
         entries.append((blockage_layer, "placement blockages"))
     if regions:
-        entries.append((banded_layer, f"port-register bands ({len(banded)} registers)"))
+        entries.append((banded_layer, f"port bands ({banded_registers} registers, {len(banded) - banded_registers} other cells)"))
     if args.highlight:
         entries.append((marked_layer, f"{' '.join(args.highlight)} ({len(marked)} cells)"))
+    bar = 20.0
     x = die[0]
     y = die[1] - margin - 11 * pixel
+    right = die[2] - 120 * pixel
     for layer, label in entries:
+        width = (14 + 20) * pixel + CHARACTER_WIDTH * text_height * len(label)
+        if x > die[0] and x + width > right:
+            x = die[0]
+            y -= 22 * pixel
         picture.box(layer, (x, y - 5 * pixel, x + 10 * pixel, y + 5 * pixel))
         picture.text(legend_layer, label, x + 14 * pixel, y, text_height)
-        x += (14 + 20) * pixel + CHARACTER_WIDTH * text_height * len(label)
-    bar = 20.0
+        x += width
+    y = die[1] - margin - 11 * pixel
     picture.box(legend_layer, (die[2] - bar, y - 1 * pixel, die[2], y + 1 * pixel))
     picture.text(legend_layer, f"{bar:g} um", die[2] - bar - 4 * pixel, y, text_height, align=db.HAlign.HAlignRight)
 
