@@ -16,7 +16,7 @@ Flow
    recover: 1 changes taken back for slew and load
    timing: setup_wns_ps 6.7, setup_tns_ps 0.0, hold_wns_ss_ps 18.1, hold_wns_ff_ps 6.0
 
-Placement stayed within 15 ps of the period, far inside the 31 ps that the plan allows before routing, and global routing left no overflow. The worst placed paths run from the broadcast replicas into the lanes' sum rows (``product_sum_q[16]`` of lane 2 at -14.2 ps) and into the PRU's byte products (``lower_q`` at -2.2 ps in the integration layout). Synthesis sizes every stage to about the same slack, so the placed figure says little about each stage's logic depth. The route stage's last repair and the recovery stage close the rest. The floorplan check found every port register in its band on the placed and on the routed layout, and the route check passed.
+Placement stayed within 15 ps of the period, far inside the 31 ps that the plan allows before routing, and global routing left no overflow. The worst placed paths run from the broadcast replicas into the lanes' sum rows (``product_sum_q[16]`` of lane 2 at -14.2 ps). Synthesis sizes every stage to about the same slack, so the placed figure says little about each stage's logic depth. The route stage's last repair and the recovery stage close the rest. The floorplan check found every port register in its band on the placed and on the routed layout, and the route check passed.
 
 Sign-off
 --------
