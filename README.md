@@ -1,8 +1,40 @@
 # hibiscus-prc
 
-hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulator. Every 24 cycles it maps eight beam symbols onto eight feed samples with a precoding matrix, projects and clips each feed, and refines the result with two passes of clipping-noise feedback. It is hardened as one ASAP7 macro of 228.96 x 114.48 um with 15 SRAMs at 1.47 GHz (680 ps), and eight copies abut in a column on the chip.
+hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulator. Every 24 cycles it maps eight beam symbols onto eight feed samples with a precoding matrix, projects and clips each feed, and refines the result with two passes of clipping-noise feedback. It is hardened as one ASAP7 macro of 228.96 x 114.48 um with 15 SRAMs, and eight copies abut in a column on the chip.
 
-Release 1.2 is the current release. It is a new implementation of release 1.1's function from its RTL, at the same clock, outline, pins and latency, that draws less power and uses fewer cells. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit d1823a9, with an empty `build/` and an empty home folder, ended in SIGNOFF PASS with every own check passing (run 22). The sign-off command is `signoff`, which the project needs installed.
+Release 1.3 is the current release. One layout is closed at 1.6 GHz (625 ps) and signed off for two speed grades, 1.6 GHz and 1.47 GHz (680 ps), with release 1.2's function, pins, outline, layers, 24-cycle vector interval and 88-cycle latency. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit fc29239, with an empty `build/` and an empty home folder, ended in SIGNOFF PASS for both grades with every own check passing (run 26). The sign-off command is `signoff`, which the project needs installed.
+
+## Release 1.3: targets and results
+
+Every release 1.3 figure comes from run 26 and every release 1.2 figure from run 22, unless the row names another source. Release 1.2 was signed off at 680 ps only.
+
+| Target | Limit or goal | Release 1.2 (680 ps) | Release 1.3 at 625 ps | Release 1.3 at 680 ps | Source |
+|---|---|---|---|---|---|
+| Setup slack at SS 0.63 V 100 C, 5% OCV | at least 0 | +8.2 ps | +6.7 ps | +61.7 ps | sign-off `setup_slack_ns` |
+| Hold slack at FF (and SS, TT), every mode | at least 0 | +5.2 ps | +5.9 ps | +5.9 ps | sign-off `hold_slack_ns` |
+| Workload power at TT | goal at most 110.0 mW at 625 ps | 102.7 mW | 106.3 mW | 101.6 mW | sign-off `power_mw` |
+| Standard-cell area | goal at most 11,700 um2 | 11,164 um2 | 11,309 um2 | the same layout | sign-off `cell_area_um2` |
+| SLVT cells | at most 28% | 10,738 (14.4%) | 8,544 (11.3%) | the same layout | `make check-vt` |
+| Hold cells | at most 2,400 | 990 | 1,241 | the same layout | `make hold-cells` |
+| Beam rate | goal at least 66.6 Msymbols/s at 625 ps | 61.25 Msymbols/s | 66.67 Msymbols/s | 61.27 Msymbols/s | sign-off `beam_rate_msps` at 625 ps, the period and interval at 680 ps |
+| Vector interval, latency | at most 24 and 88 cycles | 24, 88 | 24, 88 on every vector | 24, 88 | bench |
+| Insertion delay, skew over every register and SRAM clock pin | 380 ps, 60 ps | 270.0 and 33.0 ps at SS | 267.6 and 37.3 ps at SS, 163.7 and 22.8 ps at FF | the same tree | `check-clock` |
+| Port registers in the edge bands | every one | not held | 506 of 506, with the scan chain ends | the same layout | `check-floorplan`, `check-route` |
+| East clock to output within the 300 ps budget | at least 0 | +23.9 ps | +41.5 ps | +96.5 ps | `scripts/endpoint_slack.tcl` (run 25) |
+| Static IR drop, 3 mW per SRAM | 2% per rail | 0.70% VDD, 1.04% VSS | 0.87% VDD, 1.23% VSS | 0.81% VDD, 1.13% VSS | sign-off |
+| Liberty views against the block | within 10 ps | 1.0, 0.4, 0.6 ps | 0.8, 0.4, 0.5 ps at SS, TT, FF | the same | `check-views` |
+| Abutted pair, SS setup and FF hold, views and flat | at least 0 | +343.6 and +344.5 ps, +57.3 and +57.6 ps | +274.2 and +275.2 ps, +63.9 and +63.6 ps | +329.2 and +330.2 ps, +63.9 and +63.6 ps | `pair` |
+| DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | sign-off |
+| Mutants, coverage (main bench alone) | 26 of 30 and 14 of 20, 90% | 28 and 18, 100% of lines | 30 and 18, 100% of lines, 99.7% of branches | the same | sign-off |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved | | sign-off, `equiv` |
+| Reset at 2 to 4 cycles from a random start, and at 1 cycle | every run passes, every 1-cycle run fails | 72 pass, 16 fail | 72 pass, 16 fail | | `reset-check` |
+| Hand-off against release 1.2 | abstract and pin order equal | | equal | | `handoff-compare` |
+
+Run 23 holds the trial of release 1.2's RTL at 625 ps and the estimate of each measure, written before the first RTL change, and runs 24 and 25 the measures: the lane's product in carry-save form, the PRU's work moved between its stages, every port register held in a band along its edge, and a recovery stage that keeps to the slew and load limits. The figures were recorded by run 25. The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
+
+<img src="doc/images/layout.png" width="640" alt="release 1.3 floorplan: SRAMs, placement blockages, M7 straps, the port bands with their registers on all four edges, and the cell density">
+
+Closed in this release: the 1.6 GHz grade at every locked limit and goal, the 1.47 GHz grade's locked limits on the same layout, and every own check at both periods. Open: nothing in `signoff/pending`. The sequential proofs of the two RTL changes against release 1.2's RTL are undecided (`make lane-proof`, `make equiv-lane`, `make equiv-pru`), and the changes are shown by the locked testbench and the proof of the routed netlist against the new RTL (Verification, Release 1.3). The east edge gained less than estimated, because a band holds a register's depth from the edge and not its place along it (Physical design notes, Release 1.3).
 
 ## Release 1.2: targets and results
 
@@ -42,8 +74,11 @@ Closed in this release: the five targets of the power and area recovery, with ev
 | 1.0 | 9fbdb53 (v1.0) | run 13, SIGNOFF PASS | the block as first signed off |
 | 1.1 | f172dc4 (v1.1) | run 16, SIGNOFF PASS | ECO 1 on release 1.0's routed layout: every feed sample limited to -2047 to +2047, so that `out_data` never carries 0x800 |
 | 1.2 | d1823a9 (v1.2) | run 22, SIGNOFF PASS | release 1.1's function, built again from the RTL for less power and fewer cells |
+| 1.3 | fc29239 (v1.3) | run 26, SIGNOFF PASS for both grades | release 1.2's function on a new layout closed at 625 ps, signed off for the 1.6 GHz and the 1.47 GHz grade |
 
-To rebuild a release, check out its commit and run `make signoff` (add `SIGNOFF_ARGS=--release` for the release bars), with the locked limits beside the checkout as the sign-off command expects. The locked testbench is now release 1.1's, with the clamp's cases, and the bench reads its cases from `tests/cases`. It differs from the copies at the commits of release 1.0 and 1.1 in the bench and 15 case files. A rebuild of release 1.0 or 1.1 at its own commit therefore fails the lock comparison only; every other check is as its run record gives it.
+Take release 1.3 for a 1.6 GHz part, with `hibiscus_prc.func_625.sdc` of its hand-off. For a 1.47 GHz part, take either release 1.3 with `hibiscus_prc.func_680.sdc`, which meets every locked limit of that grade, or release 1.2, which ships with the figures of its own table below. Both grades of release 1.3 share the layout, the views and the pins (Integration notes, Release 1.3).
+
+To rebuild a release, check out its commit and run `make signoff` (add `SIGNOFF_ARGS=--release` for the release bars), with the locked limits beside the checkout as the sign-off command expects. The locked limits now also hold the 1.6 GHz grade's `hibiscus_prc_fast.limits.toml`, which the commits of releases 1.0 to 1.2 lack, and the locked testbench is release 1.1's, with the clamp's cases, which differs from the copies at the commits of release 1.0 and 1.1 in the bench and 15 case files. A rebuild of release 1.0, 1.1 or 1.2 at its own commit therefore fails the lock comparison only; every other check is as its run record gives it.
 
 Since release 1.2's first change, ECO 1 is part of `rtl/`, `model/`, `tests/` and `tb/` (Specification, RTL freeze). Its patches, layout stage and configuration stand at commit f172dc4.
 
@@ -81,17 +116,18 @@ Closed in release 1.1: the symmetric output range as a functional ECO, signed of
 
 ## Using the repository
 
-You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLayout, Yosys), the sign-off command `signoff`, and the four tools named in `tools/README.rst`, which also says which tool runs each step. From the repository root:
+You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLayout, Yosys, SymbiYosys), the sign-off command `signoff`, and the four tools named in `tools/README.rst`, which also says which tool runs each step. From the repository root:
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants, coverage), the flow through routing and GDS, the floorplan and routing rules, the early sign-off, the feed points, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof; it prints each step's result and ends with the counts of passed and failed steps |
-| `make signoff` | the block rebuilt to GDS, the whole sign-off command, every own check and the comparison with release 1.1's hand-off; add `SIGNOFF_ARGS=--release` for the release bars |
+| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants and coverage for the 1.47 GHz grade, lock, design and bench for the 1.6 GHz grade), the flow through routing and GDS, the floorplan and routing rules, the early sign-off of both grades, the feed points, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof; it prints each step's result and ends with the counts of passed and failed steps |
+| `make signoff` | the block rebuilt to GDS, the whole sign-off command for the 1.6 GHz grade (`signoff/hibiscus_prc_fast.toml`) and then the 1.47 GHz grade (`signoff/hibiscus_prc.toml`), every own check, the views check and the pair at both periods, and the comparison with release 1.2's hand-off; add `SIGNOFF_ARGS=--release` for the release bars |
 | `make synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `recover`, `timing`, `gds` | the flow stages, each redone when its inputs change |
 | `make power-breakdown`, `make hold-cells` | the workload power of a sign-off run by class, unit and register group, and the hold cells by the pins that they delay |
-| `make handoff-compare` | the hand-off against release 1.1's, which the target builds once from release 1.1's commit into `build/handoff-1.1`: abstract and pin order equal, Liberty differences listed by pin and corner |
+| `make handoff-compare` | the hand-off against release 1.2's, which the target builds once from release 1.2's commit into `build/handoff-1.2`: abstract and pin order equal, Liberty differences listed by pin and corner |
+| `make lane-constants`, `make lane-proof`, `make equiv-lane`, `make equiv-pru` | the proofs of release 1.3's RTL changes (Verification, Release 1.3): the constant bits of the lane's rows, proved; the lane against release 1.2's from reset, with the open tools and with the equivalence tool, and the PRU against release 1.2's, all three undecided |
 | `make check-clock check-vt fourstate reset-check scan-shift views check-views pair pair-reset equiv feeds` | the project's own checks (Own sign-off checks) |
-| `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC and pin order in `build/handoff`, each checked against the layout |
+| `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each grade and mode, and pin order in `build/handoff`, each checked against the layout |
 | `make check-floorplan`, `make check-route` | floorplan rules and port bands on the placed layout, and the routed layout's nets, supplies, macros, router violations, slack and port bands with the scan chain ends |
 
 ## Documents
