@@ -1,7 +1,43 @@
 Integration notes
 =================
 
-hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.2, made and signed off with every own check by the release run (run 22, commit d1823a9), unless a section names release 1.0 or 1.1.
+hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.3, made and signed off for both speed grades with every own check by the release run (run 26, commit fc29239), unless a section names an earlier release.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's function, closed at 625 ps and signed off for two speed grades: 1.6 GHz (625 ps) and 1.47 GHz (680 ps). One set of views serves both. For the chip it changes the clock period you may use, the timing views and the workload power:
+
+* The outline, the abstract, the pins, the pin order and the supply pins equal those of release 1.2, and ``make handoff-compare`` shows the abstract and the pin order equal line for line. A floorplan and a power grid made for release 1.2 take release 1.3 unchanged.
+* The ports, the function, the schedule, the latency of 88 cycles, the reset and the number of scan chains are those of release 1.2. Each chain now starts at a register beside its ``scan_in`` pin and ends at one beside its ``scan_out`` pin, and the chains hold 1,366 to 1,448 flops, so regenerate your scan patterns from the release 1.3 netlist.
+* The port budgets stay in picoseconds at both grades (Port budgets), because the wires between the modulator and the copies do not get faster with the clock. Every port register lies in a band of 2.16 um along its own edge, so the clock-to-output and the hold needed at the pins no longer depend on where placement puts the rest of the logic.
+* The ``clk`` pin's load falls from 4.02 to 2.64 fF at SS and from 4.48 to 3.10 fF at FF. The clock tree figures are in the Clock section.
+* The workload power at TT is 106.3 mW at 625 ps and 101.6 mW at 680 ps (Power).
+
+Use the functional SDC of your grade from the hand-off, ``hibiscus_prc.func_625.sdc`` or ``hibiscus_prc.func_680.sdc``, with the scan shift SDC ``hibiscus_prc.shift.sdc`` for both. The Liberty views hold no period, so the same views serve both grades. Time the chip again with the views of release 1.3, because every cell and net of the layout is new. ``make handoff-compare`` sizes each table's change against release 1.2 at a 20 ps input transition and the constraints' output load of 10 fF:
+
+.. list-table:: Liberty of release 1.3 against release 1.2, at 20 ps and 10 fF
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Change
+     - SS
+     - TT
+     - FF
+   * - Clock-to-output delay
+     - -146.2 to +66.3 ps
+     - -102.9 to +42.9 ps
+     - -77.4 to +32.1 ps
+   * - Input setup requirement
+     - -53.9 to +41.5 ps
+     - -31.8 to +25.5 ps
+     - -25.0 to +17.4 ps
+   * - Input hold requirement
+     - -31.5 to +43.6 ps
+     - -19.0 to +26.9 ps
+     - -13.8 to +18.3 ps
+
+The largest falls in clock-to-output are on outputs whose registers now sit in the east band. At 625 ps every output meets its 300 ps budget at SS, with 41.5 ps to spare on the worst, ``out_data[21]``, whose register lies in the band south of its pin (Physical design notes, Release 1.3). The abutted pair meets setup and hold through the views and flat at both periods (Port budgets).
 
 Release 1.2
 -----------
@@ -70,9 +106,9 @@ The west and east pins lie in the middle 70% of their edges (y = 17.2 to 97.3 um
 Clock
 -----
 
-Drive one clock of 680 ps to the ``clk`` pin of every copy, and balance the chip's tree to those pins so that every copy sees the same latency. The pin's load is 4.02 fF at SS and 4.48 fF at FF.
+Drive one clock to the ``clk`` pin of every copy, of 625 ps for the 1.6 GHz grade or 680 ps for the 1.47 GHz grade, and balance the chip's tree to those pins so that every copy sees the same latency. The pin's load is 2.64 fF at SS and 3.10 fF at FF.
 
-.. list-table:: Clock tree from the ``clk`` pin over every register and SRAM clock pin (run 22)
+.. list-table:: Clock tree from the ``clk`` pin over every register and SRAM clock pin (run 26)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -81,22 +117,22 @@ Drive one clock of 680 ps to the ``clk`` pin of every copy, and balance the chip
      - FF
      - Limit
    * - Insertion delay, latest sink
-     - 270.0 ps
-     - 165.4 ps
+     - 267.6 ps
+     - 163.7 ps
      - 380 ps
    * - Mean register arrival
-     - 261.7 ps
-     - 160.0 ps
+     - 250.4 ps
+     - 152.0 ps
      -
    * - Skew
-     - 33.0 ps
-     - 21.7 ps
+     - 37.3 ps
+     - 22.8 ps
      - 60 ps
 
 Port budgets
 ------------
 
-The port budgets count from the mean clock arrival at the block's registers (261.7 ps at SS, 160.0 ps at FF), so a budget of 270 ps leaves the chip 270 ps after that arrival to bring an input to the pin. The stand-alone SDC of the hand-off names the register whose arrival stands for the mean.
+The port budgets count from the mean clock arrival at the block's registers (250.4 ps at SS, 152.0 ps at FF), so a budget of 270 ps leaves the chip 270 ps after that arrival to bring an input to the pin. The stand-alone SDC of the hand-off names the register whose arrival stands for the mean.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +159,7 @@ The port budgets count from the mean clock arrival at the block's registers (261
      - 3 ns
      - 0
 
-Two abutted copies were timed through the views and flat through both netlists with their parasitics (run 22). The abutted paths have 343.6 ps of setup slack at SS and 57.3 ps of hold slack at FF, and the two methods agree within 0.9 ps.
+The budgets are the same at both grades. Two abutted copies were timed through the views and flat through both netlists with their parasitics, at both periods (run 26). The abutted paths have 274.2 ps of setup slack at SS at 625 ps (329.2 ps at 680 ps) and 63.9 ps of hold slack at FF, and the two methods agree within 1.0 ps.
 
 Reset
 -----
@@ -133,7 +169,7 @@ Reset
 Power
 -----
 
-The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um across the whole height of the core. M8 and M9 are free for the chip's grid. The block's static IR drop of 0.70% on VDD and 1.04% on VSS (run 22) holds only if your grid feeds it at least as the sign-off assumed:
+The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um across the whole height of the core. M8 and M9 are free for the chip's grid. The block's static IR drop of 0.87% on VDD and 1.23% on VSS at the 1.6 GHz grade's workload (run 26) holds only if your grid feeds it at least as the sign-off assumed:
 
 .. list-table:: Chip grid that the block requires
    :header-rows: 1
@@ -154,7 +190,7 @@ The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um ac
 
 The pitch is the column pitch of 114.48 um divided by six, so the straps fall at the same offsets in every copy of the column. Six is the smallest number of straps a copy for which the pitch is not sparser than the 21.6 um that the first plan of the chip's grid assumed. A sparser grid or another phase gives a larger drop than the sign-off figure. The 2% limit is the block's share, so your grid's own drop must be budgeted on top.
 
-At the workload of the testbench the block draws 102.7 mW at TT (run 22), of which 64.3 mW is the SRAMs' (their Liberty power plus 3 mW each, as the Specification assumes), 5.8 mW the clock tree and its gates and 2.2 mW leakage. Release 1.0 and 1.1 drew 105.8 mW, with 6.9 mW in the clock tree.
+At the workload of the testbench the block draws 106.3 mW at TT at 625 ps and 101.6 mW at 680 ps (run 26). At 625 ps, 65.8 mW is the SRAMs' (their Liberty power plus 3 mW each, as the Specification assumes), 6.6 mW the clock tree and its gates and 2.1 mW leakage. Release 1.2 drew 102.7 mW at 680 ps, and releases 1.0 and 1.1 drew 105.8 mW.
 
 Test
 ----
