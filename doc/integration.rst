@@ -9,7 +9,7 @@ Release 1.3
 Release 1.3 is a new layout of release 1.2's function, closed at 625 ps and signed off for two speed grades: 1.6 GHz (625 ps) and 1.47 GHz (680 ps). One set of views serves both. For the chip it changes the clock period you may use, the timing views and the workload power:
 
 * The outline, the abstract, the pins, the pin order and the supply pins equal those of release 1.2, and ``make handoff-compare`` shows the abstract and the pin order equal line for line. A floorplan and a power grid made for release 1.2 take release 1.3 unchanged.
-* The ports, the function, the schedule, the latency of 88 cycles, the reset and the number of scan chains are those of release 1.2. Each chain now starts at a register beside its ``scan_in`` pin and ends at one beside its ``scan_out`` pin, and the chains hold 1,366 to 1,448 flops, so regenerate your scan patterns from the release 1.3 netlist.
+* The ports, the function, the schedule, the latency of 88 cycles, the reset and the number of scan chains are those of release 1.2. Each chain now starts at a register beside its ``scan_in`` pin and ends at one beside its ``scan_out`` pin, and the chains hold 1,440 to 1,448 flops, so regenerate your scan patterns from the release 1.3 netlist.
 * The port budgets stay in picoseconds at both grades (Port budgets), because the wires between the modulator and the copies do not get faster with the clock. Every port register lies in a band of 2.16 um along its own edge, so the clock-to-output and the hold needed at the pins no longer depend on where placement puts the rest of the logic.
 * The ``clk`` pin's load falls from 4.02 to 2.64 fF at SS and from 4.48 to 3.10 fF at FF. The clock tree figures are in the Clock section.
 * The workload power at TT is 106.3 mW at 625 ps and 101.6 mW at 680 ps (Power).

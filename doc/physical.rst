@@ -263,9 +263,9 @@ The band holds the depth only. Along the edge a register can still lie away from
 Scan chains
 -----------
 
-The 11,026 scan flops are stitched into 8 chains after placement, one clock branch at a time. A branch is the net on the flops' clock pins before the tree is built: the output of a clock gate, or ``clk`` itself. A shift path between two branches needs hold buffers, because the tree balances the branches only to its skew, so each branch is kept in one piece as far as the chains allow. A branch with more flops than a chain holds is cut into 8 horizontal bands, since its tree has separate leaves in each part of the core anyway. The branches are sorted by their centres from south to north and cut into 8 chains of equal count, and the southmost chain goes to the ``scan_in`` pin that lies furthest south. Inside a chain the branches follow each other from west to east, and each branch is walked in columns 4.32 um wide, up one column and down the next. 92 shift paths cross from one branch to another. Each chain starts at its ``scan_in`` port through a buffer, joins each QN to the next SI, and drives ``scan_out`` from the last QN through a buffer, in place of the tie of the RTL. The SDFH flop has only QN, so every chain inverts at each stage. The stage stops if any SE pin is not reached from ``scan_en`` through buffers and an even number of inverters. The chain order is written to ``build/hibiscus_prc/reports/scan_chains.txt``, one line per flop with chain, position and instance, for the shift simulation.
+The 11,565 scan flops of release 1.3 are stitched into 8 chains after placement, one clock branch at a time. A branch is the net on the flops' clock pins before the tree is built: the output of a clock gate, or ``clk`` itself. A shift path between two branches needs hold buffers, because the tree balances the branches only to its skew, so each branch is kept in one piece as far as the chains allow. A branch with more flops than a chain holds is cut into 8 horizontal bands, since its tree has separate leaves in each part of the core anyway. The branches are sorted by their centres from south to north and cut into 8 chains of equal count, and the southmost chain goes to the ``scan_in`` pin that lies furthest south. Inside a chain the branches follow each other from west to east, and each branch is walked in columns 4.32 um wide, up one column and down the next. 88 shift paths cross from one branch to another in release 1.3 (run 25). Each chain starts at its ``scan_in`` port through a buffer, joins each QN to the next SI, and drives ``scan_out`` from the last QN through a buffer, in place of the tie of the RTL. The SDFH flop has only QN, so every chain inverts at each stage. The stage stops if any SE pin is not reached from ``scan_en`` through buffers and an even number of inverters. The chain order is written to ``build/hibiscus_prc/reports/scan_chains.txt``, one line per flop with chain, position and instance, for the shift simulation.
 
-The ends of each chain are then taken from the port bands, because ``scan_in`` and ``scan_out`` carry the west and east budgets in ``func``. The chain starts at the west band register nearest its ``scan_in`` pin and ends at the east band register nearest its ``scan_out`` pin, and both are taken out of the chains that they held before. A register of the branch that the chain starts or ends with is preferred when it lies no more than 4.32 um further from the pin, to save a branch crossing. In the routed layout at 625 ps the chain ends add 13 crossings (89 to 102), and every end lies within 14.5 um of its pin. Chains then hold 1,366 to 1,381 flops.
+The ends of each chain are then taken from the port bands, because ``scan_in`` and ``scan_out`` carry the west and east budgets in ``func``. The chain starts at the west band register nearest its ``scan_in`` pin and ends at the east band register nearest its ``scan_out`` pin, and both are taken out of the chains that they held before. A register of the branch that the chain starts or ends with is preferred when it lies no more than 4.32 um further from the pin, to save a branch crossing. In release 1.3 the chain ends add 15 crossings (88 to 103), every end lies within 12.5 um of its pin, and the chains hold 1,440 to 1,448 flops (run 25).
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ The ends of each chain are then taken from the port bands, because ``scan_in`` a
      - Flops a chain
      - Ends
    * - 0 to 7
-     - 1,366 to 1,381
+     - 1,440 to 1,448
      - ``scan_in[k]`` on the west edge, ``scan_out[k]`` on the east, first and last flop in the bands of these edges
 
 Clock tree
