@@ -318,6 +318,8 @@ Stream
 
 ``scripts/stream_gds.py`` reads ``final.def`` in KLayout with the kit's layer map, empties the abstract of each placed cell and fills it from the cell libraries' GDS, so every cell stays an instance. The kit ships no layout for its SRAMs, so ``fakeregfile_128x64``, ``fakeram7_128x64`` and ``fakeram_256x64`` stay empty cells. Any other placed cell without a layout stops the stream.
 
+``make gds`` then draws the floorplan of ``final.def`` with ``scripts/draw_layout.py``: the SRAMs, the placement blockages, the M7 straps, the density of the standard cells, and the port bands with the cells that they hold. The picture below shows the layout of release 1.3.
+
 .. image:: images/layout.png
    :width: 100%
 
@@ -384,6 +386,56 @@ Routed figures come from the route stage's own extraction. The sign-off timing o
 
 The runs and what each decided are in ``runs/runs.csv``.
 
+Release 1.3
+-----------
+
+Release 1.3 closes the block at 625 ps for the 1.6 GHz grade, and the same layout is signed off at 680 ps for the 1.47 GHz grade. The outline, pins, grid and clock tree stages are those of release 1.2. A layout that meets 625 ps with the port budgets in picoseconds also meets 680 ps, because hold, skew and insertion do not depend on the period. The functional constraints take the grade's period from ``CLOCK_PERIOD_PS``, which is 625 ps unless set, and the flow builds at that period.
+
+The trial of release 1.2's RTL at 625 ps met setup by 6.0 ps, but with 24.9% SLVT cells, 23.1 ps left on the east edge and 25 slew misses from the recovery stage (run 23). Four measures followed:
+
+* The lane's product ends in carry-save form and the PRU's work is moved between its stages (Specification, RTL freeze). Together they took the SLVT cells from 19,069 to 8,544 and the synthesized logic's power from 18.5 to 14.8 mW (runs 23 and 25).
+* Every port register lies in a band along its own edge (Placement, Port bands).
+* The recovery stage leaves untimed cells at their size, since the ``scan_en`` tree has no slack in functional mode, and takes back every change that breaks a slew or load limit. It leaves the port registers and port cells as they are.
+* The port buffers are LVT from placement.
+
+.. list-table:: Release 1.3 against release 1.2 (sign-off and own checks, runs 22 and 26)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 at 680 ps
+     - Release 1.3 at 625 ps
+   * - Setup slack at SS, hold slack at FF
+     - +8.2 ps, +5.2 ps
+     - +6.7 ps (+61.7 ps at 680 ps), +5.9 ps
+   * - Synthesized cells, placed cells, standard-cell area
+     - 67,982, 74,615, 11,164 um2
+     - 68,504, 75,387, 11,309 um2
+   * - Flops
+     - 11,026
+     - 11,565
+   * - Hold cells (``make hold-cells``)
+     - 990
+     - 1,241
+   * - SLVT cells
+     - 10,738 (14.4%)
+     - 8,544 (11.3%)
+   * - Clock insertion and skew at SS
+     - 270.0 ps, 33.0 ps
+     - 267.6 ps, 37.3 ps
+   * - Wire length
+     - 498,152 um
+     - 490,474 um
+   * - Workload power at TT
+     - 102.7 mW
+     - 106.3 mW (101.6 mW at 680 ps)
+
+These points of release 1.3 are left open:
+
+* A band holds a register's depth from its edge, not its place along the edge. The register of ``out_data[21]`` lies in the east band but south of its pin, because its output inverter also drives the statistics unit's copy of the sample, and it keeps 41.5 ps of its budget at 625 ps. A separate inverter for the copy, or windows along the edge for each group of pins, would tighten it.
+* The recovery stage spends the slack above its 8 ps margin on smaller cells and LVT, so setup at 625 ps stays near release 1.2's margin at 680 ps, and the SLVT and power gains of the RTL changes come at no gain of slack.
+* The timer's own power recovery still changes no cell, and the stage's own loop goes one size down only and leaves the clock tree as it is.
+
 Release 1.2
 -----------
 
@@ -428,12 +480,10 @@ In the release run (run 22), the recovery stage resized 3,226 cells, moved 7,314
      - 105.8 mW
      - 102.7 mW
 
-The picture in the Stream section shows the layout of release 1.2.
-
 These points of release 1.2 are left open:
 
 * The timer's own power recovery (``repair_timing -recover_power``) changed no cell on this layout (run 18), so the stage sizes by its own loop. It goes one size down only, on cells whose outputs keep 40 ps, and it does not size the clock tree.
-* Synthesis of the gated RTL gives 721 more cells than release 1.1's patched RTL (67,982 against 67,261), and the cause was not traced.
+* Synthesis of the gated RTL gives 721 more cells than release 1.1's patched RTL (67,982 against 67,261). Run 23 traced them to the lanes, the PRU and the broadcast, whose RTL did not change, and to a different mapping of their multipliers.
 * Some output registers, such as that of ``out_data[133]``, lie far from their pins, so their clock-to-output at SS grew by up to 141.6 ps (run 22). They meet their port budgets, and placement was not steered to pull them to the east edge.
 
 ECO 1
