@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-hibiscus_prc is signed off by the sign-off command with the configuration in ``signoff/hibiscus_prc.toml``, and by a few checks of the project's own for what that command does not measure: the clock tree against the targets of the Specification, the share of SLVT cells, reset from unknown and from random register contents, the scan chains, the feed points of the IR drop, the block's timing views and hand-off files, and the timing of two abutted copies. Each own check is a make target, prints its progress, and ends with a line that says PASS or FAIL and gives the figure. A check that can't read its input, finds no sinks or ports, or leaves a path untimed fails.
+hibiscus_prc is signed off by the sign-off command with two configurations on one layout, ``signoff/hibiscus_prc_fast.toml`` for the 1.6 GHz grade (625 ps) and ``signoff/hibiscus_prc.toml`` for the 1.47 GHz grade (680 ps), and by a few checks of the project's own for what that command does not measure: the clock tree against the targets of the Specification, the share of SLVT cells, reset from unknown and from random register contents, the scan chains, the feed points of the IR drop, the block's timing views and hand-off files, and the timing of two abutted copies. Each own check is a make target, prints its progress, and ends with a line that says PASS or FAIL and gives the figure. A check that can't read its input, finds no sinks or ports, or leaves a path untimed fails.
 
 You run the layout checks on the routed layout, ``build/hibiscus_prc/final.odb`` and ``final.def``. To run them on an earlier stage, name its database, for example ``make check-clock CHECK_DB=build/hibiscus_prc/cts.odb``. Every check writes its logs and reports under ``build/checks``.
 
@@ -20,7 +20,7 @@ Checks
      - 380 ps and 60 ps (Specification, Floorplan and clocking)
    * - ``check-vt``
      - SLVT cells among the standard cells of the final DEF, fill, tap and decap cells left out
-     - 28%, and the goal of release 1.2 of at most 20,117 cells and 26.0%
+     - 28%
    * - ``fourstate``
      - RTL from unknown registers through a 4-cycle reset: ``out_valid``, ``out_sof`` and bit 33 of ``south_tlm`` known in every cycle from *r* + 4, and ``out_data`` and ``out_sof`` 0 while ``out_valid`` is 0
      - no unknown or wrong cycle
@@ -28,10 +28,10 @@ Checks
      - scan shift on the final netlist at 10 ns: a walking one, alternating and mixed bits into every ``scan_in``, each due at ``scan_out`` after the length of its chain, inverted once for every flop
      - no wrong bit
    * - ``views``, ``check-views``
-     - Liberty views at SS, TT and FF and the abstract LEF, then every port's setup and hold slack through the view against the flat block at the same corner
+     - Liberty views at SS, TT and FF and the abstract LEF, then every port's setup and hold slack through the view against the flat block at the same corner, at 625 ps and at 680 ps
      - 10 ps
    * - ``pair``
-     - two abutted copies, ``south_tmg`` and ``south_tlm`` of the upper copy into ``north_tmg`` and ``north_tlm`` of the lower one, at SS and FF, through the views and flat
+     - two abutted copies, ``south_tmg`` and ``south_tlm`` of the upper copy into ``north_tmg`` and ``north_tlm`` of the lower one, at SS and FF, through the views and flat, at 625 ps and at 680 ps
      - setup and hold slack at least 0
    * - ``reset-check``
      - the reset runs of the Verification page from a random start state, eight seeds each, at 4, 3 and 2 cycles, and at 1 cycle, which must fail
@@ -40,19 +40,22 @@ Checks
      - the feed points of the assumed chip grid written again from the routed DEF, against ``signoff/hibiscus_prc.power.toml``
      - equal
    * - ``handoff``
-     - the stand-alone constraints against the project's at every port and corner, the abstract LEF against the final DEF, and the pin order against the DEF (Hand-off views, Checks)
+     - the stand-alone constraints of each grade and mode against the project's at every port and corner, the abstract LEF against the final DEF, and the pin order against the DEF (Hand-off views, Checks)
      - equal, within 0 ps
    * - ``pair-reset``
      - two simulated copies with the lower one in reset for 40 cycles: its south buses carry the upper copy's north words 4 cycles later, unchanged
      - no changed word
    * - ``hold-cells``
      - the cells that hold repair and the delay cell step added (``hold*`` and ``holddly*``), by the kind of pin that they delay: scan input, flop D, SRAM input or other
-     - goal of release 1.2, at most 2,400
+     - at most 2,400
    * - ``power-breakdown``
      - the workload power of a sign-off run at TT by cell class, unit and register group, from the same activity and power setup, with each clock gate's enable traced
      - total within 1% of sign-off's ``power_mw``
    * - ``handoff-compare``
-     - the hand-off against release 1.1's, built from its commit: abstract and pin file line by line, the same Liberty pins, then each pin's change of delay, transition, setup and hold over the tables and at 20 ps and 10 fF, and of capacitance (Hand-off views, Release 1.2 against release 1.1)
+     - the hand-off against the previous release's (release 1.2's), built from its commit: abstract and pin file line by line, the same Liberty pins, then each pin's change of delay, transition, setup and hold over the tables and at 20 ps and 10 fF, and of capacitance (Hand-off views, Release 1.2 against release 1.1)
+   * - ``check-floorplan``, ``check-route``
+     - among the floorplan and routing rules, every register that captures or launches a port, traced from the port through up to four cells in the DEF, inside the band of its edge, and on a stitched layout each chain's first and last flop with it
+     - every one inside
      - abstract and pin file equal, Liberty changes listed
 
 Clock tree
@@ -143,6 +146,63 @@ The south group of a copy is clocked 1.1 ps (SS) to 1.7 ps (FF) after the north 
      - equal
 
 Each check was also seen to fail on a bad input: the placed layout without a clock tree (skew 6,802 ps), the placed DEF for the SLVT share (28.5%), a run with no reset at all, a chain length one flop short, the FF view checked as the SS one (223.3 ps), and a pass-through that clears its timing register in reset (41 cycles changed). The pair check fails when the clock tree check has not given the mean register arrival.
+
+Release 1.3
+-----------
+
+The release run of release 1.3 (run 26, commit fc29239) ran every check of the table on its routed layout, the views check and the pair at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.2 (run 22)
+     - Release 1.3 (run 26)
+   * - Insertion delay and skew, SS
+     - 270.0 ps, 33.0 ps
+     - 267.6 ps, 37.3 ps
+   * - Insertion delay and skew, FF
+     - 165.4 ps, 21.7 ps
+     - 163.7 ps, 22.8 ps
+   * - Mean register arrival, SS and FF
+     - 261.7 ps, 160.0 ps
+     - 250.4 ps, 152.0 ps
+   * - SLVT cells
+     - 10,738 of 74,615 (14.4%)
+     - 8,544 of 75,387 (11.3%)
+   * - Hold cells, on pins of scan inputs, flop D, SRAM inputs and others
+     - 990 on 743 pins
+     - 1,241 on 1,011 pins (55, 775, 326 and 85 cells)
+   * - Workload power by class, total against sign-off
+     - 102.701 mW at 680 ps, equal
+     - 106.271 mW at 625 ps, equal
+   * - Views against the flat block, SS, TT, FF
+     - 1.0, 0.4, 0.6 ps
+     - 0.8, 0.4, 0.5 ps at both periods
+   * - Abutted setup at SS, views and flat
+     - 343.6 and 344.5 ps
+     - 274.2 and 275.2 ps at 625 ps, 329.2 and 330.2 ps at 680 ps
+   * - Abutted hold at FF, views and flat
+     - 57.3 and 57.6 ps
+     - 63.9 and 63.6 ps
+   * - Port registers in their bands, placed and routed
+     -
+     - 506 of 506, and the 16 chain ends
+   * - Four-state reset, reset runs, scan shift, pass-through in reset, feed points
+     - pass
+     - pass
+   * - Hand-off against the layout
+     - pass
+     - pass, with a functional SDC for each grade
+   * - Hand-off against the previous release
+     - abstract and pin file equal, 523 of 524 Liberty pins changed
+     - abstract and pin file equal, 523 of 524 Liberty pins changed
+   * - Equivalence
+     - proved
+     - proved
+
+The floorplan check was seen to fail on a placed DEF with the ``rst_n`` capture register moved 4.3 um out of the west band, and on a routed DEF with a chain end moved 5.4 um out of the east band (run 24). ``make lane-constants`` was seen to fail on a lane whose constant row leaves out one Booth row's offset.
 
 Release 1.2
 -----------
@@ -280,6 +340,8 @@ Known gaps
 * The four-state check passes with a reset of a single cycle on both the RTL and the routed netlist. The reset runs from a random start (``reset-check``) show why the minimum is 2 cycles, but they run in two states, so they show no unknown value.
 * The Python model takes resets of 4 cycles or more only; the shorter reset runs are checked against a 4-cycle reset that ends in the same cycle, with no beat, result or frame close in the cycles where the two differ.
 * The pair timing joins the two copies with no wire between the abutted pins, and the flat timing leaves those joined nets partly without parasitics.
+* The port bands hold each register's depth from its edge, not its place along the edge, so an output register can still lie tens of micrometres from its pin along the edge (``out_data[21]``, 53 um in release 1.3).
+* The sequential proofs of release 1.3's RTL changes against release 1.2's RTL (``make lane-proof``, ``equiv-lane`` and ``equiv-pru``) are undecided, and ``lane-proof`` proves the lane only with its product lemma assumed (Verification, Release 1.3). They are not in ``make signoff``.
 * The hand-off comparison lists the Liberty changes but judges none of them. It interpolates each new table linearly at the old table's points and extrapolates beyond its last index, and its operating point of 20 ps and 10 fF is an assumed one, since the chip's slews and loads are not known here.
 * Release 1.1's hand-off comparison with release 1.0 (at f172dc4) accepted a changed pin when any net on its five worst paths had new parasitics, so it showed where a change could come from more than it bounded the change.
 * The failing case of the ECO proof ends in its first step, against the synthesized netlist of release 1.0, so its second step never runs against the released RTL.
