@@ -71,3 +71,8 @@ Release 1.2 against release 1.1
 Release 1.2 is built again from the RTL, so every cell, net and clock arrival inside the block is new, while the outline, pins and obstructions stay. ``make handoff-compare`` compares this folder with release 1.1's hand-off, which the same target builds once from release 1.1's commit into ``build/handoff-1.1``. The abstract (without its first line, which names the writer) and the pin file must be equal line by line, and each Liberty view must have the same pins, or the target fails.
 
 The Liberty views are expected to differ, and the target lists how. For each corner it gives the pins whose timing tables differ, the largest change of delay, of output transition, of setup and of hold anywhere in the tables, the range of each change at a 20 ps input transition and the constraints' output load of 10 fF, and the pins whose capacitance changed. The two releases' tables have different slew and load indices, so each new table is interpolated at the points of the old one. ``build/checks/handoff_compare`` then holds the changes of every pin at each corner. The README's release 1.2 section gives the figures, and the Integration notes say what they mean for the chip.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.3 is a new layout of the same function, closed at 625 ps, with the outline, pins and obstructions of release 1.2. ``make handoff-compare`` now compares this folder with release 1.2's hand-off, which the target builds once from release 1.2's commit into ``build/handoff-1.2``, by the same rules as above. The abstract and the pin file are equal, and 523 of the 524 Liberty pins differ at every corner (run 26). At SS, at 20 ps and 10 fF, the clock-to-output delay changes by -146.2 to +66.3 ps, the setup requirement by -53.9 to +41.5 ps and the hold requirement by -31.5 to +43.6 ps. Release 1.2's folder holds one functional SDC, ``hibiscus_prc.func.sdc``, at 680 ps, where this folder holds one for each grade. The Integration notes (Release 1.3) say what the changes mean for the chip.
