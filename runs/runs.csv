@@ -24,3 +24,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 23,signoff (trial at 625 ps; release 1.2's RTL and flow),6.0,0.0,6.1,0,0,16949,2a2c0c7
 24,signoff (carry-save lane and port bands),6.7,0.0,6.1,0,0,16965,878715a
 25,signoff (record; release 1.3 layout at 625 and 680 ps),6.7,0.0,5.9,0,0,16774,1662c20
+26,signoff (release 1.3; both grades),6.7,0.0,5.9,0,0,16774,fc29239
