@@ -9,7 +9,7 @@ STAMPS = $(BUILD)/stamps
 RTL = $(sort $(wildcard rtl/*.sv))
 FUNC_SDC = constraints/$(TOP).func.sdc
 NETLIST = $(BUILD)/synth/$(TOP).v
-FLOORPLAN_STAGES = floorplan macros pins scan pdn
+FLOORPLAN_STAGES = floorplan macros pins scan pdn spares
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
@@ -51,26 +51,26 @@ $(NETLIST): $(STAMPS)/synth.sum
 	@grep -E "^synth:" $(BUILD)/synth/synth.log
 	@cat $(BUILD)/synth/cells.rpt
 
-# Floorplan, macros, pins, scan flops and power grid
+# Floorplan, macros, pins, scan flops, power grid and spare cells
 INPUTS_floorplan = $(NETLIST) $(FUNC_SDC) flow/settings.tcl $(FLOORPLAN_STAGES:%=flow/%.tcl) tools/tools.mk
 
-floorplan: $(BUILD)/pdn.def
+floorplan: $(BUILD)/spares.def
 
 $(STAMPS)/floorplan.sum: $(NETLIST)
 
-$(BUILD)/pdn.def: $(STAMPS)/floorplan.sum
+$(BUILD)/spares.def: $(STAMPS)/floorplan.sum
 	@set -e; for stage in $(FLOORPLAN_STAGES); do \
 	    echo "make: $$stage"; \
 	    $(call layout,flow/$$stage.tcl) > $(BUILD)/$$stage.log 2>&1 || { tail -20 $(BUILD)/$$stage.log; exit 1; }; \
-	    grep -E "^(floorplan|macros|pins|scan|pdn):" $(BUILD)/$$stage.log || true; \
+	    grep -E "^(floorplan|macros|pins|scan|pdn|spares):" $(BUILD)/$$stage.log || true; \
 	done
 
 # Placement and its picture
-INPUTS_place = $(BUILD)/pdn.def $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/port_bands.tcl flow/image.tcl tools/tools.mk
+INPUTS_place = $(BUILD)/spares.def $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/port_bands.tcl flow/image.tcl tools/tools.mk
 
 place: $(BUILD)/place.def
 
-$(STAMPS)/place.sum: $(BUILD)/pdn.def
+$(STAMPS)/place.sum: $(BUILD)/spares.def
 
 $(BUILD)/place.def: $(STAMPS)/place.sum
 	$(call layout,flow/place.tcl) > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }

@@ -5,7 +5,7 @@ source flow/settings.tcl
 foreach lib $liberty_files {
     read_liberty $lib
 }
-read_db $build_dir/pdn.odb
+read_db $build_dir/spares.odb
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl

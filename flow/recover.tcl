@@ -70,6 +70,20 @@ foreach edge {west east north south} {
     }
 }
 puts "recover: [dict size $port_cells] port registers and port cells held"
+
+# Hold the spare flops the same way, since a metal-only change can't size
+# them or swap their threshold; the spare gates are dont_touch already
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        dict set port_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
+        set cell [get_cells [$inst getName]]
+        set_dont_touch $cell
+        dict set port_names [get_full_name $cell] 1
+        incr spare_flops
+    }
+}
+puts "recover: $spare_flops spare flops held"
 lassign [cell_figures $block] cells_before area_before slvt_before
 
 # Time the routed wires from the open timer's extraction, as sign-off does,
@@ -238,14 +252,14 @@ dict for {name held} $port_cells {
     set inst [$block findInst $name]
     lassign $held status location master
     if {$inst eq "NULL" || [$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
-        puts "recover: port cell $name changed"
+        puts "recover: held cell $name changed"
         incr port_changed
         continue
     }
     $inst setPlacementStatus $status
 }
 if {$port_changed} {
-    error "recover: $port_changed port registers or port cells changed"
+    error "recover: $port_changed port cells or spare flops changed"
 }
 
 # Fill the rows and join the new supply pins
@@ -301,7 +315,8 @@ puts $figures [format "area_after_um2 %.1f" $area_after]
 puts $figures [format "slvt_before %d" $slvt_before]
 puts $figures [format "slvt_after %d" $slvt_after]
 puts $figures [format "router_drc %d" $drc]
-puts $figures [format "port_cells_held %d" [dict size $port_cells]]
+puts $figures [format "port_cells_held %d" [expr {[dict size $port_cells] - $spare_flops}]]
+puts $figures [format "spare_flops_held %d" $spare_flops]
 close $figures
 puts "recover: [exec cat $report_dir/figures.txt]"
 if {$drc} {

@@ -97,6 +97,27 @@ set port_band_depth [dict create west $port_band_west east $port_band_east north
 set port_band_overhang 4.32
 set port_logic_levels 4
 
+# Spare cells for metal-only changes: one cluster a grid point, LVT at
+# drive 1 or 2, in the order of the row (Physical design notes, Spare
+# cells). The pitch keeps every site within about 15 um of a cluster.
+set spare_cluster {
+    tie TIELOx1_ASAP7_75t_L
+    inv0 INVx1_ASAP7_75t_L
+    inv1 INVx1_ASAP7_75t_L
+    nand0 NAND2x1_ASAP7_75t_L
+    nand1 NAND2x1_ASAP7_75t_L
+    nor0 NOR2x1_ASAP7_75t_L
+    nor1 NOR2x1_ASAP7_75t_L
+    aoi22 AOI22x1_ASAP7_75t_L
+    oai22 OAI22x1_ASAP7_75t_L
+    xor XOR2x1_ASAP7_75t_L
+    buf BUFx2_ASAP7_75t_L
+    flop SDFHx1_ASAP7_75t_L
+}
+set spare_pitch_x 14.976
+set spare_pitch_y 13.77
+set spare_clock_keep_out 6.48
+
 # Placement
 set place_density 0.70
 set place_seed 1
