@@ -82,6 +82,13 @@ $(BUILD)/place.def: $(STAMPS)/place.sum
 check-floorplan: $(FLOORPLAN_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) flow/settings.tcl
 
+# Floorplan check on faulty copies of the layout: a spare moved by one site,
+# a spare output on a live net and a spare input off its low net must fail
+.PHONY: check-floorplan-faults
+
+check-floorplan-faults: $(CHECK_DEF)
+	$(PYTHON) scripts/floorplan_faults.py --jobs $(CHECK_THREADS) --out $(CHECKS)/floorplan_faults $(CHECK_DEF) flow/settings.tcl
+
 # Continuous integration: model, cases, reset runs, the function checks of
 # sign-off, the flow as far as it reaches, the early sign-off, the floorplan
 # and routing rules, the own checks and the equivalence proof. Every step

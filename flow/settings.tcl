@@ -117,6 +117,8 @@ set spare_cluster {
 set spare_pitch_x 14.976
 set spare_pitch_y 13.77
 set spare_clock_keep_out 6.48
+set spare_reach 15.0
+set spare_area_max_pct 2.0
 
 # Placement
 set place_density 0.70

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import numpy
+
 ALLOWED_ORIENTS = {"N": "R0", "FN": "MY"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 EDGE_PORTS = [
@@ -20,6 +22,14 @@ REGISTER = re.compile(r"^(SDF|DFF)")
 STOPS = re.compile(r"^(ICG|TIE|TAPCELL|FILLER|fake)")
 BAND_EDGES = ["west", "east", "north", "south"]
 UTILISATION_TOLERANCE = 5.0
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+SPARE_SETTINGS = ["spare_cluster", "spare_pitch_x", "spare_pitch_y", "spare_clock_keep_out", "spare_reach", "spare_area_max_pct"]
+# Repair buffers a shift path with inverter pairs as well as buffers and
+# delay cells, so a chain may pass an even number of inverters.
+SCAN_BUFFERS = re.compile(r"^(BUF|HB|INV)")
+SCAN_IN_BUFFER = re.compile(r"^scan_in_buffer_\d+$")
+SCAN_OUT_BUFFER = re.compile(r"^scan_out_buffer_\d+$")
+TRACE_DEPTH = 64
 
 
 def read_settings(path):
@@ -34,9 +44,18 @@ def read_settings(path):
     if match:
         settings["port_band_ports"] = {edge: patterns.split() for edge, patterns in
                                        re.findall(r"(\w+)\s+\{([^}]*)\}", match.group(1))}
+    # The spare cluster is a list of kind and master pairs, usually over several lines
+    settings.pop("spare_cluster", None)
+    match = re.search(r"^set spare_cluster \{([^{}]*)\}", text, re.M)
+    if match:
+        words = match.group(1).split()
+        kinds = words[0::2]
+        if not words or len(words) % 2 or len(set(kinds)) != len(kinds):
+            raise SystemExit("check_floorplan: spare_cluster is not a list of distinct kinds with their masters")
+        settings["spare_cluster"] = list(zip(kinds, words[1::2]))
     for key in ["core_width", "core_height", "core_margin", "planned_utilisation",
                 "max_routing_layer", "pin_layers_horizontal", "pin_layers_vertical",
-                "port_band_ports", "port_band_overhang", "port_logic_levels"] + [f"port_band_{edge}" for edge in BAND_EDGES]:
+                "port_band_ports", "port_band_overhang", "port_logic_levels"] + [f"port_band_{edge}" for edge in BAND_EDGES] + SPARE_SETTINGS:
         if key not in settings:
             raise SystemExit(f"check_floorplan: settings lack {key}")
     if sorted(settings["port_band_ports"]) != sorted(BAND_EDGES):
@@ -47,24 +66,38 @@ def read_settings(path):
 def read_sizes(platform):
     sizes = {}
     directions = {}
+    uses = {}
+    classes = {}
+    sites = {}
     files = glob.glob(os.path.join(platform, "lef", "*.lef"))
     if not files:
         raise SystemExit(f"check_floorplan: no LEF files in {platform}/lef")
     for path in files:
         macro = None
         pin = None
+        site = None
         for line in open(path):
             words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
+            if len(words) == 2 and words[0] == "SITE":
+                site = words[1]
+            elif site and len(words) >= 4 and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+                site = None
+            elif len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
                 pin = None
+                site = None
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and not pin and len(words) >= 2 and words[0] == "CLASS":
+                classes[macro] = " ".join(word for word in words[1:] if word != ";")
             elif macro and len(words) >= 2 and words[0] == "PIN":
                 pin = words[1]
             elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
                 directions[(macro, pin)] = words[1]
-    return sizes, directions
+            elif macro and pin and len(words) >= 2 and words[0] == "USE":
+                uses[(macro, pin)] = words[1]
+    return sizes, directions, uses, classes, sites
 
 
 def section(text, name):
@@ -94,6 +127,7 @@ def read_def(path):
             "name": words[1].replace("\\", ""),
             "master": words[2],
             "placed": bool(place),
+            "status": place.group(1) if place else "",
             "x": int(place.group(2)) / scale if place else 0.0,
             "y": int(place.group(3)) / scale if place else 0.0,
             "orient": place.group(4) if place else "",
@@ -132,8 +166,17 @@ def read_def(path):
         nets[words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in
                                              re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
 
+    # Rows as origin, site, orientation, count and step, in database units
+    rows = []
+    for match in re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
+        name, site, x, y, orient, count_x, count_y, step_x, step_y = match.groups()
+        rows.append({"name": name, "site": site, "x": int(x), "y": int(y), "orient": orient,
+                     "count": (int(count_x), int(count_y)), "step": (int(step_x), int(step_y))})
+    if len(rows) != len(re.findall(r"^ROW ", text, re.M)):
+        raise SystemExit("check_floorplan: a ROW line of the DEF does not parse")
+
     wiring = set(re.findall(r"(?:NEW|ROUTED|FIXED|SHIELD)\s+(M\d+|Pad)\b", text))
-    return scale, die, components, pins, nets, wiring
+    return scale, die, components, pins, nets, wiring, rows
 
 
 def trace_port(port, output, nets, pin_nets, masters, directions, levels):
@@ -171,7 +214,7 @@ def instance_pins(inst, pin_nets):
 
 
 def check_bands(settings, scale, die, components, pins, nets, directions, faults):
-    """Port registers of every edge inside that edge's band."""
+    """Port registers of every edge inside that edge's band; returns the bands' boxes."""
     margin = float(settings["core_margin"])
     core = [round(value * scale) for value in (margin, margin, margin + float(settings["core_width"]),
                                                 margin + float(settings["core_height"]))]
@@ -190,6 +233,7 @@ def check_bands(settings, scale, die, components, pins, nets, directions, faults
                 pin_nets.setdefault(("inst", inst), []).append((pin, net))
 
     unstitched = []
+    bands = {}
     for edge in BAND_EDGES:
         patterns = settings["port_band_ports"][edge]
         ports = [pin for pin in pins if any(fnmatch.fnmatchcase(pin["name"], pattern) for pattern in patterns)]
@@ -208,6 +252,7 @@ def check_bands(settings, scale, die, components, pins, nets, directions, faults
                 "east": (core[2] - depth, low, core[2], high),
                 "north": (low, core[3] - depth, high, core[3]),
                 "south": (low, core[1], high, core[1] + depth)}[edge]
+        bands[edge] = band
 
         registers = {}
         chain_ends = 0
@@ -253,6 +298,372 @@ def check_bands(settings, scale, die, components, pins, nets, directions, faults
             faults.append(f"scan ports {' '.join(unstitched)} reach no register, but the other chains are stitched")
         else:
             print(f"check_floorplan: scan chains not stitched yet, so their {len(unstitched)} end registers are checked on a stitched layout")
+    return bands
+
+
+def drivers_of(net, nets, masters, directions):
+    return [(inst, pin) for inst, pin in nets.get(net, [])
+            if inst != "PIN" and directions.get((masters.get(inst), pin)) == "OUTPUT"]
+
+
+def signal_pins(master, direction, master_pins, directions, uses):
+    return [pin for pin in master_pins.get(master, [])
+            if directions.get((master, pin)) == direction and uses.get((master, pin), "SIGNAL") == "SIGNAL"]
+
+
+def trace_to_port(net, port, passes, context, memo):
+    """Inversions between a port and a net through the cells that `passes` matches, or the reason it fails."""
+    nets, pin_nets, masters, directions, master_pins, uses = context
+    path = []
+    inversions = 0
+    result = None
+    for _ in range(TRACE_DEPTH):
+        if net in memo:
+            result = memo[net]
+            break
+        path.append((net, inversions))
+        if ("PIN", port) in nets.get(net, []):
+            result = (0, None)
+            break
+        drivers = drivers_of(net, nets, masters, directions)
+        if len(drivers) != 1:
+            result = (None, f"net {net} has {len(drivers)} drivers")
+            break
+        inst = drivers[0][0]
+        master = masters[inst]
+        inputs = signal_pins(master, "INPUT", master_pins, directions, uses)
+        if not passes.match(master) or len(inputs) != 1:
+            result = (None, f"net {net} is driven by {inst} ({master})")
+            break
+        if master.startswith("INV"):
+            inversions += 1
+        net = pin_nets.get((inst, inputs[0]))
+        if net is None:
+            result = (None, f"input {inputs[0]} of {inst} is open")
+            break
+    if result is None:
+        result = (None, f"no port {port} within {TRACE_DEPTH} cells")
+    # Remember every net on the way with its own count of inversions to the port
+    if result[0] is not None:
+        result = (result[0] + inversions, None)
+    for seen, count in path:
+        memo[seen] = (result[0] - count, None) if result[0] is not None else result
+    return result
+
+
+def chain_source(flop, context):
+    """Reason a spare flop's SI is not driven by a chain through buffers, or None."""
+    nets, pin_nets, masters, directions, master_pins, uses = context
+    net = pin_nets.get((flop, "SI"))
+    inversions = 0
+    for _ in range(TRACE_DEPTH):
+        if net is None:
+            return "SI is open"
+        drivers = drivers_of(net, nets, masters, directions)
+        if len(drivers) != 1:
+            return f"SI net {net} has {len(drivers)} drivers"
+        inst, pin = drivers[0]
+        master = masters[inst]
+        if inst == flop:
+            return "SI is driven by its own QN"
+        if SCAN_IN_BUFFER.match(inst) or (master.startswith("SDFH") and pin == "QN"):
+            return f"SI is driven by {inst} {pin} through {inversions} inverters" if inversions % 2 else None
+        inputs = signal_pins(master, "INPUT", master_pins, directions, uses)
+        if not SCAN_BUFFERS.match(master) or len(inputs) != 1:
+            return f"SI net {net} is driven by {inst} {pin} ({master})"
+        inversions += master.startswith("INV")
+        net = pin_nets.get((inst, inputs[0]))
+    return f"SI reaches no chain within {TRACE_DEPTH} cells"
+
+
+def chain_sink(flop, context):
+    """Reason a spare flop's QN is not read by exactly one chain successor, or None."""
+    nets, pin_nets, masters, directions, master_pins, uses = context
+    net = pin_nets.get((flop, "QN"))
+    if net is None:
+        return "QN is open"
+    successors = []
+    frontier = [(net, 0)]
+    for _ in range(TRACE_DEPTH):
+        following = []
+        for net, inversions in frontier:
+            for inst, pin in nets[net]:
+                if inst == "PIN":
+                    return f"QN reaches port {pin} without a scan output buffer"
+                master = masters.get(inst)
+                if master is None:
+                    return f"QN net {net} names {inst}, which is no component"
+                if directions.get((master, pin)) != "INPUT":
+                    continue
+                if inst == flop:
+                    return "QN reaches its own SI"
+                if SCAN_OUT_BUFFER.match(inst) or (master.startswith("SDFH") and pin == "SI"):
+                    if inversions % 2:
+                        return f"QN reaches {inst} {pin} through {inversions} inverters"
+                    successors.append(inst)
+                    continue
+                outputs = signal_pins(master, "OUTPUT", master_pins, directions, uses)
+                if not SCAN_BUFFERS.match(master) or len(outputs) != 1:
+                    return f"QN reaches {inst} {pin} ({master}), which is not in a chain"
+                if (inst, outputs[0]) in pin_nets:
+                    following.append((pin_nets[(inst, outputs[0])], inversions + master.startswith("INV")))
+        frontier = following
+        if not frontier:
+            break
+    if len(successors) != 1:
+        return f"QN reaches {len(successors)} chain successors, not one"
+    return None
+
+
+def check_spares(settings, scale, components, pins, nets, rows, library, bands, faults):
+    """Spare clusters: kinds and masters, places, tied inputs, flops, reach and area."""
+    sizes, directions, uses, classes, sites = library
+    cluster = settings["spare_cluster"]
+    order = [kind for kind, _ in cluster]
+    wanted = dict(cluster)
+    for kind, master in cluster:
+        if master not in sizes:
+            faults.append(f"spare_cluster: no LEF macro {master} for {kind}")
+    ties = [kind for kind, master in cluster if master.startswith("TIELO")]
+    flops = [kind for kind, master in cluster if master.startswith("SDFH")]
+    if len(ties) != 1:
+        faults.append(f"spare_cluster holds {len(ties)} tie-low cells, not one")
+        return
+    tie = ties[0]
+    masters = {component["name"]: component["master"] for component in components}
+    master_pins = {}
+    for master, pin in directions:
+        master_pins.setdefault(master, []).append(pin)
+
+    # Spares by kind and cluster
+    clusters = {}
+    for component in components:
+        if not component["name"].startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(component["name"])
+        if not match or match.group(3) not in wanted:
+            faults.append(f"{component['name']}: spare of no kind in spare_cluster")
+            continue
+        clusters.setdefault((int(match.group(1)), int(match.group(2))), {})[match.group(3)] = component
+    counts = {kind: sum(kind in cells for cells in clusters.values()) for kind in order}
+    print(f"check_floorplan: spares: {len(clusters)} clusters, {sum(counts.values())} cells: "
+          + ", ".join(f"{counts[kind]} {kind}" for kind in order))
+    if not clusters:
+        faults.append("no spare cells in the layout")
+        return
+
+    # Grid over the core, centred
+    core = [round(value * scale) for value in (float(settings["core_margin"]), float(settings["core_margin"]),
+                                                float(settings["core_margin"]) + float(settings["core_width"]),
+                                                float(settings["core_margin"]) + float(settings["core_height"]))]
+    pitch_x = round(float(settings["spare_pitch_x"]) * scale)
+    pitch_y = round(float(settings["spare_pitch_y"]) * scale)
+    columns = (core[2] - core[0]) // pitch_x
+    grid_rows = (core[3] - core[1]) // pitch_y
+    offset_x = core[0] + ((core[2] - core[0]) - (columns - 1) * pitch_x) // 2
+    offset_y = core[1] + ((core[3] - core[1]) - (grid_rows - 1) * pitch_y) // 2
+    print(f"check_floorplan: spare grid {columns} x {grid_rows} points at {pitch_x / scale:.3f} x {pitch_y / scale:.3f} um: "
+          f"{len(clusters)} clusters, {columns * grid_rows - len(clusters)} points without one")
+
+    # Port bands and clock keep-out
+    keep_outs = []
+    for edge in BAND_EDGES:
+        if edge in bands:
+            keep_outs.append((f"{edge} band", bands[edge]))
+        else:
+            faults.append(f"spares: no {edge} band to keep the clusters out of")
+    clock = next((pin for pin in pins if pin["name"] == "clk"), None)
+    if clock is None or clock["centre"] is None:
+        faults.append("spares: no placed clk pin for the clock keep-out")
+    else:
+        half = round(float(settings["spare_clock_keep_out"]) * scale)
+        x, y = clock["centre"]
+        keep_outs.append(("clock keep-out", (x - half, y - half, x + half, y + half)))
+    rows_at = {}
+    for row in rows:
+        rows_at.setdefault(row["y"], []).append(row)
+
+    # Place of every cluster
+    centres = []
+    worst = [0, 0]
+    for (column, row), cells in sorted(clusters.items()):
+        name = f"spare_{column}_{row}"
+        missing = [kind for kind in order if kind not in cells]
+        if missing:
+            faults.append(f"{name}: cluster lacks {' '.join(missing)}")
+        for kind, cell in cells.items():
+            if cell["master"] != wanted[kind]:
+                faults.append(f"{cell['name']}: master {cell['master']}, not {wanted[kind]}")
+            if cell["status"] != "FIXED":
+                faults.append(f"{cell['name']}: {cell['status'] or 'not placed'}, not FIXED")
+        placed = [cells[kind] for kind in order if kind in cells and cells[kind]["placed"] and cells[kind]["master"] in sizes]
+        if not placed:
+            continue
+        boxes = [(round(cell["x"] * scale), round(cell["y"] * scale),
+                  round((cell["x"] + sizes[cell["master"]][0]) * scale), round((cell["y"] + sizes[cell["master"]][1]) * scale))
+                 for cell in placed]
+        if len({box[1] for box in boxes}) > 1 or len({cell["orient"] for cell in placed}) > 1:
+            faults.append(f"{name}: cells in {len({box[1] for box in boxes})} rows with {len({cell['orient'] for cell in placed})} orientations")
+        for index in range(1, len(placed)):
+            if boxes[index][0] != boxes[index - 1][2] or boxes[index][1] != boxes[index - 1][1]:
+                faults.append(f"{placed[index]['name']}: at ({placed[index]['x']:.3f}, {placed[index]['y']:.3f}), "
+                              f"not abutting {placed[index - 1]['name']} at ({boxes[index - 1][2] / scale:.3f}, {boxes[index - 1][1] / scale:.3f})")
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        centres.append((name, centre))
+        if column >= columns or row >= grid_rows:
+            faults.append(f"{name}: no such point on the {columns} x {grid_rows} grid")
+            continue
+        point = (offset_x + column * pitch_x, offset_y + row * pitch_y)
+        offset = (centre[0] - point[0], centre[1] - point[1])
+        worst = [max(worst[0], abs(offset[0])), max(worst[1], abs(offset[1]))]
+        if abs(offset[0]) > pitch_x / 2 or abs(offset[1]) > pitch_y / 2:
+            faults.append(f"{name}: centre ({centre[0] / scale:.3f}, {centre[1] / scale:.3f}) lies {offset[0] / scale:+.3f}, "
+                          f"{offset[1] / scale:+.3f} um from its grid point ({point[0] / scale:.3f}, {point[1] / scale:.3f}), "
+                          f"beyond half a pitch")
+        home = [piece for piece in rows_at.get(box[1], [])
+                if piece["x"] <= box[0] and box[2] <= piece["x"] + piece["count"][0] * piece["step"][0]]
+        if not home:
+            faults.append(f"{name}: not within one row piece at y {box[1] / scale:.3f}")
+        elif placed[0]["orient"] != home[0]["orient"] or (box[0] - home[0]["x"]) % home[0]["step"][0]:
+            faults.append(f"{name}: at x {box[0] / scale:.3f} {placed[0]['orient']}, off the sites of {home[0]['name']} "
+                          f"({home[0]['orient']})")
+        for what, area in keep_outs:
+            if box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]:
+                faults.append(f"{name}: overlaps the {what} x {area[0] / scale:.2f} to {area[2] / scale:.2f}, "
+                              f"y {area[1] / scale:.2f} to {area[3] / scale:.2f}")
+    print(f"check_floorplan: spare clusters within {worst[0] / scale:.3f} um in x and {worst[1] / scale:.3f} um in y "
+          f"of their grid points, half a pitch {pitch_x / 2 / scale:.3f} and {pitch_y / 2 / scale:.3f} um")
+
+    # Gate inputs on the cluster's low net, gate outputs open
+    pin_nets = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_nets[(inst, pin)] = net
+    tied = 0
+    open_outputs = 0
+    for (column, row), cells in sorted(clusters.items()):
+        low = f"spare_{column}_{row}_low"
+        expected = set()
+        for kind, cell in cells.items():
+            master = cell["master"]
+            if kind == tie:
+                expected.add((cell["name"], "L"))
+                if pin_nets.get((cell["name"], "L")) != low:
+                    faults.append(f"{cell['name']}: output L on {pin_nets.get((cell['name'], 'L'), 'no net')}, not {low}")
+                continue
+            inputs = ["D"] if kind in flops else signal_pins(master, "INPUT", master_pins, directions, uses)
+            for pin in inputs:
+                expected.add((cell["name"], pin))
+                if pin_nets.get((cell["name"], pin)) != low:
+                    faults.append(f"{cell['name']}: input {pin} on {pin_nets.get((cell['name'], pin), 'no net')}, not {low}")
+                else:
+                    tied += 1
+            if kind in flops:
+                continue
+            for pin in signal_pins(master, "OUTPUT", master_pins, directions, uses):
+                net = pin_nets.get((cell["name"], pin))
+                if net is not None and len(nets[net]) > 1:
+                    faults.append(f"{cell['name']}: output {pin} on net {net} with {len(nets[net]) - 1} other pins, not open")
+                else:
+                    open_outputs += 1
+        if low not in nets:
+            faults.append(f"{low}: no such net")
+            continue
+        for inst, pin in nets[low]:
+            if (inst, pin) not in expected:
+                faults.append(f"{low}: holds {'port' if inst == 'PIN' else inst} {pin}, outside its cluster's inputs")
+    print(f"check_floorplan: spare inputs: {tied} on their clusters' low nets; spare gate outputs: {open_outputs} open")
+
+    # Flops: scan enable, clock, chain
+    context = (nets, pin_nets, masters, directions, master_pins, uses)
+    spare_flops = [cells[kind]["name"] for cells in clusters.values() for kind in flops if kind in cells]
+    stitched = any(pin == "SI" and masters.get(inst, "").startswith("SDFH") and not inst.startswith("spare_")
+                   for inst, pin in pin_nets)
+    enable_memo = {}
+    clock_memo = {}
+    good = {"SE": 0, "CLK": 0, "chain": 0}
+    for flop in sorted(spare_flops):
+        for pin, port, passes in (("SE", "scan_en", re.compile(r"^(BUF|HB|INV)")), ("CLK", "clk", re.compile(r"^(BUF|INV)"))):
+            net = pin_nets.get((flop, pin))
+            if net is None:
+                faults.append(f"{flop}: {pin} is open")
+                continue
+            inversions, reason = trace_to_port(net, port, passes, context, enable_memo if pin == "SE" else clock_memo)
+            if reason:
+                faults.append(f"{flop}: {pin} on {net} does not come from {port} through buffers, {reason}")
+            elif inversions % 2:
+                faults.append(f"{flop}: {pin} on {net} is {port} inverted")
+            else:
+                good[pin] += 1
+        if stitched:
+            reason = chain_source(flop, context) or chain_sink(flop, context)
+            if reason:
+                faults.append(f"{flop}: not in a chain, {reason}")
+            else:
+                good["chain"] += 1
+        else:
+            connected = [(pin, pin_nets[(flop, pin)]) for pin in ("SI", "QN")
+                         if (flop, pin) in pin_nets and len(nets[pin_nets[(flop, pin)]]) > 1]
+            for pin, net in connected:
+                faults.append(f"{flop}: {pin} on net {net} before the chains are stitched")
+            if not connected:
+                good["chain"] += 1
+    if stitched:
+        chained = f"{good['chain']} in chains"
+    else:
+        print("check_floorplan: spare flops not yet in chains: the chains are stitched after placement and checked on the routed layout")
+        chained = f"{good['chain']} with SI and QN open"
+    print(f"check_floorplan: spare flops: {len(spare_flops)}, {good['SE']} with SE on the scan_en tree, "
+          f"{good['CLK']} with CLK on the ungated clock, {chained}")
+
+    # Reach: every site's centre to the nearest cluster's centre
+    if not centres:
+        faults.append("spares: no placed cluster to measure the reach from")
+        return
+    centre_x = numpy.array([centre[0] for _, centre in centres])
+    centre_y = numpy.array([centre[1] for _, centre in centres])
+    farthest = (-1.0, None, None, None)
+    count = 0
+    for row in rows:
+        if row["site"] not in sites:
+            faults.append(f"{row['name']}: no LEF size for site {row['site']}")
+            continue
+        site_width, site_height = (round(value * scale) for value in sites[row["site"]])
+        xs = row["x"] + row["step"][0] * numpy.arange(row["count"][0]) + site_width / 2
+        for step in range(row["count"][1]):
+            y = row["y"] + step * row["step"][1] + site_height / 2
+            distance = numpy.abs(xs[:, None] - centre_x[None, :]) + numpy.abs(y - centre_y)[None, :]
+            nearest = distance.min(axis=1)
+            index = int(nearest.argmax())
+            count += len(xs)
+            if nearest[index] > farthest[0]:
+                farthest = (nearest[index], (xs[index], y), row["name"], centres[int(distance[index].argmin())][0])
+    if farthest[1] is None:
+        faults.append("spares: the DEF has no rows to measure the reach over")
+        return
+    limit = float(settings["spare_reach"])
+    reach, (x, y), row_name, nearest = farthest
+    print(f"check_floorplan: spare reach {reach / scale:.2f} um at most over {count} sites, from the site centred at "
+          f"({x / scale:.3f}, {y / scale:.3f}) in {row_name} to {nearest}, limit {limit:.2f} um")
+    if reach / scale > limit:
+        faults.append(f"spare reach {reach / scale:.2f} um from ({x / scale:.3f}, {y / scale:.3f}) to {nearest} is above {limit:.2f} um")
+
+    # Spare share of the standard cells
+    spare_area = sum(sizes[cell["master"]][0] * sizes[cell["master"]][1]
+                     for cells in clusters.values() for cell in cells.values() if cell["master"] in sizes)
+    cell_area = 0.0
+    for component in components:
+        kind = classes.get(component["master"])
+        if component["master"] in sizes and kind is None:
+            faults.append(f"{component['name']}: no LEF class for {component['master']}")
+        elif kind and kind.split()[0] == "CORE" and kind not in ("CORE SPACER", "CORE WELLTAP"):
+            cell_area += sizes[component["master"]][0] * sizes[component["master"]][1]
+    share = 100.0 * spare_area / cell_area if cell_area else 100.0
+    limit = float(settings["spare_area_max_pct"])
+    print(f"check_floorplan: spare area {spare_area:.1f} um2, {share:.2f}% of {cell_area:.1f} um2 of standard cells, limit {limit:.1f}%")
+    if share > limit:
+        faults.append(f"spare area {spare_area:.1f} um2 is {share:.2f}% of the standard cells, above {limit:.1f}%")
 
 
 def overlaps(a, b):
@@ -267,8 +678,9 @@ def main():
     def_path, settings_path = sys.argv[1:]
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     settings = read_settings(settings_path)
-    sizes, directions = read_sizes(platform)
-    scale, die, components, pins, nets, wiring = read_def(def_path)
+    library = read_sizes(platform)
+    sizes, directions = library[:2]
+    scale, die, components, pins, nets, wiring, rows = read_def(def_path)
     faults = []
 
     # Core from the settings
@@ -369,7 +781,10 @@ def main():
             faults.append(f"north_{bus} at x {x:.3f} and south_{bus} at x {offsets[('south', bus)]:.3f}")
 
     # Port registers in the bands of their edges
-    check_bands(settings, scale, die, components, pins, nets, directions, faults)
+    bands = check_bands(settings, scale, die, components, pins, nets, directions, faults)
+
+    # Spare array: kinds, places, ties, flops, reach and area
+    check_spares(settings, scale, components, pins, nets, rows, library, bands, faults)
 
     # Layers: none above M7, in the settings or the wiring
     top = LAYER_ORDER.index("M7")
