@@ -219,7 +219,10 @@ for {set round 0} {$round < 5} {incr round} {
     }
 }
 puts "recover: $electrical_back changes taken back for slew and load"
-repair_design
+
+# Buffer the nets within the margin of a slew limit, since the final wires'
+# extraction reads a little more than the routed layout's (run 27)
+repair_design -slew_margin $recover_slew_margin
 repair_timing -setup -setup_margin $recover_setup_margin -skip_pin_swap
 
 # Free the port cells for the hold step, because no delay cell can go in

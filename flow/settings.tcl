@@ -156,6 +156,9 @@ set delay_setup_margin 5
 # the last fixes keep, on the router's extraction
 set recover_setup_margin 8
 
+# Share of each slew limit in percent that the recovery stage keeps in hand
+set recover_slew_margin 10
+
 # Output slack at SS from which an SLVT cell is tried in LVT, and from which
 # a cell is tried one size down
 set vt_swap_slack 30
