@@ -240,6 +240,21 @@ check-clock: $(CHECK_DB) $(LAYOUT_SPEF)
 	    grep -E "^(read_layout|clock_tree):|Error" $(CHECKS)/clock/$$corner.log; \
 	done; exit $$status
 
+# Setup headroom at SS by unit, at each grade's period
+
+.PHONY: headroom
+
+headroom: $(CHECK_DB) $(LAYOUT_SPEF)
+	@mkdir -p $(CHECKS)/headroom
+	@for period in $(GRADE_PERIODS); do \
+	    report=$(CHECKS)/headroom/headroom_$$period.txt; log=$(CHECKS)/headroom/headroom_$$period.log; rm -f $$report; \
+	    CLOCK_PERIOD_PS=$$period CHECK_CORNER=ss CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_REPORT=$$report \
+	        $(call layout_check,scripts/headroom.tcl) > $$log 2>&1; status=$$?; \
+	    grep -E "^(read_layout|headroom):|Error" $$log; \
+	    test $$status -eq 0 -a -s $$report || { echo "headroom: FAIL at $$period ps, see $$log"; exit 1; }; \
+	    cat $$report; \
+	done
+
 # SLVT share of the final layout
 check-vt: $(CHECK_DEF)
 	$(PYTHON) scripts/check_vt.py $(CHECK_DEF)
@@ -488,24 +503,43 @@ handoff: $(CHECK_GDS) views $(LAYOUT_SPEF)
 	$(PYTHON) scripts/pin_order.py $(CHECK_DEF) $(HANDOFF)/$(TOP).pins.csv --check doc/pin_order.csv
 	@ls -l $(HANDOFF)
 
-# Hand-off compared with release 1.2's, built once at its commit: the
+# Hand-off compared with release 1.3's, built once at its commit: the
 # abstract and pin order must be equal, and the Liberty differences are
 # listed
 RELEASE_1_2 = d1823a9
-HANDOFF_REFERENCE = build/handoff-1.2
+RELEASE_1_3 = fc29239
+HANDOFF_REFERENCE = build/handoff-1.3
 
 .PHONY: handoff-compare
 
-# Build release 1.2's hand-off from its own sources, in a folder of its own
+# Build release 1.3's hand-off from its own sources, in a folder of its own
 $(HANDOFF_REFERENCE)/$(TOP).lef:
-	rm -rf build/release-1.2 $(HANDOFF_REFERENCE)
-	mkdir -p build/release-1.2
-	git archive $(RELEASE_1_2) | tar -x -C build/release-1.2
-	$(MAKE) -C build/release-1.2 handoff > build/release-1.2.log 2>&1 || { tail -20 build/release-1.2.log; exit 1; }
-	cp -r build/release-1.2/build/handoff $(HANDOFF_REFERENCE)
+	rm -rf build/release-1.3 $(HANDOFF_REFERENCE)
+	mkdir -p build/release-1.3
+	git archive $(RELEASE_1_3) | tar -x -C build/release-1.3
+	$(MAKE) -C build/release-1.3 handoff > build/release-1.3.log 2>&1 || { tail -20 build/release-1.3.log; exit 1; }
+	cp -r build/release-1.3/build/handoff $(HANDOFF_REFERENCE)
 	sha256sum $(HANDOFF_REFERENCE)/*
 
 # Size each table's change at the constraints' output load of 10 fF and a
 # 20 ps input transition, besides its largest change over the table
 handoff-compare: $(HANDOFF_REFERENCE)/$(TOP).lef
 	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF) --work $(CHECKS)/handoff_compare --at 20 10
+
+# Placement of every component, fill and taps included, against the digest
+# committed with the release, from which a later metal change starts
+PLACEMENT_DIGEST = runs/$(TOP).placement.digest
+
+.PHONY: digest digest-update
+
+digest: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)/digest
+	@if [ -f $(PLACEMENT_DIGEST) ]; then \
+	    $(PYTHON) scripts/placement_digest.py $(CHECK_DEF) --out $(CHECKS)/digest/$(TOP).digest --check $(PLACEMENT_DIGEST); \
+	else \
+	    $(PYTHON) scripts/placement_digest.py $(CHECK_DEF) --out $(CHECKS)/digest/$(TOP).digest || exit $$?; \
+	    echo "digest: FAIL, no committed $(PLACEMENT_DIGEST) to compare with (make digest-update writes it)"; exit 1; \
+	fi
+
+digest-update: $(BUILD)/final.def
+	$(PYTHON) scripts/placement_digest.py $(BUILD)/final.def --out $(PLACEMENT_DIGEST)

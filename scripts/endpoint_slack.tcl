@@ -1,17 +1,9 @@
 # Setup slack by unit and register group
 
 source scripts/read_layout.tcl
+source scripts/endpoint_groups.tcl
 
 set report [open $::env(CHECK_REPORT) w]
-
-# Name a unit and a register group after the endpoint's instance, without
-# lane numbers, bit indices and the synthesis suffix
-proc group_of {name} {
-    regsub {\$_.*$} $name {} name
-    regsub -all {\[[0-9]+\]} $name {} name
-    regsub -all {\.g_[a-z_]+\.} $name {.} name
-    return $name
-}
 
 # Collect the worst setup slack of every register and macro data pin and of
 # every output port
