@@ -63,6 +63,53 @@ strip_netlist() {
     grep -qE '^ *wire +\[7:0\] +scan_out;' "$2" || { echo "equiv: FAIL, no scan_out port in $1"; exit 1; }
 }
 
+# Take the free spare cells out of a routed copy, and hold each free spare
+# flop's QN net at 1, the value that its tied D gives it. They are not in
+# the netlist of synthesis, and with scan_en at 0 a spare flop reaches only
+# the next flop's scan input, which eqcheck would still count as resting on
+# a register without a partner. A spare gate with its output on a net, or a
+# spare flop with D off its tie net, is in use and stays.
+strip_spares() {
+    python3 - "$1" <<'EOF_PY' || { echo "equiv: FAIL, spare cells of $1 not taken out"; exit 1; }
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+cell = re.compile(r"^ *[A-Za-z0-9_]+ (spare_(\d+)_(\d+)_([a-z0-9]+)) \((.*?)\);\n", re.M | re.S)
+pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+spares = {}
+for match in cell.finditer(text):
+    pins = {name: net.strip() for name, net in pin.findall(match.group(5)) if net.strip()}
+    spares[match.group(1)] = (match.group(4), f"spare_{match.group(2)}_{match.group(3)}_low", pins)
+
+# Find the free ones, then the tie cells that no kept cell reads
+free = set()
+for name, (kind, low, pins) in spares.items():
+    if kind == "flop" and pins.get("D") == low:
+        free.add(name)
+    elif kind not in ("flop", "tie") and "Y" not in pins:
+        free.add(name)
+kept_reads = set()
+for name, (kind, low, pins) in spares.items():
+    if name not in free and kind != "tie":
+        kept_reads.update(net for net in pins.values() if net == low)
+for match in re.finditer(r"^ *[A-Za-z0-9_]+ ((?!spare_)\S+) \((.*?)\);\n", text, re.M | re.S):
+    kept_reads.update(net for _, net in pin.findall(match.group(2)) if re.fullmatch(r"spare_\d+_\d+_low", net.strip()))
+for name, (kind, low, pins) in spares.items():
+    if kind == "tie" and low not in kept_reads:
+        free.add(name)
+
+held = [spares[name][2]["QN"] for name in sorted(free) if spares[name][0] == "flop" and "QN" in spares[name][2]]
+text = cell.sub(lambda match: "" if match.group(1) in free else match.group(0), text)
+end = text.rindex("endmodule")
+text = text[:end] + "".join(f" assign {net} = 1'b1;\n" for net in held) + text[end:]
+open(path, "w").write(text)
+print(f"equiv: {len(free)} free spare cells of {len(spares)} taken out of the routed copy, "
+      f"{len(held)} spare flop outputs held at 1")
+EOF_PY
+}
+
 # List every compare point of a failed paired job in FOLDER/points.txt, by
 # one sweep of the same job. The failed proof names only the points that its
 # witnesses reached.
@@ -120,6 +167,7 @@ echo "equiv: routed netlist $netlist against $flow_netlist"
 layout=$work/layout
 strip_netlist "$flow_netlist" "$layout/in/synth.v"
 strip_netlist "$netlist" "$layout/in/routed.v"
+strip_spares "$layout/in/routed.v"
 echo "equiv: $(grep -cE '^ *([A-Za-z0-9]+_ASAP7_75t_[A-Z]+|fake[a-z0-9_]+) ' "$layout/in/routed.v") cells in the routed copy"
 {
     echo "input_paths: ['in/synth.v', 'in/routed.v']"
