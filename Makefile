@@ -452,7 +452,7 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
     $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-INPUTS_gds = $(BUILD)/final.def scripts/stream_gds.py flow/image.tcl
+INPUTS_gds = $(BUILD)/final.def scripts/stream_gds.py scripts/draw_layout.py flow/image.tcl
 
 gds: $(BUILD)/final.gds
 
@@ -464,7 +464,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	    --allow-empty 'fake*' --top $(TOP) $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@grep -E "^stream_gds:" $(BUILD)/gds.log
 	$(KLAYOUT_PYTHON) scripts/draw_layout.py --def $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef --width 640 \
-	    --out doc/images/layout.png > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }
+	    --spares '^(spare_[0-9]+_[0-9]+)_' --out doc/images/layout.png > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }
 
 # Pass-through of a simulated pair while the lower copy is in reset
 .PHONY: pair-reset

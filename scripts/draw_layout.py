@@ -421,6 +421,8 @@ def main():
     parser.add_argument("--lef", nargs="+", action="extend", default=[], help="LEF files with the sizes")
     parser.add_argument("--highlight", action="append", default=[],
                         help="instance name pattern to mark (may repeat)")
+    parser.add_argument("--spares", default=None,
+                        help="regular expression whose first group names a spare cluster, such as '^(spare_\\d+_\\d+)_'")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--out", required=True, help="PNG file to write")
     parser.add_argument("--grid-layer", default="M7", help="layer of the core's power straps")
@@ -472,6 +474,20 @@ def main():
         sizes_text = " ".join(str(group[4]) for group in sorted(groups, key=lambda group: -group[4]))
         step(f"{len(marked)} cells match {' '.join(args.highlight)}, in {len(groups)} groups of {sizes_text}")
 
+    # Gather the spare cells into their clusters
+    clusters = {}
+    if args.spares:
+        pattern = re.compile(args.spares)
+        for name, _, box in cells:
+            match = pattern.match(name)
+            if match:
+                clusters.setdefault(match.group(1), []).append(box)
+        if not clusters:
+            raise DrawError(f"no cell matches {args.spares}")
+        spare_cells = sum(len(boxes) for boxes in clusters.values())
+        step(f"{spare_cells} spare cells in {len(clusters)} clusters")
+        spare_label = f"spare clusters ({len(clusters)}, {spare_cells} cells)"
+
     # Pick the members of the regions' groups
     members = {member for _, names in region_groups.values() for member in names}
     banded = [box for name, _, box in cells if name in members]
@@ -490,6 +506,8 @@ def main():
         labels.append("placement blockages")
     if regions:
         labels.append(f"port bands ({banded_registers} registers, {len(banded) - banded_registers} other cells)")
+    if clusters:
+        labels.append(spare_label)
     if args.highlight:
         labels.append(f"{' '.join(args.highlight)} ({len(marked)} cells)")
     legend_rows = 1
@@ -516,6 +534,7 @@ def main():
     blockage_layer = picture.layer(0xb8c4d0, dither=5)
     region_layer = picture.layer(0xe08000)
     banded_layer = picture.layer(0xe08000, frame=0x603000)
+    spare_layer = picture.layer(0x8a2be2, frame=0x2a0050)
     ring_layer = picture.layer(0xff00c0, frame=0x000000)
     marked_layer = picture.layer(0xff00c0, frame=0x000000)
     die_layer = picture.layer(0x404040, dither=1)
@@ -577,6 +596,16 @@ def main():
         half = max(1.0 * pixel, (box[2] - box[0]) / 2, (box[3] - box[1]) / 2)
         picture.box(banded_layer, (centre_x - half, centre_y - half, centre_x + half, centre_y + half))
 
+    # Draw each spare cluster as a bar of at least 3 pixels' height
+    for boxes in clusters.values():
+        left = min(box[0] for box in boxes)
+        bottom = min(box[1] for box in boxes)
+        right = max(box[2] for box in boxes)
+        top = max(box[3] for box in boxes)
+        middle = (bottom + top) / 2
+        half = max(1.5 * pixel, (top - bottom) / 2)
+        picture.box(spare_layer, (left, middle - half, right, middle + half))
+
     # Mark every cell with a dot of at least 5 pixels and ring every group
     for box in marked:
         centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
@@ -593,6 +622,8 @@ def main():
         entries.append((blockage_layer, "placement blockages"))
     if regions:
         entries.append((banded_layer, f"port bands ({banded_registers} registers, {len(banded) - banded_registers} other cells)"))
+    if clusters:
+        entries.append((spare_layer, spare_label))
     if args.highlight:
         entries.append((marked_layer, f"{' '.join(args.highlight)} ({len(marked)} cells)"))
     bar = 20.0
