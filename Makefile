@@ -91,7 +91,8 @@ check-floorplan-faults: $(CHECK_DEF)
 
 # Continuous integration: model, cases, reset runs, the function checks of
 # sign-off, the flow as far as it reaches, the early sign-off, the floorplan
-# and routing rules, the own checks and the equivalence proof. Every step
+# and routing rules with the spare array's faults, the placement against the
+# committed digest, the own checks and the equivalence proof. Every step
 # runs even after a failure, so the log shows each result.
 # Both grades sign off the one layout: the 1.6 GHz grade at 625 ps and the
 # 1.47 GHz grade at 680 ps. The flow builds for 625 ps.
@@ -101,7 +102,7 @@ GRADE_PERIODS = 625 680
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_CHECKS_FAST = lock,design,bench
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
-    gds feeds check-route check-vt hold-cells fourstate scan-shift ci-equiv
+    gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift ci-equiv
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 
@@ -122,8 +123,8 @@ ci:
 
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
-SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-clock check-vt hold-cells \
-    fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv
+SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-floorplan-faults digest \
+    check-clock headroom check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv
 
 signoff:
 	@status=0; passed=""; failed=""; \
