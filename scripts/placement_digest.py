@@ -6,7 +6,7 @@ import hashlib
 import re
 import sys
 
-TITLE = "Placement digest (SHA-256 of sorted component lines: name master status x y orient)"
+TITLE = "Placement digest, written by scripts/placement_digest.py (SHA-256 of sorted component lines: name master status x y orient)"
 
 # Kinds in the order of their rules. A component takes the first kind whose
 # rule it meets, so a spare flop counts as a spare and not as a register.
