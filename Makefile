@@ -544,3 +544,6 @@ digest: $(CHECK_DEF)
 
 digest-update: $(BUILD)/final.def
 	$(PYTHON) scripts/placement_digest.py $(BUILD)/final.def --out $(PLACEMENT_DIGEST)
+
+# Metal-only change on the spare cells, and its rehearsal on this layout
+include eco/rules.mk
