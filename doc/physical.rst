@@ -260,6 +260,66 @@ The band holds the depth only. Along the edge a register can still lie away from
 
 ``make check-floorplan`` traces each port of the DEF itself, through the same four levels of logic, and fails on any register outside the band of its edge. On a stitched layout it also checks that each ``scan_in`` reaches exactly one SI pin through its buffer and that each ``scan_out`` is driven from exactly one flop. On the placed layout, before stitching, it states that the chain ends are checked later. ``make check-route`` runs the same check on the routed layout.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries an array of spare cells, so that a later fix to a taped-out copy can be made in the metal and via layers alone. The spares serve no present function and were not added for size or timing. A metal-only change keeps every cell in its place with its master, fill included, and can't size a cell or swap its threshold, so every spare is LVT at drive 1, the buffer at drive 2. A cluster holds twelve cells side by side in one row, 5.13 x 0.27 um (1.385 um2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Kind
+     - Cell
+     - Connection
+   * - ``tie``
+     - TIELOx1
+     - drives the cluster's net ``spare_<column>_<row>_low``
+   * - ``inv0``, ``inv1``
+     - INVx1
+     - inputs on the low net, output open
+   * - ``nand0``, ``nand1``
+     - NAND2x1
+     - inputs on the low net, output open
+   * - ``nor0``, ``nor1``
+     - NOR2x1
+     - inputs on the low net, output open
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - inputs on the low net, output open
+   * - ``xor``
+     - XOR2x1
+     - inputs on the low net, output open
+   * - ``buf``
+     - BUFx2
+     - input on the low net, output open
+   * - ``flop``
+     - SDFHx1
+     - D on the low net, SE on ``scan_en``, CLK on ``clk``, in a scan chain
+
+Each cell is named ``spare_<column>_<row>_<kind>`` after its grid point, so that a change finds the nearest free cell of a kind by query of the names and connections. A gate is free while its output is in no net. The spare flop is stitched into the chain nearest it and hangs on an ungated leaf of the tree, so a later use rewires only D and QN, and the register stays in a chain and on the free-running clock. A flop with its clock tied would need a tree edit, and would leave full scan once used.
+
+The spare stage runs after the power grid and before global placement, so that the placer works around the clusters. It lays a grid over the core and places each cluster at the free spot nearest its grid point within half a pitch in x and y, by query of the rows (which the taps and the SRAM halos and blockages have already cut), the tap cells, the four port bands and a square of 6.48 um round the ``clk`` pin, where the tree's root buffer stands. A grid point with no free site within half a pitch is dropped. Every spare is fixed. The gates and tie cells are dont_touch, so that repair, recovery and hold steps leave them. The flops are not, because the tree builder stops on a dont_touch sink, and the recovery stage holds them by name as it holds the port cells.
+
+A spare gate 15 um from a net costs about 40 to 60 ps at SS, so the grid is set for a distance of about 15 um from any site to a cluster. On a rectangular grid the farthest point from every grid point lies at half the pitch in x plus half the pitch in y, so the pitches may add to at most 30 um. Fifteen columns over the 224.64 um of the core give 14.976 um. Seven rows over the 110.16 um give 15.74 um and 15.36 um of reach on open ground, and the points lost next to the SRAMs and the clock pin took that layout's reach to 17.0 um. Eight rows at 13.77 um (51 rows of cells) give 14.37 um on open ground. Of the 120 grid points, 12 lie inside SRAMs with no free site within half a pitch, which leaves 108 clusters. The rows of standard cells cover 15,003 um2, about 139 um2 a cluster. A cluster next to an SRAM serves less, since part of its square lies over the SRAM.
+
+.. list-table:: Spare array of release 1.4 (``make check-floorplan``)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Clusters, cells
+     - 108, 1,296
+   * - Area, share of the standard-cell area
+     - 149.6 um2, 1.31% (at most 2%)
+   * - Largest distance from a site to a cluster's centre
+     - 14.80 um (at most 15.0 um)
+   * - Largest offset from the grid point, in x and in y
+     - 7.17 um, 3.78 um (half a pitch 7.49 and 6.89 um)
+
+``make check-floorplan`` counts the spares by kind and master and checks that every cluster is fixed, abutting in its row within half a pitch of its grid point and clear of the bands and the clock keep-out. It checks that every gate input and flop D is on the cluster's low net and every gate output open, and that every spare flop has SE on the ``scan_en`` tree and CLK on an ungated net of the tree. On the routed layout each flop must also sit in a chain. It then measures the largest distance from any site of any row to the nearest cluster's centre and the array's share of the cell area. ``make check-floorplan-faults`` writes three faulty copies of the layout, with one spare moved by a site, one spare output joined to a live net and one spare input moved off its low net, and passes only if the check fails each of them.
+
 Scan chains
 -----------
 
@@ -323,6 +383,20 @@ Stream
 .. image:: images/layout.png
    :width: 100%
 
+Metal-only changes
+------------------
+
+No routed database or GDS is committed, so a change to a taped-out copy starts from the layout that ``make`` rebuilds from the release commit. At release, ``make digest-update`` writes ``runs/hibiscus_prc.placement.digest`` with ``scripts/placement_digest.py``: a SHA-256 hash over every instance's name, master, status, place and orientation, fill and taps included, with a count and a hash for each kind (spare, fill, tap, SRAM, register, clock buffer, hold cell, other logic). ``make digest`` writes the same from the rebuilt DEF and fails on any difference, and it runs in CI and in the release run, so the committed digest is that of the layout the release run rebuilt. A rebuild on another tool version or thread count that moves a single cell would still pass the frozen check, routing, DRC and LVS, while its metal masks would not fit the base layers that were shipped.
+
+To make a metal-only change:
+
+#. Check out the release commit and run ``make gds``. Then run ``make digest``, and stop if it fails.
+#. Write an edit list in Tcl, like ``eco/rehearsal/edits.tcl``. The change stage ``eco/metal/eco.tcl`` reads it after the base. ``nearest_spare KIND X Y`` gives the nearest free spare of a kind to a point, by query of the names and connections. A gate is free while its output is in no net and its inputs are on its cluster's tie net, and a flop while its D is on the tie net. ``insert_inverter_pair NET`` cuts the two inverters of the nearest cluster with both free into a net, and shows how a rewire is written: each pin is moved with ``move_pin``, which lifts a spare's dont_touch for the move, and every touched net is recorded.
+#. Run the stage on a scratch copy of ``build/hibiscus_prc/final.odb``, as ``make rehearsal`` does with its own edit list. The stage fixes every placed cell for its session, takes the wires off the touched nets, routes them incrementally, and stops without writing if any instance moved, changed master, came or went, if a touched net is left without wires, or if the router's checker finds a violation. The extraction and GDS follow.
+#. Run ``make rehearsal-timing`` for the setup and hold through the spares in use at SS and FF at both periods, then sign off with ``signoff/hibiscus_prc_rehearsal.toml`` at each grade (``make rehearsal-signoff``). Its ``[frozen]`` table starts from the release layout and keeps the base layers, pins and outline. A change of function also needs the changed RTL and a new synthesized netlist for ``equiv``.
+
+The rehearsal of run 29 cut a pair into a net of the statistics unit and a pair into a net of lane 3, and kept the function.
+
 Results
 -------
 
@@ -385,6 +459,132 @@ Routed figures come from the route stage's own extraction. The sign-off timing o
      - 24.5 ps
 
 The runs and what each decided are in ``runs/runs.csv``.
+
+Release 1.4
+-----------
+
+Release 1.4 builds release 1.3's RTL and synthesized netlist again on a layout with the spare array (Placement, Spare cells). The outline, pins, grid, bands and clock tree stages are those of release 1.3, and both grades sign off the one layout. Two changes of the flow came with it. The recovery stage keeps 10% of each slew limit in hand, since the trial left an SRAM write-data inverter at 0.3213 ns against the limit of 0.32 ns (run 27). It also holds the spare flops by name.
+
+.. list-table:: Release 1.4 against release 1.3 (sign-off and own checks, runs 26 and 30)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 at 625 ps
+     - Release 1.4 at 625 ps
+   * - Setup slack at SS, hold slack at FF
+     - +6.7 ps (+61.7 ps at 680 ps), +5.9 ps
+     - +6.7 ps (+61.6 ps at 680 ps), +2.5 ps
+   * - Standard cells, standard-cell area
+     - 75,387, 11,309 um2
+     - 75,934, 11,392 um2 with 149.6 um2 of spares
+   * - Flops
+     - 11,565
+     - 11,565 and 108 spare flops
+   * - Hold cells (``make hold-cells``)
+     - 1,241
+     - 888
+   * - SLVT cells
+     - 8,544 (11.3%)
+     - 11,280 (14.9%)
+   * - Clock insertion and skew at SS
+     - 267.6 ps, 37.3 ps
+     - 273.1 ps, 25.7 ps
+   * - Wire length
+     - 490,474 um
+     - 496,132 um
+   * - Workload power at TT
+     - 106.3 mW (101.6 mW at 680 ps)
+     - 106.8 mW
+
+Placement repair left 12,189 SLVT cells against 8,453 in release 1.3, with the same netlist and the clusters fixed in its way, and the recovery stage brought them down to 11,280 (run 27). Hold at FF is now set by ``in_data[59]`` into its capture register, with 2.5 ps of slack.
+
+Headroom for a fix
+~~~~~~~~~~~~~~~~~~
+
+A spare gate about 15 um from the net that it mends costs 40 to 60 ps at SS. ``make headroom`` gives each unit's share of setup endpoints at SS that have at least 50 ps to spare, at both periods. An endpoint is a register or SRAM data pin, a clock gate's enable or an output port, and the scan pins are left out because ``scan_en`` is held low.
+
+.. list-table:: Setup headroom at SS by unit (``make headroom``, run 30)
+   :header-rows: 1
+   :widths: 22 14 22 22 20
+
+   * - Unit
+     - Endpoints
+     - 50 ps or more at 625 ps
+     - 25 ps or more at 625 ps
+     - Worst at 625 ps
+   * - ``u_lane`` (eight lanes)
+     - 1,936
+     - 58.8%
+     - 75.5%
+     - 7.4 ps
+   * - ``u_outbuf``
+     - 651
+     - 64.8%
+     - 72.5%
+     - 6.6 ps
+   * - ``u_config``
+     - 1,593
+     - 73.6%
+     - 96.3%
+     - 11.0 ps
+   * - ``u_stats``
+     - 2,767
+     - 76.0%
+     - 96.1%
+     - 6.7 ps
+   * - ``u_coef``
+     - 669
+     - 82.5%
+     - 97.9%
+     - 7.8 ps
+   * - ``u_sched``
+     - 117
+     - 84.6%
+     - 90.6%
+     - 10.4 ps
+   * - ``u_pru``
+     - 3,752
+     - 85.1%
+     - 90.6%
+     - 7.1 ps
+   * - ``u_bcast``
+     - 513
+     - 92.2%
+     - 95.3%
+     - 7.2 ps
+   * - ``u_inbuf``
+     - 440
+     - 98.2%
+     - 99.3%
+     - 14.0 ps
+   * - ``u_passthru``
+     - 116
+     - 98.3%
+     - 100%
+     - 27.9 ps
+   * - ``u_input``
+     - 228
+     - 99.1%
+     - 99.6%
+     - 17.9 ps
+   * - ``u_reset``
+     - 23
+     - 100%
+     - 100%
+     - 184.5 ps
+   * - output ports
+     - 260
+     - 100%
+     - 100%
+     - 60.5 ps
+   * - all
+     - 13,065
+     - 78.1%
+     - 90.6%
+     - 6.6 ps
+
+At 680 ps every endpoint of every unit has at least 61.6 ps to spare, since each slack rises by the 55 ps of the period while the port budgets stay in picoseconds. A fix of one spare gate therefore keeps the 1.47 GHz grade in any unit. It keeps the 1.6 GHz grade only where its path has 50 ps to spare, which holds for most endpoints outside the lanes and the output buffer. A fix inside a lane or the PRU should be timed at 625 ps before it is taken for that grade, and a path that misses at 625 ps ships only as the 1.47 GHz grade. The recovery stage was not changed for this.
 
 Release 1.3
 -----------
