@@ -76,3 +76,8 @@ Release 1.3 against release 1.2
 -------------------------------
 
 Release 1.3 is a new layout of the same function, closed at 625 ps, with the outline, pins and obstructions of release 1.2. ``make handoff-compare`` now compares this folder with release 1.2's hand-off, which the target builds once from release 1.2's commit into ``build/handoff-1.2``, by the same rules as above. The abstract and the pin file are equal, and 523 of the 524 Liberty pins differ at every corner (run 26). At SS, at 20 ps and 10 fF, the clock-to-output delay changes by -146.2 to +66.3 ps, the setup requirement by -53.9 to +41.5 ps and the hold requirement by -31.5 to +43.6 ps. Release 1.2's folder holds one functional SDC, ``hibiscus_prc.func.sdc``, at 680 ps, where this folder holds one for each grade. The Integration notes (Release 1.3) say what the changes mean for the chip.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Release 1.4 is a new layout of release 1.3's RTL with the spare array, and keeps the outline, pins and obstructions. ``make handoff-compare`` now compares this folder with release 1.3's hand-off, which the target builds once from release 1.3's commit into ``build/handoff-1.3``, by the same rules as above. The abstract and the pin file are equal, and 523 of the 524 Liberty pins differ at every corner (run 30). At SS, at 20 ps and 10 fF, the clock-to-output delay changes by -62.2 to +85.6 ps, the setup requirement by -55.2 to +5.2 ps and the hold requirement by 0 to +48.4 ps. The ``clk`` pin's capacitance rises from 2.64 to 2.67 fF at SS, since the 108 spare flops hang on the tree. The netlist holds the 1,296 spare cells, with their outputs open and their inputs tied low, and the spare flops in the scan chains. The Integration notes (Release 1.4) say what the changes mean for the chip.

@@ -1,7 +1,42 @@
 Integration notes
 =================
 
-hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.3, made and signed off for both speed grades with every own check by the release run (run 26, commit fc29239), unless a section names an earlier release.
+hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.4, made and signed off for both speed grades with every own check by the release run (run 30), unless a section names an earlier release.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of release 1.3's RTL that carries 108 clusters of spare cells, so that a later fix to a taped-out copy can be made in the metal and via layers alone (Physical design notes, Spare cells and Metal-only changes). Both speed grades and every limit stay as in release 1.3. For the chip it changes the timing views, the scan chains and the workload power a little:
+
+* The outline, the abstract, the pins, the pin order and the supply pins equal those of release 1.3, and ``make handoff-compare`` shows the abstract and the pin order equal line for line. A floorplan and a power grid made for release 1.3 take release 1.4 unchanged.
+* The ports, the function, the schedule and the latency are those of release 1.3. The 108 spare flops sit in the scan chains, which now hold 1,453 to 1,462 flops, so regenerate your scan patterns from the release 1.4 netlist. In functional mode a spare flop holds 0 and reaches only the next flop's scan input.
+* The ``clk`` pin's load rises from 2.64 to 2.67 fF at SS and from 3.10 to 3.13 fF at FF, since the spare flops hang on the tree.
+* The workload power at TT is 106.8 mW at 625 ps, of which about 0.5 mW is the spare flops' share of the clock.
+
+Time the chip again with the views of release 1.4, because every cell and net of the layout is new. ``make handoff-compare`` sizes each table's change against release 1.3 at a 20 ps input transition and the constraints' output load of 10 fF:
+
+.. list-table:: Liberty of release 1.4 against release 1.3, at 20 ps and 10 fF
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Change
+     - SS
+     - TT
+     - FF
+   * - Clock-to-output delay
+     - -62.2 to +85.6 ps
+     - -40.5 to +57.0 ps
+     - -30.6 to +42.1 ps
+   * - Input setup requirement
+     - -55.2 to +5.2 ps
+     - -39.8 to +6.0 ps
+     - -26.8 to +6.0 ps
+   * - Input hold requirement
+     - 0.0 to +48.4 ps
+     - 0.0 to +32.4 ps
+     - 0.0 to +24.8 ps
+
+At 625 ps every output meets its 300 ps budget at SS, with 60.5 ps to spare on the worst, ``out_data[170]``. The abutted pair meets setup and hold through the views and flat at both periods (Port budgets).
 
 Release 1.3
 -----------
@@ -106,9 +141,9 @@ The west and east pins lie in the middle 70% of their edges (y = 17.2 to 97.3 um
 Clock
 -----
 
-Drive one clock to the ``clk`` pin of every copy, of 625 ps for the 1.6 GHz grade or 680 ps for the 1.47 GHz grade, and balance the chip's tree to those pins so that every copy sees the same latency. The pin's load is 2.64 fF at SS and 3.10 fF at FF.
+Drive one clock to the ``clk`` pin of every copy, of 625 ps for the 1.6 GHz grade or 680 ps for the 1.47 GHz grade, and balance the chip's tree to those pins so that every copy sees the same latency. The pin's load is 2.67 fF at SS and 3.13 fF at FF.
 
-.. list-table:: Clock tree from the ``clk`` pin over every register and SRAM clock pin (run 26)
+.. list-table:: Clock tree from the ``clk`` pin over every register and SRAM clock pin (run 30)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -117,22 +152,22 @@ Drive one clock to the ``clk`` pin of every copy, of 625 ps for the 1.6 GHz grad
      - FF
      - Limit
    * - Insertion delay, latest sink
-     - 267.6 ps
-     - 163.7 ps
+     - 273.1 ps
+     - 166.4 ps
      - 380 ps
    * - Mean register arrival
-     - 250.4 ps
-     - 152.0 ps
+     - 260.3 ps
+     - 157.9 ps
      -
    * - Skew
-     - 37.3 ps
-     - 22.8 ps
+     - 25.7 ps
+     - 15.8 ps
      - 60 ps
 
 Port budgets
 ------------
 
-The port budgets count from the mean clock arrival at the block's registers (250.4 ps at SS, 152.0 ps at FF), so a budget of 270 ps leaves the chip 270 ps after that arrival to bring an input to the pin. The stand-alone SDC of the hand-off names the register whose arrival stands for the mean.
+The port budgets count from the mean clock arrival at the block's registers (260.3 ps at SS, 157.9 ps at FF), so a budget of 270 ps leaves the chip 270 ps after that arrival to bring an input to the pin. The stand-alone SDC of the hand-off names the register whose arrival stands for the mean.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +194,7 @@ The port budgets count from the mean clock arrival at the block's registers (250
      - 3 ns
      - 0
 
-The budgets are the same at both grades. Two abutted copies were timed through the views and flat through both netlists with their parasitics, at both periods (run 26). The abutted paths have 274.2 ps of setup slack at SS at 625 ps (329.2 ps at 680 ps) and 63.9 ps of hold slack at FF, and the two methods agree within 1.0 ps.
+The budgets are the same at both grades. Two abutted copies were timed through the views and flat through both netlists with their parasitics, at both periods (run 30). The abutted paths have 294.5 ps of setup slack at SS at 625 ps (349.5 ps at 680 ps) and 52.2 ps of hold slack at FF, and the two methods agree within 0.9 ps.
 
 Reset
 -----
@@ -169,7 +204,7 @@ Reset
 Power
 -----
 
-The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um across the whole height of the core. M8 and M9 are free for the chip's grid. The block's static IR drop of 0.87% on VDD and 1.23% on VSS at the 1.6 GHz grade's workload (run 26) holds only if your grid feeds it at least as the sign-off assumed:
+The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um across the whole height of the core. M8 and M9 are free for the chip's grid. The block's static IR drop of 0.92% on VDD and 1.12% on VSS at the 1.6 GHz grade's workload (run 30) holds only if your grid feeds it at least as the sign-off assumed:
 
 .. list-table:: Chip grid that the block requires
    :header-rows: 1
@@ -190,9 +225,9 @@ The supply pins are the M7 straps of VDD and VSS, 0.544 um wide, every 5.4 um ac
 
 The pitch is the column pitch of 114.48 um divided by six, so the straps fall at the same offsets in every copy of the column. Six is the smallest number of straps a copy for which the pitch is not sparser than the 21.6 um that the first plan of the chip's grid assumed. A sparser grid or another phase gives a larger drop than the sign-off figure. The 2% limit is the block's share, so your grid's own drop must be budgeted on top.
 
-At the workload of the testbench the block draws 106.3 mW at TT at 625 ps and 101.6 mW at 680 ps (run 26). At 625 ps, 65.8 mW is the SRAMs' (their Liberty power plus 3 mW each, as the Specification assumes), 6.6 mW the clock tree and its gates and 2.1 mW leakage. Release 1.2 drew 102.7 mW at 680 ps, and releases 1.0 and 1.1 drew 105.8 mW.
+At the workload of the testbench the block draws 106.8 mW at TT at 625 ps and 102.1 mW at 680 ps (run 30). At 625 ps, 65.8 mW is the SRAMs' (their Liberty power plus 3 mW each, as the Specification assumes), 7.1 mW the clock tree and its gates and 2.1 mW leakage. Release 1.3 drew 106.3 mW at 625 ps and 101.6 mW at 680 ps, release 1.2 102.7 mW at 680 ps, and releases 1.0 and 1.1 105.8 mW.
 
 Test
 ----
 
-Every flop is a scan flop, in 8 chains of 1,378 or 1,379 flops, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east. Each chain inverts once for every flop, because the kit's scan flop has only an inverting output, so a bit shifted in comes out inverted when the chain length is odd (1,379) and true when it is even (1,378). Hold ``scan_en`` at 0 in functional mode and at 1 for scan shift, which runs ``clk`` at 10 ns. The clock gates pass the clock while ``scan_en`` is 1.
+Every flop is a scan flop, in 8 chains of 1,453 to 1,462 flops with the 108 spare flops among them, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east. Each chain inverts once for every flop, because the kit's scan flop has only an inverting output, so a bit shifted in comes out inverted when the chain length is odd (1,453 and 1,461) and true when it is even (1,462). ``build/hibiscus_prc/reports/scan_chains.txt`` gives each chain's flops in order. Hold ``scan_en`` at 0 in functional mode and at 1 for scan shift, which runs ``clk`` at 10 ns. The clock gates pass the clock while ``scan_en`` is 1.
