@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-hibiscus_prc is signed off by the sign-off command with two configurations on one layout, ``signoff/hibiscus_prc_fast.toml`` for the 1.6 GHz grade (625 ps) and ``signoff/hibiscus_prc.toml`` for the 1.47 GHz grade (680 ps), and by a few checks of the project's own for what that command does not measure: the clock tree against the targets of the Specification, the share of SLVT cells, reset from unknown and from random register contents, the scan chains, the feed points of the IR drop, the block's timing views and hand-off files, and the timing of two abutted copies. Each own check is a make target, prints its progress, and ends with a line that says PASS or FAIL and gives the figure. A check that can't read its input, finds no sinks or ports, or leaves a path untimed fails.
+hibiscus_prc is signed off by the sign-off command with two configurations on one layout, ``signoff/hibiscus_prc_fast.toml`` for the 1.6 GHz grade (625 ps) and ``signoff/hibiscus_prc.toml`` for the 1.47 GHz grade (680 ps), and by a few checks of the project's own for what that command does not measure: the clock tree against the targets of the Specification, the spare array, the placement against its committed digest, the share of SLVT cells, reset from unknown and from random register contents, the scan chains, the feed points of the IR drop, the block's timing views and hand-off files, and the timing of two abutted copies. Each own check is a make target, prints its progress, and ends with a line that says PASS or FAIL and gives the figure. A check that can't read its input, finds no sinks or ports, or leaves a path untimed fails.
 
 You run the layout checks on the routed layout, ``build/hibiscus_prc/final.odb`` and ``final.def``. To run them on an earlier stage, name its database, for example ``make check-clock CHECK_DB=build/hibiscus_prc/cts.odb``. Every check writes its logs and reports under ``build/checks``.
 
@@ -52,11 +52,20 @@ Checks
      - the workload power of a sign-off run at TT by cell class, unit and register group, from the same activity and power setup, with each clock gate's enable traced
      - total within 1% of sign-off's ``power_mw``
    * - ``handoff-compare``
-     - the hand-off against the previous release's (release 1.2's), built from its commit: abstract and pin file line by line, the same Liberty pins, then each pin's change of delay, transition, setup and hold over the tables and at 20 ps and 10 fF, and of capacitance (Hand-off views, Release 1.2 against release 1.1)
-   * - ``check-floorplan``, ``check-route``
-     - among the floorplan and routing rules, every register that captures or launches a port, traced from the port through up to four cells in the DEF, inside the band of its edge, and on a stitched layout each chain's first and last flop with it
-     - every one inside
+     - the hand-off against the previous release's (release 1.3's), built from its commit: abstract and pin file line by line, the same Liberty pins, then each pin's change of delay, transition, setup and hold over the tables and at 20 ps and 10 fF, and of capacitance (Hand-off views, Release 1.4 against release 1.3)
      - abstract and pin file equal, Liberty changes listed
+   * - ``check-floorplan``, ``check-route``
+     - among the floorplan and routing rules, every register that captures or launches a port, traced from the port through up to four cells in the DEF, inside the band of its edge, and on a stitched layout each chain's first and last flop with it; the spare array's count by kind and master, places, tie-offs, open outputs, flops on the ``scan_en`` tree, on an ungated clock and in a chain, its largest distance to a site and its share of the cell area (Physical design notes, Spare cells)
+     - every register inside its band, every spare as placed and tied, 15 um and 2%
+   * - ``check-floorplan-faults``
+     - the floorplan check on three faulty copies of the routed DEF: one spare moved by a site, one spare output joined to a live net, one spare input moved off its tie net
+     - the check passes the layout and fails each copy with the expected line
+   * - ``digest``
+     - the placement digest of the final DEF, every instance's name, master, status, place and orientation with fill and taps, against ``runs/hibiscus_prc.placement.digest``, committed with the release
+     - equal
+   * - ``headroom``
+     - each unit's share of setup endpoints at SS with at least 50 and 25 ps to spare, at 625 and 680 ps, with the endpoints that have no setup check counted apart
+     - none; the figures go to the Physical design notes
 
 Clock tree
 ~~~~~~~~~~
@@ -146,6 +155,69 @@ The south group of a copy is clocked 1.1 ps (SS) to 1.7 ps (FF) after the north 
      - equal
 
 Each check was also seen to fail on a bad input: the placed layout without a clock tree (skew 6,802 ps), the placed DEF for the SLVT share (28.5%), a run with no reset at all, a chain length one flop short, the FF view checked as the SS one (223.3 ps), and a pass-through that clears its timing register in reset (41 cycles changed). The pair check fails when the clock tree check has not given the mean register arrival.
+
+Release 1.4
+-----------
+
+The release run of release 1.4 (run 30) ran every check of the table on its routed layout, the views check and the pair at both periods, and the new checks of the spare array, the placement digest and the headroom by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.3 (run 26)
+     - Release 1.4 (run 30)
+   * - Insertion delay and skew, SS
+     - 267.6 ps, 37.3 ps
+     - 273.1 ps, 25.7 ps
+   * - Insertion delay and skew, FF
+     - 163.7 ps, 22.8 ps
+     - 166.4 ps, 15.8 ps
+   * - Mean register arrival, SS and FF
+     - 250.4 ps, 152.0 ps
+     - 260.3 ps, 157.9 ps
+   * - SLVT cells
+     - 8,544 of 75,387 (11.3%)
+     - 11,280 of 75,934 (14.9%)
+   * - Hold cells, on pins of scan inputs, flop D, SRAM inputs and others
+     - 1,241 on 1,011 pins
+     - 888 on 767 pins (84, 362, 378 and 64 cells)
+   * - Workload power by class, total against sign-off
+     - 106.271 mW at 625 ps, equal
+     - 106.817 mW at 625 ps, equal
+   * - Views against the flat block, SS, TT, FF
+     - 0.8, 0.4, 0.5 ps at both periods
+     - 0.7, 0.3, 0.4 ps at both periods
+   * - Abutted setup at SS, views and flat
+     - 274.2 and 275.2 ps at 625 ps, 329.2 and 330.2 ps at 680 ps
+     - 294.5 and 295.4 ps at 625 ps, 349.5 and 350.4 ps at 680 ps
+   * - Abutted hold at FF, views and flat
+     - 63.9 and 63.6 ps
+     - 52.2 and 51.9 ps
+   * - Spare array: clusters, share of the cell area, largest distance to a site
+     -
+     - 108, 1.31%, 14.80 um
+   * - Floorplan check on its three faulty layouts
+     -
+     - each fails with the expected line
+   * - Placement against the committed digest
+     -
+     - equal, 209,088 components
+   * - Scan shift
+     - 8 chains of 1,440 to 1,448 flops
+     - 8 chains of 1,453 to 1,462 flops, with the 108 spare flops
+   * - Four-state reset, reset runs, pass-through in reset, feed points, hand-off against the layout
+     - pass
+     - pass
+   * - Hand-off against the previous release
+     - abstract and pin file equal, 523 of 524 Liberty pins changed
+     - abstract and pin file equal, 523 of 524 Liberty pins changed
+   * - Equivalence
+     - proved
+     - proved, with the free spares taken out of the routed copy
+
+The floorplan check failed on release 1.3's layout, which holds no spare cells. Its spare rules were also seen to fail on a wrong threshold or size of a spare, a spare placed but not fixed, a missing spare, SE on a data net, SI joined before stitching, a cluster 8.5 um off its grid point, a spare QN left open on the routed layout and a spare CLK on a clock gate's output. The placement digest failed on a copy with one fill cell moved by a site and on a copy with one cell's master changed, and it stops on a digest file that it can't read.
 
 Release 1.3
 -----------
@@ -337,6 +409,10 @@ The sign-off command extracts its own parasitics and times every mode and corner
 Known gaps
 ----------
 
+* The own equivalence proof takes the free spare cells out of the routed copy and holds the free spare flops' outputs at 1, so it shows only that the spares in use keep the function. Sign-off's ``equiv`` and ``rtl`` compare the netlist with every spare in place.
+* The placement digest covers the components alone. Nets, wires, pins and rows are not in it, and its kinds follow names (clock buffers, hold cells), so a cell renamed across kinds shows as a change of counts.
+* The headroom figures are setup at SS in functional mode. The shift paths and hold are not in them.
+* The rehearsal's sign-off left out lock, bench, gatesim, power, IR drop, LVS and the clock checks, and the DRC deck ran on 56 of the die's 276 windows, which are not known to hold the edit sites.
 * The four-state check passes with a reset of a single cycle on both the RTL and the routed netlist. The reset runs from a random start (``reset-check``) show why the minimum is 2 cycles, but they run in two states, so they show no unknown value.
 * The Python model takes resets of 4 cycles or more only; the shorter reset runs are checked against a 4-cycle reset that ends in the same cycle, with no beat, result or frame close in the cycles where the two differ.
 * The pair timing joins the two copies with no wire between the abutted pins, and the flat timing leaves those joined nets partly without parasitics.
