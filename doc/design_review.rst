@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), rows R30 to R34 from the review of the plan of release 1.2, and rows R35 to R37 from the review of the plan of release 1.3.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), rows R30 to R34 from the review of the plan of release 1.2, rows R35 to R37 from the review of the plan of release 1.3, and rows R38 to R42 from the review of the plan of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,28 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - The ``rst_n`` capture register and the first and last flop of each chain join the port bands, and the floorplan check holds them there (Physical design notes, Port bands).
      - ``make check-floorplan`` and ``check-route``, sign-off port timing at 625 ps, runs 25 and 26
+   * - R38
+     - A spare gate 15 um from the net it mends adds about 31 ps of its own and about 18 ps on the driver at SS, about 50 ps with the derate, while the recovery stage leaves most paths near 8 ps at 625 ps. A one-gate fix in a lane or the PRU then fails the 1.6 GHz grade and passes the 1.47 GHz one, and a rehearsal that leaves the spare outputs open passes whatever the timing.
+     - serious
+     - The Physical design notes give each unit's share of setup endpoints with at least 50 ps at SS at 625 and 680 ps (``make headroom``). The rehearsal cuts a pair of spare inverters into two live nets, one in a unit with headroom and one in a lane or the PRU, which keeps the function, and times both grades at SS and FF with equivalence.
+     - ``make headroom`` in the release run, the rehearsal (run 29)
+   * - R39
+     - No routed database or GDS is committed, so a metal-only change works on a layout rebuilt from the release commit, and the frozen check compares only with that rebuild. A rebuild that moves one cell or one fill cell, on another tool version or thread count, passes the frozen check, routing, DRC and LVS, and the new metal masks would not match the base layers that were shipped.
+     - serious
+     - A placement digest of every instance (name, master, status, place and orientation, fill and taps included, with counts by kind) is committed at release, and a change compares the rebuilt base with it and stops before any edit on a difference (Physical design notes, Metal-only changes).
+     - ``make digest`` in CI and in the release run, the rehearsal's comparison ahead of its edit (run 29)
+   * - R40
+     - A spare flop with its clock tied and no scan can't be used within the requirements. A fix that takes it leaves full scan, and a clock tied low means a tree edit, which breaks a kept clock tree and lands the sink on whatever leaf is near, often a gated lane or PRU branch.
+     - serious
+     - The spare flop is an LVT SDFHx1 with D tied low and SE on ``scan_en``, stitched into the nearest chain and clocked from an ungated leaf of the tree. The 108 spare flops add 0.49 mW of clock power (run 27).
+     - ``make check-floorplan`` on the routed layout (every spare flop in a chain, on an ungated clock), ``make scan-shift``
+   * - R41
+     - About 70 clusters of 1.3 um2 are 0.8% of the cell area and reach only about 17 um over the rows of standard cells, short of the 15 um that a spare gate's delay allows.
+     - minor
+     - A grid of 15 columns and 8 rows at 14.98 x 13.77 um, whose pitches add to under 30 um, with 108 clusters where free sites lie within half a pitch: 149.6 um2, 1.31% of the cell area, at most 14.80 um from any site (Physical design notes, Spare cells).
+     - ``make check-floorplan`` (count, share and largest distance), CI and the release run
+   * - R42
+     - dont_touch on every spare stops the tree builder, because the spare flops are sinks of the clock.
+     - minor
+     - Only the spare gates and tie cells are dont_touch. The spare flops are free for the tree builder, and the recovery stage holds them by name with the port cells, so no step sizes them.
+     - the flow's tree stage (11,688 sinks with the 108 spare flops), ``make check-floorplan`` on the routed layout (every spare on its master)
