@@ -3,7 +3,7 @@ Physical design notes
 
 hibiscus_prc is hardened as one ASAP7 block of 228.96 x 114.48 um, twice as wide east-west as it is tall, so that eight copies stack in a column on the modulator chip. Data enters on the west edge, flows east through the input buffer, the eight lanes and the PRU, and leaves on the east edge from the output buffer. The north and south edges carry the timing and telemetry buses from one copy to the next. This page derives the outline, places the 15 SRAMs, the pins and the power grid, and records the placement result.
 
-You build the layout from the repository root. ``make synth`` writes the netlist, ``make floorplan`` runs the floorplan, macro, pin, scan and power grid stages, and ``make place`` places the cells, writes the timing reports to ``build/hibiscus_prc/reports/place`` and draws ``doc/images/placement.png``. ``make stitch``, ``make cts``, ``make route`` and ``make recover`` continue from there, and ``make gds`` writes ``build/hibiscus_prc/final.gds`` and draws ``doc/images/layout.png``. ``make all`` runs every step. Each step runs again only when the content of its inputs changes, and each stage writes its own database and DEF under ``build/hibiscus_prc``. ``make check-floorplan`` then checks the placed layout against the rules of this page. The tools behind each step are listed in the Tools page.
+You build the layout from the repository root. ``make synth`` writes the netlist, ``make floorplan`` runs the floorplan, macro, pin, scan, power grid and spare cell stages, and ``make place`` places the cells, writes the timing reports to ``build/hibiscus_prc/reports/place`` and draws ``doc/images/placement.png``. ``make stitch``, ``make cts``, ``make route`` and ``make recover`` continue from there, and ``make gds`` writes ``build/hibiscus_prc/final.gds`` and draws ``doc/images/layout.png``. ``make all`` runs every step. Each step runs again only when the content of its inputs changes, and each stage writes its own database and DEF under ``build/hibiscus_prc``. ``make check-floorplan`` then checks the placed layout against the rules of this page. The tools behind each step are listed in the Tools page.
 
 Floorplan
 ---------
@@ -378,7 +378,7 @@ Stream
 
 ``scripts/stream_gds.py`` reads ``final.def`` in KLayout with the kit's layer map, empties the abstract of each placed cell and fills it from the cell libraries' GDS, so every cell stays an instance. The kit ships no layout for its SRAMs, so ``fakeregfile_128x64``, ``fakeram7_128x64`` and ``fakeram_256x64`` stay empty cells. Any other placed cell without a layout stops the stream.
 
-``make gds`` then draws the floorplan of ``final.def`` with ``scripts/draw_layout.py``: the SRAMs, the placement blockages, the M7 straps, the density of the standard cells, and the port bands with the cells that they hold. The picture below shows the layout of release 1.3.
+``make gds`` then draws the floorplan of ``final.def`` with ``scripts/draw_layout.py``: the SRAMs, the placement blockages, the M7 straps, the density of the standard cells, the port bands with the cells that they hold, and each spare cluster as a bar. The picture below shows the layout of release 1.4.
 
 .. image:: images/layout.png
    :width: 100%
