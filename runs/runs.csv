@@ -28,3 +28,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 27,signoff (trial with the spare array; logic timing and power at 625 ps),6.7,0.0,2.5,0,0,16848,2f8a547
 28,signoff (record; release 1.4 layout at 625 and 680 ps),6.7,0.0,2.5,0,0,16848,43245ce
 29,rehearsal (metal-only change on a copy of run 28's layout; both grades),6.7,0.0,2.5,0,0,16848,24d0ecd
+30,signoff (release 1.4; both grades),6.7,0.0,2.5,0,0,16848,d7dee24

@@ -2,7 +2,37 @@
 
 hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulator. Every 24 cycles it maps eight beam symbols onto eight feed samples with a precoding matrix, projects and clips each feed, and refines the result with two passes of clipping-noise feedback. It is hardened as one ASAP7 macro of 228.96 x 114.48 um with 15 SRAMs, and eight copies abut in a column on the chip.
 
-Release 1.3 is the current release. One layout is closed at 1.6 GHz (625 ps) and signed off for two speed grades, 1.6 GHz and 1.47 GHz (680 ps), with release 1.2's function, pins, outline, layers, 24-cycle vector interval and 88-cycle latency. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit fc29239, with an empty `build/` and an empty home folder, ended in SIGNOFF PASS for both grades with every own check passing (run 26). The sign-off command is `signoff`, which the project needs installed.
+Release 1.4 is the current release. It builds release 1.3's RTL again on a layout that carries 108 clusters of spare cells, so that a later fix to a taped-out copy can be made in the metal and via layers alone. Function, pins, outline, layers, both speed grades, 1.6 GHz (625 ps) and 1.47 GHz (680 ps), and every locked limit stay as in release 1.3. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit d7dee24, with an empty `build/` and an empty home folder, ended in SIGNOFF PASS for both grades with every own check passing, and rebuilt the placement that `runs/hibiscus_prc.placement.digest` records (run 30). The sign-off command is `signoff`, which the project needs installed.
+
+## Release 1.4: targets and results
+
+Every release 1.4 figure comes from run 30 and every release 1.3 figure from run 26, unless the row names another source.
+
+| Target | Limit or goal | Release 1.3 at 625 ps | Release 1.4 at 625 ps | Release 1.4 at 680 ps | Source |
+|---|---|---|---|---|---|
+| Setup slack at SS 0.63 V 100 C, 5% OCV | at least 0 | +6.7 ps (+61.7 ps at 680 ps) | +6.7 ps | +61.7 ps | sign-off `setup_slack_ns` |
+| Hold slack at FF (and SS, TT), every mode | at least 0 | +5.9 ps | +2.5 ps | +2.5 ps | sign-off `hold_slack_ns` |
+| Workload power at TT | goal at most 110.0 mW at 625 ps | 106.3 mW | 106.8 mW | 102.1 mW | sign-off `power_mw` |
+| Standard-cell area, spares included | goal at most 11,700 um2 | 11,309 um2 | 11,391 um2 | the same layout | sign-off `cell_area_um2` |
+| Spare array | about 1% and at most 2% of the cell area, every site within about 15 um of a cluster | none | 108 clusters, 149.6 um2 (1.31%), 14.80 um at most | the same layout | `make check-floorplan` |
+| SLVT cells | at most 28% | 8,544 (11.3%) | 11,280 (14.9%) | the same layout | `make check-vt` |
+| Hold cells | at most 2,400 | 1,241 | 888 | the same layout | `make hold-cells` |
+| Beam rate | goal at least 66.6 Msymbols/s at 625 ps | 66.67 Msymbols/s | 66.67 Msymbols/s | 61.27 Msymbols/s | sign-off `beam_rate_msps` at 625 ps |
+| Insertion delay, skew over every register and SRAM clock pin | 380 ps, 60 ps | 267.6 and 37.3 ps at SS | 273.1 and 25.7 ps at SS, 166.4 and 15.8 ps at FF | the same tree | `check-clock` |
+| Static IR drop, 3 mW per SRAM | 2% per rail | 0.87% VDD, 1.23% VSS | 0.92% VDD, 1.12% VSS | 0.85% VDD, 1.04% VSS | sign-off |
+| Liberty views against the block | within 10 ps | 0.8, 0.4, 0.5 ps | 0.7, 0.3, 0.4 ps at SS, TT, FF | the same | `check-views` |
+| Abutted pair, SS setup and FF hold, views and flat | at least 0 | +274.2 and +275.2 ps, +63.9 and +63.6 ps | +294.5 and +295.4 ps, +52.2 and +51.9 ps | +349.5 and +350.4 ps, +52.2 and +51.9 ps | `pair` |
+| DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | sign-off |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved, spares in place | | sign-off, `equiv` |
+| Placement against the committed digest | equal | | equal | | `make digest` |
+| Hand-off against release 1.3 | abstract and pin order equal | | equal; 523 of 524 Liberty pins differ | | `handoff-compare` |
+| Rehearsal of a metal-only change | frozen, routing, DRC, equivalence, setup and hold at both grades | | pass; a spare pair costs 35 to 36 ps | | run 29 |
+
+Run 27 holds the trial of the array, on which equivalence, the RTL comparison, the structure check and power read the spare cells with no setting. Run 28 recorded the figures, and run 29 rehearsed a metal-only change on a copy of the layout: two spare inverter pairs cut into live nets, with no cell moved and sign-off's frozen check passing. The Physical design notes derive the pitch and count, give the headroom by unit for a later fix, and tell a block owner how to make a metal-only change (Spare cells, Release 1.4, Metal-only changes). The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
+
+<img src="doc/images/layout.png" width="640" alt="release 1.4 floorplan: SRAMs, placement blockages, M7 straps, the port bands with their registers, the 108 spare clusters as bars, and the cell density">
+
+Closed in this release: the spare array at its count, share and reach, every locked limit and goal of both grades on the one layout, every own check at both periods, the placement digest and the rehearsal. Open: nothing in `signoff/pending`. A fix of one spare gate keeps the 1.47 GHz grade in every unit, and the 1.6 GHz grade only on a path with about 36 ps or more to spare. At 625 ps, 58.8% of the lanes' endpoints and 85.1% of the PRU's have 50 ps (Physical design notes, Headroom for a fix). Hold at FF fell from +5.9 to +2.5 ps. The sequential proofs of release 1.3's RTL changes against release 1.2's RTL stay undecided (Verification, Release 1.3).
 
 ## Release 1.3: targets and results
 
@@ -30,11 +60,9 @@ Every release 1.3 figure comes from run 26 and every release 1.2 figure from run
 | Reset at 2 to 4 cycles from a random start, and at 1 cycle | every run passes, every 1-cycle run fails | 72 pass, 16 fail | 72 pass, 16 fail | | `reset-check` |
 | Hand-off against release 1.2 | abstract and pin order equal | | equal | | `handoff-compare` |
 
-Run 23 holds the trial of release 1.2's RTL at 625 ps and the estimate of each measure, written before the first RTL change, and runs 24 and 25 the measures: the lane's product in carry-save form, the PRU's work moved between its stages, every port register held in a band along its edge, and a recovery stage that keeps to the slew and load limits. The figures were recorded by run 25. The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
+Run 23 holds the trial of release 1.2's RTL at 625 ps and the estimate of each measure, written before the first RTL change, and runs 24 and 25 the measures: the lane's product in carry-save form, the PRU's work moved between its stages, every port register held in a band along its edge, and a recovery stage that keeps to the slew and load limits. The figures were recorded by run 25.
 
-<img src="doc/images/layout.png" width="640" alt="release 1.3 floorplan: SRAMs, placement blockages, M7 straps, the port bands with their registers on all four edges, and the cell density">
-
-Closed in this release: the 1.6 GHz grade at every locked limit and goal, the 1.47 GHz grade's locked limits on the same layout, and every own check at both periods. Open: nothing in `signoff/pending`. The sequential proofs of the two RTL changes against release 1.2's RTL are undecided (`make lane-proof`, `make equiv-lane`, `make equiv-pru`), and the changes are shown by the locked testbench and the proof of the routed netlist against the new RTL (Verification, Release 1.3). The east edge gained less than estimated, because a band holds a register's depth from the edge and not its place along it (Physical design notes, Release 1.3).
+Closed in release 1.3: the 1.6 GHz grade at every locked limit and goal, the 1.47 GHz grade's locked limits on the same layout, and every own check at both periods. The sequential proofs of the two RTL changes against release 1.2's RTL are undecided (`make lane-proof`, `make equiv-lane`, `make equiv-pru`), and the changes are shown by the locked testbench and the proof of the routed netlist against the new RTL (Verification, Release 1.3). The east edge gained less than estimated, because a band holds a register's depth from the edge and not its place along it (Physical design notes, Release 1.3).
 
 ## Release 1.2: targets and results
 
@@ -63,8 +91,6 @@ Every release 1.2 figure comes from run 22, and every release 1.1 figure from ru
 
 Run 17 holds the power breakdown of release 1.1 and the estimate written before any change, and run 18 the measures: one delay cell a hold pin, clock gates for the rarely loaded registers of the statistics unit and the scheduler, and a recovery stage on the routed layout that sizes cells down and moves SLVT cells to LVT. The figures were recorded by run 21. The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
 
-<img src="doc/images/layout.png" width="640" alt="release 1.2 layout as the layout viewer draws it, with the signal and clock wires over the cells and SRAMs">
-
 Closed in this release: the five targets of the power and area recovery, with every locked limit and every own check as for release 1.1, and the hand-off compared with release 1.1's. Open: nothing in `signoff/pending`. The SRAM clock was not advanced and the M7 strap pitch was not widened, for the reasons in the Physical design notes (Release 1.2). The timing views change for the chip as the Integration notes (Release 1.2) give, and the points left open are listed in the Physical design notes (Release 1.2) and the Own sign-off checks and Verification pages (Known gaps).
 
 ## Releases
@@ -75,10 +101,11 @@ Closed in this release: the five targets of the power and area recovery, with ev
 | 1.1 | f172dc4 (v1.1) | run 16, SIGNOFF PASS | ECO 1 on release 1.0's routed layout: every feed sample limited to -2047 to +2047, so that `out_data` never carries 0x800 |
 | 1.2 | d1823a9 (v1.2) | run 22, SIGNOFF PASS | release 1.1's function, built again from the RTL for less power and fewer cells |
 | 1.3 | fc29239 (v1.3) | run 26, SIGNOFF PASS for both grades | release 1.2's function on a new layout closed at 625 ps, signed off for the 1.6 GHz and the 1.47 GHz grade |
+| 1.4 | d7dee24 (v1.4) | run 30, SIGNOFF PASS for both grades | release 1.3's RTL on a new layout with 108 clusters of spare cells for metal-only changes, both grades |
 
-Take release 1.3 for a 1.6 GHz part, with `hibiscus_prc.func_625.sdc` of its hand-off. For a 1.47 GHz part, take either release 1.3 with `hibiscus_prc.func_680.sdc`, which meets every locked limit of that grade, or release 1.2, which ships with the figures of its own table below. Both grades of release 1.3 share the layout, the views and the pins (Integration notes, Release 1.3).
+Take release 1.4 for either grade, with `hibiscus_prc.func_625.sdc` of its hand-off for a 1.6 GHz part and `hibiscus_prc.func_680.sdc` for a 1.47 GHz part. Both grades share the layout, the views and the pins (Integration notes, Release 1.4). Release 1.3 serves both grades as well, without spare cells, and release 1.2 a 1.47 GHz part with the figures of its own table below.
 
-To rebuild a release, check out its commit and run `make signoff` (add `SIGNOFF_ARGS=--release` for the release bars), with the locked limits beside the checkout as the sign-off command expects. The locked limits now also hold the 1.6 GHz grade's `hibiscus_prc_fast.limits.toml`, which the commits of releases 1.0 to 1.2 lack, and the locked testbench is release 1.1's, with the clamp's cases, which differs from the copies at the commits of release 1.0 and 1.1 in the bench and 15 case files. A rebuild of release 1.0, 1.1 or 1.2 at its own commit therefore fails the lock comparison only; every other check is as its run record gives it.
+To rebuild a release, check out its commit and run `make signoff` (add `SIGNOFF_ARGS=--release` for the release bars), with the locked limits beside the checkout as the sign-off command expects. The locked limits now also hold the 1.6 GHz grade's `hibiscus_prc_fast.limits.toml`, which the commits of releases 1.0 to 1.2 lack, and the locked testbench is release 1.1's, with the clamp's cases, which differs from the copies at the commits of release 1.0 and 1.1 in the bench and 15 case files. A rebuild of release 1.0, 1.1 or 1.2 at its own commit therefore fails the lock comparison only; every other check is as its run record gives it. A metal-only change to a taped-out copy starts from release 1.4's commit (Physical design notes, Metal-only changes).
 
 Since release 1.2's first change, ECO 1 is part of `rtl/`, `model/`, `tests/` and `tb/` (Specification, RTL freeze). Its patches, layout stage and configuration stand at commit f172dc4.
 
@@ -120,15 +147,18 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants and coverage for the 1.47 GHz grade, lock, design and bench for the 1.6 GHz grade), the flow through routing and GDS, the floorplan and routing rules, the early sign-off of both grades, the feed points, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof; it prints each step's result and ends with the counts of passed and failed steps |
-| `make signoff` | the block rebuilt to GDS, the whole sign-off command for the 1.6 GHz grade (`signoff/hibiscus_prc_fast.toml`) and then the 1.47 GHz grade (`signoff/hibiscus_prc.toml`), every own check, the views check and the pair at both periods, and the comparison with release 1.2's hand-off; add `SIGNOFF_ARGS=--release` for the release bars |
+| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants and coverage for the 1.47 GHz grade, lock, design and bench for the 1.6 GHz grade), the flow through routing and GDS, the floorplan and routing rules, the early sign-off of both grades, the feed points, the floorplan check's faults, the placement against the committed digest, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof; it prints each step's result and ends with the counts of passed and failed steps |
+| `make signoff` | the block rebuilt to GDS, the whole sign-off command for the 1.6 GHz grade (`signoff/hibiscus_prc_fast.toml`) and then the 1.47 GHz grade (`signoff/hibiscus_prc.toml`), every own check, the views check and the pair at both periods, the headroom by unit, the placement digest, and the comparison with release 1.3's hand-off; add `SIGNOFF_ARGS=--release` for the release bars |
 | `make synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `recover`, `timing`, `gds` | the flow stages, each redone when its inputs change |
 | `make power-breakdown`, `make hold-cells` | the workload power of a sign-off run by class, unit and register group, and the hold cells by the pins that they delay |
-| `make handoff-compare` | the hand-off against release 1.2's, which the target builds once from release 1.2's commit into `build/handoff-1.2`: abstract and pin order equal, Liberty differences listed by pin and corner |
+| `make handoff-compare` | the hand-off against release 1.3's, which the target builds once from release 1.3's commit into `build/handoff-1.3`: abstract and pin order equal, Liberty differences listed by pin and corner |
+| `make digest`, `make digest-update` | the final DEF's placement against `runs/hibiscus_prc.placement.digest`, and the digest written again from the final DEF, at release only |
+| `make headroom` | each unit's share of setup endpoints with 50 and 25 ps to spare at SS, at 625 and 680 ps |
+| `make rehearsal`, `rehearsal-timing`, `rehearsal-signoff` | a metal-only change on a scratch copy of the routed layout with `eco/metal/eco.tcl` and the edit list `eco/rehearsal/edits.tcl`, its timing through the spares in use, and its sign-off at both grades with `signoff/hibiscus_prc_rehearsal.toml` |
 | `make lane-constants`, `make lane-proof`, `make equiv-lane`, `make equiv-pru` | the proofs of release 1.3's RTL changes (Verification, Release 1.3): the constant bits of the lane's rows, proved; the lane against release 1.2's from reset, with the open tools and with the equivalence tool, and the PRU against release 1.2's, all three undecided |
 | `make check-clock check-vt fourstate reset-check scan-shift views check-views pair pair-reset equiv feeds` | the project's own checks (Own sign-off checks) |
 | `make handoff` | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each grade and mode, and pin order in `build/handoff`, each checked against the layout |
-| `make check-floorplan`, `make check-route` | floorplan rules and port bands on the placed layout, and the routed layout's nets, supplies, macros, router violations, slack and port bands with the scan chain ends |
+| `make check-floorplan`, `make check-route`, `make check-floorplan-faults` | floorplan rules, port bands and the spare array on the placed layout, the routed layout's nets, supplies, macros, router violations, slack, port bands with the scan chain ends and spare flops in their chains, and the floorplan check on three faulty copies of the layout |
 
 ## Documents
 
@@ -136,7 +166,7 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 - `doc/interface.rst`: ports, configuration words, registers and the rules at the pins
 - `doc/design_review.rst`: review findings and the run that covers each
 - `doc/verification.rst`: model, testbench and its runs
-- `doc/physical.rst`: floorplan, bands, pins, power grid, scan, clock tree and routing
+- `doc/physical.rst`: floorplan, bands, spare cells, pins, power grid, scan, clock tree, routing and metal-only changes
 - `doc/signoff.rst`: the project's own sign-off checks and their figures
 - `doc/integration.rst`: how to place, connect, clock, power and test the copies, and the chip grid that the block requires
 - `doc/handoff.rst`: the files of the hand-off folder
