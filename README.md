@@ -32,7 +32,7 @@ Run 27 holds the trial of the array, on which equivalence, the RTL comparison, t
 
 <img src="doc/images/layout.png" width="640" alt="release 1.4 floorplan: SRAMs, placement blockages, M7 straps, the port bands with their registers, the 108 spare clusters as bars, and the cell density">
 
-Closed in this release: the spare array at its count, share and reach, every locked limit and goal of both grades on the one layout, every own check at both periods, the placement digest and the rehearsal. Open: nothing in `signoff/pending`. A fix of one spare gate keeps the 1.47 GHz grade in every unit, and the 1.6 GHz grade only on a path with about 36 ps or more to spare. At 625 ps, 58.8% of the lanes' endpoints and 85.1% of the PRU's have 50 ps (Physical design notes, Headroom for a fix). Hold at FF fell from +5.9 to +2.5 ps. The sequential proofs of release 1.3's RTL changes against release 1.2's RTL stay undecided (Verification, Release 1.3).
+Closed in this release: the spare array at its count, share and reach, every locked limit and goal of both grades on the one layout, every own check at both periods, the placement digest and the rehearsal. Open: nothing in `signoff/pending`. A fix of one spare gate keeps the 1.47 GHz grade in every unit, and the 1.6 GHz grade only on a path with the slack that the spare costs, 35 to 36 ps for the rehearsal's inverter pairs 7 to 9 um away and about 50 ps at 15 um. At 625 ps, 58.8% of the lanes' endpoints and 85.1% of the PRU's have 50 ps (Physical design notes, Headroom for a fix). Hold at FF fell from +5.9 to +2.5 ps. The sequential proofs of release 1.3's RTL changes against release 1.2's RTL stay undecided (Verification, Release 1.3).
 
 ## Release 1.3: targets and results
 
