@@ -56,3 +56,69 @@ $(ECO2_NETLIST): $(ECO2_STAMPS)/eco2-synth.sum
 eco2-signoff-function: $(ECO2_SRC)/applied
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_function
 	signoff run $(ECO2_CONFIG_FAST) --only lock,design,bench --out build/signoff/eco2_function_fast
+
+# Layout change on release 1.4's routed database. The base is compared with
+# the committed placement digest first, and the stage stops on a difference
+# before any edit.
+ECO2_EDITS = $(ECO2_DIR)/edits.tcl
+ECO2_DEF = $(ECO2)/final.def
+ECO2_DB = $(ECO2)/final.odb
+ECO2_GDS = $(ECO2)/final.gds
+ECO2_SPEF = $(ECO2)/spef/$(TOP)_ss.spef
+ECO2_USED = $(ECO2)/reports/eco/spares_used.tsv
+INPUTS_eco2-layout = $(BUILD)/final.def $(ECO_STAGE) $(ECO2_EDITS) flow/settings.tcl tools/layout_hooks.tcl tools/tools.mk
+
+.PHONY: eco2 eco2-timing
+
+eco2: $(ECO2_GDS)
+
+$(ECO2_STAMPS)/eco2-layout.sum: $(BUILD)/final.def
+
+$(ECO2_DEF): $(ECO2_STAMPS)/eco2-layout.sum
+	$(MAKE) --no-print-directory digest CHECK_DEF=$(BUILD)/final.def
+	@test -f $(BUILD)/final.odb || { echo "eco2: no base database $(BUILD)/final.odb"; exit 1; }
+	@rm -rf $(ECO2)/reports $(ECO2)/spef $(ECO2)/base.odb $(ECO2_DB) $(ECO2_DEF)
+	@mkdir -p $(ECO2)/spef
+	cp $(BUILD)/final.odb $(ECO2)/base.odb
+	ECO_BASE=$(ECO2)/base.odb ECO_EDITS=$(ECO2_EDITS) ECO_DIR=$(ECO2) \
+	    $(call layout,$(ECO_STAGE)) > $(ECO2)/eco.log 2>&1 || { tail -20 $(ECO2)/eco.log; exit 1; }
+	@grep -E "^eco: ([0-9]+ (spares|instances)|routed|edits)" $(ECO2)/eco.log
+	@rm -f $(ECO2)/base.odb
+
+$(ECO2_DB) $(ECO2_USED): $(ECO2_DEF)
+
+$(ECO2_SPEF): $(ECO2_DEF) scripts/write_spef.tcl
+	@mkdir -p $(ECO2)/spef
+	CHECK_DEF=$(ECO2_DEF) CHECK_SPEF_DIR=$(ECO2)/spef \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/write_spef.tcl > $(ECO2)/spef.log 2>&1 || { tail -20 $(ECO2)/spef.log; exit 1; }
+	@grep -E "^write_spef:" $(ECO2)/spef.log
+
+$(ECO2_GDS): $(ECO2_DEF) $(ECO2_SPEF) scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) --gds $(CELL_GDS) \
+	    --allow-empty 'fake*' --top $(TOP) $(ECO2_DEF) $@ > $(ECO2)/gds.log 2>&1 || { tail -20 $(ECO2)/gds.log; exit 1; }
+	@grep -E "^stream_gds:" $(ECO2)/gds.log
+
+# Setup and hold through the spares in use and overall, at SS and FF and at
+# both periods
+eco2-timing: $(ECO2_SPEF)
+	@mkdir -p $(ECO2)/timing
+	@status=0; for period in $(GRADE_PERIODS); do for corner in ss ff; do \
+	    CLOCK_PERIOD_PS=$$period CHECK_CORNER=$$corner CHECK_DESIGN=$(ECO2_DB) CHECK_SPEF=$(ECO2)/spef/$(TOP)_$$corner.spef \
+	    CHECK_REPORT=$(ECO2)/timing/$${corner}_$$period.txt \
+	        $(call layout_check,eco/metal/timing.tcl) > $(ECO2)/timing/$${corner}_$$period.log 2>&1 || status=1; \
+	    grep -E "^eco_timing: .*overall|Error" $(ECO2)/timing/$${corner}_$$period.log; \
+	done; done; exit $$status
+
+# Slack of the count nets and select_valid's D on the base at SS at both
+# periods, and the free spares near the count nets
+.PHONY: eco2-survey
+
+eco2-survey: $(CHECK_DB) $(LAYOUT_SPEF)
+	@mkdir -p $(ECO2)/survey
+	@for period in $(GRADE_PERIODS); do \
+	    CLOCK_PERIOD_PS=$$period CHECK_CORNER=ss CHECK_DESIGN=$(BUILD)/final.odb CHECK_SPEF=$(SPEF) \
+	    CHECK_REPORT=$(ECO2)/survey/survey_$$period.txt \
+	        $(call layout_check,$(ECO2_DIR)/survey.tcl) > $(ECO2)/survey/survey_$$period.log 2>&1 \
+	        || { grep -E "Error|error" $(ECO2)/survey/survey_$$period.log | tail -5; echo "eco2-survey: FAIL at $$period ps"; exit 1; }; \
+	    cat $(ECO2)/survey/survey_$$period.txt; \
+	done

@@ -199,6 +199,180 @@ proc new_net {name} {
 
 set touched_nets {}
 set edit_count 0
+set used [dict create]
+
+# Note a spare's pin that the change connects off its base state, and the
+# RTL register that a spare flop takes
+proc record_use {inst pin net {register -}} {
+    set name [$inst getName]
+    if {![dict exists $::used $name]} {
+        dict set ::used $name register $register
+        dict set ::used $name pins {}
+    }
+    if {$register ne "-"} {
+        dict set ::used $name register $register
+    }
+    dict set ::used $name pins $pin [$net getName]
+}
+
+proc centre_um {inst} {
+    lassign [centre $inst] x y
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+# Mean place in um of the drivers of some nets
+proc drivers_centre {nets} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach net $nets {
+        lassign [centre_um [[driver_of $net] getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $nets]}] [expr {$sum_y / [llength $nets]}]]
+}
+
+# Pins of each spare kind for a two-input function of a and b; an empty
+# entry stays on the cluster's tie net. The complex gates serve as a NAND2
+# with one input of each pair tied, or as a NOR2 with each input twice.
+set gate_forms {
+    nand2 {nand0 {A a B b} nand1 {A a B b} aoi22 {A1 a A2 b} oai22 {A1 a B1 b}}
+    nor2  {nor0 {A a B b} nor1 {A a B b} aoi22 {A1 a A2 a B1 b B2 b} oai22 {A1 a A2 b B1 a B2 b}}
+    inv   {inv0 {A a} inv1 {A a}}
+    buf   {buf {A a}}
+    aoi22 {aoi22 {A1 a A2 b B1 c B2 d}}
+    oai22 {oai22 {A1 a A2 b B1 c B2 d}}
+    and_nor {aoi22 {A1 a A2 a B1 b B2 c} oai22 {A1 a A2 b B1 a B2 c}}
+}
+
+# and_nor gives ~(a | b & c), from either complex gate.
+# The complex gates are slower, so they count as this much further away
+set complex_penalty 4.0
+
+# Take the nearest free spare that forms a function of some nets, near a
+# point in um, and drive a new net from it
+proc take_gate {function inputs output {near {}}} {
+    if {![dict exists $::gate_forms $function]} {
+        error "take_gate: no function $function"
+    }
+    set nets [lmap name $inputs {find_net $name}]
+    if {![llength $near]} {
+        set near [drivers_centre $nets]
+    }
+    lassign $near x y
+    set x [expr {round($x * $::dbu)}]
+    set y [expr {round($y * $::dbu)}]
+    set best ""
+    set best_cost 1e12
+    dict for {kind pins} [dict get $::gate_forms $function] {
+        if {![dict exists $::spares $kind]} {
+            continue
+        }
+        set penalty [expr {$kind in {aoi22 oai22} && $function in {nand2 nor2} ? $::complex_penalty : 0.0}]
+        foreach inst [dict get $::spares $kind] {
+            set cost [expr {[distance $inst $x $y] + $penalty}]
+            if {$cost < $best_cost && [is_free $inst]} {
+                set best $inst
+                set best_cost $cost
+                set best_pins $pins
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "take_gate: no free spare forms $function"
+    }
+
+    # Connect the inputs, then the output
+    set names {a b c d}
+    set low [$::block findNet "[cluster_of $best]_low"]
+    foreach {pin role} $best_pins {
+        set net [lindex $nets [lsearch $names $role]]
+        move_pin [$best findITerm $pin] $net
+        record_use $best $pin $net
+        lappend ::touched_nets $net
+    }
+    set out [new_net $output]
+    move_pin [$best findITerm Y] $out
+    record_use $best Y $out
+    lappend ::touched_nets $out $low
+    note [format "%s %s: %s (%s), %.2f um from %.1f %.1f" $function $output [$best getName] \
+        [join [lmap name $inputs {set name}] {, }] [distance $best $x $y] [lindex $near 0] [lindex $near 1]]
+    return [$best getName]
+}
+
+# Take the nearest free spare flop to a point in um for an RTL register, and
+# put its D on a net. Its QN keeps its chain net, whose name it returns.
+proc take_flop {register d_net near} {
+    lassign $near x y
+    set x [expr {round($x * $::dbu)}]
+    set y [expr {round($y * $::dbu)}]
+    set best ""
+    set best_distance 1e12
+    foreach inst [dict get $::spares flop] {
+        set d [distance $inst $x $y]
+        if {$d < $best_distance && [is_free $inst]} {
+            set best $inst
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} {
+        error "take_flop: no free spare flop"
+    }
+    set net [find_net $d_net]
+    set low [$::block findNet "[cluster_of $best]_low"]
+    move_pin [$best findITerm D] $net
+    record_use $best D $net $register
+    set q [[$best findITerm QN] getNet]
+    record_use $best QN $q
+    lappend ::touched_nets $net $low $q
+    note [format "flop %s: %s, D on %s, QN on %s, %.2f um from %.1f %.1f" $register [$best getName] \
+        $d_net [$q getName] $best_distance [lindex $near 0] [lindex $near 1]]
+    return [$q getName]
+}
+
+# Move a cell's input pin to another net
+proc move_load {inst_name pin net_name} {
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "move_load: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    set net [find_net $net_name]
+    move_pin $iterm $net
+    lappend ::touched_nets $old $net
+    note "load $inst_name/$pin moved from [$old getName] to $net_name"
+}
+
+# Net on a pin of an instance
+proc pin_net {inst_name pin} {
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "pin_net: no instance $inst_name"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "pin_net: $inst_name/$pin is on no net"
+    }
+    return [$net getName]
+}
 
 # Cut two inverters of one cluster into a net: the driver keeps the old
 # net with the first inverter's input, and the functional loads move to the
@@ -269,6 +443,10 @@ proc insert_inverter_pair {net_name} {
     move_pin [$first findITerm Y] $inverted
     move_pin [$second findITerm A] $inverted
     move_pin [$second findITerm Y] $restored
+    record_use $first A $net
+    record_use $first Y $inverted
+    record_use $second A $inverted
+    record_use $second Y $restored
     foreach iterm $loads {
         move_pin $iterm $restored
     }
@@ -364,6 +542,18 @@ note [string map {\n {, }} [string trim [exec cat $report_dir/figures.txt]]]
 if {$drc} {
     error "eco: the router's checker finds $drc violations"
 }
+
+# Write the spares in use, with each flop's register and the nets of its
+# changed pins
+set list [open $report_dir/spares_used.tsv w]
+puts $list "# spare\tregister\tpins off the base state"
+foreach name [lsort -dictionary [dict keys $used]] {
+    set pins [lmap {pin net} [dict get $used $name pins] {string cat $pin = $net}]
+    puts $list "$name\t[dict get $used $name register]\t[join $pins { }]"
+}
+close $list
+set flops [llength [lsearch -all -regexp [dict keys $used] {_flop$}]]
+note "[dict size $used] spares in use ([expr {[dict size $used] - $flops}] gates, $flops flops), listed in $report_dir/spares_used.tsv"
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
