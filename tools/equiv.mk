@@ -6,6 +6,16 @@ equivalence_layout = tools/equiv.sh $(1) $(2) $(3) $(4) $(EQUIV_THREADS) $(5)
 # Failing case, which passes only where the proof differs at NAME: $(call equivalence_differs,WORK_DIR,NETLIST,FLOW_NETLIST,SDC,NAME,SOURCES)
 equivalence_differs = tools/equiv.sh --expect-difference $(5) $(1) $(2) $(3) $(4) $(EQUIV_THREADS) $(6)
 
+# Layout netlist with spare flops in use, each renamed after its register in
+# the proof's copy: $(call equivalence_spares,WORK_DIR,NETLIST,FLOW_NETLIST,SDC,CERTIFICATE,SPARES,SOURCES)
+equivalence_spares = tools/equiv.sh --certificate $(5) --rename $(6) $(1) $(2) $(3) $(4) $(EQUIV_THREADS) $(7)
+
+# Failing case against an RTL without the spare flops' registers: the flops
+# are cut out and their outputs made inputs, and the case passes only where
+# the proof differs at every one of NAMES:
+# $(call equivalence_spares_differ,WORK_DIR,NETLIST,FLOW_NETLIST,SDC,NAMES,SPARES,SOURCES)
+equivalence_spares_differ = tools/equiv.sh $(foreach name,$(5),--expect-difference '$(name)') --cut $(6) $(1) $(2) $(3) $(4) $(EQUIV_THREADS) $(7)
+
 # Carry-save lane against release 1.2's lane, from reset. The product
 # register holds two rows where release 1.2 held the product, so registers
 # can't be paired, and the proof compares acc in every cycle. The reference

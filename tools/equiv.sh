@@ -1,22 +1,26 @@
 #!/bin/bash
 # Equivalence of a layout netlist with the RTL
 #
-# Usage: tools/equiv.sh [--certificate FILE] [--expect-difference NAME]
-#                       WORK_DIR NETLIST FLOW_NETLIST SDC THREADS RTL...
+# Usage: tools/equiv.sh [--certificate FILE] [--expect-difference NAME]...
+#                       [--rename SPARES | --cut SPARES] WORK_DIR NETLIST FLOW_NETLIST SDC THREADS RTL...
 set -euo pipefail
 
 # Take the certificate of step 2 and, for a failing case, the name that
 # must differ
 certificate=$(dirname "$0")/equiv_synth.cert.tar.xz
-expected=""
+expected=()
+rename=""
+cut=""
 while [ $# -gt 0 ]; do
     case $1 in
         --certificate) certificate=$2; shift 2 ;;
-        --expect-difference) expected=$2; shift 2 ;;
+        --expect-difference) expected+=("$2"); shift 2 ;;
+        --rename) rename=$(realpath "$2"); shift 2 ;;
+        --cut) cut=$(realpath "$2"); shift 2 ;;
         *) break ;;
     esac
 done
-[ $# -ge 6 ] || { echo "equiv: FAIL, usage: $0 [--certificate FILE] [--expect-difference NAME] WORK_DIR NETLIST FLOW_NETLIST SDC THREADS RTL..."; exit 1; }
+[ $# -ge 6 ] || { echo "equiv: FAIL, usage: $0 [--certificate FILE] [--expect-difference NAME]... [--rename SPARES | --cut SPARES] WORK_DIR NETLIST FLOW_NETLIST SDC THREADS RTL..."; exit 1; }
 
 work_arg=$1
 netlist=$(realpath "$2")
@@ -110,6 +114,89 @@ print(f"equiv: {len(free)} free spare cells of {len(spares)} taken out of the ro
 EOF_PY
 }
 
+# Give each spare flop in use the name of its RTL register in the synthesized
+# netlist, in the proof's copy only, from the list of spares that the
+# metal-only change stage writes (spare, register, pins)
+rename_spares() {
+    python3 - "$1" "$2" "$3" <<'EOF_PY' || { echo "equiv: FAIL, spare flops of $1 not renamed from $2"; exit 1; }
+import re
+import sys
+
+path, spares, flow = sys.argv[1:4]
+text = open(path).read()
+flow_text = open(flow).read()
+count = 0
+for line in open(spares):
+    if line.startswith("#") or not line.strip():
+        continue
+    fields = line.rstrip("\n").split("\t")
+    if len(fields) != 3:
+        sys.exit(f"equiv: unparsed line in {spares}: {line.strip()}")
+    spare, register = fields[0], fields[1]
+    if register == "-":
+        continue
+    names = set(re.findall(r"\\" + re.escape(register) + r"\$\S+", flow_text))
+    if len(names) != 1:
+        sys.exit(f"equiv: register {register} is {len(names)} cells of {flow}")
+    text, hits = re.subn(r"(?m)^( *[A-Za-z0-9_]+ )" + re.escape(spare) + r" \(", lambda m: m.group(1) + names.pop() + " (", text)
+    if hits != 1:
+        sys.exit(f"equiv: spare {spare} is {hits} cells of {path}")
+    count += 1
+if not count:
+    sys.exit(f"equiv: {spares} lists no spare flop")
+open(path, "w").write(text)
+print(f"equiv: {count} spare flops in use renamed after their registers in the routed copy")
+EOF_PY
+}
+
+# Take each spare flop in use out of the routed copy and give its output to a
+# new input port, which the synthesized copy gains unread. Against an RTL
+# without the flops' registers, this lets the other registers pair, so that
+# the proof can end in a difference where the flops' outputs are read.
+cut_spares() {
+    python3 - "$1" "$2" "$3" <<'EOF_PY' || { echo "equiv: FAIL, spare flops of $1 not cut from $3"; exit 1; }
+import re
+import sys
+
+routed, synth, spares = sys.argv[1:4]
+cell = re.compile(r"^ *[A-Za-z0-9_]+ (\S+) \((.*?)\);\n", re.M | re.S)
+pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+text = open(routed).read()
+ports = []
+for line in open(spares):
+    if line.startswith("#") or not line.strip():
+        continue
+    fields = line.rstrip("\n").split("\t")
+    if len(fields) != 3:
+        sys.exit(f"equiv: unparsed line in {spares}: {line.strip()}")
+    spare, register = fields[0], fields[1]
+    if register == "-":
+        continue
+    found = [m for m in cell.finditer(text) if m.group(1) == spare]
+    if len(found) != 1:
+        sys.exit(f"equiv: spare {spare} is {len(found)} cells of {routed}")
+    pins = dict((name, net.strip()) for name, net in pin.findall(found[0].group(2)))
+    port = "cut_" + re.sub(r"\W+", "_", register).strip("_")
+    text = text[:found[0].start()] + f" assign {pins['QN']} = {port};\n" + text[found[0].end():]
+    ports.append(port)
+if not ports:
+    sys.exit(f"equiv: {spares} lists no spare flop")
+
+def add_ports(path, body):
+    module = re.compile(r"^module hibiscus_prc ?\(", re.M)
+    if len(module.findall(body)) != 1:
+        sys.exit(f"equiv: no single module hibiscus_prc in {path}")
+    body = module.sub("module hibiscus_prc (" + ", ".join(ports) + ", ", body)
+    header = body.index(");", body.index("module hibiscus_prc (")) + 2
+    body = body[:header] + "".join(f"\n input {port};" for port in ports) + body[header:]
+    open(path, "w").write(body)
+
+add_ports(routed, text)
+add_ports(synth, open(synth).read())
+print(f"equiv: {len(ports)} spare flops in use cut out of the routed copy, their outputs on new inputs of both copies")
+EOF_PY
+}
+
 # List every compare point of a failed paired job in FOLDER/points.txt, by
 # one sweep of the same job. The failed proof names only the points that its
 # witnesses reached.
@@ -146,9 +233,11 @@ verdict() {
     elif [ -n "$points" ]; then
         echo "equiv: differs at $(echo $points | sed 's/ /, /g')"
     fi
-    if [ -n "$expected" ] && [ $status -eq 1 ]; then
-        grep -qF "$expected" <<< "$points" || { echo "equiv: FAIL, $step: not equivalent, but not at $expected"; exit 1; }
-        echo "equiv: PASS, $step differs at $expected as expected ($(( $(date +%s) - start )) s)"
+    if [ ${#expected[@]} -gt 0 ] && [ $status -eq 1 ]; then
+        for name in "${expected[@]}"; do
+            grep -qF "$name" <<< "$points" || { echo "equiv: FAIL, $step: not equivalent, but not at $name"; exit 1; }
+        done
+        echo "equiv: PASS, $step differs at ${expected[*]} as expected ($(( $(date +%s) - start )) s)"
         exit 0
     fi
     case $status in
@@ -167,6 +256,8 @@ echo "equiv: routed netlist $netlist against $flow_netlist"
 layout=$work/layout
 strip_netlist "$flow_netlist" "$layout/in/synth.v"
 strip_netlist "$netlist" "$layout/in/routed.v"
+[ -z "$rename" ] || rename_spares "$layout/in/routed.v" "$rename" "$flow_netlist"
+[ -z "$cut" ] || cut_spares "$layout/in/routed.v" "$layout/in/synth.v" "$cut"
 strip_spares "$layout/in/routed.v"
 echo "equiv: $(grep -cE '^ *([A-Za-z0-9]+_ASAP7_75t_[A-Z]+|fake[a-z0-9_]+) ' "$layout/in/routed.v") cells in the routed copy"
 {
@@ -260,5 +351,5 @@ if [ $status -ne 0 ]; then
 fi
 verdict "synthesized against the RTL" $status "$synth"
 
-[ -z "$expected" ] || { echo "equiv: FAIL, the proof passed, where $expected must differ"; exit 1; }
+[ ${#expected[@]} -eq 0 ] || { echo "equiv: FAIL, the proof passed, where ${expected[*]} must differ"; exit 1; }
 echo "equiv: PASS, $netlist equals the RTL ($(( $(date +%s) - start )) s)"
