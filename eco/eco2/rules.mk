@@ -122,3 +122,25 @@ eco2-survey: $(CHECK_DB) $(LAYOUT_SPEF)
 	        || { grep -E "Error|error" $(ECO2)/survey/survey_$$period.log | tail -5; echo "eco2-survey: FAIL at $$period ps"; exit 1; }; \
 	    cat $(ECO2)/survey/survey_$$period.txt; \
 	done
+
+# Equivalence of the change's routed netlist with the patched RTL, and the
+# same proof against release 1.4's RTL, which must differ at select_valid's
+# D in both lanes. The spare flops in use take their registers' names in the
+# proof's copy only. Release 1.4's RTL has no such registers, so that proof
+# cuts the flops out and compares the rest.
+ECO2_EQUIV = $(ECO2)/equiv
+ECO2_CERTIFICATE = tools/equiv_eco2_synth.cert.tar.xz
+ECO2_DIFFERS = u_stats.select_valid[0] u_stats.select_valid[1]
+
+.PHONY: eco2-equiv eco2-equiv-unpatched
+
+$(ECO2_EQUIV)/in/routed.v: $(ECO2_DB)
+	@mkdir -p $(ECO2_EQUIV)/in
+	@CHECK_DESIGN=$(ECO2_DB) CHECK_NETLIST=$@ $(call layout_check,scripts/write_netlist.tcl) > $(ECO2_EQUIV)/netlist.log 2>&1 \
+	    || { rm -f $@; tail -5 $(ECO2_EQUIV)/netlist.log; exit 1; }
+
+eco2-equiv: $(ECO2_EQUIV)/in/routed.v $(ECO2_NETLIST) $(ECO2_USED)
+	@$(call equivalence_spares,$(ECO2_EQUIV)/patched,$(ECO2_EQUIV)/in/routed.v,$(ECO2_NETLIST),$(FUNC_SDC),$(ECO2_CERTIFICATE),$(ECO2_USED),$(ECO2_RTL))
+
+eco2-equiv-unpatched: $(ECO2_EQUIV)/in/routed.v $(NETLIST) $(ECO2_USED)
+	@$(call equivalence_spares_differ,$(ECO2_EQUIV)/unpatched,$(ECO2_EQUIV)/in/routed.v,$(NETLIST),$(FUNC_SDC),$(ECO2_DIFFERS),$(ECO2_USED),$(RTL))
