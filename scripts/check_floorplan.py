@@ -179,6 +179,48 @@ def read_def(path):
     return scale, die, components, pins, nets, wiring, rows
 
 
+def read_used(path, faults):
+    """Spares that the change used, by name, with the register held and the pins moved."""
+    if not os.path.isfile(path):
+        raise SystemExit(f"check_floorplan: no list of used spares {path}")
+    used = {}
+    registers = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.rstrip("\n")
+        if line.startswith("#"):
+            continue
+        where = f"{os.path.basename(path)} line {number}"
+        fields = line.split("\t")
+        if len(fields) != 3:
+            faults.append(f"{where}: {len(fields)} tab-separated fields, not 3")
+            continue
+        if not fields[0] or not fields[1]:
+            faults.append(f"{where}: no spare name or no register field")
+            continue
+        name, register, connections = fields
+        pins = {}
+        for word in connections.split(" "):
+            pin, equals, net = word.partition("=")
+            if not pin or not equals or not net or pin in pins:
+                faults.append(f"{where}: {name}: {word or 'empty'} is not a new pin=net")
+                pins = None
+                break
+            pins[pin] = net
+        if pins is None:
+            continue
+        if name in used:
+            faults.append(f"{where}: {name} is listed already on {used[name]['where']}")
+            continue
+        if register != "-" and register in registers:
+            faults.append(f"{where}: {name} holds {register}, which {registers[register]} holds already")
+            continue
+        registers[register] = name
+        used[name] = {"register": register, "pins": pins, "where": where}
+    if not used and not faults:
+        faults.append(f"{os.path.basename(path)}: lists no spare")
+    return used
+
+
 def trace_port(port, output, nets, pin_nets, masters, directions, levels):
     """Registers that capture or launch a port, through at most `levels` cells of logic."""
     found = []
@@ -376,8 +418,11 @@ def chain_source(flop, context):
     return f"SI reaches no chain within {TRACE_DEPTH} cells"
 
 
-def chain_sink(flop, context):
-    """Reason a spare flop's QN is not read by exactly one chain successor, or None."""
+def chain_sink(flop, context, functional=None):
+    """Reason a spare flop's QN is not read by exactly one chain successor, or None.
+
+    Loads outside the chain fail, unless a `functional` list is given to collect them.
+    """
     nets, pin_nets, masters, directions, master_pins, uses = context
     net = pin_nets.get((flop, "QN"))
     if net is None:
@@ -389,6 +434,9 @@ def chain_sink(flop, context):
         for net, inversions in frontier:
             for inst, pin in nets[net]:
                 if inst == "PIN":
+                    if functional is not None and not pin.startswith("scan_"):
+                        functional.append((inst, pin))
+                        continue
                     return f"QN reaches port {pin} without a scan output buffer"
                 master = masters.get(inst)
                 if master is None:
@@ -404,6 +452,9 @@ def chain_sink(flop, context):
                     continue
                 outputs = signal_pins(master, "OUTPUT", master_pins, directions, uses)
                 if not SCAN_BUFFERS.match(master) or len(outputs) != 1:
+                    if functional is not None:
+                        functional.append((inst, pin))
+                        continue
                     return f"QN reaches {inst} {pin} ({master}), which is not in a chain"
                 if (inst, outputs[0]) in pin_nets:
                     following.append((pin_nets[(inst, outputs[0])], inversions + master.startswith("INV")))
@@ -415,8 +466,11 @@ def chain_sink(flop, context):
     return None
 
 
-def check_spares(settings, scale, components, pins, nets, rows, library, bands, faults):
-    """Spare clusters: kinds and masters, places, tied inputs, flops, reach and area."""
+def check_spares(settings, scale, components, pins, nets, rows, library, bands, faults, used_path=None):
+    """Spare clusters: kinds and masters, places, tied inputs, flops, reach and area.
+
+    Spares in the list at `used_path` keep the pins that the change moved on the nets it names.
+    """
     sizes, directions, uses, classes, sites = library
     cluster = settings["spare_cluster"]
     order = [kind for kind, _ in cluster]
@@ -451,6 +505,42 @@ def check_spares(settings, scale, components, pins, nets, rows, library, bands, 
     if not clusters:
         faults.append("no spare cells in the layout")
         return
+
+    # Listed spares: names, kinds, registers and pins
+    used_faults = []
+    used = read_used(used_path, used_faults) if used_path else {}
+    listed = {}
+    spares = {cell["name"]: (kind, cell) for cells in clusters.values() for kind, cell in cells.items()}
+    for name, entry in sorted(used.items()):
+        where = entry["where"]
+        if name not in spares:
+            used_faults.append(f"{where}: {name} is no spare of the layout")
+            continue
+        kind, cell = spares[name]
+        master = cell["master"]
+        if kind == tie:
+            used_faults.append(f"{where}: {name} is the tie cell, which stays to feed the cluster's free inputs")
+            continue
+        if kind in flops:
+            movable = ["D", "QN"]
+            if entry["register"] == "-":
+                used_faults.append(f"{where}: flop {name} names no register")
+                continue
+        else:
+            movable = signal_pins(master, "INPUT", master_pins, directions, uses) + signal_pins(master, "OUTPUT", master_pins, directions, uses)
+            if entry["register"] != "-":
+                used_faults.append(f"{where}: gate {name} names a register {entry['register']}")
+                continue
+        unknown = [pin for pin in entry["pins"] if pin not in movable]
+        if unknown:
+            used_faults.append(f"{where}: {name} ({master}) has no pin {' '.join(unknown)} that the change can move, only {' '.join(movable)}")
+            continue
+        required = movable if kind in flops else signal_pins(master, "OUTPUT", master_pins, directions, uses)
+        missing = [pin for pin in required if pin not in entry["pins"]]
+        if missing:
+            used_faults.append(f"{where}: {name} does not list {' '.join(missing)}")
+            continue
+        listed[name] = entry["pins"]
 
     # Grid over the core, centred
     core = [round(value * scale) for value in (float(settings["core_margin"]), float(settings["core_margin"]),
@@ -552,16 +642,21 @@ def check_spares(settings, scale, components, pins, nets, rows, library, bands, 
                 if pin_nets.get((cell["name"], "L")) != low:
                     faults.append(f"{cell['name']}: output L on {pin_nets.get((cell['name'], 'L'), 'no net')}, not {low}")
                 continue
+            moved = listed.get(cell["name"], {})
             inputs = ["D"] if kind in flops else signal_pins(master, "INPUT", master_pins, directions, uses)
             for pin in inputs:
+                if pin in moved:
+                    continue
                 expected.add((cell["name"], pin))
                 if pin_nets.get((cell["name"], pin)) != low:
-                    faults.append(f"{cell['name']}: input {pin} on {pin_nets.get((cell['name'], pin), 'no net')}, not {low}")
+                    (used_faults if moved else faults).append(f"{cell['name']}: input {pin} on {pin_nets.get((cell['name'], pin), 'no net')}, not {low}")
                 else:
                     tied += 1
             if kind in flops:
                 continue
             for pin in signal_pins(master, "OUTPUT", master_pins, directions, uses):
+                if pin in moved:
+                    continue
                 net = pin_nets.get((cell["name"], pin))
                 if net is not None and len(nets[net]) > 1:
                     faults.append(f"{cell['name']}: output {pin} on net {net} with {len(nets[net]) - 1} other pins, not open")
@@ -597,7 +692,7 @@ def check_spares(settings, scale, components, pins, nets, rows, library, bands, 
             else:
                 good[pin] += 1
         if stitched:
-            reason = chain_source(flop, context) or chain_sink(flop, context)
+            reason = chain_source(flop, context) or (None if flop in listed else chain_sink(flop, context))
             if reason:
                 faults.append(f"{flop}: not in a chain, {reason}")
             else:
@@ -616,6 +711,45 @@ def check_spares(settings, scale, components, pins, nets, rows, library, bands, 
         chained = f"{good['chain']} with SI and QN open"
     print(f"check_floorplan: spare flops: {len(spare_flops)}, {good['SE']} with SE on the scan_en tree, "
           f"{good['CLK']} with CLK on the ungated clock, {chained}")
+
+    # Used spares: moved pins on their listed nets
+    if used_path:
+        for name, moved in sorted(listed.items()):
+            kind, cell = spares[name]
+            master = cell["master"]
+            for pin, wanted_net in sorted(moved.items()):
+                net = pin_nets.get((name, pin))
+                output = kind not in flops and directions.get((master, pin)) == "OUTPUT"
+                if net != wanted_net:
+                    used_faults.append(f"{name}: {'output' if output or pin == 'QN' else 'input'} {pin} on {net or 'no net'}, listed on {wanted_net}")
+                    continue
+                if pin == "QN":
+                    continue
+                if net == f"{name.rsplit('_', 1)[0]}_low":
+                    used_faults.append(f"{name}: {pin} listed on {net}, its cluster's low net")
+                    continue
+                drivers = drivers_of(net, nets, masters, directions)
+                if output:
+                    loads = [(inst, other) for inst, other in nets[net] if inst == "PIN" or directions.get((masters.get(inst), other)) == "INPUT"]
+                    if not loads:
+                        used_faults.append(f"{name}: output {pin} on {net}, which has no load")
+                    if drivers != [(name, pin)]:
+                        used_faults.append(f"{name}: output {pin} on {net}, which has {len(drivers)} drivers")
+                elif not drivers and not any(inst == "PIN" for inst, _ in nets[net]):
+                    used_faults.append(f"{name}: input {pin} on {net}, which has no driver")
+
+            # Listed flop: one chain successor, functional loads beside it
+            if kind in flops and pin_nets.get((name, "QN")) == moved["QN"]:
+                functional = []
+                reason = chain_sink(name, context, functional)
+                if reason:
+                    used_faults.append(f"{name}: not in a chain, {reason}")
+                elif not functional:
+                    used_faults.append(f"{name}: QN on {moved['QN']} reaches its chain successor only, no functional load")
+        gates = sum(spares[name][0] not in flops for name in listed)
+        state = f"{len(used_faults)} faults" if used_faults else "rules held"
+        print(f"check_floorplan: used spares: {len(used)} listed ({gates} gates, {len(listed) - gates} flops), {state}")
+        faults.extend(used_faults)
 
     # Reach: every site's centre to the nearest cluster's centre
     if not centres:
@@ -673,9 +807,15 @@ def overlaps(a, b):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: check_floorplan.py PLACED.def settings.tcl")
-    def_path, settings_path = sys.argv[1:]
+    arguments = sys.argv[1:]
+    used_path = None
+    if "--used" in arguments:
+        index = arguments.index("--used")
+        used_path = arguments[index + 1] if index + 1 < len(arguments) else None
+        del arguments[index:index + 2]
+    if len(arguments) != 2 or (used_path is None and "--used" in sys.argv):
+        raise SystemExit("usage: check_floorplan.py [--used USED.tsv] PLACED.def settings.tcl")
+    def_path, settings_path = arguments
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     settings = read_settings(settings_path)
     library = read_sizes(platform)
@@ -784,7 +924,7 @@ def main():
     bands = check_bands(settings, scale, die, components, pins, nets, directions, faults)
 
     # Spare array: kinds, places, ties, flops, reach and area
-    check_spares(settings, scale, components, pins, nets, rows, library, bands, faults)
+    check_spares(settings, scale, components, pins, nets, rows, library, bands, faults, used_path)
 
     # Layers: none above M7, in the settings or the wiring
     top = LAYER_ORDER.index("M7")

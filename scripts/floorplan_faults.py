@@ -29,15 +29,35 @@ def net_entries(text):
     return entries
 
 
-def first_cluster(text):
-    """Cells of the first spare cluster by name, with their masters and places."""
+def spare_cells(text):
+    """Fixed spare cells with their cluster's column and row."""
     start, end = span(text, "COMPONENTS")
     cells = re.findall(r"^\s+- (spare_(\d+)_(\d+)_\w+) (\S+) \+ FIXED \( (-?\d+) (-?\d+) \) (\w+) ;", text[start:end], re.M)
     if not cells:
         raise SystemExit("floorplan_faults: FAIL, the DEF has no fixed spare cells")
+    return cells
+
+
+def first_cluster(text):
+    """Cells of the first spare cluster by name, with their masters and places."""
+    cells = spare_cells(text)
     column, row = min((int(cell[1]), int(cell[2])) for cell in cells)
     return [(cell[0], cell[3], int(cell[4]), int(cell[5]), cell[6]) for cell in cells
             if (int(cell[1]), int(cell[2])) == (column, row)], f"spare_{column}_{row}"
+
+
+def read_used(path):
+    """Listed spares in order, each with its register and its moved pins."""
+    used = []
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        pins = dict(word.partition("=")[::2] for word in fields[-1].split(" "))
+        if len(fields) != 3 or not all(pins) or not all(pins.values()):
+            raise SystemExit(f"floorplan_faults: FAIL, line {number} of {path} is not a spare, a register and pin=net words")
+        used.append((fields[0], fields[1], pins))
+    return used
 
 
 def connect(text, entries, net, inst, pin):
@@ -46,9 +66,17 @@ def connect(text, entries, net, inst, pin):
     return text[:end] + f" ( {inst} {pin} )" + text[end:]
 
 
-def mutants(text):
+def move(text, inst, pin, net):
+    """Text with a pin taken off its net and put at the head of another."""
+    start, end = span(text, "NETS")
+    loose = text[:start] + re.sub(rf"\(\s*{re.escape(inst)}\s+{pin}\s*\)\s*", "", text[start:end], count=1) + text[end:]
+    return connect(loose, net_entries(loose), net, inst, pin)
+
+
+def mutants(text, used=None):
     """Faulty copies of the layout, each with the fault line that the check must print."""
     cells, cluster = first_cluster(text)
+    listed = {name for name, _, _ in used or []}
     entries = net_entries(text)
     low = f"{cluster}_low"
     low_pins = next((connections for name, connections, _, _ in entries if name == low), None)
@@ -75,7 +103,8 @@ def mutants(text):
     yield "moved", moved, rf"FAIL {name}: at \([-0-9.]+, [-0-9.]+\), not abutting "
 
     # Connect the output of the first gate on the low net to the live net
-    gates = list(dict.fromkeys(inst for inst, _ in low_pins if inst in masters and not masters[inst].startswith(("TIELO", "SDFH"))))
+    gates = list(dict.fromkeys(inst for inst, _ in low_pins if inst in masters and inst not in listed
+                               and not masters[inst].startswith(("TIELO", "SDFH"))))
     if len(gates) < 2:
         raise SystemExit(f"floorplan_faults: FAIL, {low} ties fewer than two gates")
     driven = connect(text, entries, live, gates[0], "Y")
@@ -83,14 +112,64 @@ def mutants(text):
 
     # Move the last gate input of the low net onto the live net
     inst, pin = next((inst, pin) for inst, pin in reversed(low_pins) if inst in gates)
-    start, end = span(text, "NETS")
-    loose = text[:start] + re.sub(rf"\(\s*{re.escape(inst)}\s+{pin}\s*\)\s*", "", text[start:end], count=1) + text[end:]
-    loose = connect(loose, net_entries(loose), live, inst, pin)
+    loose = move(text, inst, pin, live)
     yield "input", loose, rf"FAIL {inst}: input {pin} on {shown}, not {low}"
+    if used is None:
+        return
+
+    # Listed spares as the check sees them, with the DEF's names of their nets
+    spares = {cell[0]: cell[3] for cell in spare_cells(text)}
+    names = {name.replace("\\", ""): name for name, _, _, _ in entries}
+    for name, _, pins in used:
+        missing = [net for net in pins.values() if net not in names]
+        if name not in spares or missing:
+            raise SystemExit(f"floorplan_faults: FAIL, listed {name} is no spare or names nets {' '.join(missing)} that the DEF lacks")
+    gates = [(name, pins) for name, _, pins in used if not spares[name].startswith(("TIELO", "SDFH")) and "Y" in pins]
+    flops = [(name, pins) for name, _, pins in used if spares[name].startswith("SDFH") and "QN" in pins]
+
+    # Join a free gate's output to the live net, in the cluster of a listed gate
+    if not gates:
+        for name in ("free_output", "used_output", "tied_input"):
+            yield name, None, "the list holds no gate"
+    else:
+        gate, pins = gates[0]
+        cluster = gate.rsplit("_", 1)[0]
+        free = next((inst for inst, _ in next(connections for name, connections, _, _ in entries if name == f"{cluster}_low")
+                     if inst in spares and inst not in listed and not spares[inst].startswith(("TIELO", "SDFH"))), None)
+        if free is None:
+            yield "free_output", None, f"{cluster} has no free gate left"
+        else:
+            yield "free_output", connect(text, entries, live, free, "Y"), rf"FAIL {free}: output Y on net {shown} with \d+ other pins, not open"
+
+        # Move a listed gate's output to the live net
+        yield "used_output", move(text, gate, "Y", live), rf"FAIL {gate}: output Y on {shown}, listed on {re.escape(pins['Y'])}"
+
+        # Put a listed gate input back on its cluster's low net
+        gate, pins = next(((name, pins) for name, pins in gates if set(pins) - {"Y"}), (None, None))
+        if gate is None:
+            yield "tied_input", None, "no listed gate moves an input"
+        else:
+            pin = sorted(set(pins) - {"Y"})[0]
+            low = f"{gate.rsplit('_', 1)[0]}_low"
+            yield "tied_input", move(text, gate, pin, low), rf"FAIL {gate}: input {pin} on {low}, listed on {re.escape(pins[pin])}"
+
+    # Give a listed flop the scan input of a flop outside the spares as a second successor
+    if not flops:
+        yield "second_successor", None, "the list holds no flop"
+        return
+    flop, pins = flops[0]
+    chain = names[pins["QN"]]
+    other = next(((inst, pin) for name, connections, _, _ in entries if name != chain for inst, pin in connections
+                  if pin == "SI" and not inst.startswith("spare_")), None)
+    if other is None:
+        yield "second_successor", None, "no scan input outside the spares"
+    else:
+        yield "second_successor", move(text, *other, chain), rf"FAIL {flop}: not in a chain, QN reaches 2 chain successors, not one"
 
 
-def run(def_path, settings, log):
-    result = subprocess.run([sys.executable, CHECK, def_path, settings], capture_output=True, text=True)
+def run(def_path, settings, log, used_path=None):
+    used = ["--used", used_path] if used_path else []
+    result = subprocess.run([sys.executable, CHECK] + used + [def_path, settings], capture_output=True, text=True)
     with open(log, "w") as stream:
         stream.write(result.stdout + result.stderr)
     return result.returncode, result.stdout.splitlines()
@@ -102,27 +181,49 @@ def main():
     parser.add_argument("settings")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--used", help="list of the spares that the change used")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     text = open(args.def_path).read()
+    used = read_used(args.used) if args.used else None
 
     # Write the faulty layouts
     cases = []
-    for name, mutant, expected in mutants(text):
+    status = 0
+    for name, mutant, expected in mutants(text, used):
+        # A fault that can't be planted leaves its rule unshown, so the run fails
+        if mutant is None:
+            print(f"floorplan_faults: FAIL, {name}: not planted, {expected}")
+            status = 1
+            continue
         if mutant == text:
             raise SystemExit(f"floorplan_faults: FAIL, the {name} fault left the layout as it was")
         path = os.path.join(args.out, f"{name}.def")
         with open(path, "w") as stream:
             stream.write(mutant)
         print(f"floorplan_faults: {name}: wrote {path}, expecting /{expected}/")
-        cases.append((name, path, expected))
+        cases.append((name, path, expected, args.used))
+
+    # Name a pin that the spare's master lacks, on an unchanged layout
+    gate = next((entry[0] for entry in used or [] if "Y" in entry[2]), None)
+    if used is not None and gate is None:
+        print("floorplan_faults: FAIL, unknown_pin: not planted, the list holds no gate")
+        status = 1
+    elif used is not None:
+        path = os.path.join(args.out, "unknown_pin.tsv")
+        with open(path, "w") as stream:
+            for name, register, moved in used:
+                words = [f"{pin}={net}" for pin, net in moved.items()] + (["Z=" + moved["Y"]] if name == gate else [])
+                stream.write(f"{name}\t{register}\t{' '.join(words)}\n")
+        expected = rf"FAIL unknown_pin\.tsv line \d+: {gate} \(\S+\) has no pin Z "
+        print(f"floorplan_faults: unknown_pin: wrote {path}, expecting /{expected}/")
+        cases.append(("unknown_pin", args.def_path, expected, path))
 
     # Check the layout and every faulty copy
-    status = 0
-    jobs = [("layout", args.def_path, None)] + cases
+    jobs = [("layout", args.def_path, None, args.used)] + cases
     with concurrent.futures.ThreadPoolExecutor(max(1, args.jobs)) as pool:
-        results = pool.map(lambda job: run(job[1], args.settings, os.path.join(args.out, f"{job[0]}.log")), jobs)
-        for (name, _, expected), (code, lines) in zip(jobs, results):
+        results = pool.map(lambda job: run(job[1], args.settings, os.path.join(args.out, f"{job[0]}.log"), job[3]), jobs)
+        for (name, _, expected, _), (code, lines) in zip(jobs, results):
             if expected is None:
                 if code == 0 and lines and lines[-1] == "check_floorplan: pass":
                     print(f"floorplan_faults: {name}: passes as it must")
