@@ -42,7 +42,8 @@ reason = "scan chains are stitched by the layout flow after placement; the RTL d
 [[extra_bench]]
 top = "hibiscus_prc_tb"
 files = ["build/eco2/src/tb/hibiscus_prc_tb.sv"]
-plusargs = ["+test=backoff", "+test=lock_edge", "+test=record_copy"]
+plusargs = ["+test=backoff", "+test=lock_edge", "+test=record_copy", "+test=hold_counts",
+            "+test=hold_floor", "+test=budget_zero", "+test=hold_settle", "+test=hold_wide"]
 
 # workload window of the bench's workload run
 [power]
