@@ -26,6 +26,7 @@ CHECK_GDS = $(BUILD)/final.gds
 LAYOUT_SPEF = $(SPEF)
 LAYOUT_FIGURES = $(BUILD)/reports/route/figures.txt $(BUILD)/reports/recover/figures.txt $(TIMING_FIGURES)
 FLOORPLAN_DEF = $(BUILD)/place.def
+USED_SPARES =
 CHECK_RTL = $(RTL)
 CHECK_SRC =
 
@@ -80,20 +81,21 @@ $(BUILD)/place.def: $(STAMPS)/place.sum
 
 # Floorplan rules on the placed layout
 check-floorplan: $(FLOORPLAN_DEF)
-	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py $(if $(USED_SPARES),--used $(USED_SPARES)) $(FLOORPLAN_DEF) flow/settings.tcl
 
 # Floorplan check on faulty copies of the layout: a spare moved by one site,
 # a spare output on a live net and a spare input off its low net must fail
 .PHONY: check-floorplan-faults
 
 check-floorplan-faults: $(CHECK_DEF)
-	$(PYTHON) scripts/floorplan_faults.py --jobs $(CHECK_THREADS) --out $(CHECKS)/floorplan_faults $(CHECK_DEF) flow/settings.tcl
+	$(PYTHON) scripts/floorplan_faults.py --jobs $(CHECK_THREADS) $(if $(USED_SPARES),--used $(USED_SPARES)) --out $(CHECKS)/floorplan_faults $(CHECK_DEF) flow/settings.tcl
 
 # Continuous integration: model, cases, reset runs, the function checks of
 # sign-off, the flow as far as it reaches, the early sign-off, the floorplan
 # and routing rules with the spare array's faults, the placement against the
-# committed digest, the own checks and the equivalence proof. Every step
-# runs even after a failure, so the log shows each result.
+# committed digest, the own checks and the equivalence proof, then ECO 2's
+# steps (eco/eco2/rules.mk). Every step runs even after a failure, so the
+# log shows each result.
 # Both grades sign off the one layout: the 1.6 GHz grade at 625 ps and the
 # 1.47 GHz grade at 680 ps. The flow builds for 625 ps.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
@@ -102,7 +104,8 @@ GRADE_PERIODS = 625 680
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_CHECKS_FAST = lock,design,bench
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
-    gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift ci-equiv
+    gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift ci-equiv \
+    $(ECO2_CI_STEPS)
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 
@@ -110,7 +113,11 @@ ci:
 	@status=0; passed=""; failed=""; \
 	for step in $(CI_STEPS); do \
 	    echo "ci: ---- $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    case $$step in \
+	        eco2:*) target="eco2-check STEP=$${step#eco2:}" ;; \
+	        *) target=$$step ;; \
+	    esac; \
+	    if $(MAKE) --no-print-directory $$target; then \
 	        echo "ci: $$step PASS"; passed="$$passed $$step"; \
 	    else \
 	        echo "ci: $$step FAIL"; failed="$$failed $$step"; status=1; \
@@ -124,13 +131,18 @@ ci:
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-floorplan-faults digest \
-    check-clock headroom check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv
+    check-clock headroom check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv \
+    $(ECO2_SIGNOFF_STEPS)
 
 signoff:
 	@status=0; passed=""; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: ---- $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    case $$step in \
+	        eco2:*) target="eco2-check STEP=$${step#eco2:}" ;; \
+	        *) target=$$step ;; \
+	    esac; \
+	    if $(MAKE) --no-print-directory $$target; then \
 	        echo "signoff: $$step PASS"; passed="$$passed $$step"; \
 	    else \
 	        echo "signoff: $$step FAIL"; failed="$$failed $$step"; status=1; \
@@ -185,7 +197,7 @@ ci-equiv: $(BUILD)/final.def
 # then the floorplan rules with the scan chain ends in their bands
 check-route: $(CHECK_DEF) $(LAYOUT_FIGURES)
 	CHECK_DB=$(CHECK_DB) CHECK_FIGURES="$(LAYOUT_FIGURES)" $(call layout_check,scripts/check_route.tcl)
-	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF) flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py $(if $(USED_SPARES),--used $(USED_SPARES)) $(CHECK_DEF) flow/settings.tcl
 
 # Own checks: reset from four states, clock tree, thresholds, scan shift,
 # the block's views and the abutted pair

@@ -144,3 +144,69 @@ eco2-equiv: $(ECO2_EQUIV)/in/routed.v $(ECO2_NETLIST) $(ECO2_USED)
 
 eco2-equiv-unpatched: $(ECO2_EQUIV)/in/routed.v $(NETLIST) $(ECO2_USED)
 	@$(call equivalence_spares_differ,$(ECO2_EQUIV)/unpatched,$(ECO2_EQUIV)/in/routed.v,$(NETLIST),$(FUNC_SDC),$(ECO2_DIFFERS),$(ECO2_USED),$(RTL))
+
+# Count nets of count_nets.tcl against the RTL function of the selected clip
+# count, by random simulation of the base netlist's comparison cone
+.PHONY: eco2-count-nets
+
+eco2-count-nets: $(BUILD)/final.odb
+	@mkdir -p $(ECO2)/count_nets
+	@CHECK_DESIGN=$(BUILD)/final.odb CHECK_NETLIST=$(ECO2)/count_nets/base.v $(call layout_check,scripts/write_netlist.tcl) \
+	    > $(ECO2)/count_nets/netlist.log 2>&1 || { tail -5 $(ECO2)/count_nets/netlist.log; exit 1; }
+	$(PYTHON) $(ECO2_DIR)/count_nets.py $(ECO2)/count_nets/base.v $(ECO2_DIR)/count_nets.tcl --lib-dir $(PLATFORM_DIR)/lib/NLDM
+
+# Routed timing figures of the change at SS and FF, at 625 ps
+ECO2_FIGURES = $(ECO2)/reports/final/figures_ss.txt $(ECO2)/reports/final/figures_ff.txt
+
+.PHONY: eco2-figures
+
+eco2-figures: $(ECO2_FIGURES)
+
+$(ECO2)/reports/final/figures_%.txt: $(ECO2_SPEF) scripts/timing_figures.tcl $(FUNC_SDC)
+	CHECK_CORNER=$* CHECK_DESIGN=$(ECO2_DB) CHECK_SPEF=$(ECO2)/spef/$(TOP)_$*.spef TIMING_DIR=$(ECO2)/reports/final \
+	    $(call layout_check,scripts/timing_figures.tcl) > $(ECO2)/timing_$*.log 2>&1 || { tail -20 $(ECO2)/timing_$*.log; exit 1; }
+	@grep -E "^timing:" $(ECO2)/timing_$*.log
+
+# Own checks of release 1.4 on the change's layout and patched sources: make
+# eco2-check STEP=check-clock runs one of them
+ECO2_CHECK_VARS = CHECK_DB=$(ECO2_DB) CHECK_DEF=$(ECO2_DEF) CHECK_GDS=$(ECO2_GDS) LAYOUT_SPEF=$(ECO2_SPEF) \
+    LAYOUT_FIGURES="$(ECO2)/reports/eco/figures.txt $(ECO2_FIGURES)" FLOORPLAN_DEF=$(ECO2_DEF) USED_SPARES=$(ECO2_USED) \
+    CHECK_RTL="$(ECO2_RTL)" CHECK_SRC=$(ECO2_SRC)/ CHECKS=$(ECO2)/checks VIEWS=$(ECO2)/views \
+    POWER_RUN=build/signoff/$(TOP)_fast-eco2 HANDOFF=build/handoff-eco2
+
+.PHONY: eco2-check eco2-signoff-run eco2-signoff-run-fast eco2-handoff eco2-handoff-compare
+
+eco2-check: $(ECO2_SRC)/applied $(ECO2_GDS) $(ECO2_FIGURES)
+	@$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) $(STEP)
+
+# Sign-off of both grades on the change
+eco2-signoff-run: $(ECO2_SRC)/applied $(ECO2_NETLIST) $(ECO2_GDS)
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS)
+
+eco2-signoff-run-fast: $(ECO2_SRC)/applied $(ECO2_NETLIST) $(ECO2_GDS)
+	signoff run $(ECO2_CONFIG_FAST) $(SIGNOFF_ARGS)
+
+# Release 1.5 hand-off from the change's layout, compared with release
+# 1.4's, which make handoff writes into build/handoff: the abstract and pin
+# order must be equal, and the Liberty differences are listed
+eco2-handoff: $(ECO2_SRC)/applied $(ECO2_GDS) $(ECO2_FIGURES)
+	@$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) handoff
+
+eco2-handoff-compare:
+	@test -f build/handoff/$(TOP).lef || { echo "eco2-handoff-compare: FAIL, no release 1.4 hand-off in build/handoff (make handoff)"; exit 1; }
+	@test -f build/handoff-eco2/$(TOP).lef || { echo "eco2-handoff-compare: FAIL, no release 1.5 hand-off in build/handoff-eco2 (make eco2-handoff)"; exit 1; }
+	$(PYTHON) scripts/compare_handoff.py build/handoff build/handoff-eco2 --work $(ECO2)/checks/handoff_compare --at 20 10
+
+# Whole sign-off steps of the change; an eco2: step is a check of release
+# 1.4 run on the change
+ECO2_SIGNOFF_STEPS = eco2-model-test eco2-cases-check eco2-synth eco2-count-nets eco2 eco2-timing eco2-figures \
+    eco2-signoff-run-fast eco2-signoff-run eco2:power-breakdown eco2:feeds eco2:check-floorplan eco2:check-route \
+    eco2:check-floorplan-faults eco2:digest eco2:check-clock eco2:headroom eco2:check-vt eco2:hold-cells \
+    eco2:fourstate eco2:reset-check eco2:scan-shift eco2:views eco2:check-views eco2:pair eco2:pair-reset \
+    eco2-handoff eco2-handoff-compare eco2-equiv eco2-equiv-unpatched
+
+# CI steps of the change: the patched sources and their lock, design and
+# bench checks, the layout stage with the floorplan rules and the digest,
+# and both proofs
+ECO2_CI_STEPS = eco2-src eco2-model-test eco2-cases-check eco2-signoff-function eco2-synth eco2-count-nets eco2 \
+    eco2:check-floorplan eco2:digest eco2-equiv eco2-equiv-unpatched

@@ -212,7 +212,7 @@ proc record_use {inst pin net {register -}} {
     if {$register ne "-"} {
         dict set ::used $name register $register
     }
-    dict set ::used $name pins $pin [$net getName]
+    dict set ::used $name pins $pin [string map {\\ {}} [$net getName]]
 }
 
 proc centre_um {inst} {
