@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), rows R30 to R34 from the review of the plan of release 1.2, rows R35 to R37 from the review of the plan of release 1.3, and rows R38 to R42 from the review of the plan of release 1.4.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), rows R30 to R34 from the review of the plan of release 1.2, rows R35 to R37 from the review of the plan of release 1.3, rows R38 to R42 from the review of the plan of release 1.4, and rows R43 to R47 from the review of the plan of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,28 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - Only the spare gates and tie cells are dont_touch. The spare flops are free for the tree builder, and the recovery stage holds them by name with the port cells, so no step sizes them.
      - the flow's tree stage (11,688 sinks with the 108 spare flops), ``make check-floorplan`` on the routed layout (every spare on its master)
+   * - R43
+     - The floorplan check requires every spare gate input on its cluster's tie net, every output open, every spare flop's D on the tie net, and a flop's output to reach only the next flop of its chain. ECO 2 drives 36 gate outputs and 8 flop inputs and sends 8 flop outputs into the qualifier, about 50 faults of exactly the kinds that the faults target plants, so no own check of release 1.4 could pass on the change.
+     - serious
+     - The change stage writes the list of the spares in use, with each pin that it moved and each flop's register (``spares_used.tsv``). With ``--used``, the floorplan check holds a listed gate's pins on the listed nets and a listed flop to one chain successor, and keeps release 1.4's rules for every other spare. The faults target plants a free spare joined to a live net, a listed output on another net, a listed input back on the tie net and a second chain successor.
+     - ``make eco2-check STEP=check-floorplan``, ``check-route`` and ``check-floorplan-faults`` on the change, in CI and the release run
+   * - R44
+     - Synthesis keeps the RTL's register names, so the patched netlist holds ``multiply_quiet`` where the layout holds ``spare_<c>_<r>_flop``. A rename in the layout would count as a cell removed and added and change the digest, and unpaired, the proof ends INCONCLUSIVE (unmatched registers) against both RTLs.
+     - serious
+     - The proof's copy of the routed netlist alone gives each spare flop in use its register's name from the stage's list, and each flop's D carries the RTL value, so the registers pair as they are (Tools, ``equiv.sh --rename``).
+     - ``make eco2-equiv``; sign-off ``equiv`` and ``rtl`` on the change
+   * - R45
+     - A 16-bit zero test needs 15 two-input gates for each lane, and only 13 free two-input gates and 2 flops lie within 15 um of the count nets, so half of the gates come from clusters 15 to 30 um away. At 40 to 60 ps a level, four levels in the comparison's cycle take 160 to 240 ps, where the count nets arrive with 110 to 200 ps left. The count nets also feed the budget comparison, whose paths have 11 to 25 ps at 625 ps.
+     - serious
+     - The survey and the estimate stand in the change's README ahead of the first run. The test is split over two cycles: four zero flags of four bits each, two levels from the count nets, are registered in spare flops, and two NOR2, a NAND2 and an AOI22 or OAI22 join them in the next cycle. The gates that tap the count nets are taken most critical net first, by that net's driver.
+     - ``make eco2-survey``, runs 31 and 32
+   * - R46
+     - With the select-stage registers paired, the next state of the backoff gains and the clock gate's enable are the same in both RTLs. They differ at ``select_valid``'s D, so a failing case that expects a difference at the outputs or at the gains looks at the wrong points.
+     - minor
+     - The proof against release 1.4's RTL must end NOT-EQUIVALENT at ``select_valid[0]`` and ``select_valid[1]``, and the step passes only when both differ. Release 1.4's RTL has no flag registers, so that proof takes the spare flops in use out of its copy and makes their outputs inputs (Tools, ``equiv.sh --cut``).
+     - ``make eco2-equiv-unpatched``
+   * - R47
+     - The cell area of release 1.4 is 11,391.5 um2 at both grades, so a goal of at most 11,391 um2 fails by 0.5 um2 with no cell changed.
+     - minor
+     - The goal is at most 11,391.5 um2, with the cell counts of the frozen check at 0.
+     - sign-off ``goals`` of both change configurations

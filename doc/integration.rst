@@ -1,7 +1,17 @@
 Integration notes
 =================
 
-hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.4, made and signed off for both speed grades with every own check by the release run (run 30), unless a section names an earlier release.
+hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.4, made and signed off for both speed grades with every own check by the release run (run 30), unless a section names a later or an earlier release.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the backoff update of release 1.4 by a metal-only change (Physical design notes, Release 1.5). A beam whose home feed clipped from 1 to ``clip_budget`` times in a frame keeps its backoff gain, where release 1.4 stepped it up (Interface, Statistics and backoff). For the chip:
+
+* Software sees the hold band only with ``clip_budget`` above 0. At its reset value of 0xFFFF every count from 1 up is in the band, since a count saturates at 0xFFFF, so a gain never falls and rises only in frames without a clip. Write the budget that your clip rate allows. With ``clip_budget`` = 0 the block behaves as release 1.4.
+* The base layers, the outline, the abstract, the pins, the pin order and the supply pins are those of release 1.4, and the change is in the metal and via layers alone (Hand-off views, Release 1.5 against release 1.4). Only those masks need to be made again for a copy of release 1.4.
+* The ports, the schedule, the latency and every other rule are unchanged. The 8 spare flops that the change takes stay in their scan chains, so the chains and their lengths are those of release 1.4, but the flops now capture the flags in functional mode: regenerate your scan patterns from the release 1.5 netlist.
+* Time the chip with the views of release 1.5. The change reroutes 91 nets of the statistics unit, none at a port.
 
 Release 1.4
 -----------

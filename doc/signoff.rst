@@ -58,7 +58,7 @@ Checks
      - among the floorplan and routing rules, every register that captures or launches a port, traced from the port through up to four cells in the DEF, inside the band of its edge, and on a stitched layout each chain's first and last flop with it; the spare array's count by kind and master, places, tie-offs, open outputs, flops on the ``scan_en`` tree, on an ungated clock and in a chain, its largest distance to a site and its share of the cell area (Physical design notes, Spare cells)
      - every register inside its band, every spare as placed and tied, 15 um and 2%
    * - ``check-floorplan-faults``
-     - the floorplan check on three faulty copies of the routed DEF: one spare moved by a site, one spare output joined to a live net, one spare input moved off its tie net
+     - the floorplan check on three faulty copies of the routed DEF: one spare moved by a site, one spare output joined to a live net, one spare input moved off its tie net; with a list of spares in use, five more cases (Release 1.5)
      - the check passes the layout and fails each copy with the expected line
    * - ``digest``
      - the placement digest of the final DEF, every instance's name, master, status, place and orientation with fill and taps, against ``runs/hibiscus_prc.placement.digest``, committed with the release
@@ -66,6 +66,15 @@ Checks
    * - ``headroom``
      - each unit's share of setup endpoints at SS with at least 50 and 25 ps to spare, at 625 and 680 ps, with the endpoints that have no setup check counted apart
      - none; the figures go to the Physical design notes
+   * - ``eco2-check STEP=NAME``
+     - each check of this table on the layout of a metal-only change, with its patched sources and the list of its spares in use, which ``check-floorplan``, ``check-route`` and ``check-floorplan-faults`` read: a listed gate's moved pins on the listed nets and its output loaded, a listed flop with one chain successor, every other spare as in release 1.4; the faults target adds a free spare joined to a live net, a listed output on another net, a listed input back on its tie net and a second chain successor
+     - as for each check
+   * - ``eco2-count-nets``
+     - each count net of ECO 2 in release 1.4's routed netlist against the RTL function of the selected clip count, over 8,192 random register states of the comparison's fan-in cone, after the cone's output is seen to equal the RTL's comparison
+     - every net carries its bit
+   * - ``eco2-equiv``, ``eco2-equiv-unpatched``
+     - the change's routed netlist against the patched RTL, each spare flop in use paired with its register, and against release 1.4's RTL with the flops cut out
+     - equivalent, and NOT-EQUIVALENT at ``select_valid[0]`` and ``select_valid[1]``
 
 Clock tree
 ~~~~~~~~~~
@@ -155,6 +164,57 @@ The south group of a copy is clocked 1.1 ps (SS) to 1.7 ps (FF) after the north 
      - equal
 
 Each check was also seen to fail on a bad input: the placed layout without a clock tree (skew 6,802 ps), the placed DEF for the SLVT share (28.5%), a run with no reset at all, a chain length one flop short, the FF view checked as the SS one (223.3 ps), and a pass-through that clears its timing register in reset (41 cycles changed). The pair check fails when the clock tree check has not given the mean register arrival.
+
+Release 1.5
+-----------
+
+Every check of the table ran on ECO 2's layout with the patched sources and the list of spares in use (``make eco2-check``, run 32), and again in the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.4 (run 30)
+     - Release 1.5 (run 32)
+   * - Insertion delay and skew, SS and FF
+     - 273.1 ps, 25.7 ps and 166.4 ps, 15.8 ps
+     - the same
+   * - Mean register arrival, SS and FF
+     - 260.3 ps, 157.9 ps
+     - 260.4 ps, 158.0 ps
+   * - SLVT cells, hold cells
+     - 11,280 (14.9%), 888
+     - the same cells
+   * - Views against the flat block, SS, TT, FF
+     - 0.7, 0.3, 0.4 ps at both periods
+     - 0.7, 0.3, 0.4 ps at both periods
+   * - Abutted setup at SS, views and flat
+     - 294.5 and 295.4 ps at 625 ps, 349.5 and 350.4 ps at 680 ps
+     - the same
+   * - Spares in use, against the floorplan rules
+     -
+     - 44 listed (36 gates, 8 flops), rules held; every other spare as in release 1.4
+   * - Floorplan check on its faulty layouts
+     - each of three fails with the expected line
+     - each of eight fails with the expected line (the three of release 1.4, a free spare joined to a live net, a listed output on another net, a listed input back on its tie net, a second chain successor, a list naming a pin that the gate lacks)
+   * - Placement against the committed digest
+     - equal, 209,088 components
+     - equal to release 1.4's
+   * - Count nets against the RTL
+     -
+     - 32 nets carry their bits
+   * - Scan shift
+     - 8 chains of 1,453 to 1,462 flops
+     - the same chains, with the 8 flops in use
+   * - Four-state reset, reset runs, pass-through in reset, feed points
+     - pass
+     - pass, on the patched sources
+   * - Equivalence
+     - proved
+     - proved against the patched RTL, each flop in use paired with its register, and NOT-EQUIVALENT at ``select_valid[0]`` and ``select_valid[1]`` alone against release 1.4's RTL
+
+``make eco2-count-nets`` was seen to fail with one count net named in place of another. The floorplan check's used-spare rules were also seen to fail on lists with a malformed line, a pin named twice, an unknown spare, the tie cell listed, a gate with a register and a flop without one, and on copies with a flop that lost its only chain successor, a flop's D back on its tie net and a used gate whose output has no load.
 
 Release 1.4
 -----------
@@ -409,6 +469,8 @@ The sign-off command extracts its own parasitics and times every mode and corner
 Known gaps
 ----------
 
+* The failing case of ECO 2's proof takes the 8 spare flops in use out of its copy of the routed netlist and makes their outputs inputs of both copies, since release 1.4's RTL has no registers to pair them with. It shows that the proof finds the change at ``select_valid``'s D and nowhere else, but not what the flags compute; the proof against the patched RTL covers that.
+* The floorplan check judges one DEF. It finds exactly one chain successor for each spare flop in use, but can't tell whether the change stitched a chain to another successor than release 1.4's. The scan shift simulation covers the chains' order.
 * The own equivalence proof takes the free spare cells out of the routed copy and holds the free spare flops' outputs at 1, so it shows only that the spares in use keep the function. Sign-off's ``equiv`` and ``rtl`` compare the netlist with every spare in place.
 * The placement digest covers the components alone. Nets, wires, pins and rows are not in it, and its kinds follow names (clock buffers, hold cells), so a cell renamed across kinds shows as a change of counts.
 * The headroom figures are setup at SS in functional mode. The shift paths and hold are not in them.

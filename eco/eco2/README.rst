@@ -89,3 +89,44 @@ In the select cycle, the available time is the slack of the path from ``multiply
 The count nets also take a NAND2 input and 7 to 10 um of wire each, about 2 fF on drivers of size 1, which the estimate puts at 5 to 15 ps on the comparison's paths. Lane 1's comparison has 11.1 to 18.7 ps on bits 0 to 4, so it can fail at 625 ps where the new paths pass. At 680 ps every path is estimated to pass.
 
 The change takes 44 spare cells: 26 NAND2 and NOR2 (or AOI22 and OAI22 used as two-input gates) and 8 flops for the flags, and 10 gates in the select cycle. The goal allows twice that, 88 cells, for buffers and inverter pairs that slew, capacitance or hold may need.
+
+Result
+------
+
+The first trial (run 31) took the spares in the order of the groups, latest count bits first. Every new path passed at 625 ps with 36 ps or more, but the taps of lane 1's low bits came from clusters 9 to 16 um away and took the budget comparison of lane 1 to -5.2 ps (from +11.1 ps). The stage now takes the gates that tap the count nets first, most critical net first, each by the driver of that net, and then the flops and the NOR2 between them (run 32). That left the comparison at +2.6 ps, and the layout that ``make eco2`` builds is that of run 32.
+
+The change takes 44 spare cells, as estimated: 36 gates and 8 flops. Each gate's pins and nets are in ``build/eco2/reports/eco/spares_used.tsv``, and each flop holds one register:
+
+============================== ============ =================================== ========================
+Register                       Spare flop   Clusters of the pairs and the NOR2  Setup at SS, 625 / 680
+============================== ============ =================================== ========================
+``multiply_quiet[0][0]``       5_5          4_5, 5_5, 5_5 (bit 0 NOR2 4_5)      +66.4 / +121.4 ps
+``multiply_quiet[0][1]``       6_6          5_6, 5_6, 6_6                       +79.1 / +134.1 ps
+``multiply_quiet[0][2]``       4_6          5_6, 4_6, 4_6                       +62.3 / +117.3 ps
+``multiply_quiet[0][3]``       3_5          4_6, 4_4, 3_5                       +37.2 / +92.2 ps
+``multiply_quiet[1][0]``       5_6          5_5, 5_5, 5_6 (bit 0 NOR2 5_5)      +81.7 / +136.7 ps
+``multiply_quiet[1][1]``       6_5          5_5, 5_6, 6_5                       +43.9 / +98.9 ps
+``multiply_quiet[1][2]``       4_5          4_5, 4_5, 4_5                       +61.0 / +116.0 ps
+``multiply_quiet[1][3]``       4_4          5_4, 4_5, 4_4                       +45.0 / +100.0 ps
+============================== ============ =================================== ========================
+
+The select cycle takes two NOR2, a NAND2, an inverter and an AOI22 (lane 0) or OAI22 (lane 1) for each lane, from clusters 4_4, 4_6, 5_4, 6_5 and 6_6, and leaves ``select_valid``'s D with +218.7 ps at 625 ps. Six of the 26 gates by the count nets are AOI22 or OAI22 used as NAND2, with one input of each pair on the tie net. The nearest tap lies 3.6 um from its driver and the furthest 21.7 um.
+
+Against the estimate, the flags' paths kept 37 to 82 ps at 625 ps where the estimate gave -35 to +35 ps. Two levels of spares, with their wires and the load on the count nets, cost 50 ps in lane 1's group 2, whose taps lie within 12 um, and up to 95 ps in lane 0's group 3, whose taps lie 21 um away, against 85 to 125 ps by the estimate. The budget comparison lost 8.5 ps in lane 1 and 12.6 ps in lane 0, within the estimate of 5 to 15 ps, and sets the worst setup slack of the change.
+
+========================================= ================= =================
+Figure (own timing, run 32)               625 ps            680 ps
+========================================= ================= =================
+Setup at SS, worst (``multiply_over[1]``) +2.6 ps           +57.6 ps
+Setup at SS, ``multiply_over[0]``         +6.7 ps           +61.7 ps
+Hold at SS / FF                           +13.6 / +2.6 ps   +13.6 / +2.6 ps
+Spare cells taken (goal at most 88)       44                44
+Nets rerouted                             91                91
+========================================= ================= =================
+
+The simulated cases reach the zero test of bits 0 to 11 only, since a count of 0x1000 in one frame needs 2,048 vectors, beyond the depth of the bench. The equivalence proof covers bits 12 to 15.
+
+Make targets
+------------
+
+``make eco2-survey`` measures the base, ``make eco2`` compares the base with the committed placement digest, runs the change stage on a copy of release 1.4's routed database and extracts and streams the result, and ``make eco2-timing`` times the spares in use at SS and FF at both periods. ``make eco2-count-nets`` checks ``count_nets.tcl`` by simulating the base netlist's comparison against the RTL. ``make eco2-check STEP=NAME`` runs one own check of release 1.4 on the change, with the list of spares in use. ``make eco2-equiv`` proves the routed netlist equal to the patched RTL, and ``make eco2-equiv-unpatched`` passes only if the same proof against release 1.4's RTL ends in a difference at ``select_valid[0]`` and ``select_valid[1]``. ``make eco2-signoff-run`` and ``eco2-signoff-run-fast`` sign off each grade.
