@@ -397,8 +397,12 @@ To make a metal-only change:
 
 The rehearsal of run 29 cut a pair into a net of the statistics unit and a pair into a net of lane 3, and kept the function.
 
-Results
--------
+For a change of function, the stage also gives ``take_gate FUNCTION INPUTS OUTPUT ?NEAR?``, which takes the nearest free spare that forms ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi22``, ``oai22`` or ``and_nor`` (~(a | b & c)) of the input nets and drives a new net from it. An AOI22 or OAI22 serves as a NAND2 with one input of each pair on the tie net, or as a NOR2 with each input twice, and counts as 4 um further away than a true NAND2 or NOR2, since it is slower. ``take_flop REGISTER NET NEAR`` puts the nearest free spare flop's D on a net for an RTL register, and ``move_load`` moves a cell's input pin to another net. The stage writes ``reports/eco/spares_used.tsv``, the list of the spares in use with every pin that it moved and each flop's register. The floorplan check applies the used-spare rules to the listed cells (``USED_SPARES``), and the equivalence proof pairs each listed flop with its register.
+
+First layout (runs 04 to 07)
+----------------------------
+
+These are the figures of the first routed layout, which runs 08 and 09 signed off. Release 1.0 came later, from the layout of run 13.
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +463,43 @@ Routed figures come from the route stage's own extraction. The sign-off timing o
      - 24.5 ps
 
 The runs and what each decided are in ``runs/runs.csv``.
+
+Release 1.5
+-----------
+
+Release 1.5 is ECO 2, a metal-only change of release 1.4's routed layout that adds a hold band to the backoff update (Interface, Statistics and backoff). Release 1.4's sources and flow are unchanged, and ``make eco2`` runs the change stage on the database that ``make`` rebuilds, after comparing it with the committed placement digest. The change's README in ``eco/eco2`` gives the RTL and gate-level change, the survey of the base and the estimate written ahead of the first run, and the spares that the change takes.
+
+The multiply stage of each update lane registers four zero flags of the selected clip count in spare flops, and the select stage qualifies ``select_valid``'s D with them. Synthesis merged the home feed's selection into the budget comparison, so the count bits are tapped where the comparison reads them, inverted. Each flag is a NOR2 of two NAND2 gates, two levels from the count nets. A 16-bit test in the multiply cycle would have taken four levels, against 110 to 200 ps left after the count nets arrive at 625 ps.
+
+The taps load the comparison, whose low bits had 11 to 25 ps at 625 ps. In the first trial (run 31) the gates were taken group by group, and a tap of 13.7 um put lane 1's comparison at -5.2 ps. The stage now takes the tap gates first, most critical net first, each by its driver, which left the comparison at +2.6 ps (run 32).
+
+.. list-table:: Release 1.5 against release 1.4 (own timing of run 32, sign-off of run 33)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Setup slack at SS, 625 / 680 ps
+     - +6.7 / +61.7 ps
+     - +2.9 / +57.8 ps
+   * - Hold slack at FF
+     - +2.5 ps
+     - +3.6 ps
+   * - Spare cells in use
+     - none
+     - 44: 36 gates (12 clusters) and 8 flops
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (91 nets rerouted)
+   * - Placement digest
+     - committed at release
+     - equal to release 1.4's
+   * - Clock insertion and skew at SS
+     - 273.1 ps, 25.7 ps
+     - 273.1 ps, 25.7 ps
+
+The worst setup path of release 1.5 at both periods is the budget comparison of lane 1, through bit 0's partial selection and its tap 7.1 um away. The flags keep 37.2 ps at 625 ps, and ``select_valid`` 218.7 ps.
 
 Release 1.4
 -----------

@@ -29,5 +29,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 28,signoff (record; release 1.4 layout at 625 and 680 ps),6.7,0.0,2.5,0,0,16848,43245ce
 29,rehearsal (metal-only change on a copy of run 28's layout; both grades),6.7,0.0,2.5,0,0,16848,24d0ecd
 30,signoff (release 1.4; both grades),6.7,0.0,2.5,0,0,16848,d7dee24
-31,eco2 layout (trial; metal-only change on release 1.4),-5.2,-5.2,2.6,0,0,16848,4e199bd
+31,eco2 layout (trial; metal-only change on release 1.4; own timing),-5.2,,2.6,0,0,16848,4e199bd
 32,eco2 layout (taps by criticality; own timing and checks; sign-off at 625 ps),2.9,0.0,3.6,0,0,16848,afcd17a
