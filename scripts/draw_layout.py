@@ -357,6 +357,25 @@ def density_bins(boxes, area, size):
     return [[value / (size * size) for value in row] for row in cover]
 
 
+def read_used_spares(path):
+    """Spares in use and the register each one takes, "-" for a gate."""
+    if not os.path.isfile(path):
+        raise DrawError(f"no list of spares in use {path}")
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3 or not fields[0] or not fields[1]:
+            raise DrawError(f"{path}:{number}: expected spare, register and pins in three tab-separated fields")
+        if fields[0] in used:
+            raise DrawError(f"{path}:{number}: {fields[0]} is listed twice")
+        used[fields[0]] = fields[1]
+    if not used:
+        raise DrawError(f"{path} lists no spare")
+    return used
+
+
 def short_label(name):
     label = re.sub(r"\.g_\w+(\[\d+\])", r"\1", name)
     return re.sub(r"(\.u_ram)+$", "", label)
@@ -423,6 +442,8 @@ def main():
                         help="instance name pattern to mark (may repeat)")
     parser.add_argument("--spares", default=None,
                         help="regular expression whose first group names a spare cluster, such as '^(spare_\\d+_\\d+)_'")
+    parser.add_argument("--used", default=None,
+                        help="list of the spares in use (spare, register or '-', pins, tab-separated)")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--out", required=True, help="PNG file to write")
     parser.add_argument("--grid-layer", default="M7", help="layer of the core's power straps")
@@ -488,6 +509,25 @@ def main():
         step(f"{spare_cells} spare cells in {len(clusters)} clusters")
         spare_label = f"spare clusters ({len(clusters)}, {spare_cells} cells)"
 
+    # Pick the spares in use
+    in_use = []
+    if args.used:
+        registers = read_used_spares(args.used)
+        boxes = {name: box for name, _, box in cells if name in registers}
+        missing = sorted(set(registers) - set(boxes))
+        if missing:
+            raise DrawError(f"{len(missing)} spares in use are no placed cell, first {', '.join(missing[:5])}")
+        if args.spares:
+            strays = sorted(name for name in registers if not pattern.match(name))
+            if strays:
+                raise DrawError(f"{len(strays)} spares in use do not match {args.spares}, first {', '.join(strays[:5])}")
+        in_use = [boxes[name] for name in sorted(boxes)]
+        used_registers = sum(1 for register in registers.values() if register != "-")
+        step(f"{len(in_use)} spares in use, {used_registers} of them registers, within "
+             f"x {min(box[0] for box in in_use):.1f} to {max(box[2] for box in in_use):.1f} um and "
+             f"y {min(box[1] for box in in_use):.1f} to {max(box[3] for box in in_use):.1f} um")
+        used_label = f"spares in use ({used_registers} registers, {len(in_use) - used_registers} other cells)"
+
     # Pick the members of the regions' groups
     members = {member for _, names in region_groups.values() for member in names}
     banded = [box for name, _, box in cells if name in members]
@@ -508,6 +548,8 @@ def main():
         labels.append(f"port bands ({banded_registers} registers, {len(banded) - banded_registers} other cells)")
     if clusters:
         labels.append(spare_label)
+    if in_use:
+        labels.append(used_label)
     if args.highlight:
         labels.append(f"{' '.join(args.highlight)} ({len(marked)} cells)")
     legend_rows = 1
@@ -535,6 +577,7 @@ def main():
     region_layer = picture.layer(0xe08000)
     banded_layer = picture.layer(0xe08000, frame=0x603000)
     spare_layer = picture.layer(0x8a2be2, frame=0x2a0050)
+    used_layer = picture.layer(0xffd000)
     ring_layer = picture.layer(0xff00c0, frame=0x000000)
     marked_layer = picture.layer(0xff00c0, frame=0x000000)
     die_layer = picture.layer(0x404040, dither=1)
@@ -606,6 +649,13 @@ def main():
         half = max(1.5 * pixel, (top - bottom) / 2)
         picture.box(spare_layer, (left, middle - half, right, middle + half))
 
+    # Draw every spare in use over its cluster's bar, 5 pixels high and at least 2 wide
+    for box in in_use:
+        centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        half_width = max(1 * pixel, (box[2] - box[0]) / 2)
+        half_height = max(2.5 * pixel, (box[3] - box[1]) / 2)
+        picture.box(used_layer, (centre_x - half_width, centre_y - half_height, centre_x + half_width, centre_y + half_height))
+
     # Mark every cell with a dot of at least 5 pixels and ring every group
     for box in marked:
         centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
@@ -624,6 +674,8 @@ def main():
         entries.append((banded_layer, f"port bands ({banded_registers} registers, {len(banded) - banded_registers} other cells)"))
     if clusters:
         entries.append((spare_layer, spare_label))
+    if in_use:
+        entries.append((used_layer, used_label))
     if args.highlight:
         entries.append((marked_layer, f"{' '.join(args.highlight)} ({len(marked)} cells)"))
     bar = 20.0
