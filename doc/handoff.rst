@@ -81,3 +81,25 @@ Release 1.4 against release 1.3
 -------------------------------
 
 Release 1.4 is a new layout of release 1.3's RTL with the spare array, and keeps the outline, pins and obstructions. ``make handoff-compare`` now compares this folder with release 1.3's hand-off, which the target builds once from release 1.3's commit into ``build/handoff-1.3``, by the same rules as above. The abstract and the pin file are equal, and 523 of the 524 Liberty pins differ at every corner (run 30). At SS, at 20 ps and 10 fF, the clock-to-output delay changes by -62.2 to +85.6 ps, the setup requirement by -55.2 to +5.2 ps and the hold requirement by 0 to +48.4 ps. The ``clk`` pin's capacitance rises from 2.64 to 2.67 fF at SS, since the 108 spare flops hang on the tree. The netlist holds the 1,296 spare cells, with their outputs open and their inputs tied low, and the spare flops in the scan chains. The Integration notes (Release 1.4) say what the changes mean for the chip.
+
+Release 1.5 against release 1.4
+-------------------------------
+
+Release 1.5 is ECO 2, a metal-only change of release 1.4's routed layout (Physical design notes, Release 1.5). ``make eco2-handoff`` writes its hand-off into ``build/handoff-eco2`` by the rules above, and ``make eco2-handoff-compare`` compares it with release 1.4's in ``build/handoff``. The abstract and the pin file are equal. Of the 524 Liberty pins only ``clk`` differs, at every corner: its setup check at SS, which the view takes from the block's worst internal path, moved by 3.95 ps, as the block's setup slack at 625 ps went from +6.7 to +2.9 ps (run 32). No port's delay, transition, setup, hold or capacitance changed. The netlist holds the 44 spare cells in use on their new nets, with the 8 flops still in their scan chains.
+
+``make eco2-gds-compare`` (``scripts/compare_gds.py``) compares the GDS of release 1.5 with release 1.4's layer by layer, flattened, by the XOR of each layer and its shape count, and fails where a layer other than a metal or via layer changed (run 32):
+
+========== =========================== ===================
+Layers     Change                      Mask
+========== =========================== ===================
+M2 to M7   2.0 to 8.3 um2 of XOR each  made again
+V1 to V6   0.03 to 0.12 um2 each       made again
+M1         32 shapes over existing M1  unchanged, XOR 0
+V0         none                        unchanged
+V7 to M9   no shapes in either release
+base       none (wells, fins, gate,    unchanged
+           gate cut, active, selects,
+           LIG, LISD, thresholds)
+========== =========================== ===================
+
+A copy of release 1.4 becomes release 1.5 with the 12 masks of M2 to M7 and V1 to V6 made again. The M1 shapes that the router added lie on existing M1 of the cells' pins, so the M1 mask, the union of its shapes, is the same.

@@ -93,10 +93,24 @@ $(ECO2_SPEF): $(ECO2_DEF) scripts/write_spef.tcl
 	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/write_spef.tcl > $(ECO2)/spef.log 2>&1 || { tail -20 $(ECO2)/spef.log; exit 1; }
 	@grep -E "^write_spef:" $(ECO2)/spef.log
 
-$(ECO2_GDS): $(ECO2_DEF) $(ECO2_SPEF) scripts/stream_gds.py
+$(ECO2_GDS): $(ECO2_DEF) $(ECO2_SPEF) scripts/stream_gds.py scripts/draw_layout.py
 	$(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) --gds $(CELL_GDS) \
 	    --allow-empty 'fake*' --top $(TOP) $(ECO2_DEF) $@ > $(ECO2)/gds.log 2>&1 || { tail -20 $(ECO2)/gds.log; exit 1; }
 	@grep -E "^stream_gds:" $(ECO2)/gds.log
+	$(KLAYOUT_PYTHON) scripts/draw_layout.py --def $(ECO2_DEF) --lef-dir $(PLATFORM_DIR)/lef --width 640 \
+	    --spares '^(spare_[0-9]+_[0-9]+)_' --used $(ECO2_USED) --out doc/images/layout_eco2.png > $(ECO2)/layout_image.log 2>&1 \
+	    || { tail -20 $(ECO2)/layout_image.log; exit 1; }
+
+# The change's GDS against release 1.4's, layer by layer: only metal and via
+# layers may change, and the changed ones are the masks to make again
+ECO2_MASKS = M1..M9 M1..M9.pin M1..M9.label V0..V8 V0..V8.pin V0..V8.label
+
+.PHONY: eco2-gds-compare
+
+eco2-gds-compare: $(ECO2_GDS) $(BUILD)/final.gds
+	@mkdir -p $(ECO2)/checks
+	$(KLAYOUT_PYTHON) scripts/compare_gds.py $(BUILD)/final.gds $(ECO2_GDS) --allow $(ECO2_MASKS) \
+	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(ECO2)/checks/gds_compare.txt
 
 # Setup and hold through the spares in use and overall, at SS and FF and at
 # both periods
@@ -203,7 +217,7 @@ ECO2_SIGNOFF_STEPS = eco2-model-test eco2-cases-check eco2-synth eco2-count-nets
     eco2-signoff-run-fast eco2-signoff-run eco2:power-breakdown eco2:feeds eco2:check-floorplan eco2:check-route \
     eco2:check-floorplan-faults eco2:digest eco2:check-clock eco2:headroom eco2:check-vt eco2:hold-cells \
     eco2:fourstate eco2:reset-check eco2:scan-shift eco2:views eco2:check-views eco2:pair eco2:pair-reset \
-    eco2-handoff eco2-handoff-compare eco2-equiv eco2-equiv-unpatched
+    eco2-handoff eco2-handoff-compare eco2-gds-compare eco2-equiv eco2-equiv-unpatched
 
 # CI steps of the change: the patched sources and their lock, design and
 # bench checks, the layout stage with the floorplan rules and the digest,
