@@ -482,7 +482,7 @@ The taps load the comparison, whose low bits had 11 to 25 ps at 625 ps. In the f
      - Release 1.5
    * - Setup slack at SS, 625 / 680 ps
      - +6.7 / +61.7 ps
-     - +2.9 / +57.8 ps
+     - +2.9 / +57.9 ps
    * - Hold slack at FF
      - +2.5 ps
      - +3.6 ps
@@ -499,7 +499,10 @@ The taps load the comparison, whose low bits had 11 to 25 ps at 625 ps. In the f
      - 273.1 ps, 25.7 ps
      - 273.1 ps, 25.7 ps
 
-The worst setup path of release 1.5 at both periods is the budget comparison of lane 1, through bit 0's partial selection and its tap 7.1 um away. The flags keep 37.2 ps at 625 ps, and ``select_valid`` 218.7 ps.
+The worst setup path of release 1.5 at both periods is the budget comparison of lane 1, through bit 0's partial selection and its tap 7.1 um away. The flags keep 37.2 ps at 625 ps, and ``select_valid`` 218.7 ps. ``make eco2`` draws the layout with the spares in use in yellow:
+
+.. image:: images/layout_eco2.png
+   :width: 100%
 
 Release 1.4
 -----------
