@@ -32,3 +32,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 31,eco2 layout (trial; metal-only change on release 1.4; own timing),-5.2,,2.6,0,0,16848,4e199bd
 32,eco2 layout (taps by criticality; own timing and checks; sign-off at 625 ps),2.9,0.0,3.6,0,0,16848,afcd17a
 33,eco2 signoff (record; both grades),2.9,0.0,3.6,0,0,16848,2e03135
+34,signoff (release 1.5; both grades of releases 1.4 and 1.5),2.9,0.0,3.6,0,0,16848,9408083
