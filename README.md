@@ -2,7 +2,35 @@
 
 hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulator. Every 24 cycles it maps eight beam symbols onto eight feed samples with a precoding matrix, projects and clips each feed, and refines the result with two passes of clipping-noise feedback. It is hardened as one ASAP7 macro of 228.96 x 114.48 um with 15 SRAMs, and eight copies abut in a column on the chip.
 
-Release 1.4 is the current release. It builds release 1.3's RTL again on a layout that carries 108 clusters of spare cells, so that a later fix to a taped-out copy can be made in the metal and via layers alone. Function, pins, outline, layers, both speed grades, 1.6 GHz (625 ps) and 1.47 GHz (680 ps), and every locked limit stay as in release 1.3. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit d7dee24, with an empty `build/` and an empty home folder, ended in SIGNOFF PASS for both grades with every own check passing, and rebuilt the placement that `runs/hibiscus_prc.placement.digest` records (run 30). The sign-off command is `signoff`, which the project needs installed.
+Release 1.5 is the current release. It is ECO 2, a metal-only change of release 1.4's routed layout that adds a hold band to the backoff update: a beam whose home feed clipped from 1 to `clip_budget` times in a frame keeps its backoff gain, where release 1.4 stepped it up (Interface, Statistics and backoff). The change takes 44 of the spare cells, and the base layers, outline, pins, both speed grades, 1.6 GHz (625 ps) and 1.47 GHz (680 ps), and every locked limit stay as in release 1.4. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 9408083, with an empty `build/` and an empty home folder, rebuilt release 1.4's layout, checked it against `runs/hibiscus_prc.placement.digest`, made the change on it, and ended in SIGNOFF PASS for both grades of both releases with every own check passing (run 34). The sign-off command is `signoff`, which the project needs installed.
+
+## Release 1.5: targets and results
+
+Every release 1.5 figure comes from run 34 and every release 1.4 figure from run 30, unless the row names another source.
+
+| Target | Limit or goal | Release 1.4 at 625 ps | Release 1.5 at 625 ps | Release 1.5 at 680 ps | Source |
+|---|---|---|---|---|---|
+| Setup slack at SS 0.63 V 100 C, 5% OCV | at least 0 | +6.7 ps (+61.7 ps at 680 ps) | +2.9 ps | +57.9 ps | sign-off `setup_slack_ns` |
+| Hold slack at FF (and SS, TT), every mode | at least 0 | +2.5 ps | +3.6 ps | +3.6 ps | sign-off `hold_slack_ns` |
+| Cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 (91 nets rerouted) | the same layout | sign-off `frozen` |
+| Spare cells in use | at most twice the estimate of 44 | | 44 (36 gates, 8 flops) | the same layout | the change's list |
+| Placement of the changed layout | equal to release 1.4's digest | | equal | the same layout | `make eco2-check STEP=digest` |
+| Workload power at TT | goal at most 110.0 mW at 625 ps | 106.8 mW | 106.7 mW | 102.0 mW | sign-off `power_mw` |
+| Standard-cell area, spares included | goal at most 11,391.5 um2 | 11,391.5 um2 | 11,391.5 um2 | the same layout | sign-off `cell_area_um2` |
+| Changed masks | metal and via layers only | | M2 to M7, V1 to V6 | the same layout | `make eco2-gds-compare` |
+| Hand-off against release 1.4 | abstract and pin order equal | | equal; of 524 Liberty pins only `clk` differs, by 3.95 ps of setup at SS | | `eco2-handoff-compare` |
+| Equivalence with the patched RTL, and with release 1.4's | proved, and NOT-EQUIVALENT at `select_valid[0]` and `[1]` | | proved, and NOT-EQUIVALENT at those two points alone | | `eco2-equiv`, `eco2-equiv-unpatched`, sign-off `equiv` |
+| Mutants, coverage (main bench alone) | 26 of 30 and 14 of 20, 90% | 30 and 18, 100% of lines | 30 and 18, 100% of lines, 99.7% of branches | the same | sign-off |
+| Insertion delay, skew over every register and SRAM clock pin | 380 ps, 60 ps | 273.1 and 25.7 ps at SS | 273.1 and 25.7 ps at SS, 166.4 and 15.8 ps at FF | the same tree | `check-clock` |
+| Liberty views against the block, abutted pair | within 10 ps, at least 0 | 0.7, 0.3, 0.4 ps; +294.5 and +52.2 ps | 0.7, 0.3, 0.4 ps; +294.5 and +52.2 ps | +349.5 and +52.2 ps | `check-views`, `pair` |
+| Static IR drop, 3 mW per SRAM | 2% per rail | 0.92% VDD, 1.12% VSS | 0.92% VDD, 1.12% VSS | 0.85% VDD, 1.03% VSS | sign-off |
+| DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | sign-off |
+
+Run 31 was the first trial, with the survey of the base and the estimate written ahead of it in `eco/eco2/README.rst`: the new paths passed, but the taps on the count nets took lane 1's budget comparison to -5.2 ps at 625 ps. Run 32 took the tap gates most critical net first, each by its net's driver, which left +2.9 ps, and run 33 recorded the figures of both grades. The worst path of release 1.5 is that comparison, through bit 0 of lane 1's count. The change's README gives the gates, the nets that they join, the spares that they take and the estimate against the result, and the Physical design notes (Release 1.5) and the Hand-off views (Release 1.5 against release 1.4) the rest. The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
+
+<img src="doc/images/layout_eco2.png" width="640" alt="release 1.5 floorplan: SRAMs, placement blockages, M7 straps, the port bands, the 108 spare clusters as bars, and in yellow the 44 spares in use, 8 flops and 36 gates, between 54 and 102 um east and 64 and 92 um north">
+
+Closed in this release: the hold band at every locked limit and goal of both grades, with no cell added, removed, resized or moved, the placement equal to release 1.4's, 44 spares against the estimate of 44, and every own check of release 1.4 on the change. Open: nothing in `signoff/pending`. The 1.6 GHz grade has 2.9 ps of setup slack, against 6.7 ps in release 1.4, because the taps load lane 1's budget comparison. The simulated cases reach the zero test of count bits 0 to 11 only, since a count of 0x1000 needs 2,048 vectors in a frame, and the proof covers bits 12 to 15 (Verification, Release 1.5).
 
 ## Release 1.4: targets and results
 
@@ -102,10 +130,11 @@ Closed in this release: the five targets of the power and area recovery, with ev
 | 1.2 | d1823a9 (v1.2) | run 22, SIGNOFF PASS | release 1.1's function, built again from the RTL for less power and fewer cells |
 | 1.3 | fc29239 (v1.3) | run 26, SIGNOFF PASS for both grades | release 1.2's function on a new layout closed at 625 ps, signed off for the 1.6 GHz and the 1.47 GHz grade |
 | 1.4 | d7dee24 (v1.4) | run 30, SIGNOFF PASS for both grades | release 1.3's RTL on a new layout with 108 clusters of spare cells for metal-only changes, both grades |
+| 1.5 | 9408083 (v1.5) | run 34, SIGNOFF PASS for both grades | ECO 2 on release 1.4's routed layout, metal and via layers only: a hold band in the backoff update, both grades |
 
-Take release 1.4 for either grade, with `hibiscus_prc.func_625.sdc` of its hand-off for a 1.6 GHz part and `hibiscus_prc.func_680.sdc` for a 1.47 GHz part. Both grades share the layout, the views and the pins (Integration notes, Release 1.4). Release 1.3 serves both grades as well, without spare cells, and release 1.2 a 1.47 GHz part with the figures of its own table below.
+Take release 1.5 for either grade where the backoff update should hold a gain whose home feed clips within the budget, with `hibiscus_prc.func_625.sdc` of its hand-off for a 1.6 GHz part and `hibiscus_prc.func_680.sdc` for a 1.47 GHz part, and write `clip_budget` above 0 (Integration notes, Release 1.5). With `clip_budget` at 0 it follows release 1.4's rule. Take release 1.4 for either grade where every count within the budget must step the gain up, as in all releases before 1.5; a copy of release 1.4 becomes release 1.5 with the masks of M2 to M7 and V1 to V6 alone. Every release shares the outline and the pins, and the grades of one release share its layout and views. Release 1.3 serves both grades with release 1.4's rule, without spare cells, and release 1.2 a 1.47 GHz part with the figures of its own table below.
 
-To rebuild a release, check out its commit and run `make signoff` (add `SIGNOFF_ARGS=--release` for the release bars), with the locked limits beside the checkout as the sign-off command expects. The locked limits now also hold the 1.6 GHz grade's `hibiscus_prc_fast.limits.toml`, which the commits of releases 1.0 to 1.2 lack, and the locked testbench is release 1.1's, with the clamp's cases, which differs from the copies at the commits of release 1.0 and 1.1 in the bench and 15 case files. A rebuild of release 1.0, 1.1 or 1.2 at its own commit therefore fails the lock comparison only; every other check is as its run record gives it. A metal-only change to a taped-out copy starts from release 1.4's commit (Physical design notes, Metal-only changes).
+To rebuild a release, check out its commit and run `make signoff` (add `SIGNOFF_ARGS=--release` for the release bars), with the locked limits beside the checkout as the sign-off command expects. The locked limits now also hold the 1.6 GHz grade's `hibiscus_prc_fast.limits.toml`, which the commits of releases 1.0 to 1.2 lack, and the locked testbench is release 1.1's, with the clamp's cases, which differs from the copies at the commits of release 1.0 and 1.1 in the bench and 15 case files. A rebuild of release 1.0, 1.1 or 1.2 at its own commit therefore fails the lock comparison only; every other check is as its run record gives it. A metal-only change to a taped-out copy starts from release 1.4's layout, which `make` still builds, as ECO 2 does (Physical design notes, Metal-only changes). ECO 2's patches, edit list and configurations are in `eco/eco2` and `signoff/`, and `make eco2` applies them on the rebuilt base.
 
 Since release 1.2's first change, ECO 1 is part of `rtl/`, `model/`, `tests/` and `tb/` (Specification, RTL freeze). Its patches, layout stage and configuration stand at commit f172dc4.
 
@@ -147,13 +176,16 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants and coverage for the 1.47 GHz grade, lock, design and bench for the 1.6 GHz grade), the flow through routing and GDS, the floorplan and routing rules, the early sign-off of both grades, the feed points, the floorplan check's faults, the placement against the committed digest, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof; it prints each step's result and ends with the counts of passed and failed steps |
-| `make signoff` | the block rebuilt to GDS, the whole sign-off command for the 1.6 GHz grade (`signoff/hibiscus_prc_fast.toml`) and then the 1.47 GHz grade (`signoff/hibiscus_prc.toml`), every own check, the views check and the pair at both periods, the headroom by unit, the placement digest, and the comparison with release 1.3's hand-off; add `SIGNOFF_ARGS=--release` for the release bars |
+| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants and coverage for the 1.47 GHz grade, lock, design and bench for the 1.6 GHz grade), the flow through routing and GDS, the floorplan and routing rules, the early sign-off of both grades, the feed points, the floorplan check's faults, the placement against the committed digest, the SLVT share, the four-state reset check, the scan shift simulation and the equivalence proof, then ECO 2's patched sources with their model, cases and the lock, design and bench checks of both its configurations, the change stage with the floorplan rules and the digest, the count nets and both proofs; it prints each step's result and ends with the counts of passed and failed steps |
+| `make signoff` | the block rebuilt to GDS, the whole sign-off command for the 1.6 GHz grade (`signoff/hibiscus_prc_fast.toml`) and then the 1.47 GHz grade (`signoff/hibiscus_prc.toml`), every own check, the views check and the pair at both periods, the headroom by unit, the placement digest, and the comparison with release 1.3's hand-off, then ECO 2 on that layout with both its sign-off runs, every own check on it, its hand-off against release 1.4's, the GDS comparison and both proofs; add `SIGNOFF_ARGS=--release` for the release bars. ECO 2's whole sign-off, own checks, hand-off and GDS comparison run here and not in CI |
 | `make synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `recover`, `timing`, `gds` | the flow stages, each redone when its inputs change |
 | `make power-breakdown`, `make hold-cells` | the workload power of a sign-off run by class, unit and register group, and the hold cells by the pins that they delay |
 | `make handoff-compare` | the hand-off against release 1.3's, which the target builds once from release 1.3's commit into `build/handoff-1.3`: abstract and pin order equal, Liberty differences listed by pin and corner |
 | `make digest`, `make digest-update` | the final DEF's placement against `runs/hibiscus_prc.placement.digest`, and the digest written again from the final DEF, at release only |
 | `make headroom` | each unit's share of setup endpoints with 50 and 25 ps to spare at SS, at 625 and 680 ps |
+| `make eco2-src`, `eco2-synth`, `eco2-survey`, `eco2`, `eco2-timing` | ECO 2: the patched sources in `build/eco2/src` and their synthesis, the survey of the base, the change stage on release 1.4's rebuilt layout after its digest check, with the list of spares in use, and its timing through them at both periods (`eco/eco2/README.rst`) |
+| `make eco2-check STEP=NAME`, `eco2-count-nets`, `eco2-equiv`, `eco2-equiv-unpatched`, `eco2-gds-compare`, `eco2-handoff`, `eco2-handoff-compare` | an own check of release 1.4 on the change, the count nets against the RTL, the proofs against the patched RTL and against release 1.4's, the GDS against release 1.4's layer by layer, and the hand-off against release 1.4's |
+| `make eco2-signoff-run-fast`, `eco2-signoff-run` | the whole sign-off of the change for the 1.6 GHz grade (`signoff/hibiscus_prc_fast_eco2.toml`) and the 1.47 GHz grade (`signoff/hibiscus_prc_eco2.toml`) |
 | `make rehearsal`, `rehearsal-timing`, `rehearsal-signoff` | a metal-only change on a scratch copy of the routed layout with `eco/metal/eco.tcl` and the edit list `eco/rehearsal/edits.tcl`, its timing through the spares in use, and its sign-off at both grades with `signoff/hibiscus_prc_rehearsal.toml` |
 | `make lane-constants`, `make lane-proof`, `make equiv-lane`, `make equiv-pru` | the proofs of release 1.3's RTL changes (Verification, Release 1.3): the constant bits of the lane's rows, proved; the lane against release 1.2's from reset, with the open tools and with the equivalence tool, and the PRU against release 1.2's, all three undecided |
 | `make check-clock check-vt fourstate reset-check scan-shift views check-views pair pair-reset equiv feeds` | the project's own checks (Own sign-off checks) |
@@ -170,4 +202,5 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 - `doc/signoff.rst`: the project's own sign-off checks and their figures
 - `doc/integration.rst`: how to place, connect, clock, power and test the copies, and the chip grid that the block requires
 - `doc/handoff.rst`: the files of the hand-off folder
+- `eco/eco2/README.rst`: ECO 2 (release 1.5), its RTL and gate-level change, the survey of the base, the estimate and the result
 - `runs/`: the table of layout runs and a record of each run that decided something
