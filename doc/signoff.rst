@@ -168,7 +168,7 @@ Each check was also seen to fail on a bad input: the placed layout without a clo
 Release 1.5
 -----------
 
-Every check of the table ran on ECO 2's layout with the patched sources and the list of spares in use (``make eco2-check``, run 32), and again in the release run.
+Every check of the table ran on ECO 2's layout with the patched sources and the list of spares in use (``make eco2-check``, run 32), and again in the release run (run 34), with the same figures.
 
 .. list-table::
    :header-rows: 1
