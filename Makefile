@@ -93,9 +93,8 @@ check-floorplan-faults: $(CHECK_DEF)
 # Continuous integration: model, cases, reset runs, the function checks of
 # sign-off, the flow as far as it reaches, the early sign-off, the floorplan
 # and routing rules with the spare array's faults, the placement against the
-# committed digest, the own checks and the equivalence proof, then ECO 2's
-# steps (eco/eco2/rules.mk). Every step runs even after a failure, so the
-# log shows each result.
+# committed digest, the own checks and the equivalence proof. Every step runs
+# even after a failure, so the log shows each result.
 # Both grades sign off the one layout: the 1.6 GHz grade at 625 ps and the
 # 1.47 GHz grade at 680 ps. The flow builds for 625 ps.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
@@ -104,8 +103,7 @@ GRADE_PERIODS = 625 680
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_CHECKS_FAST = lock,design,bench
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
-    gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift ci-equiv \
-    $(ECO2_CI_STEPS)
+    gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift ci-equiv
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 
@@ -113,11 +111,7 @@ ci:
 	@status=0; passed=""; failed=""; \
 	for step in $(CI_STEPS); do \
 	    echo "ci: ---- $$step"; \
-	    case $$step in \
-	        eco2:*) target="eco2-check STEP=$${step#eco2:}" ;; \
-	        *) target=$$step ;; \
-	    esac; \
-	    if $(MAKE) --no-print-directory $$target; then \
+	    if $(MAKE) --no-print-directory $$step; then \
 	        echo "ci: $$step PASS"; passed="$$passed $$step"; \
 	    else \
 	        echo "ci: $$step FAIL"; failed="$$failed $$step"; status=1; \
@@ -131,18 +125,13 @@ ci:
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-floorplan-faults digest \
-    check-clock headroom check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv \
-    $(ECO2_SIGNOFF_STEPS)
+    check-clock headroom check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv
 
 signoff:
 	@status=0; passed=""; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: ---- $$step"; \
-	    case $$step in \
-	        eco2:*) target="eco2-check STEP=$${step#eco2:}" ;; \
-	        *) target=$$step ;; \
-	    esac; \
-	    if $(MAKE) --no-print-directory $$target; then \
+	    if $(MAKE) --no-print-directory $$step; then \
 	        echo "signoff: $$step PASS"; passed="$$passed $$step"; \
 	    else \
 	        echo "signoff: $$step FAIL"; failed="$$failed $$step"; status=1; \

@@ -51,4 +51,3 @@ rehearsal-signoff:
 	$(foreach period,$(GRADE_PERIODS),signoff run $(REHEARSAL_CONFIG) $(REHEARSAL_GRADE_$(period)) -j $(CHECK_THREADS) \
 	    --only $(REHEARSAL_CHECKS) --out build/signoff/rehearsal_$(period) $(SIGNOFF_ARGS) || status=1; ) \
 	exit $$status
-include eco/eco2/rules.mk

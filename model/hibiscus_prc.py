@@ -315,14 +315,19 @@ def accumulate(frame, samples, clips):
 
 
 def update_backoff(frame, backoffs):
+    """Step each gain down above the budget and up at no clips, and hold it in between.
+
+    A held gain is not bounded again, so a backoff_min raised above it acts
+    only at the beam's next step."""
     result = []
     for j, b in enumerate(backoffs):
         home = (frame.home_feed >> (3 * j)) & 7
-        if frame.clips[home] > frame.clip_budget:
-            t = (b * frame.step_down) >> 16
-        else:
-            t = b + frame.step_up
-        result.append(min(0x8000, max(frame.backoff_min, t)))
+        count = frame.clips[home]
+        if count > frame.clip_budget:
+            b = min(0x8000, max(frame.backoff_min, (b * frame.step_down) >> 16))
+        elif count == 0:
+            b = min(0x8000, max(frame.backoff_min, b + frame.step_up))
+        result.append(b)
     return result
 
 

@@ -36,11 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after placement; the RTL declares the ports and ties scan_out low"
 
-# directed cases for the backoff update, the set lock edge and the record copy index
+# directed cases for the backoff update, the set lock edge, the record copy index
+# and the hold band of the backoff update (release 1.5)
 [[extra_bench]]
 top = "hibiscus_prc_tb"
 files = ["tb/hibiscus_prc_tb.sv"]
-plusargs = ["+test=backoff", "+test=lock_edge", "+test=record_copy"]
+plusargs = ["+test=backoff", "+test=lock_edge", "+test=record_copy", "+test=hold_counts",
+            "+test=hold_floor", "+test=budget_zero", "+test=hold_settle", "+test=hold_wide"]
 
 # workload window of the bench's workload run
 [power]

@@ -24,10 +24,12 @@ import shutil
 import sys
 import tempfile
 from pathlib import Path
+from unittest import mock
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model import hibiscus_prc  # noqa: E402
 from model.hibiscus_prc import (  # noqa: E402
     Precoder, coef_word, commit_word, precode, reg_word, unpack_samples, vector_word)
 
@@ -1015,9 +1017,11 @@ def backoff_frames(case, first, settings_at):
         case.vector(cycle, samples, int(k % 4 == 0))
 
     # each frame floors at an odd backoff_min or steps up, in both banks, so that
-    # the low bit and bit 8 of the gains reach the update and the outputs
+    # the low bit and bit 8 of the gains reach the update and the outputs.
+    # The frames that step up must not clip at all, because a count from 1 to
+    # the budget holds the gains.
     low = [(REG_THRESHOLD + f, 0x2800) for f in range(8)]
-    high = [(REG_THRESHOLD + f, 0x6000) for f in range(8)]
+    high = [(REG_THRESHOLD + f, 0xFFFF) for f in range(8)]
     floor_one = [(REG_CLIP_BUDGET, 0), (REG_STEP_DOWN, 0x8000), (REG_BACKOFF_MIN, 0x5F01)]
     floor_zero = [(REG_CLIP_BUDGET, 0), (REG_STEP_DOWN, 0x8000), (REG_BACKOFF_MIN, 0x4B03)]
     settings = {
@@ -1158,6 +1162,316 @@ def case_record_copy():
     return case
 
 
+# Hold band of the backoff update
+
+HOLD_THRESHOLD = 0x2000
+LOUD = 0.9
+QUIET = 0.1
+
+
+def hold_set(case, feedback=20480):
+    """Load set 0 with P = 1 and F = 1.25 (or feedback) on the diagonal.
+
+    Each feed then carries its own beam alone. F = 1.25 takes a clipped
+    sample back inside A in pass 1, so a loud beat clips exactly once and
+    a quiet one never. With F = 0 a loud beat clips in both passes."""
+    diagonal = [[(16384, 0) if j == f else (0, 0) for j in range(8)] for f in range(8)]
+    case.load_set(0, diagonal, [[(feedback, 0) if j == f else (0, 0) for j in range(8)] for f in range(8)])
+
+
+def hold_registers(copy_index, clip_budget, step_down, step_up, backoff_min, home, threshold=HOLD_THRESHOLD):
+    home_feed = sum(feed << (3 * j) for j, feed in enumerate(home))
+    return ([(REG_TELEMETRY, TELEMETRY_ON | copy_index), (REG_CLIP_BUDGET, clip_budget),
+             (REG_STEP_DOWN, step_down), (REG_STEP_UP, step_up), (REG_BACKOFF_MIN, backoff_min),
+             (REG_HOME_FEED, home_feed)]
+            + [(REG_THRESHOLD + f, threshold) for f in range(8)])
+
+
+def counted_frames(case, first, plan, home, clips_per_beat=1):
+    """Place a frame at full rate for each (length, counts) of plan, with counts[j] clips on beam j's home feed."""
+    rng = case.rng
+    beats = []
+    starts = []
+    for length, counts in plan:
+        loud = [set() for _ in range(8)]
+        for j, count in enumerate(counts):
+            loud[home[j]] = set(rng.sample(range(length), count // clips_per_beat))
+        for k in range(length):
+            samples = [symbol(LOUD if k in loud[f] else QUIET, rng.uniform(0, 2 * math.pi), 1.0)
+                       for f in range(8)]
+            beats.append(case.vector(first + len(beats) * PERIOD, samples, int(k == 0)))
+            if k == 0:
+                starts.append(beats[-1])
+    return beats, starts
+
+
+def release_14_update(frame, backoffs):
+    """Backoff update of release 1.4, with no hold band."""
+    result = []
+    for j, b in enumerate(backoffs):
+        home = (frame.home_feed >> (3 * j)) & 7
+        if frame.clips[home] > frame.clip_budget:
+            t = (b * frame.step_down) >> 16
+        else:
+            t = b + frame.step_up
+        result.append(min(0x8000, max(frame.backoff_min, t)))
+    return result
+
+
+def release_14_gains(case, starts):
+    """Run the case under release 1.4's update and return the gains of the frames that start at starts."""
+    with mock.patch.object(hibiscus_prc, "update_backoff", release_14_update):
+        case.run()
+    return [list(case.frame_of[beat].backoff) for beat in starts]
+
+
+def home_counts(frame):
+    return [frame.clips[(frame.home_feed >> (3 * j)) & 7] for j in range(8)]
+
+
+def frame_beats(case, start):
+    frame = case.frame_of[start]
+    return [beat for beat, other in case.frame_of.items() if other is frame]
+
+
+def gain_shows(case, start, beam, gain):
+    """Return whether another gain of one beam would change some result of the frame that starts at start."""
+    frame = copy.copy(case.frame_of[start])
+    frame.backoff = list(frame.backoff)
+    frame.backoff[beam] = gain
+    return any(case.precode_with(beat, frame, 0) != case.result_of(beat) for beat in frame_beats(case, start))
+
+
+def check_steps(case, starts):
+    """Check that every frame's gains follow from the close two frames before, and return the steps by kind."""
+    frames = [case.frame_of[beat] for beat in starts]
+    steps = {"up": [], "hold": [], "down": []}
+    for n in range(len(frames) - 2):
+        closing = frames[n]
+        for j, count in enumerate(home_counts(closing)):
+            before, after = frames[n + 1].backoff[j], frames[n + 2].backoff[j]
+            if count > closing.clip_budget:
+                kind, wanted = "down", min(0x8000, max(closing.backoff_min, (before * closing.step_down) >> 16))
+            elif count == 0:
+                kind, wanted = "up", min(0x8000, max(closing.backoff_min, before + closing.step_up))
+            else:
+                kind, wanted = "hold", before
+            case.expect(after == wanted, f"beam {j} after frame {closing.number}: gain {after:#x}, "
+                        f"count {count}, expected {wanted:#x}")
+            steps[kind].append((n, j, count))
+    return steps
+
+
+def case_hold_counts():
+    case = Case("hold_counts", 1016)
+    budget = 0x10
+    home = [(5 * j + 3) % 8 for j in range(8)]
+    case.registers(hold_registers(3, budget, 0xE000, 0x0400, 0x2000, home))
+    hold_set(case)
+
+    # every gain steps down after frame 0, then each beam meets counts of 0, 1,
+    # the budget and the budget + 1 in frames 1 to 4, and both lanes meet all four in each
+    sequence = [0, 1, budget, budget + 1]
+    plan = [(budget + 1, [budget + 1] * 8)]
+    plan += [(budget + 1, [sequence[(n + j) % 4] for j in range(8)]) for n in range(4)]
+    plan += [(4, [0] * 8)] * 2
+    first = first_beat(case, case.cursor + 2, wait=5)
+    beats, starts = counted_frames(case, first, plan, home)
+    case.tail = 150
+
+    older = release_14_gains(case, starts)
+    model = case.run()
+    frames = [case.frame_of[beat] for beat in starts]
+    case.expect([entry[0] for entry in model.accepted] == beats, "every vector accepted")
+    counts = [home_counts(frame) for frame in frames]
+    case.expect(counts == [row for _, row in plan], f"home feed counts {counts}")
+
+    # beam 0 over frames 1 to 4, and the rule for every beam
+    gains = [frame.backoff[0] for frame in frames]
+    case.expect(gains == [0x8000, 0x8000, 0x7000, 0x7400, 0x7400, 0x7400, 0x6580],
+                f"beam 0 gains {[hex(b) for b in gains]}")
+    steps = check_steps(case, starts)
+    held = {count for n, j, count in steps["hold"]}
+    case.expect(held == {1, budget}, f"held at counts {held}")
+    for lane in range(2):
+        for kind in ("up", "hold", "down"):
+            case.expect(sum(1 for n, j, _ in steps[kind] if n >= 1 and j // 4 == lane) >= 4,
+                        f"lane {lane}: too few steps {kind}")
+
+    # every hold shows in the results, against the step up of release 1.4
+    for n, j, count in steps["hold"]:
+        raised = min(0x8000, frames[n + 1].backoff[j] + frames[n].step_up)
+        case.expect(gain_shows(case, starts[n + 2], j, raised),
+                    f"hold of beam {j} after frame {n} does not show")
+    case.expect(older[3:] != [frame.backoff for frame in frames[3:]], "release 1.4 gives the same gains")
+    return case
+
+
+def case_hold_floor():
+    case = Case("hold_floor", 1017)
+    home = list(range(8))
+    case.registers(hold_registers(5, 3, 0x8000, 0x0100, 0x2000, home))
+    hold_set(case)
+
+    # gains halve after frame 0, then backoff_min rises to 0x5000 from frame 1 on
+    plan = [(4, [4] * 8),
+            (4, [1, 3, 2, 1, 3, 2, 1, 3]),
+            (4, [1, 0, 4, 2, 0, 4, 3, 1]),
+            (4, [0, 2, 1, 4, 1, 3, 0, 4]),
+            (4, [0] * 8), (4, [0] * 8)]
+    first = first_beat(case, case.cursor + 2, wait=11)
+    beats, starts = counted_frames(case, first, plan, home)
+    case.registers([(REG_BACKOFF_MIN, 0x5000)], at=starts[0] + 1)
+    case.tail = 150
+
+    older = release_14_gains(case, starts)
+    model = case.run()
+    frames = [case.frame_of[beat] for beat in starts]
+    case.expect([entry[0] for entry in model.accepted] == beats, "every vector accepted")
+    case.expect([home_counts(frame) for frame in frames] == [row for _, row in plan], "home feed counts")
+    case.expect([frame.backoff_min for frame in frames] == [0x2000] + [0x5000] * 5, "backoff_min")
+
+    # held gains stay at 0x4000 under the floor until their next step takes them to it
+    gains = [frame.backoff for frame in frames]
+    case.expect(gains[3] == [0x4000] * 8, f"frame 3 gains {[hex(b) for b in gains[3]]}")
+    case.expect(gains[4] == [0x4000, 0x5000, 0x5000, 0x4000, 0x5000, 0x5000, 0x4000, 0x4000],
+                f"frame 4 gains {[hex(b) for b in gains[4]]}")
+    case.expect(gains[5] == [0x5000, 0x5000, 0x5000, 0x5000, 0x5000, 0x5000, 0x5000, 0x5000],
+                f"frame 5 gains {[hex(b) for b in gains[5]]}")
+    steps = check_steps(case, starts)
+    below = [(n, j) for n, j, _ in steps["hold"] if frames[n + 2].backoff[j] < frames[n].backoff_min]
+    case.expect(len(below) == 12 and {j // 4 for _, j in below} == {0, 1}, f"held below the floor {below}")
+
+    # a held gain bounded again would show, and release 1.4 bounds every gain at frame 3
+    for n, j in below:
+        case.expect(gain_shows(case, starts[n + 2], j, frames[n].backoff_min),
+                    f"beam {j} held below the floor after frame {n} does not show")
+    case.expect(older[3] == [0x5000] * 8, f"release 1.4 frame 3 gains {[hex(b) for b in older[3]]}")
+    return case
+
+
+def case_budget_zero():
+    case = Case("budget_zero", 1018)
+    home = [7 - j for j in range(8)]
+    case.registers(hold_registers(6, 0, 0xC000, 0x0800, 0x3000, home))
+    hold_set(case)
+
+    # with no hold band a single clip steps down
+    plan = [(4, [1] * 8),
+            (4, [0, 1, 2, 4, 1, 0, 3, 1]),
+            (4, [1, 0, 1, 0, 0, 2, 0, 1]),
+            (4, [2, 1, 0, 0, 1, 1, 4, 0]),
+            (4, [0] * 8), (4, [0] * 8)]
+    first = first_beat(case, case.cursor + 2, wait=17)
+    beats, starts = counted_frames(case, first, plan, home)
+    case.tail = 150
+
+    older = release_14_gains(case, starts)
+    model = case.run()
+    frames = [case.frame_of[beat] for beat in starts]
+    case.expect([entry[0] for entry in model.accepted] == beats, "every vector accepted")
+    case.expect([home_counts(frame) for frame in frames] == [row for _, row in plan], "home feed counts")
+    case.expect([frame.backoff for frame in frames] == older, "gains differ from release 1.4's")
+    steps = check_steps(case, starts)
+    case.expect(not steps["hold"], f"holds with a budget of 0: {steps['hold']}")
+    ones = [(n, j) for n, j, count in steps["down"] if count == 1]
+    case.expect({j // 4 for _, j in ones} == {0, 1} and len(ones) >= 12, f"steps down at one clip {ones}")
+
+    # each step down at one clip shows against a hold
+    for n, j in ones:
+        if frames[n + 1].backoff[j] != frames[n + 2].backoff[j]:
+            case.expect(gain_shows(case, starts[n + 2], j, frames[n + 1].backoff[j]),
+                        f"step of beam {j} after frame {n} does not show")
+    return case
+
+
+def case_hold_settle():
+    case = Case("hold_settle", 1019)
+    rng = case.rng
+    budget = 2
+    home = [(j + 2) % 8 for j in range(8)]
+    case.registers(hold_registers(7, budget, 0xE000, 0x0800, 0x2000, home, threshold=0x4000))
+    hold_set(case)
+
+    # the same spread of magnitudes in each frame, so that the count falls as the gain does
+    radii = [0.95, 0.85, 0.75, 0.65, 0.55, 0.45, 0.3, 0.15]
+    frame_count = 16
+    first = first_beat(case, case.cursor + 2, wait=20)
+    beats = []
+    starts = []
+    for n in range(frame_count):
+        order = [rng.sample(radii, len(radii)) for _ in range(8)]
+        for k in range(len(radii)):
+            samples = [symbol(order[f][k], rng.uniform(0, 2 * math.pi), 1.0) for f in range(8)]
+            beats.append(case.vector(first + len(beats) * PERIOD, samples, int(k == 0)))
+            if k == 0:
+                starts.append(beats[-1])
+    case.tail = 150
+
+    older = release_14_gains(case, starts)
+    model = case.run()
+    frames = [case.frame_of[beat] for beat in starts]
+    case.expect([entry[0] for entry in model.accepted] == beats, "every vector accepted")
+    check_steps(case, starts)
+
+    # every gain settles in the hold band, where release 1.4's keeps stepping up and down
+    settled = len(frames) - 7
+    gains = [frame.backoff for frame in frames[settled:]]
+    case.expect(all(row == gains[0] for row in gains), f"gains not settled {[[hex(b) for b in row] for row in gains]}")
+    case.expect(all(b <= 0x8000 - 0x0800 for b in gains[0]), "no room for a step up at the settled gains")
+    counts = [home_counts(frame) for frame in frames[settled - 1:-2]]
+    case.expect(all(1 <= count <= budget for row in counts for count in row), f"counts {counts}")
+    for j in range(8):
+        track = [row[j] for row in older[settled:]]
+        moves = [b - a for a, b in zip(track, track[1:])]
+        case.expect(any(move > 0 for move in moves) and any(move < 0 for move in moves),
+                    f"release 1.4 does not cycle beam {j}: {[hex(b) for b in track]}")
+
+    # the settled gains show against release 1.4's in the results
+    for n in range(settled, frame_count):
+        for j in range(8):
+            if older[n][j] != frames[n].backoff[j]:
+                case.expect(gain_shows(case, starts[n], j, older[n][j]),
+                            f"beam {j} in frame {n}: gain {older[n][j]:#x} of release 1.4 does not show")
+    return case
+
+
+def case_hold_wide():
+    case = Case("hold_wide", 1020)
+    budget = 0x100
+    home = [(3 * j + 1) % 8 for j in range(8)]
+    case.registers(hold_registers(1, 0, 0xE000, 0x0400, 0x2000, home))
+    hold_set(case, feedback=0)
+
+    # Frame 0 steps every gain down under a budget of 0. Frame 1 holds counts
+    # of 0x100 and 0x20 under a budget of 0x100, so that the upper two groups
+    # of four count bits are each the only one set in both lanes.
+    counts = [0x100, 0x20, 0, 0x102, 0x20, 0x100, 0x102, 0]
+    plan = [(4, [2] * 8), (130, counts), (4, [0] * 8), (4, [0] * 8)]
+    first = first_beat(case, case.cursor + 2, wait=13)
+    beats, starts = counted_frames(case, first, plan, home, clips_per_beat=2)
+    case.registers([(REG_CLIP_BUDGET, budget)], at=starts[0] + 1)
+    case.tail = 150
+
+    older = release_14_gains(case, starts)
+    model = case.run()
+    frames = [case.frame_of[beat] for beat in starts]
+    case.expect([entry[0] for entry in model.accepted] == beats, "every vector accepted")
+    case.expect([home_counts(frame) for frame in frames] == [row for _, row in plan], "home feed counts")
+    case.expect([frame.clip_budget for frame in frames] == [0] + [budget] * 3, "clip budgets")
+    steps = check_steps(case, starts)
+    held = sorted((j, count) for n, j, count in steps["hold"])
+    case.expect(held == [(0, 0x100), (1, 0x20), (4, 0x20), (5, 0x100)], f"holds {held}")
+    case.expect(frames[3].backoff == [0x7000, 0x7000, 0x7400, 0x6200, 0x7000, 0x7000, 0x6200, 0x7400],
+                f"frame 3 gains {[hex(b) for b in frames[3].backoff]}")
+
+    # each hold shows against the step up of release 1.4
+    for n, j, _ in steps["hold"]:
+        case.expect(gain_shows(case, starts[n + 2], j, older[n + 2][j]),
+                    f"hold of beam {j} after frame {n} does not show")
+    return case
+
+
 def random_config(rng):
     """Return one random configuration step of one or more beats."""
     choice = rng.random()
@@ -1193,7 +1507,8 @@ def random_config(rng):
 
 CASES = (case_workload, case_spacing, case_frames, case_no_config, case_coef_burst, case_sets,
          case_passthru, case_overflow, case_config_edge, case_telemetry, case_reset, case_mixed,
-         case_backoff, case_lock_edge, case_record_copy)
+         case_backoff, case_lock_edge, case_record_copy, case_hold_counts, case_hold_floor,
+         case_budget_zero, case_hold_settle, case_hold_wide)
 
 
 def generate(folder, only=None):
