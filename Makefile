@@ -103,7 +103,8 @@ GRADE_PERIODS = 625 680
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_CHECKS_FAST = lock,design,bench
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
-    gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift ci-equiv
+    gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift ci-equiv \
+    stats-proof stats-proof-fault
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 
@@ -125,7 +126,8 @@ ci:
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-floorplan-faults digest \
-    check-clock headroom check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv
+    check-clock headroom check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv \
+    stats-proof stats-proof-fault
 
 signoff:
 	@status=0; passed=""; failed=""; \
@@ -375,6 +377,16 @@ PROOF_TASKS = split lemma
 
 lane-proof:
 	PROOF_LANE=$(PROOF_LANE) PROOF_RELEASE=$(RELEASE_1_2) PROOF_TASKS="$(PROOF_TASKS)" PROOF_WORK=build/lane-proof scripts/lane_proof.sh
+
+# Backoff hold band proof
+.PHONY: stats-proof stats-proof-fault
+
+stats-proof:
+	PROOF_STATS=rtl/hib_stats.sv PROOF_WORK=build/stats-proof scripts/stats_proof.sh
+
+# Hold band proof's fault
+stats-proof-fault:
+	PROOF_STATS=rtl/hib_stats.sv PROOF_FAULT=quiet PROOF_WORK=build/stats-proof-fault scripts/stats_proof.sh
 
 # Scan chains, stitched by location
 INPUTS_stitch = $(BUILD)/place.def $(FUNC_SDC) flow/settings.tcl flow/stitch.tcl flow/port_bands.tcl tools/tools.mk
