@@ -16,20 +16,76 @@ set report_dir $build_dir/reports/place
 file delete -force $report_dir
 file mkdir $report_dir
 
-# Hold each edge's port registers in a band along that edge. The region is
-# inclusive, so other cells may sit in the band too, and every later
-# legalisation keeps the group's cells inside.
 source flow/port_bands.tcl
 set block [ord::get_db_block]
-foreach edge {west east north south} {
-    lassign [edge_port_cells $edge] registers
-    set region [odb::dbRegion_create $block port_band_$edge]
-    odb::dbBox_create $region {*}[band_box $edge]
-    set group [odb::dbGroup_create $region port_band_$edge]
-    foreach inst $registers {
-        $group addInst $inst
+
+# Give the other loads of an output's last inverter a driver of their own.
+# The statistics unit's copy of out_data hangs on the port's inverter, and
+# would pull the port register along the edge away from its pin.
+set copies 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
     }
-    puts "place: [llength $registers] port registers in the $edge band, [dict get $port_band_depth $edge] um deep"
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $loads] || ![is_logic [$driver getInst]]} {
+        continue
+    }
+    set inst [$driver getInst]
+    set sources [lmap iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+        set iterm
+    }]
+    if {[llength $sources] != 1} {
+        continue
+    }
+    set source [lindex $sources 0]
+    set copy [odb::dbInst_create $block [$inst getMaster] copy_driver_$copies]
+    set copy_net [odb::dbNet_create $block copy_load_$copies]
+    [$copy findITerm [[$source getMTerm] getName]] connect [$source getNet]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach load $loads {
+        $load disconnect
+        $load connect $copy_net
+    }
+    incr copies
+}
+global_connect
+puts "place: $copies output inverters' other loads moved to drivers of their own"
+
+# Hold each edge's port registers in windows of its band, each window over
+# a group of the edge's pins. The regions are inclusive, so other cells may
+# sit in them too, and every later legalisation keeps the groups' cells
+# inside.
+set held [dict create]
+foreach edge {west east north south} {
+    set index 0
+    set count 0
+    foreach {box bterms} [edge_windows $edge] {
+        set region [odb::dbRegion_create $block port_band_${edge}_$index]
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region port_band_${edge}_$index]
+        foreach bterm $bterms {
+            foreach inst [lindex [trace_port $bterm] 0] {
+                if {![dict exists $held [$inst getName]]} {
+                    dict set held [$inst getName] 1
+                    $group addInst $inst
+                    incr count
+                }
+            }
+        }
+        incr index
+    }
+    puts "place: $count port registers in $index windows of the $edge band, [dict get $port_band_depth $edge] um deep"
 }
 
 # Place globally, timing driven

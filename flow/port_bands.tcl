@@ -121,3 +121,56 @@ proc edge_port_cells {edge} {
     }
     return [list [dict values $registers] [dict values $cells]]
 }
+
+# Windows of an edge's band along that edge. The edge's pins are taken in
+# order in groups of port_window_pins; each window reaches halfway to the
+# next group's first pin, snapped to a row or site, and the end windows
+# reach the band's ends. Return each window's box followed by its ports.
+proc edge_windows {edge} {
+    global port_window_pins
+    set block [ord::get_db_block]
+    set row [lindex [$block getRows] 0]
+    set site [$row getSite]
+    set core [$block getCoreArea]
+    lassign [band_box $edge] x0 y0 x1 y1
+    set pins {}
+    foreach bterm [edge_ports $edge] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        if {$edge in {west east}} {
+            lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $bterm]
+        } else {
+            lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $bterm]
+        }
+    }
+    set pins [lsort -integer -index 0 $pins]
+    if {$edge in {west east}} {
+        set low $y0
+        set end $y1
+        set origin [$core yMin]
+        set step [$site getHeight]
+    } else {
+        set low $x0
+        set end $x1
+        set origin [$core xMin]
+        set step [$site getWidth]
+    }
+    set size [dict get $port_window_pins $edge]
+    set windows {}
+    for {set first 0} {$first < [llength $pins]} {incr first $size} {
+        set group [lrange $pins $first [expr {$first + $size - 1}]]
+        if {$first + $size >= [llength $pins]} {
+            set high $end
+        } else {
+            set middle [expr {([lindex $group end 0] + [lindex $pins [expr {$first + $size}] 0]) / 2}]
+            set high [expr {$origin + round(double($middle - $origin) / $step) * $step}]
+        }
+        if {$edge in {west east}} {
+            set box [list $x0 $low $x1 $high]
+        } else {
+            set box [list $low $y0 $high $y1]
+        }
+        lappend windows $box [lmap pin $group {lindex $pin 1}]
+        set low $high
+    }
+    return $windows
+}

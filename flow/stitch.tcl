@@ -139,14 +139,21 @@ foreach flop $flops {
     dict set branch_of [lindex $flop 0] [lindex $flop 3]
 }
 proc band_flops {edge} {
-    set group [[ord::get_db_block] findGroup port_band_$edge]
-    if {$group eq "NULL"} {
-        error "stitch: the placed design has no $edge port band"
+    set flops {}
+    foreach group [[ord::get_db_block] getGroups] {
+        if {![string match port_band_${edge}_* [$group getName]]} {
+            continue
+        }
+        foreach inst [$group getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend flops $inst
+            }
+        }
     }
-    return [lmap inst [$group getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set inst
-    }]
+    if {![llength $flops]} {
+        error "stitch: the placed design has no flop in the $edge port band"
+    }
+    return $flops
 }
 proc pin_centre {name} {
     set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
