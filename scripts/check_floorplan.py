@@ -377,7 +377,7 @@ def trace_to_port(net, port, passes, context, memo):
         if not passes.match(master) or len(inputs) != 1:
             result = (None, f"net {net} is driven by {inst} ({master})")
             break
-        if master.startswith("INV"):
+        if master.startswith(("INV", "CKINV")):
             inversions += 1
         net = pin_nets.get((inst, inputs[0]))
         if net is None:
@@ -413,7 +413,7 @@ def chain_source(flop, context):
         inputs = signal_pins(master, "INPUT", master_pins, directions, uses)
         if not SCAN_BUFFERS.match(master) or len(inputs) != 1:
             return f"SI net {net} is driven by {inst} {pin} ({master})"
-        inversions += master.startswith("INV")
+        inversions += master.startswith(("INV", "CKINV"))
         net = pin_nets.get((inst, inputs[0]))
     return f"SI reaches no chain within {TRACE_DEPTH} cells"
 
@@ -457,7 +457,7 @@ def chain_sink(flop, context, functional=None):
                         continue
                     return f"QN reaches {inst} {pin} ({master}), which is not in a chain"
                 if (inst, outputs[0]) in pin_nets:
-                    following.append((pin_nets[(inst, outputs[0])], inversions + master.startswith("INV")))
+                    following.append((pin_nets[(inst, outputs[0])], inversions + master.startswith(("INV", "CKINV"))))
         frontier = following
         if not frontier:
             break
@@ -679,7 +679,7 @@ def check_spares(settings, scale, components, pins, nets, rows, library, bands, 
     clock_memo = {}
     good = {"SE": 0, "CLK": 0, "chain": 0}
     for flop in sorted(spare_flops):
-        for pin, port, passes in (("SE", "scan_en", re.compile(r"^(BUF|HB|INV)")), ("CLK", "clk", re.compile(r"^(BUF|INV)"))):
+        for pin, port, passes in (("SE", "scan_en", re.compile(r"^(BUF|HB|INV|CKINV)")), ("CLK", "clk", re.compile(r"^(BUF|INV|CKINV)"))):
             net = pin_nets.get((flop, pin))
             if net is None:
                 faults.append(f"{flop}: {pin} is open")
