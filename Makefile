@@ -84,7 +84,8 @@ check-floorplan: $(FLOORPLAN_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(if $(USED_SPARES),--used $(USED_SPARES)) $(FLOORPLAN_DEF) flow/settings.tcl
 
 # Floorplan check on faulty copies of the layout: a spare moved by one site,
-# a spare output on a live net and a spare input off its low net must fail
+# a spare output on a live net, a spare input off its low net and a port
+# register moved along its edge past the window limit must fail
 .PHONY: check-floorplan-faults
 
 check-floorplan-faults: $(CHECK_DEF)
@@ -521,18 +522,20 @@ handoff: $(CHECK_GDS) views $(LAYOUT_SPEF)
 # abstract and pin order must be equal, and the Liberty differences are
 # listed
 RELEASE_1_2 = d1823a9
-RELEASE_1_3 = fc29239
-HANDOFF_REFERENCE = build/handoff-1.3
+RELEASE_1_5 = 9408083
+HANDOFF_REFERENCE = build/handoff-1.5
 
 .PHONY: handoff-compare
 
-# Build release 1.3's hand-off from its own sources, in a folder of its own
+# Build release 1.5's hand-off from its own sources, in a folder of its own.
+# Release 1.5 is ECO 2 on release 1.4's layout, so its hand-off comes from
+# make eco2-handoff there; make handoff there gives release 1.4's.
 $(HANDOFF_REFERENCE)/$(TOP).lef:
-	rm -rf build/release-1.3 $(HANDOFF_REFERENCE)
-	mkdir -p build/release-1.3
-	git archive $(RELEASE_1_3) | tar -x -C build/release-1.3
-	$(MAKE) -C build/release-1.3 handoff > build/release-1.3.log 2>&1 || { tail -20 build/release-1.3.log; exit 1; }
-	cp -r build/release-1.3/build/handoff $(HANDOFF_REFERENCE)
+	rm -rf build/release-1.5 $(HANDOFF_REFERENCE)
+	mkdir -p build/release-1.5
+	git archive $(RELEASE_1_5) | tar -x -C build/release-1.5
+	$(MAKE) -C build/release-1.5 eco2-handoff > build/release-1.5.log 2>&1 || { tail -20 build/release-1.5.log; exit 1; }
+	cp -r build/release-1.5/build/handoff-eco2 $(HANDOFF_REFERENCE)
 	sha256sum $(HANDOFF_REFERENCE)/*
 
 # Size each table's change at the constraints' output load of 10 fF and a

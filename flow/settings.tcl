@@ -102,8 +102,8 @@ set port_logic_levels 4
 # from a port register to its pin that the windows allow (Physical design
 # notes, Port windows). Scan ports are left out of the limit, since the
 # stitching picks their chain ends from the band.
-set port_window_pins [dict create west 8 east 8 north 29 south 29]
-set port_window_limit [dict create west 8.64 east 8.64 north 10.8 south 10.8]
+set port_window_pins {west 8 east 8 north 29 south 29}
+set port_window_limit {west 8.64 east 8.64 north 10.8 south 10.8}
 
 # Spare cells for metal-only changes: one cluster a grid point, LVT at
 # drive 1 or 2, in the order of the row (Physical design notes, Spare

@@ -55,9 +55,15 @@ def read_settings(path):
         settings["spare_cluster"] = list(zip(kinds, words[1::2]))
     for key in ["core_width", "core_height", "core_margin", "planned_utilisation",
                 "max_routing_layer", "pin_layers_horizontal", "pin_layers_vertical",
-                "port_band_ports", "port_band_overhang", "port_logic_levels"] + [f"port_band_{edge}" for edge in BAND_EDGES] + SPARE_SETTINGS:
+                "port_band_ports", "port_band_overhang", "port_logic_levels", "port_window_limit"] + [f"port_band_{edge}" for edge in BAND_EDGES] + SPARE_SETTINGS:
         if key not in settings:
             raise SystemExit(f"check_floorplan: settings lack {key}")
+    words = settings["port_window_limit"].split()
+    limits = dict(zip(words[0::2], words[1::2]))
+    if len(words) % 2 or sorted(limits) != sorted(BAND_EDGES) or not all(
+            re.fullmatch(r"\d+(\.\d+)?", value) and float(value) > 0 for value in limits.values()):
+        raise SystemExit(f"check_floorplan: port_window_limit {settings['port_window_limit']} does not give each edge a distance above 0 um")
+    settings["port_window_limit"] = {edge: float(value) for edge, value in limits.items()}
     if sorted(settings["port_band_ports"]) != sorted(BAND_EDGES):
         raise SystemExit(f"check_floorplan: port_band_ports names {sorted(settings['port_band_ports'])}, not the four edges")
     return settings
@@ -251,6 +257,33 @@ def trace_port(port, output, nets, pin_nets, masters, directions, levels):
     return found
 
 
+def band_box(settings, scale, edge, centres):
+    """Box of an edge's band in database units, over its pins' centres along the edge."""
+    margin = float(settings["core_margin"])
+    core = [round(value * scale) for value in (margin, margin, margin + float(settings["core_width"]),
+                                                margin + float(settings["core_height"]))]
+    overhang = round(float(settings["port_band_overhang"]) * scale)
+    depth = round(float(settings[f"port_band_{edge}"]) * scale)
+    low = max(min(centres) - overhang, core[1] if edge in ("west", "east") else core[0])
+    high = min(max(centres) + overhang, core[3] if edge in ("west", "east") else core[2])
+    return {"west": (core[0], low, core[0] + depth, high),
+            "east": (core[2] - depth, low, core[2], high),
+            "north": (low, core[3] - depth, high, core[3]),
+            "south": (low, core[1], high, core[1] + depth)}[edge]
+
+
+def port_nets(nets):
+    """Net of every port by name, and the pins and nets of every cell."""
+    pin_nets = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                pin_nets[pin.replace("\\", "")] = net
+            else:
+                pin_nets.setdefault(("inst", inst), []).append((pin, net))
+    return pin_nets
+
+
 def instance_pins(inst, pin_nets):
     return pin_nets.get(("inst", inst), [])
 
@@ -260,20 +293,11 @@ def check_bands(settings, scale, die, components, pins, nets, directions, faults
     margin = float(settings["core_margin"])
     core = [round(value * scale) for value in (margin, margin, margin + float(settings["core_width"]),
                                                 margin + float(settings["core_height"]))]
-    overhang = round(float(settings["port_band_overhang"]) * scale)
     levels = int(settings["port_logic_levels"])
     masters = {component["name"]: component["master"] for component in components}
     places = {component["name"]: component for component in components}
 
-    # Net of every port and of every cell pin
-    pin_nets = {}
-    for net, connections in nets.items():
-        for inst, pin in connections:
-            if inst == "PIN":
-                pin_nets[pin.replace("\\", "")] = net
-            else:
-                pin_nets.setdefault(("inst", inst), []).append((pin, net))
-
+    pin_nets = port_nets(nets)
     unstitched = []
     bands = {}
     for edge in BAND_EDGES:
@@ -287,13 +311,7 @@ def check_bands(settings, scale, die, components, pins, nets, directions, faults
         if len(centres) != len(ports):
             faults.append(f"{edge} band: {len(ports) - len(centres)} ports have no placed shape")
             continue
-        depth = round(float(settings[f"port_band_{edge}"]) * scale)
-        low = max(min(centres) - overhang, core[1] if edge in ("west", "east") else core[0])
-        high = min(max(centres) + overhang, core[3] if edge in ("west", "east") else core[2])
-        band = {"west": (core[0], low, core[0] + depth, high),
-                "east": (core[2] - depth, low, core[2], high),
-                "north": (low, core[3] - depth, high, core[3]),
-                "south": (low, core[1], high, core[1] + depth)}[edge]
+        band = band_box(settings, scale, edge, centres)
         bands[edge] = band
 
         registers = {}
@@ -335,12 +353,40 @@ def check_bands(settings, scale, die, components, pins, nets, directions, faults
         print(f"check_floorplan: {edge} band x {band[0] / scale:.2f} to {band[2] / scale:.2f}, y {band[1] / scale:.2f} to {band[3] / scale:.2f} um: "
               f"{len(registers)} registers of {len(ports)} ports{ends}, deepest {farthest:.2f} um from the edge, {outside} outside")
 
+        # Registers along the edge within the window of their own pins
+        # Scan ports are left out, since the stitching picks their chain ends from the band
+        limit = settings["port_window_limit"][edge]
+        axis = "y" if edge in ("west", "east") else "x"
+        distances = [entry for entry in window_distances(edge, registers, places, ports, scale) if not entry[1].startswith("scan_")]
+        beyond = [entry for entry in distances if entry[0] > round(limit * scale)]
+        for distance, port, inst, middle, centre in beyond:
+            faults.append(f"{inst}: register of {port} at {axis} {middle / scale:.3f} lies {distance / scale:.2f} um along the {edge} edge "
+                          f"from its pin at {axis} {centre / scale:.3f}, beyond the window of {limit:.2f} um")
+        if distances:
+            distance, port, inst, middle, centre = distances[0]
+            print(f"check_floorplan: {edge} window: farthest register {distance / scale:.2f} um along the edge from its pin, {inst} of {port} "
+                  f"at {axis} {middle / scale:.3f} against {centre / scale:.3f}, limit {limit:.2f} um, {len(beyond)} beyond")
+
     if unstitched:
         if len(unstitched) != int(settings.get("scan_chains", 0)) * 2:
             faults.append(f"scan ports {' '.join(unstitched)} reach no register, but the other chains are stitched")
         else:
             print(f"check_floorplan: scan chains not stitched yet, so their {len(unstitched)} end registers are checked on a stitched layout")
     return bands
+
+
+def window_distances(edge, registers, places, ports, scale):
+    """Distance along the edge from every port register's centre to its pin's centre, farthest first, in database units."""
+    along = 1 if edge in ("west", "east") else 0
+    centres = {pin["name"]: pin["centre"][along] for pin in ports}
+    distances = []
+    for inst, port_names in registers.items():
+        component = places[inst]
+        origin = component["y"] if along else component["x"]
+        middle = round((origin + component["size"][along] / 2) * scale)
+        for port in port_names:
+            distances.append((abs(middle - centres[port]), port, inst, middle, centres[port]))
+    return sorted(distances, key=lambda entry: (-entry[0], entry[1]))
 
 
 def drivers_of(net, nets, masters, directions):

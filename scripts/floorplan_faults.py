@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Floorplan check against faulty spare clusters."""
+"""Floorplan check against faulty copies of the layout."""
 
 import argparse
 import concurrent.futures
+import fnmatch
+import itertools
 import os
 import re
 import subprocess
 import sys
+
+import check_floorplan
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py")
 
@@ -167,6 +171,64 @@ def mutants(text, used=None):
         yield "second_successor", move(text, *other, chain), rf"FAIL {flop}: not in a chain, QN reaches 2 chain successors, not one"
 
 
+def window_mutant(text, def_path, settings_path):
+    """Layout with a port register moved along its edge past the window, inside its band, and the fault line."""
+    settings = check_floorplan.read_settings(settings_path)
+    sizes, directions, _, _, sites = check_floorplan.read_sizes(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    scale, _, components, pins, nets, _, rows = check_floorplan.read_def(def_path)
+    if not rows or rows[0]["site"] not in sites:
+        raise SystemExit("floorplan_faults: FAIL, the DEF has no rows of a known site")
+    site_width, site_height = (round(value * scale) for value in sites[rows[0]["site"]])
+    masters = {component["name"]: component["master"] for component in components}
+    places = {component["name"]: component for component in components}
+    pin_nets = check_floorplan.port_nets(nets)
+    levels = int(settings["port_logic_levels"])
+
+    # Take the first port, by edge and name, whose own register can move past the window inside the band
+    for edge in check_floorplan.BAND_EDGES:
+        ports = sorted((pin for pin in pins if pin["centre"] is not None and not pin["name"].startswith("scan_")
+                        and any(fnmatch.fnmatchcase(pin["name"], pattern) for pattern in settings["port_band_ports"][edge])),
+                       key=lambda pin: pin["name"])
+        if not ports:
+            continue
+        limit = round(settings["port_window_limit"][edge] * scale)
+        along = 1 if edge in ("west", "east") else 0
+        band = check_floorplan.band_box(settings, scale, edge, [pin["centre"][along] for pin in ports])
+
+        # Move by two rows on the west and east edges, so the register keeps its row's orientation
+        step = 2 * site_height if along else site_width
+        for pin in ports:
+            found = check_floorplan.trace_port(pin["name"], edge in ("east", "south"), nets, pin_nets, masters, directions, levels)
+            if len(found) != 1:
+                continue
+            component = places[found[0]]
+            width = sizes[component["master"]][along]
+            low = component["y"] if along else component["x"]
+            origin, size = round(low * scale), round(width * scale)
+            offset = round((low + width / 2) * scale) - pin["centre"][along]
+            if abs(offset) > limit:
+                continue
+            for sign in (1, -1) if offset >= 0 else (-1, 1):
+                shift = sign * step * ((limit - sign * offset) // step + 1)
+                if band[along] <= origin + shift and origin + shift + size <= band[along + 2]:
+                    break
+            else:
+                continue
+            x, y = (round(component["x"] * scale), round(component["y"] * scale))
+            x, y = (x, y + shift) if along else (x + shift, y)
+            start, end = span(text, "COMPONENTS")
+            line = next((match for match in re.finditer(r"^(\s+- (\S+) \S+ \+ PLACED \( )-?\d+ -?\d+( \) \w+ ;)", text[start:end], re.M)
+                         if match.group(2).replace("\\", "") == found[0]), None)
+            if line is None:
+                raise SystemExit(f"floorplan_faults: FAIL, register {found[0]} has no placed line in the DEF")
+            moved = text[:start + line.start()] + f"{line.group(1)}{x} {y}{line.group(3)}" + text[start + line.end():]
+            axis = "y" if along else "x"
+            expected = (rf"FAIL {re.escape(found[0])}: register of {re.escape(pin['name'])} at {axis} [-0-9.]+ lies [0-9.]+ um "
+                        rf"along the {edge} edge from its pin at {axis} [-0-9.]+, beyond the window of {limit / scale:.2f} um")
+            return moved, expected
+    return None, "no port register can move past its edge's window limit inside its band"
+
+
 def run(def_path, settings, log, used_path=None):
     used = ["--used", used_path] if used_path else []
     result = subprocess.run([sys.executable, CHECK] + used + [def_path, settings], capture_output=True, text=True)
@@ -190,7 +252,8 @@ def main():
     # Write the faulty layouts
     cases = []
     status = 0
-    for name, mutant, expected in mutants(text, used):
+    window = ("window", *window_mutant(text, args.def_path, args.settings))
+    for name, mutant, expected in itertools.chain(mutants(text, used), [window]):
         # A fault that can't be planted leaves its rule unshown, so the run fails
         if mutant is None:
             print(f"floorplan_faults: FAIL, {name}: not planted, {expected}")
