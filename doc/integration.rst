@@ -206,6 +206,8 @@ The port budgets count from the mean clock arrival at the block's registers (260
 
 The budgets are the same at both grades. Two abutted copies were timed through the views and flat through both netlists with their parasitics, at both periods (run 30). The abutted paths have 294.5 ps of setup slack at SS at 625 ps (349.5 ps at 680 ps) and 52.2 ps of hold slack at FF, and the two methods agree within 0.9 ps.
 
+The flat timing of the pair also reads every other path of both copies, with the block's constraints on each copy and on the pair's outer ports, and with each copy's ``clk`` pin driven on its own. Its worst paths are those of the block alone. On release 1.4's layout at 625 ps the worst setup path lies inside one copy, into ``u_stats.product[0][30]``, with 6.7 ps at SS, and the worst hold path runs from ``in_data[59]`` with 2.6 ps at FF, within 0.1 ps of the block's sign-off. No path through the abutted pins has less than 290 ps of setup slack at SS or 50 ps of hold slack at FF, so the column needs no timing between copies beyond the block's sign-off and the pair check. Your top must meet the port budgets at the west and east pins of every copy and balance the clock to every ``clk`` pin. A copy whose clock arrives later than that of the copy above it loses abutted hold slack ps for ps, and one whose clock arrives earlier loses setup slack.
+
 Reset
 -----
 
