@@ -285,12 +285,12 @@ When frame *n* closes, each beam's backoff gain is updated from the clip count o
    else:                          t = b(j) + step_up
    b(j) = min(0x8000, max(backoff_min, t))
 
-   Release 1.5
+   Releases 1.5 and 1.6
    if clips[h(j)] > clip_budget:  b(j) = min(0x8000, max(backoff_min, (b(j) * step_down) >> 16))
    elif clips[h(j)] == 0:         b(j) = min(0x8000, max(backoff_min, b(j) + step_up))
    else:                          b(j) unchanged
 
-In releases up to 1.4, a count within the budget always steps the gain up, so a beam whose home feed clips a few times in each frame rises until its count crosses the budget, is stepped down, and never settles. Release 1.5 holds the gain of a beam whose home feed clipped from 1 to ``clip_budget`` times. A held gain is not bounded again, so a ``backoff_min`` written above it takes effect at the beam's next step up or down. With ``clip_budget`` = 0 the hold band is empty and release 1.5 follows the rule of release 1.4.
+In releases up to 1.4, a count within the budget always steps the gain up, so a beam whose home feed clips a few times in each frame rises until its count crosses the budget, is stepped down, and never settles. From release 1.5 on, the gain of a beam whose home feed clipped from 1 to ``clip_budget`` times is held. A held gain is not bounded again, so a ``backoff_min`` written above it takes effect at the beam's next step up or down. With ``clip_budget`` = 0 the hold band is empty and the rule is that of release 1.4. Release 1.5 made the change in metal on release 1.4's layout, and release 1.6 has it in the RTL.
 
 Frame numbers count from 0 at the first frame after reset, modulo 32, and frame 0 has parity 0. A record is also closed for frame 31, which holds bank 1, when the first frame starts after reset. It holds that period's events, zero power and clips, and no backoff update.
 

@@ -339,7 +339,7 @@ The power grid ends on M7, whose straps are the block's supply pins, and M8 and 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layout (run 08) asked for no RTL change: timing, equivalence, structure, crossings and the bench passed, and its one miss, the static IR drop, lies in the power grid. A later RTL change needs a reason from a report, a review finding or a failing test, and each change has a row in the table below. Release 1.1 made its change as an ECO on the routed layout, and releases 1.2 and 1.3 made their changes in the RTL and built the block again.
+The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layout (run 08) asked for no RTL change: timing, equivalence, structure, crossings and the bench passed, and its one miss, the static IR drop, lies in the power grid. A later RTL change needs a reason from a report, a review finding or a failing test, and each change has a row in the table below. Releases 1.1 and 1.5 made their changes as metal-only ECOs on the routed layout, and releases 1.2, 1.3 and 1.6 made their changes in the RTL and built the block again.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -361,3 +361,6 @@ The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layo
    * - 1.3
      - ``hib_pru``
      - Work moved between the 13 PRU stages for the 625 ps grade. In the same trial the gain product (``low_q`` -1.1 ps, ``high_i`` -0.5 ps), the squares (``square_high_q`` -4.6 ps), the Newton products (``q8`` -2.8 ps, ``k10`` -1.5 ps) and the scaling product (``scaled11_q`` -6.5 ps) missed, while the feed select, the seed table and the final sum kept 70 to 340 ps. The gain and the scaling products are now split by bytes over two stages, the pass-1 sum enters the gain product as one more row, the clip is decided on its own difference, the seed stage forms the low rows of t and q, and q u is formed in two parts (stage map under Recirculation). The stage count, the latency and every output in every cycle are unchanged.
+   * - 1.6
+     - ``hib_stats``
+     - ECO 2 of release 1.5 folded into the RTL: the backoff update holds the gain of a beam whose home feed clipped from 1 to ``clip_budget`` times (Interface, Frames). Release 1.5 showed that a beam whose home feed clips a few times in each frame is stepped up and down in turn and never settles. The zero test of the 16-bit count is split over two cycles, as the ECO built it in spare cells: the multiply stage registers four flags per lane, ``multiply_quiet[lane][g]``, each 1 when group *g* of four count bits is zero, with no reset, and ``select_valid`` takes ``multiply_valid && (multiply_over || multiply_quiet == 4'hF)``. The registers are those of the ECO, so release 1.5's routed netlist and this RTL pair register for register.
