@@ -391,8 +391,8 @@ No routed database or GDS is committed, so a change to a taped-out copy starts f
 To make a metal-only change:
 
 #. Check out the release commit and run ``make gds``. Then run ``make digest``, and stop if it fails.
-#. Write an edit list in Tcl, like ``eco/rehearsal/edits.tcl``. The change stage ``eco/metal/eco.tcl`` reads it after the base. ``nearest_spare KIND X Y`` gives the nearest free spare of a kind to a point, by query of the names and connections. A gate is free while its output is in no net and its inputs are on its cluster's tie net, and a flop while its D is on the tie net. ``insert_inverter_pair NET`` cuts the two inverters of the nearest cluster with both free into a net, and shows how a rewire is written: each pin is moved with ``move_pin``, which lifts a spare's dont_touch for the move, and every touched net is recorded.
-#. Run the stage on a scratch copy of ``build/hibiscus_prc/final.odb``, as ``make rehearsal`` does with its own edit list. The stage fixes every placed cell for its session, takes the wires off the touched nets, routes them incrementally, and stops without writing if any instance moved, changed master, came or went, if a touched net is left without wires, or if the router's checker finds a violation. The extraction and GDS follow.
+#. Write an edit list in Tcl, like ``eco/rehearsal/edits.tcl``. The change stage ``eco/metal/eco.tcl`` reads it after the base. ``nearest_spare KIND X Y`` gives the nearest free spare of a kind to a point, by query of the names and connections. A gate is free while its output is in no net and its inputs are on its cluster's tie net, and a flop while its D is on the tie net. ``insert_inverter_pair NET`` cuts the two inverters of the nearest cluster with both free into a net, and shows how a rewire is written: each pin is moved with ``move_pin``, which lifts a spare's dont_touch for the move, and every touched net is recorded. ``insert_pair_after_register REGISTER MARGIN`` does the same on the output net of an RTL register, found by its name as synthesis keeps it (``u_stats.fetch_feed[0]``), so an edit list outlives a new synthesis that renumbers the generated nets. A flop with QN only gives the net after its output inverter. The edit stops if the name matches no cell or several, if the net has no functional load, or if the net has less setup slack at SS than the margin at either period.
+#. Run the stage on a scratch copy of ``build/hibiscus_prc/final.odb``, as ``make rehearsal`` does with its own edit list. The stage's session reads no parasitics of the base, so ``make rehearsal`` first times the registers' nets on the copy with ``eco/metal/base_slack.tcl``, at SS at each period with the release SPEF, and the stage reads the slack from its files (``ECO_SLACK``). The stage fixes every placed cell for its session, takes the wires off the touched nets, routes them incrementally, and stops without writing if any instance moved, changed master, came or went, if a touched net is left without wires, or if the router's checker finds a violation. The extraction and GDS follow.
 #. Run ``make rehearsal-timing`` for the setup and hold through the spares in use at SS and FF at both periods, then sign off with ``signoff/hibiscus_prc_rehearsal.toml`` at each grade (``make rehearsal-signoff``). Its ``[frozen]`` table starts from the release layout and keeps the base layers, pins and outline. A change of function also needs the changed RTL and a new synthesized netlist for ``equiv``.
 
 The rehearsal of run 29 cut a pair into a net of the statistics unit and a pair into a net of lane 3, and kept the function.

@@ -8,6 +8,7 @@ REHEARSAL_EDITS = eco/rehearsal/edits.tcl
 REHEARSAL_CONFIG = signoff/$(TOP)_rehearsal.toml
 REHEARSAL_CHECKS = frozen,routing,drc,equiv,rtl,slack,structure,electrical
 REHEARSAL_SPEF = $(REHEARSAL)/spef/$(TOP)_ss.spef
+REHEARSAL_BASE_SPEF = $(SPEF)
 
 # Sign-off's variables of each grade
 REHEARSAL_GRADE_625 = -D grade=_fast -D period=625
@@ -16,15 +17,24 @@ REHEARSAL_GRADE_680 = -D grade= -D period=680
 .PHONY: rehearsal rehearsal-timing rehearsal-signoff
 
 # Compare the base with the committed placement digest first, and stop on a
-# difference before any edit; then change a scratch copy of the base, and
+# difference before any edit; then time the nets of the edit list on a
+# scratch copy of the base at SS at each period, change the copy, and
 # extract and stream the result as the flow does
 rehearsal:
 	$(MAKE) --no-print-directory digest CHECK_DEF=$(BUILD)/final.def
 	@test -f $(BUILD)/final.odb || { echo "rehearsal: no base database $(BUILD)/final.odb"; exit 1; }
+	@test -f $(REHEARSAL_BASE_SPEF) || { echo "rehearsal: no base parasitics $(REHEARSAL_BASE_SPEF)"; exit 1; }
 	@rm -rf $(REHEARSAL)
-	@mkdir -p $(REHEARSAL)/spef
+	@mkdir -p $(REHEARSAL)/spef $(REHEARSAL)/base
 	cp $(BUILD)/final.odb $(REHEARSAL)/base.odb
+	@for period in $(GRADE_PERIODS); do \
+	    CLOCK_PERIOD_PS=$$period CHECK_CORNER=ss CHECK_DESIGN=$(REHEARSAL)/base.odb CHECK_SPEF=$(REHEARSAL_BASE_SPEF) \
+	    ECO_EDITS=$(REHEARSAL_EDITS) CHECK_REPORT=$(REHEARSAL)/base/slack_$$period.tsv \
+	        $(call layout_check,eco/metal/base_slack.tcl) > $(REHEARSAL)/base/slack_$$period.log 2>&1 || { tail -20 $(REHEARSAL)/base/slack_$$period.log; exit 1; }; \
+	    grep -E "^base_slack:" $(REHEARSAL)/base/slack_$$period.log; \
+	done
 	ECO_BASE=$(REHEARSAL)/base.odb ECO_EDITS=$(REHEARSAL_EDITS) ECO_DIR=$(REHEARSAL) \
+	ECO_SLACK="$(GRADE_PERIODS:%=$(REHEARSAL)/base/slack_%.tsv)" \
 	    $(call layout,$(ECO_STAGE)) > $(REHEARSAL)/eco.log 2>&1 || { tail -20 $(REHEARSAL)/eco.log; exit 1; }
 	@grep -E "^eco:" $(REHEARSAL)/eco.log
 	CHECK_DEF=$(REHEARSAL)/final.def CHECK_SPEF_DIR=$(REHEARSAL)/spef \

@@ -93,10 +93,8 @@ proc distance {inst x y} {
     return [expr {(abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
 }
 
-# A scan load is the SI pin of a scan flop
-proc is_scan_load {iterm} {
-    return [expr {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"}]
-}
+# Scan loads and the output nets of RTL registers
+source eco/metal/queries.tcl
 
 # A spare gate is free while its output is in no net and each input is on
 # its cluster's tie net. A spare flop is free while its D is on the tie net
@@ -457,6 +455,54 @@ proc insert_inverter_pair {net_name} {
         $::edit_count $net_name [cluster_of $first] [$first getName] [$second getName] \
         [distance $first $driver_x $driver_y] [[$driver getInst] getName] [llength $loads] [$restored getName] \
         $scan_loads [join [lmap n $nets {$n getName}] {, }]]
+}
+
+# Cut a pair into the output net of an RTL register. The base timing step
+# (ECO_SLACK, a file for each period) must have found the same net, with at
+# least margin ps of setup slack at each period.
+proc insert_pair_after_register {register margin} {
+    set net [register_net $register]
+    if {![info exists ::env(ECO_SLACK)] || ![llength $::env(ECO_SLACK)]} {
+        error "insert_pair_after_register: ECO_SLACK names no slack file of the base"
+    }
+    set rows {}
+    foreach file $::env(ECO_SLACK) {
+        set channel [open $file]
+        set found 0
+        foreach line [split [read $channel] \n] {
+            if {$line eq "" || [string match #* $line]} {
+                continue
+            }
+            lassign [split $line \t] row_register row_net period slack endpoint
+            if {$row_register eq $register} {
+                lappend rows $row_net $period $slack $endpoint
+                incr found
+            }
+        }
+        close $channel
+        if {$found != 1} {
+            error "insert_pair_after_register: $file has $found rows for $register"
+        }
+    }
+
+    # Print the slack at each period, then refuse a net below the margin
+    set figures {}
+    foreach {row_net period slack endpoint} $rows {
+        if {![string is double -strict $slack]} {
+            error "insert_pair_after_register: slack '$slack' of $register at $period ps is no number"
+        }
+        if {$row_net ne $net} {
+            error "insert_pair_after_register: the base timing took $row_net for $register, the stage finds $net"
+        }
+        lappend figures "$slack ps at $period ps to $endpoint"
+    }
+    note "$register: output net $net, setup slack at SS [join $figures {, }]"
+    foreach {row_net period slack endpoint} $rows {
+        if {$slack < $margin} {
+            error "insert_pair_after_register: $net has $slack ps of setup slack at $period ps, below the margin of $margin ps"
+        }
+    }
+    insert_inverter_pair $net
 }
 
 # Fix every placed cell for the session, because the session takes out

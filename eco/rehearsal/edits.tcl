@@ -1,10 +1,13 @@
 # Rehearsal edits
 
-# Cut a pair into fetch_feed[0] on its way to queue_count, a register to
-# register path of the statistics unit with 149 ps of setup slack at SS at
-# 625 ps
-insert_inverter_pair {u_stats._00324_}
+# Refuse a net with less setup slack than this at SS at either period,
+# because a spare pair costs about 50 ps there
+set slack_margin 50
 
-# Cut a pair into product_sum_i[3] of lane 3 on its way to the row adder,
-# a lane datapath path with 57 ps of setup slack at SS at 625 ps
-insert_inverter_pair {g_lane[3].u_lane._0004_}
+# Cut a pair into the output of fetch_feed[0] on its way to queue_count, a
+# register to register path of the statistics unit with large slack
+insert_pair_after_register {u_stats.fetch_feed[0]} $slack_margin
+
+# Cut a pair into the output of product_sum_i[3] of lane 3 on its way to the
+# row adder, a lane datapath path with moderate slack
+insert_pair_after_register {g_lane[3].u_lane.product_sum_i[3]} $slack_margin
