@@ -260,6 +260,12 @@ headroom: $(CHECK_DB) $(LAYOUT_SPEF)
 	    cat $$report; \
 	done
 
+# SLVT cells by unit, from synthesis to the final layout
+vt-units: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)/vt_units
+	$(PYTHON) scripts/vt_by_unit.py --tsv $(CHECKS)/vt_units/vt_units.tsv synthesis=$(NETLIST) placed=$(BUILD)/place.def \
+	    routed=$(BUILD)/route.def final=$(CHECK_DEF)
+
 # SLVT share of the final layout
 check-vt: $(CHECK_DEF)
 	$(PYTHON) scripts/check_vt.py $(CHECK_DEF)
