@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), rows R30 to R34 from the review of the plan of release 1.2, rows R35 to R37 from the review of the plan of release 1.3, rows R38 to R42 from the review of the plan of release 1.4, and rows R43 to R47 from the review of the plan of release 1.5.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), rows R30 to R34 from the review of the plan of release 1.2, rows R35 to R37 from the review of the plan of release 1.3, rows R38 to R42 from the review of the plan of release 1.4, rows R43 to R47 from the review of the plan of release 1.5, and rows R48 to R54 from the review of the plan of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,38 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - The goal is at most 11,391.5 um2, with the cell counts of the frozen check at 0.
      - sign-off ``goals`` of both change configurations
+   * - R48
+     - Clips count in passes 0 and 1 only, so a count of 0x1000 needs 2,048 vectors, about 49,000 cycles, and the locked testbench holds 16,384. No case reaches the zero test of count bits 12 to 15, and a flag of group 3 stuck at 1 survives every run.
+     - serious
+     - A formal check of ``hib_stats`` proves that ``select_valid``'s D equals ``multiply_valid && (multiply_over || count == 0)`` for every 16-bit selected count, with the counts free, and covers a count of 0x1000. The same proof on a copy with group 3's flag stuck at 1 must fail (Verification, Release 1.6).
+     - ``make stats-proof``, ``make stats-proof-fault``, in CI and the release run
+   * - R49
+     - The committed placement digest is release 1.4's, and the folded RTL changes synthesis and placement, so every landing would fail the digest step and the rehearsal would stop at its first line.
+     - serious
+     - The new layout's digest is committed with the commit that first records it (a62a490) and renewed by every later commit that changes the layout (ad7681a).
+     - ``make digest`` in CI and the release run, the rehearsal's first step
+   * - R50
+     - The rehearsal's edit list names generated nets chosen on release 1.4's netlist. On a new netlist it stops on a missing net or cuts a pair into an unmeasured net.
+     - serious
+     - The edit list names registers, and the stage finds each one's output net by query, times it at SS at both periods before the edit and refuses a net with less than 50 ps at either (Physical design notes, Metal-only changes). On release 1.6's base lane 3's ``product_sum_i[3]`` had 45.9 ps and was refused, so bit 8 (63.7 ps) is taken.
+     - ``make rehearsal``, ``rehearsal-timing`` and ``rehearsal-signoff`` (run 39)
+   * - R51
+     - With release 1.5's cases locked, release 1.5's commit holds release 1.4's cases and ``cases.patch``, so its ECO configurations fail the lock there and can't sign off a metal-only change to release 1.5.
+     - serious
+     - The README gives the route: a branch from 9408083 with the locked cases copied into ``tests/cases`` and ``cases.patch`` replaced by its case generator part, signing off the ECO configurations only.
+     - run 35 (lock, design and bench of the 625 ps ECO configuration)
+   * - R52
+     - The five hold cases ran only as extra runs of the two ECO configurations, which leave main.
+     - minor
+     - The five cases join the extra runs of both main configurations (Verification, Testbench).
+     - sign-off ``bench`` of both configurations (run 38)
+   * - R53
+     - The port register example and figures were not measured, and windows along the edge change the placer's regions, which took about 14 ps at 625 ps in run 24.
+     - minor
+     - The distance along the edge was measured on release 1.5's layout, the worst east output was diagnosed from its path report, and the expected margin with the windows was written ahead of a placed trial (Physical design notes, Port windows; run 37).
+     - ``make check-floorplan`` and its faults target, ``make endpoint-slack`` (runs 37 and 38)
+   * - R54
+     - Release 1.5's hold moved in sign-off only, while the own timing gives +2.6 ps on both layouts, and ``make handoff`` at release 1.5's commit gives release 1.4's hand-off.
+     - minor
+     - The inputs of the two sign-off configurations were compared, and the move traced to the register that the port budgets count from (run 33, Hold at FF of releases 1.4 and 1.5). ``make handoff-compare`` builds release 1.5's hand-off with ``make eco2-handoff`` at its commit.
+     - run 33's addition, ``make handoff-compare`` (run 38)

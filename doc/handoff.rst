@@ -103,3 +103,31 @@ base       none (wells, fins, gate,    unchanged
 ========== =========================== ===================
 
 A copy of release 1.4 becomes release 1.5 with the 12 masks of M2 to M7 and V1 to V6 made again. The M1 shapes that the router added lie on existing M1 of the cells' pins, so the M1 mask, the union of its shapes, is the same.
+
+Release 1.6 against release 1.5
+-------------------------------
+
+Release 1.6 is a new layout of release 1.5's function with the hold band in the RTL, the port windows and the copy drivers (Physical design notes, Port windows), and keeps the outline, pins and obstructions. ``make handoff-compare`` compares this folder with release 1.5's hand-off, which the target builds once from release 1.5's commit with ``make eco2-handoff`` into ``build/handoff-1.5``. ``make handoff`` at that commit would give release 1.4's. The abstract and the pin file are equal, and 523 of the 524 Liberty pins differ at every corner (run 38).
+
+.. list-table:: Liberty changes at 20 ps and 10 fF
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Clock to output
+     - Setup requirement
+     - Hold requirement
+   * - SS
+     - -78.1 to +16.5 ps
+     - -9.6 to +55.0 ps
+     - -47.2 to +8.1 ps
+   * - TT
+     - -51.9 to +10.5 ps
+     - -6.4 to +29.0 ps
+     - -28.4 to +7.7 ps
+   * - FF
+     - -37.7 to +8.2 ps
+     - -5.5 to +19.5 ps
+     - -18.1 to +5.5 ps
+
+The east outputs are up to 78 ps faster at SS (``out_data[149]`` and ``out_data[170]``), since each register now lies beside its pin and its inverter drives the port buffer alone. The west inputs need up to 55 ps more setup and up to 47 ps less hold at SS, the most at ``in_valid`` (+55.0 ps, -47.2 ps), ``in_data[55]``, ``in_data[59]`` and ``in_cfg``, whose registers now lie beside their pins (``in_valid``'s lay 15.7 um away in release 1.5). A setup requirement that rises by as much as the hold requirement falls points to an earlier capture clock at those registers, which lie near the clock's entry on the west edge. Every port still meets its budget in sign-off at both grades. Pin capacitances change by up to 2.5 fF, and the view's area from 16,482.5 to 16,508.8 um2.

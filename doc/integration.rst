@@ -3,6 +3,17 @@ Integration notes
 
 hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.4, made and signed off for both speed grades with every own check by the release run (run 30), unless a section names a later or an earlier release.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout with release 1.5's function, the hold band now in the RTL (Specification, RTL freeze), signed off at both grades on one layout (run 38). For the chip:
+
+* The outline, the abstract, the pins, the pin order, the supply pins, the port budgets and every rule at the pins are those of release 1.5 (Hand-off views, Release 1.6 against release 1.5). The base layers are new, so a copy needs a full mask set.
+* Time the chip again with the views of release 1.6. The east outputs leave up to 78 ps earlier at SS, and the west inputs need up to 55 ps more setup and up to 47 ps less hold at SS, the most at ``in_valid``. At 625 ps the worst east output keeps 98.6 ps of its 300 ps budget (``out_data[191]``), against 60.6 ps in release 1.5.
+* The scan chains are stitched again, 8 chains of 1,448 to 1,463 flops. Regenerate your scan patterns from the release 1.6 netlist.
+* Workload power at TT is 106.7 mW at 625 ps and 101.9 mW at 680 ps, as in release 1.5.
+* The hold band works as in release 1.5, so the advice on ``clip_budget`` below still holds.
+
 Release 1.5
 -----------
 
@@ -204,9 +215,9 @@ The port budgets count from the mean clock arrival at the block's registers (260
      - 3 ns
      - 0
 
-The budgets are the same at both grades. Two abutted copies were timed through the views and flat through both netlists with their parasitics, at both periods (run 30). The abutted paths have 294.5 ps of setup slack at SS at 625 ps (349.5 ps at 680 ps) and 52.2 ps of hold slack at FF, and the two methods agree within 0.9 ps.
+The budgets are the same at both grades. Two abutted copies were timed through the views and flat through both netlists with their parasitics, at both periods (run 38, release 1.6). The abutted paths have 300.7 ps of setup slack at SS at 625 ps (355.7 ps at 680 ps) and 56.5 ps of hold slack at FF, and the two methods agree within 1.0 ps.
 
-The flat timing of the pair also reads every other path of both copies, with the block's constraints on each copy and on the pair's outer ports, and with each copy's ``clk`` pin driven on its own. Its worst paths are those of the block alone. On release 1.4's layout at 625 ps the worst setup path lies inside one copy, into ``u_stats.product[0][30]``, with 6.7 ps at SS, and the worst hold path runs from ``in_data[59]`` with 2.6 ps at FF, within 0.1 ps of the block's sign-off. No path through the abutted pins has less than 290 ps of setup slack at SS or 50 ps of hold slack at FF, so the column needs no timing between copies beyond the block's sign-off and the pair check. Your top must meet the port budgets at the west and east pins of every copy and balance the clock to every ``clk`` pin. A copy whose clock arrives later than that of the copy above it loses abutted hold slack ps for ps, and one whose clock arrives earlier loses setup slack.
+The flat timing of the pair also reads every other path of both copies, with the block's constraints on each copy and on the pair's outer ports, and with each copy's ``clk`` pin driven on its own. Its worst paths are those of the block alone. On release 1.6's layout at 625 ps the worst setup path lies inside each copy, into ``u_pru.lower_i[24]``, with 7.1 ps at SS, and the worst hold path lies inside each copy too, into an output buffer SRAM's write data, with 5.4 ps at FF. Sign-off gives +7.0 and +5.4 ps. Releases 1.4 and 1.5 printed -6.0 ps for the whole pair at 625 ps, from one adder of the upper copy that the timer's model of inputs switching together made 13.8 ps slower than the same adder of the lower copy. The pair now times each gate's inputs one by one, as sign-off does, and the same layout then read +6.7 ps. No path through the abutted pins has less than 300 ps of setup slack at SS or 56 ps of hold slack at FF, so the column needs no timing between copies beyond the block's sign-off and the pair check. Your top must meet the port budgets at the west and east pins of every copy and balance the clock to every ``clk`` pin. A copy whose clock arrives later than that of the copy above it loses abutted hold slack ps for ps, and one whose clock arrives earlier loses setup slack.
 
 Reset
 -----

@@ -256,9 +256,43 @@ The depth is set by the cells instead. On the west and east edges the registers 
 
 A deeper band costs placement quality elsewhere, because the global placer keeps a region's area for its own members. Bands of 4.32 um, running 8.64 um beyond the pins, took 1,073 um2 from the other cells and raised their target density from 0.73 to 0.77. Routed setup at SS then fell from +6.0 to -8.2 ps (run 24). The bands above take 471 um2. Each lies in its channel, clear of every SRAM halo and blockage. The west band keeps the 8.64 um between it and the input-buffer halo (x 12.96) for the capture logic and the clock root. The east band lies inside the channel east of the statistics SRAM's halo (x 215.87). The north and south bands lie inside the stretch from x 192.82 to 226.80 in which the buses are centred, east of the output-buffer column's halo and blockages (x 190.66).
 
-The band holds the depth only. Along the edge a register can still lie away from its own pin where another load pulls it. For example, the inverter after ``out_data[179]`` also drives the statistics unit's ``result_copy[179]``, and in the routed layout at 625 ps that register lies 50 um south of its pin.
-
 ``make check-floorplan`` traces each port of the DEF itself, through the same four levels of logic, and fails on any register outside the band of its edge. On a stitched layout it also checks that each ``scan_in`` reaches exactly one SI pin through its buffer and that each ``scan_out`` is driven from exactly one flop. On the placed layout, before stitching, it states that the chain ends are checked later. ``make check-route`` runs the same check on the routed layout.
+
+Port windows
+~~~~~~~~~~~~
+
+The band holds the depth only, so up to release 1.5 a register could lie along the edge away from its own pin. In release 1.5's layout 95 east registers lay more than 8.64 um from their pins, the farthest 51.9 um (``out_data[173]``), and the west and south edges had registers 15.7 and 13.9 um away. Every ``out_data`` bit's output inverter also drove the statistics unit's ``result_copy`` register, and the placer put the port register level with its output logic and the copy, so the inverter's net ran past the copy to the port buffer. The east clock to output followed the length of that net, at about 1.5 ps/um, and the worst east output kept +60.6 ps at 625 ps (``out_data[170]``, with 52.9 um of inverter net).
+
+From release 1.6 the place stage holds the port registers at their pins in two ways. Every other load of an output's last inverter moves to a copy of that inverter on the same input (``copy_driver_0`` on), so the port's inverter drives the port buffer alone. The stage makes 193 of them, for the 192 bits of ``result_copy`` and for ``out_valid``, whose inverter also feeds the statistics unit and the output buffer's clock gate. The placed layout keeps the 192 of ``out_data`` under their names, while ``out_valid``'s is no longer found under its name after the placement's timing repair. Then each band is split along its edge into windows over groups of consecutive pins, and each port register is held in the window of its own pin. The windows tile the band. Each reaches halfway to the next group's first pin, snapped to a row on the west and east edges and to a site on the north and south, and the end windows reach the band's ends, 4.32 um beyond the last pins. The chain ends are taken from every window of a band.
+
+The group size follows from the pin pitch and the band's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 14 14 14
+
+   * - Edges
+     - Edge length per register
+     - Pin pitch
+     - Pins per window
+     - Farthest reach
+     - Limit
+   * - West, east
+     - 0.27 um, one register to a row of the 2.16 um column
+     - 0.34 to 0.45 um
+     - 8
+     - 7.1 um
+     - 8.64 um
+   * - North, south
+     - 0.17 um, a 1.35 um SDFHx1 in each of 8 rows
+     - 0.16 to 0.25 um
+     - 29
+     - 10.0 um
+     - 10.8 um
+
+On the west and east edges a register needs less edge than a pin, so every register can stand beside its pin, and a window of 8 pins (about 3.1 um, 11 or 12 rows) fills to about 70% with its registers. Smaller groups leave a window too few spare rows for the other cells that share the band. On the north and south edges the pins lie closer than the registers can pack at their densest, and the 58 registers need about 10 um of the 11.6 um of pins. Two windows of 29 pins, each with the band's overhang at its outer end, fill to about 50%. A register in its window lies no further from its pin than the window's far end from the pin, which is at most 7.1 um on the west and east edges (an end window) and 10.0 um on the north and south edges. The limit is that reach rounded up to a multiple of 2.16 um. Inside the interior windows of the west and east edges the reach is 3.2 um.
+
+``make check-floorplan`` measures each port register's centre against its pin's centre along the edge and fails on any register beyond the limit of its edge (``port_window_limit`` in the settings). Scan ports are left out, because the stitching picks their chain ends from the band's registers. ``make check-floorplan-faults`` plants a register moved along its edge past the limit inside its band, and the check must fail on it. On release 1.5's routed DEF the check fails with 110 registers beyond the limit, and on release 1.6 the farthest registers lie 2.85, 2.56, 3.71 and 3.99 um from their pins (west, east, north and south, run 37).
 
 Spare cells
 ~~~~~~~~~~~

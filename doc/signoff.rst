@@ -52,13 +52,13 @@ Checks
      - the workload power of a sign-off run at TT by cell class, unit and register group, from the same activity and power setup, with each clock gate's enable traced
      - total within 1% of sign-off's ``power_mw``
    * - ``handoff-compare``
-     - the hand-off against the previous release's (release 1.3's), built from its commit: abstract and pin file line by line, the same Liberty pins, then each pin's change of delay, transition, setup and hold over the tables and at 20 ps and 10 fF, and of capacitance (Hand-off views, Release 1.4 against release 1.3)
+     - the hand-off against the previous release's, built from its commit (release 1.5's, by ``make eco2-handoff`` at 9408083): abstract and pin file line by line, the same Liberty pins, then each pin's change of delay, transition, setup and hold over the tables and at 20 ps and 10 fF, and of capacitance (Hand-off views, Release 1.6 against release 1.5)
      - abstract and pin file equal, Liberty changes listed
    * - ``check-floorplan``, ``check-route``
-     - among the floorplan and routing rules, every register that captures or launches a port, traced from the port through up to four cells in the DEF, inside the band of its edge, and on a stitched layout each chain's first and last flop with it; the spare array's count by kind and master, places, tie-offs, open outputs, flops on the ``scan_en`` tree, on an ungated clock and in a chain, its largest distance to a site and its share of the cell area (Physical design notes, Spare cells)
-     - every register inside its band, every spare as placed and tied, 15 um and 2%
+     - among the floorplan and routing rules, every register that captures or launches a port, traced from the port through up to four cells in the DEF, inside the band of its edge and within the window limit of its pin along the edge (scan ports left out), and on a stitched layout each chain's first and last flop with it; the spare array's count by kind and master, places, tie-offs, open outputs, flops on the ``scan_en`` tree, on an ungated clock and in a chain, its largest distance to a site and its share of the cell area (Physical design notes, Spare cells)
+     - every register inside its band, 8.64 um (west, east) and 10.8 um (north, south) along the edge, every spare as placed and tied, 15 um and 2%
    * - ``check-floorplan-faults``
-     - the floorplan check on three faulty copies of the routed DEF: one spare moved by a site, one spare output joined to a live net, one spare input moved off its tie net; with a list of spares in use, five more cases (Release 1.5)
+     - the floorplan check on four faulty copies of the routed DEF: one spare moved by a site, one spare output joined to a live net, one spare input moved off its tie net, one port register moved along its edge past the window limit inside its band; with a list of spares in use, five more cases (Release 1.5)
      - the check passes the layout and fails each copy with the expected line
    * - ``digest``
      - the placement digest of the final DEF, every instance's name, master, status, place and orientation with fill and taps, against ``runs/hibiscus_prc.placement.digest``, committed with the release
@@ -66,109 +66,66 @@ Checks
    * - ``headroom``
      - each unit's share of setup endpoints at SS with at least 50 and 25 ps to spare, at 625 and 680 ps, with the endpoints that have no setup check counted apart
      - none; the figures go to the Physical design notes
-   * - ``eco2-check STEP=NAME``
-     - each check of this table on the layout of a metal-only change, with its patched sources and the list of its spares in use, which ``check-floorplan``, ``check-route`` and ``check-floorplan-faults`` read: a listed gate's moved pins on the listed nets and its output loaded, a listed flop with one chain successor, every other spare as in release 1.4; the faults target adds a free spare joined to a live net, a listed output on another net, a listed input back on its tie net and a second chain successor
-     - as for each check
-   * - ``eco2-count-nets``
-     - each count net of ECO 2 in release 1.4's routed netlist against the RTL function of the selected clip count, over 8,192 random register states of the comparison's fan-in cone, after the cone's output is seen to equal the RTL's comparison
-     - every net carries its bit
-   * - ``eco2-equiv``, ``eco2-equiv-unpatched``
-     - the change's routed netlist against the patched RTL, each spare flop in use paired with its register, and against release 1.4's RTL with the flops cut out
-     - equivalent, and NOT-EQUIVALENT at ``select_valid[0]`` and ``select_valid[1]``
+   * - ``stats-proof``, ``stats-proof-fault``
+     - the hold band of ``hib_stats`` against the selected clip count, every 16-bit count, by k-induction with the counts free, and the same proof on a copy with group 3's zero flag stuck at 1 (Verification, Release 1.6)
+     - proved, every cover reached, and the fault found
+   * - ``endpoint-slack``
+     - setup slack at SS by unit and register group, with the clock to output of the east and south edges, at 625 and 680 ps
+     - none; the figures go to the run records
+   * - ``vt-units``
+     - SLVT cells by unit in the synthesized netlist and the placed, routed and final layouts
+     - none; the figures go to the run records
 
-Clock tree
-~~~~~~~~~~
+Release 1.6
+-----------
 
-The latency of a sink is taken midway between its early and late arrival, with the derates of the constraints, and from the clock pin of the block, so the port driver is not counted. The register files have a read and a write clock, and both are sinks. The check also gives the mean arrival of all registers and of the two pass-through groups. The north group is every register that the north ports reach, and the south group every register that drives a south port.
-
-Parasitics of a routed layout come from the SPEF that the open timer extracts from the final DEF with the kit's rules and via resistance (``build/hibiscus_prc/spef``), as sign-off extracts them; the router's own extraction reads about 9% more capacitance and no via resistance, so a routed layout without a SPEF is an error. The parasitics are read before the constraints, so the port budgets count from the extracted arrivals. On a layout without wires the check estimates them from the placement and says so.
-
-Views and pair
-~~~~~~~~~~~~~~
-
-Each view is written in a session that holds only its own corner, from a run-time copy of the functional constraints without ``set_driving_cell``, into ``build/hibiscus_prc/views``. The check times each port of the flat block and of the view with the clock at the pin from time 0, every other port at a delay of 0, no driver and 10 fF on the outputs. The view session takes the 5% derates of the constraints as a top would, because the view holds its output arcs without them.
-
-The pair is built from the views, with one clock to both copies, the derates and uncertainties of the block, and the block's port budgets on every other port. The budgets count from the mean register arrival of the clock tree check at the same corner, which must therefore run first. The flat timing links both copies from the block's netlist, each with the block's own parasitics, so the abutted pins meet without a wire.
-
-Results
--------
-
-Every figure below comes from the routed layout of run 11 (commit 9f578d8), checked with the scripts of commit 083435f. The release run 13 (commit d574f13) rebuilt the same layout from a clean checkout and gave the same figures.
+The record of release 1.6 (run 38) ran every check of the table on its routed layout, the views check and the pair at both periods, and the hand-off comparison against release 1.5's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 22 22 20
-
-   * - Figure
-     - SS
-     - FF
-     - Limit
-   * - Insertion delay, latest sink
-     - 277.3 ps
-     - 167.3 ps
-     - 380 ps
-   * - Skew
-     - 35.6 ps
-     - 22.5 ps
-     - 60 ps
-   * - Mean register arrival
-     - 261.5 ps
-     - 157.7 ps
-     -
-   * - North pass-through group, mean
-     - 259.7 ps
-     - 159.3 ps
-     -
-   * - South pass-through group, mean
-     - 260.8 ps
-     - 161.0 ps
-     -
-   * - Abutted setup slack, views and flat
-     - 303.2 and 303.8 ps
-     - 468.7 and 469.3 ps
-     - 0
-   * - Abutted hold slack, views and flat
-     - 148.8 and 148.8 ps
-     - 76.0 and 75.9 ps
-     - 0
-
-The south group of a copy is clocked 1.1 ps (SS) to 1.7 ps (FF) after the north group of the copy below, so skew adds to the abutted hold margin (Design review, row R9).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 40 20
+   :widths: 40 30 30
 
    * - Check
-     - Result
-     - Limit
-   * - SLVT share
-     - 26.0% (20,117 of 77,326 cells)
-     - 28%
-   * - Views against the flat block, largest gap over 1,044 port checks
-     - SS 0.8 ps, TT 0.3 ps, FF 0.4 ps
-     - 10 ps
-   * - Four-state reset
-     - 394 cycles known from *r* + 4
-     - every cycle
-   * - Reset from a random start
-     - 72 runs at 2 to 4 cycles pass, 16 runs at 1 cycle fail
-     - as required
+     - Release 1.5 (run 34)
+     - Release 1.6 (run 38)
+   * - Farthest port register from its pin along the edge, west, east, north, south
+     - 15.69, 51.94, 4.81, 13.90 um (110 beyond the limit)
+     - 2.85, 2.56, 3.71, 3.99 um
+   * - East clock to output at SS, 625 ps
+     - +60.6 ps (``out_data[170]``)
+     - +98.6 ps (``out_data[191]``)
+   * - SLVT cells, hold cells
+     - 11,280 (14.9%), 888
+     - 9,271 (12.3%), 823
+   * - Abutted setup at SS, views and flat, 625 ps
+     - 294.5 and 295.4 ps
+     - 300.7 and 301.7 ps
+   * - Whole-pair setup at SS, flat, 625 ps
+     - -6.0 ps (one adder of the upper copy, inputs timed as switching together)
+     - +7.1 ps, inside a copy, equal in both copies
+   * - Floorplan check on its faulty layouts
+     - each of three fails with the expected line
+     - each of four fails with the expected line
+   * - Placement against the committed digest
+     - equal to release 1.4's, 209,088 components
+     - equal, 207,705 components
    * - Scan shift
-     - 8 chains of 1,378 and 1,379 flops, none wrong
-     - every bit
-   * - Pass-through in reset
-     - 290 cycles unchanged, 40 of them in reset
-     - every cycle
-   * - Hand-off constraints, abstract and pin order
-     - pass, 524 signal pins
-     - equal
-
-Each check was also seen to fail on a bad input: the placed layout without a clock tree (skew 6,802 ps), the placed DEF for the SLVT share (28.5%), a run with no reset at all, a chain length one flop short, the FF view checked as the SS one (223.3 ps), and a pass-through that clears its timing register in reset (41 cycles changed). The pair check fails when the clock tree check has not given the mean register arrival.
+     - 8 chains of 1,453 to 1,462 flops
+     - 8 chains of 1,448 to 1,463 flops
+   * - Hold band proof and its fault
+     -
+     - proved, 6 covers reached, fault found
+   * - Equivalence
+     - proved against the patched RTL
+     - proved, the second step searched in 174 s
+   * - Hand-off against release 1.5
+     -
+     - abstract and pin file equal, Liberty changed on 523 of 524 pins
 
 Release 1.5
 -----------
 
-Every check of the table ran on ECO 2's layout with the patched sources and the list of spares in use (``make eco2-check``, run 32), and again in the release run (run 34), with the same figures.
+ECO 2's rules (``make eco2-check`` and the rest) stand at release 1.5's commit. Every check of the table ran on ECO 2's layout with the patched sources and the list of spares in use (``make eco2-check``, run 32), and again in the release run (run 34), with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +435,9 @@ Known gaps
 * The four-state check passes with a reset of a single cycle on both the RTL and the routed netlist. The reset runs from a random start (``reset-check``) show why the minimum is 2 cycles, but they run in two states, so they show no unknown value.
 * The Python model takes resets of 4 cycles or more only; the shorter reset runs are checked against a 4-cycle reset that ends in the same cycle, with no beat, result or frame close in the cycles where the two differ.
 * The pair timing joins the two copies with no wire between the abutted pins, and the flat timing leaves those joined nets partly without parasitics.
-* The port bands hold each register's depth from its edge, not its place along the edge, so an output register can still lie tens of micrometres from its pin along the edge (``out_data[21]``, 53 um in release 1.3).
+* The window limit is measured between centres along the edge. It does not bound the wire of a port register's other loads, which the copy drivers keep off the port's inverter but which still hang on the register's QN (``out_valid`` and the chain ends).
+* The own timing's hold at FF on the input ports can't predict sign-off's to better than about 1 ps. The port budgets count from the register nearest the mean clock arrival, and the two timers pick different registers, whose early arrivals differ by up to 2 ps (Run 33, Hold at FF of releases 1.4 and 1.5).
+* The flat pair times every gate's inputs one by one, for the whole pair, because the timer's model of inputs that switch together gave one adder of the upper copy 13.8 ps more than the same adder of the lower copy. Why it treats the two copies differently was not found.
 * The sequential proofs of release 1.3's RTL changes against release 1.2's RTL (``make lane-proof``, ``equiv-lane`` and ``equiv-pru``) are undecided, and ``lane-proof`` proves the lane only with its product lemma assumed (Verification, Release 1.3). They are not in ``make signoff``.
 * The hand-off comparison lists the Liberty changes but judges none of them. It interpolates each new table linearly at the old table's points and extrapolates beyond its last index, and its operating point of 20 ps and 10 fF is an assumed one, since the chip's slews and loads are not known here.
 * Release 1.1's hand-off comparison with release 1.0 (at f172dc4) accepted a changed pin when any net on its five worst paths had new parasitics, so it showed where a change could come from more than it bounded the change.

@@ -33,3 +33,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 32,eco2 layout (taps by criticality; own timing and checks; sign-off at 625 ps),2.9,0.0,3.6,0,0,16848,afcd17a
 33,eco2 signoff (record; both grades),2.9,0.0,3.6,0,0,16848,2e03135
 34,signoff (release 1.5; both grades of releases 1.4 and 1.5),2.9,0.0,3.6,0,0,16848,9408083
+35,signoff function (metal-only route on a branch from release 1.5; lock design bench of the 625 ps ECO configuration),,,,,,,9408083 with the locked cases
+36,layout (release 1.6 RTL on release 1.4's flow; own timing),7.6,0.0,6.0,0,0,16956,a62a490
+37,layout (port windows and copy drivers; placed trial then routed; own timing),7.1,0.0,5.4,0,0,16875,15e7fe2
+38,signoff (record; release 1.6; both grades and every own check),7.0,0.0,5.4,0,0,16875,ad7681a
