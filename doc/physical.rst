@@ -429,7 +429,7 @@ To make a metal-only change:
 #. Run the stage on a scratch copy of ``build/hibiscus_prc/final.odb``, as ``make rehearsal`` does with its own edit list. The stage's session reads no parasitics of the base, so ``make rehearsal`` first times the registers' nets on the copy with ``eco/metal/base_slack.tcl``, at SS at each period with the release SPEF, and the stage reads the slack from its files (``ECO_SLACK``). The stage fixes every placed cell for its session, takes the wires off the touched nets, routes them incrementally, and stops without writing if any instance moved, changed master, came or went, if a touched net is left without wires, or if the router's checker finds a violation. The extraction and GDS follow.
 #. Run ``make rehearsal-timing`` for the setup and hold through the spares in use at SS and FF at both periods, then sign off with ``signoff/hibiscus_prc_rehearsal.toml`` at each grade (``make rehearsal-signoff``). Its ``[frozen]`` table starts from the release layout and keeps the base layers, pins and outline. A change of function also needs the changed RTL and a new synthesized netlist for ``equiv``.
 
-The rehearsal of run 29 cut a pair into a net of the statistics unit and a pair into a net of lane 3, and kept the function.
+The rehearsal of run 29 cut a pair into a net of the statistics unit and a pair into a net of lane 3, and kept the function. Run 39 repeated it on release 1.6's layout with the registers' nets found by query.
 
 For a change of function, the stage also gives ``take_gate FUNCTION INPUTS OUTPUT ?NEAR?``, which takes the nearest free spare that forms ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi22``, ``oai22`` or ``and_nor`` (~(a | b & c)) of the input nets and drives a new net from it. An AOI22 or OAI22 serves as a NAND2 with one input of each pair on the tie net, or as a NOR2 with each input twice, and counts as 4 um further away than a true NAND2 or NOR2, since it is slower. ``take_flop REGISTER NET NEAR`` puts the nearest free spare flop's D on a net for an RTL register, and ``move_load`` moves a cell's input pin to another net. The stage writes ``reports/eco/spares_used.tsv``, the list of the spares in use with every pin that it moved and each flop's register. The floorplan check applies the used-spare rules to the listed cells (``USED_SPARES``), and the equivalence proof pairs each listed flop with its register.
 
@@ -497,6 +497,50 @@ Routed figures come from the route stage's own extraction. The sign-off timing o
      - 24.5 ps
 
 The runs and what each decided are in ``runs/runs.csv``.
+
+Release 1.6
+-----------
+
+Release 1.6 builds ECO 2's hold band from the RTL with release 1.4's flow, bands, spare array, clock tree and recovery, and adds the port windows and the copy drivers (Port windows). Run 36 built the folded RTL with the flow unchanged, and its placement digest was committed with the fold. Run 37 added the windows. Ahead of it the expected margin was written down: the recovery stage spends all slack above its 8 ps margin, so every unit's worst path lay between 7.6 and 8.2 ps in the own timing of run 36, and the windows' 56 regions against 4 bands could cost up to 14 ps before recovery, as a change of the band regions did in run 24. The placed trial gave +5.6 ps against +4.3 ps, so the trial was routed.
+
+.. list-table:: Release 1.6 against run 36 and release 1.5
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.5 (run 34)
+     - Run 36
+     - Release 1.6 (runs 37, 38)
+   * - Placement, setup at SS at 625 ps, ideal clocks
+     - 
+     - +4.3 ps
+     - +5.6 ps
+   * - Routed, before recovery
+     - 
+     - +1.4 ps
+     - -10.6 ps
+   * - Own timing after recovery, 625 ps setup and FF hold
+     - +2.6 ps, +2.6 ps
+     - +7.6 ps, +6.0 ps
+     - +7.1 ps, +5.4 ps
+   * - Sign-off, 625 ps setup and FF hold
+     - +2.9 ps, +3.6 ps
+     - not run
+     - +7.0 ps, +5.4 ps
+   * - East clock to output at SS, 625 ps
+     - +60.6 ps
+     - 
+     - +98.6 ps
+   * - SLVT cells after recovery
+     - 11,280
+     - 9,009
+     - 9,271
+
+The tree and routing read 7 to 8 ps worse with the windows, and the recovery stage started from -10.6 ps in place of +1.4 ps. It repaired to its margin, and the layout signed off at +7.0 ps, within the +3 to +7 ps expected. The worst path at 625 ps runs from ``u_pru.gain[3]`` to ``u_pru.lower_i[24]``.
+
+SLVT cells rise at placement, not in synthesis or recovery (``make vt-units``): 9.7% in synthesis, 16.5% after placement, 15.1% routed and 12.3% after recovery. The timing-driven global placement swaps thresholds of cells that synthesis mapped to LVT, which the ``-skip_vt_swap`` of the placement's own repair does not reach. Release 1.4's rise from 11.3% to 14.9% had the same cause, and over 14 placement seeds each the spare array made no significant difference to the count. The flow keeps it, since the share stays far below the 28% limit (run 38).
+
+The rehearsal's edit list names registers, and the stage refuses a net with less than 50 ps of setup slack at SS at either period. On release 1.6's base lane 3's ``product_sum_i[3]`` had 45.9 ps and was refused, and bit 8, with 63.7 ps, was taken (run 39).
 
 Release 1.5
 -----------
