@@ -260,6 +260,18 @@ headroom: $(CHECK_DB) $(LAYOUT_SPEF)
 	    cat $$report; \
 	done
 
+# Setup slack by unit and register group, with the port paths of each edge
+endpoint-slack: $(CHECK_DB) $(LAYOUT_SPEF)
+	@mkdir -p $(CHECKS)/endpoint_slack
+	@for period in $(GRADE_PERIODS); do \
+	    report=$(CHECKS)/endpoint_slack/endpoint_slack_$$period.txt; log=$(CHECKS)/endpoint_slack/endpoint_slack_$$period.log; rm -f $$report; \
+	    CLOCK_PERIOD_PS=$$period CHECK_CORNER=ss CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_REPORT=$$report \
+	        $(call layout_check,scripts/endpoint_slack.tcl) > $$log 2>&1; status=$$?; \
+	    grep -E "^endpoint_slack:|Error" $$log; \
+	    test $$status -eq 0 -a -s $$report || { echo "endpoint_slack: FAIL at $$period ps, see $$log"; exit 1; }; \
+	    grep -E "clock to output|from input" $$report; \
+	done
+
 # SLVT cells by unit, from synthesis to the final layout
 vt-units: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)/vt_units
