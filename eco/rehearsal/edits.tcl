@@ -8,6 +8,6 @@ set slack_margin 50
 # register to register path of the statistics unit with large slack
 insert_pair_after_register {u_stats.fetch_feed[0]} $slack_margin
 
-# Cut a pair into the output of product_sum_i[3] of lane 3 on its way to the
+# Cut a pair into the output of product_sum_i[8] of lane 3 on its way to the
 # row adder, a lane datapath path with moderate slack
-insert_pair_after_register {g_lane[3].u_lane.product_sum_i[3]} $slack_margin
+insert_pair_after_register {g_lane[3].u_lane.product_sum_i[8]} $slack_margin
