@@ -127,7 +127,7 @@ ci:
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-floorplan-faults digest \
-    check-clock headroom check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv \
+    check-clock headroom endpoint-slack check-vt vt-units hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv \
     stats-proof stats-proof-fault
 
 signoff:
