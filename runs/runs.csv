@@ -38,3 +38,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 37,layout (port windows and copy drivers; placed trial then routed; own timing),7.1,0.0,5.4,0,0,16875,15e7fe2
 38,signoff (record; release 1.6; both grades and every own check),7.0,0.0,5.4,0,0,16875,ad7681a
 39,rehearsal (metal-only change on a copy of run 37's layout; nets by query; both grades),7.0,0.0,5.4,0,0,16875,cd8bc11
+40,signoff (release 1.6; both grades; clean clone),7.0,0.0,5.4,0,0,16875,1896a23

@@ -8,7 +8,7 @@ Release 1.6 is the current release. It takes ECO 2's hold band in the backoff up
 
 ## Release 1.6: targets and results
 
-Every release 1.6 figure comes from run 38 (the record at both grades) and every release 1.5 figure from run 34, unless the row names another run.
+Every release 1.6 figure comes from run 38 (the record at both grades), which the release run 40 repeated from a clean checkout of commit 1896a23 with SIGNOFF PASS for both grades at the release bars and every own check passing, and every release 1.5 figure from run 34, unless the row names another run.
 
 | Target | Limit or goal | Release 1.5 | Release 1.6 at 625 ps | Release 1.6 at 680 ps | Source |
 |---|---|---|---|---|---|
@@ -45,7 +45,7 @@ Closed in this release: the hold band in the RTL with its proof over every count
 | 1.3 | fc29239 (v1.3) | run 26 | a new layout closed at 625 ps, both grades |
 | 1.4 | d7dee24 (v1.4) | run 30 | release 1.3's RTL with 108 clusters of spare cells, both grades |
 | 1.5 | 9408083 (v1.5) | run 34 | ECO 2 on release 1.4's layout in metal and via layers only: the hold band in the backoff update, both grades |
-| 1.6 | see run 40 (v1.6) | run 40 | ECO 2 in the RTL on a new layout with port windows, both grades |
+| 1.6 | 1896a23 (v1.6) | run 40 | ECO 2 in the RTL on a new layout with port windows, both grades |
 
 Each release was signed off with SIGNOFF PASS, and the tables of releases 1.1 to 1.5 are in the Releases page (`doc/releases.rst`).
 
