@@ -4,8 +4,9 @@
 # carry one signal as switching together, and in the flat pair that gave the
 # full adder u_pru._25136_ (A to CON) 13.8 ps more delay in u_upper than in
 # u_lower, though both copies have the same arrival windows at its inputs.
-# Sign-off's timer has no such model and reads that path as laypnr does
-# with the option off (8.6 ps at SS at 625 ps).
+# The gates that it picks follow the instance name: swapped, the delay moved
+# with u_upper. With the option off that path reads 8.6 ps at SS at 625 ps
+# in both copies.
 proc time_inputs_apart {} {
     set_joint_inputs 0
 }
