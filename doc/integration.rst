@@ -217,7 +217,7 @@ The port budgets count from the mean clock arrival at the block's registers (260
 
 The budgets are the same at both grades. Two abutted copies were timed through the views and flat through both netlists with their parasitics, at both periods (run 38, release 1.6). The abutted paths have 300.7 ps of setup slack at SS at 625 ps (355.7 ps at 680 ps) and 56.5 ps of hold slack at FF, and the two methods agree within 1.0 ps.
 
-The flat timing of the pair also reads every other path of both copies, with the block's constraints on each copy and on the pair's outer ports, and with each copy's ``clk`` pin driven on its own. Its worst paths are those of the block alone. On release 1.6's layout at 625 ps the worst setup path lies inside each copy, into ``u_pru.lower_i[24]``, with 7.1 ps at SS, and the worst hold path lies inside each copy too, into an output buffer SRAM's write data, with 5.4 ps at FF. Sign-off gives +7.0 and +5.4 ps. Releases 1.4 and 1.5 printed -6.0 ps for the whole pair at 625 ps, from one adder of the upper copy that the timer's model of inputs switching together made 13.8 ps slower than the same adder of the lower copy. The pair now times each gate's inputs one by one, as sign-off does, and the same layout then read +6.7 ps. No path through the abutted pins has less than 300 ps of setup slack at SS or 56 ps of hold slack at FF, so the column needs no timing between copies beyond the block's sign-off and the pair check. Your top must meet the port budgets at the west and east pins of every copy and balance the clock to every ``clk`` pin. A copy whose clock arrives later than that of the copy above it loses abutted hold slack ps for ps, and one whose clock arrives earlier loses setup slack.
+The flat timing of the pair also reads every other path of both copies, with the block's constraints on each copy and on the pair's outer ports, and with each copy's ``clk`` pin driven on its own. Its worst paths are those of the block alone. On release 1.6's layout at 625 ps the worst setup path lies inside each copy, into ``u_pru.lower_i[24]``, with 7.1 ps at SS, and the worst hold path lies inside each copy too, into an output buffer SRAM's write data, with 5.4 ps at FF. Sign-off gives +7.0 and +5.4 ps. Releases 1.4 and 1.5 printed -6.0 ps for the whole pair at 625 ps. On both layouts at SS the timer's model of inputs that switch together gave the full adder ``u_pru._25136_`` of the upper copy 13.8 ps more delay from A to CON than the same adder of the lower copy, though both copies have the same arrival windows, slews and parasitics at its inputs. The gates that the model picks follow the copy's instance name, not its place in the column, so the pair times each gate's inputs one by one, and release 1.4's layout then read +6.7 ps. No path through the abutted pins has less than 300 ps of setup slack at SS or 56 ps of hold slack at FF, so the column needs no timing between copies beyond the block's sign-off and the pair check. Your top must meet the port budgets at the west and east pins of every copy and balance the clock to every ``clk`` pin. A copy whose clock arrives later than that of the copy above it loses abutted hold slack ps for ps, and one whose clock arrives earlier loses setup slack.
 
 Reset
 -----

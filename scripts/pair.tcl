@@ -122,9 +122,10 @@ if {$mode eq "flat"} {
     }
 }
 
-# Time each input of a gate on its own, as sign-off does. The timer's
-# default gave one path of the upper copy 14.1 ps less slack than the same
-# path of the lower copy.
+# Time each input of a gate on its own. The timer's default picks the gates
+# whose inputs it times as switching together by instance name, and gave
+# one path of the upper copy 14.1 ps less slack than the same path of the
+# lower copy.
 source tools/timing_hooks.tcl
 time_inputs_apart
 
