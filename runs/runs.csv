@@ -39,3 +39,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 38,signoff (record; release 1.6; both grades and every own check),7.0,0.0,5.4,0,0,16875,ad7681a
 39,rehearsal (metal-only change on a copy of run 37's layout; nets by query; both grades),7.0,0.0,5.4,0,0,16875,cd8bc11
 40,signoff (release 1.6; both grades; clean clone),7.0,0.0,5.4,0,0,16875,1896a23
+41,pair (flat pair with joint inputs on; releases 1.4 1.5 1.6; SS 625 ps; trace),-6.0,,,,,,9408083 layout
