@@ -317,6 +317,32 @@ scan-shift: $(CHECK_DB) $(SCAN_CHAINS)
 	@$(call simulate_gates,-f $(CHECKS)/scan/sim.f,scan_shift_tb,) > $(CHECKS)/scan/sim.log 2>&1; \
 	    status=$$?; grep -E "scan_shift:|ERROR" $(CHECKS)/scan/sim.log; exit $$status
 
+# Test protocol of the routed layout, its chains traced in the netlist and
+# compared with the stitching list
+STIL_FILE = $(CHECKS)/stil/$(TOP).stil
+
+.PHONY: stil stil-faults
+
+stil: $(STIL_FILE)
+	@grep -E "^write_stil:" $(CHECKS)/stil/stil.log
+
+# A content stamp, so that another CHECK_DB rewrites the file even when older
+INPUTS_stil = $(CHECK_DB) $(SCAN_CHAINS) scripts/write_stil.py
+
+$(STIL_FILE): $(STAMPS)/stil.sum
+	@mkdir -p $(CHECKS)/stil
+	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(CHECKS)/stil/$(TOP).v \
+	    $(call layout_check,scripts/write_netlist.tcl) > $(CHECKS)/stil/netlist.log 2>&1 || { tail -5 $(CHECKS)/stil/netlist.log; exit 1; }
+	$(PYTHON) scripts/write_stil.py --netlist $(CHECKS)/stil/$(TOP).v --chains $(SCAN_CHAINS) --lef $(LEFS) \
+	    --out $@ > $(CHECKS)/stil/stil.log 2>&1 || { cat $(CHECKS)/stil/stil.log; exit 1; }
+
+# Chain trace on faulty copies of the netlist and the stitching list: a
+# broken chain, a loop, a flop on two chains, a flop on none, a length off
+# the list and an inversion off the rule must each fail
+stil-faults: $(STIL_FILE)
+	$(PYTHON) scripts/stil_faults.py --jobs $(CHECK_THREADS) --netlist $(CHECKS)/stil/$(TOP).v --chains $(SCAN_CHAINS) \
+	    --lef $(LEFS) --out $(CHECKS)/stil_faults
+
 # Timing views at SS, TT and FF, each in its own session, from the
 # constraints without the port driver, and their check against the block
 VIEWS = $(BUILD)/views
@@ -515,7 +541,7 @@ HANDOFF_WORK = $(CHECKS)/handoff
 
 .PHONY: handoff
 
-handoff: $(CHECK_GDS) views $(LAYOUT_SPEF)
+handoff: $(CHECK_GDS) views $(LAYOUT_SPEF) $(STIL_FILE)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
@@ -530,36 +556,38 @@ handoff: $(CHECK_GDS) views $(LAYOUT_SPEF)
 	    test $$status -eq 0 || exit 1; \
 	done; done
 	cp $(CHECK_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(STIL_FILE) $(HANDOFF)/
 	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib $(HANDOFF)/
 	cp doc/handoff.rst $(HANDOFF)/README.rst
 	$(PYTHON) scripts/check_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/$(TOP).lef $(CHECK_DEF)
 	$(PYTHON) scripts/pin_order.py $(CHECK_DEF) $(HANDOFF)/$(TOP).pins.csv --check doc/pin_order.csv
 	@ls -l $(HANDOFF)
 
-# Hand-off compared with release 1.3's, built once at its commit: the
-# abstract and pin order must be equal, and the Liberty differences are
-# listed
+# Hand-off compared with release 1.6's, built once at its commit: release
+# 1.6.1 ships the same layout, so every file but the test protocol and the
+# folder's README must be equal, the abstract apart from its writer's line
 RELEASE_1_2 = d1823a9
 RELEASE_1_5 = 9408083
-HANDOFF_REFERENCE = build/handoff-1.5
+RELEASE_1_6 = 1896a23
+HANDOFF_REFERENCE = build/handoff-1.6
+HANDOFF_NEW_FILES = $(TOP).stil README.rst
 
 .PHONY: handoff-compare
 
-# Build release 1.5's hand-off from its own sources, in a folder of its own.
-# Release 1.5 is ECO 2 on release 1.4's layout, so its hand-off comes from
-# make eco2-handoff there; make handoff there gives release 1.4's.
+# Build release 1.6's hand-off from its own sources, in a folder of its own
 $(HANDOFF_REFERENCE)/$(TOP).lef:
-	rm -rf build/release-1.5 $(HANDOFF_REFERENCE)
-	mkdir -p build/release-1.5
-	git archive $(RELEASE_1_5) | tar -x -C build/release-1.5
-	$(MAKE) -C build/release-1.5 eco2-handoff > build/release-1.5.log 2>&1 || { tail -20 build/release-1.5.log; exit 1; }
-	cp -r build/release-1.5/build/handoff-eco2 $(HANDOFF_REFERENCE)
+	rm -rf build/release-1.6 $(HANDOFF_REFERENCE)
+	mkdir -p build/release-1.6
+	git archive $(RELEASE_1_6) | tar -x -C build/release-1.6
+	$(MAKE) -C build/release-1.6 handoff > build/release-1.6.log 2>&1 || { tail -20 build/release-1.6.log; exit 1; }
+	cp -r build/release-1.6/build/handoff $(HANDOFF_REFERENCE)
 	sha256sum $(HANDOFF_REFERENCE)/*
 
 # Size each table's change at the constraints' output load of 10 fF and a
 # 20 ps input transition, besides its largest change over the table
 handoff-compare: $(HANDOFF_REFERENCE)/$(TOP).lef
-	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF) --work $(CHECKS)/handoff_compare --at 20 10
+	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF) --work $(CHECKS)/handoff_compare --at 20 10 \
+	    --equal --except $(HANDOFF_NEW_FILES)
 
 # Placement of every component, fill and taps included, against the digest
 # committed with the release, from which a later metal change starts

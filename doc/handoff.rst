@@ -28,6 +28,8 @@ Files
      - the block's constraints in scan shift mode, for both grades
    * - ``hibiscus_prc.pins.csv``
      - edge, order, layer and offset of every signal pin
+   * - ``hibiscus_prc.stil``
+     - test protocol in STIL (IEEE 1450): the signals and groups, the shift and capture timing, the load, unload and capture procedures, and the 8 scan chains with their cells in order from ``scan_in`` (Integration notes, Test)
 
 Timing the block
 ----------------
@@ -64,6 +66,8 @@ Checks
      - each SDC file names no local path, sources no file, uses no variable and runs only constraint commands, the case analysis has its reason above it, and the written constraints give every port the slack of the project's constraints at SS, TT and FF within 0.01 ps
    * - Parasitics
      - the kit's extraction rules hold exactly one model
+   * - Test protocol
+     - every chain traced in the routed netlist from ``scan_out[k]`` back to ``scan_in[k]`` through flops' SI pins and buffers, hold delay cells and inverters only, no flop on two chains, every scan flop on a chain, each chain as long as the stitching stage's list, and each chain's inversion from ``scan_in`` to ``scan_out`` odd exactly when its length is odd
 
 Release 1.2 against release 1.1
 -------------------------------

@@ -259,6 +259,77 @@ def compare_liberty(old_dir, new_dir, corner, slew, load):
     return timing
 
 
+GDS_DATED = {0x0102, 0x0502}
+
+
+def gds_records(path):
+    """Records of a GDS file, with the dates of the library and of each cell blanked."""
+    data = path.read_bytes()
+    records, position, dated = [], 0, 0
+    while position < len(data):
+        if position + 4 > len(data):
+            raise ValueError(f"{path}: record cut off at byte {position}")
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4 or position + length > len(data):
+            raise ValueError(f"{path}: bad record length {length} at byte {position}")
+        kind = int.from_bytes(data[position + 2:position + 4], "big")
+        record = data[position:position + length]
+        if kind in GDS_DATED:
+            record = record[:4] + bytes(length - 4)
+            dated += 1
+        records.append(record)
+        position += length
+        if kind == 0x0400:
+            break
+    return records, dated
+
+
+def equal_content(old_path, new_path):
+    """Compare two files of a kind, leaving out the writer's line of a LEF, the date of a SPEF and the dates of a GDS."""
+    if old_path.suffix == ".lef":
+        return same_file(old_path.parent, new_path.parent, old_path.name, skip_header=True)
+    if old_path.suffix == ".spef":
+        old = [line for line in read_text(old_path) if not line.startswith("*DATE")]
+        new = [line for line in read_text(new_path) if not line.startswith("*DATE")]
+        equal = old == new
+        detail = f"{len(new)} lines, its *DATE line left out"
+    elif old_path.suffix == ".gds":
+        (old, _), (new, dated) = gds_records(old_path), gds_records(new_path)
+        equal = old == new
+        detail = f"{len(new)} records, the dates of {dated} library and cell headers left out"
+    else:
+        equal = old_path.read_bytes() == new_path.read_bytes()
+        detail = f"{new_path.stat().st_size} bytes"
+    print(f"compare_handoff: {new_path.name} {'is equal' if equal else 'differs'} ({detail})")
+    return equal
+
+
+def equal_folders(old_dir, new_dir, new_files):
+    """Every file of both folders equal, but the named new ones."""
+    old_names = {path.name for path in old_dir.iterdir() if path.is_file()}
+    new_names = {path.name for path in new_dir.iterdir() if path.is_file()}
+    results = []
+    for name in sorted(new_names - old_names):
+        if name in new_files:
+            print(f"compare_handoff: {name} is new in {new_dir.name}, as expected")
+        else:
+            print(f"compare_handoff: {name} is in {new_dir.name} only")
+            results.append(False)
+    for name in sorted(old_names - new_names):
+        print(f"compare_handoff: {name} is in {old_dir.name} only")
+        results.append(False)
+    for name in sorted(old_names & new_names):
+        if name in new_files:
+            print(f"compare_handoff: {name} is not compared")
+        else:
+            results.append(equal_content(old_dir / name, new_dir / name))
+    for name in new_files:
+        if name not in new_names:
+            print(f"compare_handoff: {name} is missing from {new_dir.name}")
+            results.append(False)
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off of two releases")
     parser.add_argument("old", type=Path)
@@ -266,9 +337,23 @@ def main():
     parser.add_argument("--work", type=Path, required=True, help="folder for the lists of changed pins")
     parser.add_argument("--at", nargs=2, type=float, default=(20.0, 10.0), metavar=("SLEW_PS", "LOAD_FF"),
                         help="input transition and output load at which the change of each table is given")
+    parser.add_argument("--equal", action="store_true", help="require every file to be equal")
+    parser.add_argument("--except", dest="new_files", nargs="*", default=[], metavar="NAME",
+                        help="files that the new hand-off adds or changes, left out of --equal")
     args = parser.parse_args()
 
     print(f"compare_handoff: {args.old} against {args.new}")
+    if args.equal:
+        try:
+            results = equal_folders(args.old, args.new, args.new_files)
+        except ValueError as error:
+            print(f"compare_handoff: FAIL, {error}")
+            sys.exit(1)
+        if not results or not all(results):
+            print("compare_handoff: FAIL")
+            sys.exit(1)
+        print(f"compare_handoff: PASS, every file but {' and '.join(args.new_files)} is equal")
+        return
     results = [
         same_file(args.old, args.new, f"{TOP}.lef", skip_header=True),
         same_file(args.old, args.new, f"{TOP}.pins.csv"),
