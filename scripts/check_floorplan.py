@@ -26,7 +26,7 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
 SPARE_SETTINGS = ["spare_cluster", "spare_pitch_x", "spare_pitch_y", "spare_clock_keep_out", "spare_reach", "spare_area_max_pct"]
 # Repair buffers a shift path with inverter pairs as well as buffers and
 # delay cells, so a chain may pass an even number of inverters.
-SCAN_BUFFERS = re.compile(r"^(BUF|HB|INV)")
+SCAN_BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_IN_BUFFER = re.compile(r"^scan_in_buffer_\d+$")
 SCAN_OUT_BUFFER = re.compile(r"^scan_out_buffer_\d+$")
 TRACE_DEPTH = 64
