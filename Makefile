@@ -245,6 +245,15 @@ check-clock: $(CHECK_DB) $(LAYOUT_SPEF)
 	    grep -E "^(read_layout|clock_tree):|Error" $(CHECKS)/clock/$$corner.log; \
 	done; exit $$status
 
+# Clock insertion at SS by sink group, with the cells from the clk pin
+.PHONY: clock-groups
+
+clock-groups: $(CHECK_DB) $(LAYOUT_SPEF)
+	@mkdir -p $(CHECKS)/clock
+	@CHECK_CORNER=ss CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(LAYOUT_SPEF) \
+	    $(call layout_check,scripts/clock_groups.tcl) > $(CHECKS)/clock/groups_ss.log 2>&1; status=$$?; \
+	    grep -E "^clock_groups:|Error" $(CHECKS)/clock/groups_ss.log; exit $$status
+
 # Setup headroom at SS by unit, at each grade's period
 
 .PHONY: headroom

@@ -375,7 +375,7 @@ The ends of each chain are then taken from the port bands, because ``scan_in`` a
 Clock tree
 ----------
 
-One tree is built from ``clk`` on the west edge over every flop, every clock gate and the 15 SRAM clock pins. The root buffer stands at the pin and drives a trunk to the second level near the die centre (105.8, 56.7 um), from which the tree branches over the whole block. Every SRAM clock pin sits behind a clock gate of its own wrapper, so the SRAMs hang on the register tree and are balanced with it. They need not be taken off the tree before it is built. Clock wires are estimated on M5, and the tree is built from LVT buffers (BUFx4 to BUFx16f) with a skew bound of 40 ps and a sink slew bound of 60 ps at SS, to leave room under the 60 ps clock slew limit at TT.
+One tree is built from ``clk`` on the west edge over every flop, every clock gate and the 15 SRAM clock pins. The root buffer stands at the pin and drives a trunk to the second level near the die centre (105.8, 56.7 um), from which the tree branches over the whole block. Every SRAM clock pin sits behind a clock gate of its own wrapper, so the SRAMs hang on the register tree and need not be taken off it before it is built. The tree balances them only as far as its skew bound asks (Release 1.6's skew, below). Clock wires are estimated on M5, and the tree is built from LVT buffers (BUFx4 to BUFx16f) with a skew bound of 40 ps and a sink slew bound of 60 ps at SS, to leave room under the 60 ps clock slew limit at TT.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +395,8 @@ One tree is built from ``clk`` on the west edge over every flop, every clock gat
      - 35.6 ps (run 11)
 
 Latencies are read with the late derate on every pin, so the skew holds 5% of the insertion on top of the tree's own.
+
+Release 1.6 has 41.1 ps of skew at SS, against 25.7 ps in release 1.5 (run 42). The registers alone spread over 25.2 ps, as in release 1.5, and the rise comes from the SRAM clock pins, which now arrive first. Behind its clock gate an SRAM clock passes one buffer, while a register group's clock passes two levels, so an SRAM gate is balanced only when it takes the clock about one buffer (25 to 30 ps) after the register gates. In release 1.5 every SRAM gate had that buffer. In release 1.6 the placement put register gates beside most SRAM gates, and the tree drives 15 of the 21 SRAM gates from the leaf buffers of register gates. Those gates take the clock 21 to 30 ps earlier, and the register files' read clocks arrive from 233.7 ps, 15.9 ps before the earliest register. The tree is built only to its skew bound of 40 ps, and it reported 33.2 ps, within the bound. Its log does not say why it gave every SRAM gate a buffer in release 1.5 and not in release 1.6. Routing then widened the skew from 33.7 to 41.1 ps. The early SRAM clocks cost setup only on paths into the SRAMs, and none of them limits the block. The worst is input buffer 0's write enable, with 18.2 ps at 625 ps (37.5 ps in release 1.5). Hold at FF gains from the earlier capture. ``make clock-groups`` prints the insertion by sink group.
 
 After the tree the constraints are read again with the tree marked as built, so the port budgets follow the real arrivals. Setup is then repaired at SS, and hold at FF, with the SS and FF Liberty of the LVT and SLVT cells and the SRAMs' one view loaded in both corners. Thresholds stay as synthesis chose them. Hold is repaired with ``scan_en`` left free, so the shift paths from QN to SI get their buffers along with the functional paths. Hold does not depend on the period, so this covers the shift mode's hold checks in the same pass. In run 11 the clock tree and routing stages put in 3,706 hold buffers, against 5,737 when the chains were stitched by location across the branches. They delay 252 SI pins, 943 D pins and 841 other inputs, most of them SRAM address and data pins.
 
