@@ -253,4 +253,12 @@ At the workload of the testbench the block draws 106.8 mW at TT at 625 ps and 10
 Test
 ----
 
-Every flop is a scan flop, in 8 chains of 1,453 to 1,462 flops with the 108 spare flops among them, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east. Each chain inverts once for every flop, because the kit's scan flop has only an inverting output, so a bit shifted in comes out inverted when the chain length is odd (1,453 and 1,461) and true when it is even (1,462). ``build/hibiscus_prc/reports/scan_chains.txt`` gives each chain's flops in order. Hold ``scan_en`` at 0 in functional mode and at 1 for scan shift, which runs ``clk`` at 10 ns. The clock gates pass the clock while ``scan_en`` is 1.
+Every flop is a scan flop, in 8 chains of 1,448 to 1,463 flops with the 108 spare flops among them, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east. Hold ``scan_en`` at 0 in functional mode and at 1 for scan shift, which runs ``clk`` at 10 ns. The clock gates take their test enable from ``scan_en``, so they pass the clock while it is 1 and shift needs no other pin. Hold ``rst_n`` at 1 throughout the test.
+
+The hand-off's test protocol ``hibiscus_prc.stil`` (STIL, IEEE 1450) gives the signals and groups, the shift and capture waveforms, the ``load_unload``, ``capture_625`` and ``capture_680`` procedures, and each chain's scan-in and scan-out port, length, end-to-end inversion and cells in order from ``scan_in``. The chains are traced in the routed netlist from each ``scan_out`` pin back to its ``scan_in`` pin, so the file follows the netlist that you receive. Read your ATPG tool's chains and procedures from it.
+
+A cell's state in the file is the bit that the flop captured from SI or D. The kit's scan flop has only an inverting output QN and stores the complement, so the state is the complement of QN, and the file's header says so. A ``!`` before a cell marks an inversion between the element before it and that cell, counted from ``scan_in``. In release 1.6 every link between two flops passes an even number of inverters, so each cell holds the bit shifted in, and the flop's own QN makes a chain invert once for every flop. A bit shifted in therefore comes out inverted when the chain length is odd (chain 7, 1,463 flops) and true when it is even.
+
+Test at speed is launch-on-capture. Both modes' constraints hold ``scan_en`` constant and leave its tree untimed at speed, so ``scan_en`` must fall and settle within one shift-rate cycle, which the capture procedures give it before the first fast pulse. The launch and capture pulses then run at the grade's period with ``scan_en`` at 0, and the functional constraints of that grade (``hibiscus_prc.func_625.sdc`` or ``hibiscus_prc.func_680.sdc``) time them. The shift constraints (``hibiscus_prc.shift.sdc``) time the shift.
+
+No ATPG tool was run on the block, so neither patterns nor a fault coverage figure come with it. ``make scan-test`` simulates the routed netlist with the file's chains and procedures: it loads patterns that give every cell of a chain a different code, compares every cell's state with the file, applies one capture and compares the unloaded bits with each cell's D and clock enable before the edge.

@@ -29,7 +29,7 @@ Every release 1.6 figure comes from run 38 (the record at both grades), which th
 | Equivalence of the routed netlist with the RTL | proved | proved | proved, free spares taken out | | sign-off, `equiv` |
 | Liberty views against the block, abutted pair | within 10 ps, at least 0 | 0.7 ps; +294.5 and +52.2 ps | 0.3 ps; +300.7 and +56.7 ps | +355.7 and +56.7 ps | `check-views`, `pair` |
 | Rehearsal of a metal-only change | frozen, routing, DRC, equivalence, setup and hold at both grades | pass (run 29) | pass (run 39) | pass | `rehearsal-signoff` |
-| DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | sign-off |
+| DRC on the sign-off command's sample of the die's windows (56 of 276, not the whole die), LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | sign-off |
 
 Run 36 built the folded RTL with release 1.4's flow. Run 37 split each port band into windows along its edge and gave the statistics unit's copy of `out_data` a driver of its own, since that copy had pulled the east registers up to 52 um from their pins. The placed trial gave +5.6 ps against +4.3 ps, and the east outputs gained 38 ps. The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
 
