@@ -104,7 +104,7 @@ GRADE_PERIODS = 625 680
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_CHECKS_FAST = lock,design,bench
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
-    gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift ci-equiv \
+    gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift stil stil-faults scan-test scan-test-faults ci-equiv \
     stats-proof stats-proof-fault
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
@@ -127,7 +127,7 @@ ci:
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-floorplan-faults digest \
-    check-clock headroom endpoint-slack check-vt vt-units hold-cells fourstate reset-check scan-shift views check-views pair pair-reset handoff handoff-compare equiv \
+    check-clock headroom endpoint-slack check-vt vt-units hold-cells fourstate reset-check scan-shift stil stil-faults scan-test scan-test-faults views check-views pair pair-reset handoff handoff-compare equiv \
     stats-proof stats-proof-fault
 
 signoff:
@@ -351,6 +351,42 @@ $(STIL_FILE): $(STAMPS)/stil.sum
 stil-faults: $(STIL_FILE)
 	$(PYTHON) scripts/stil_faults.py --jobs $(CHECK_THREADS) --netlist $(CHECKS)/stil/$(TOP).v --chains $(SCAN_CHAINS) \
 	    --lef $(LEFS) --out $(CHECKS)/stil_faults
+
+# Scan test of the final netlist from the test protocol: loads that tell
+# every cell from every other, the capture procedure after each load, and
+# each unload against the states predicted from D and the clock enables
+SCAN_TEST = $(CHECKS)/scan_test
+SCAN_CAPTURE = capture_625
+SCAN_TEST_FAULTS = swap short inversion scan_en
+SCAN_TEST_INPUTS = --capture $(SCAN_CAPTURE) --bench $(CHECK_SRC)tests/scan_test_tb.sv --kit $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: scan-test scan-test-faults
+
+scan-test: $(STIL_FILE)
+	@mkdir -p $(SCAN_TEST)
+	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(SCAN_TEST)/$(TOP).v \
+	    $(call layout_check,scripts/write_netlist.tcl) > $(SCAN_TEST)/netlist.log 2>&1 || { tail -5 $(SCAN_TEST)/netlist.log; exit 1; }
+	$(PYTHON) scripts/scan_test.py --stil $(STIL_FILE) --netlist $(SCAN_TEST)/$(TOP).v $(SCAN_TEST_INPUTS) --out $(SCAN_TEST) $(MODELS)
+	@$(call simulate_gates,-f $(SCAN_TEST)/sim.f,scan_test_tb,+plan=$(SCAN_TEST)/plan.txt) > $(SCAN_TEST)/sim.log 2>&1; \
+	    status=$$?; grep -E "scan_test:|ERROR" $(SCAN_TEST)/sim.log; \
+	    grep -q "^scan_test: PASS" $(SCAN_TEST)/sim.log || status=1; exit $$status
+
+# Faulty copies of the protocol: two cells of equal first-load bit
+# swapped, a chain one cell short, every cell's inversion flipped and
+# scan_en left at 1 in capture must each fail with their own error
+scan-test-faults: $(STIL_FILE)
+	@mkdir -p $(SCAN_TEST)/faults
+	@CHECK_DESIGN=$(CHECK_DB) CHECK_NETLIST=$(SCAN_TEST)/faults/$(TOP).v \
+	    $(call layout_check,scripts/write_netlist.tcl) > $(SCAN_TEST)/faults/netlist.log 2>&1 || { tail -5 $(SCAN_TEST)/faults/netlist.log; exit 1; }
+	$(PYTHON) scripts/scan_test_faults.py write --stil $(STIL_FILE) --capture $(SCAN_CAPTURE) --out $(SCAN_TEST)/faults
+	@status=0; for fault in $(SCAN_TEST_FAULTS); do \
+	    folder=$(SCAN_TEST)/faults/$$fault; rm -f $$folder/plan.log $$folder/sim.log $$folder/status; \
+	    $(PYTHON) scripts/scan_test.py --stil $$folder/$(TOP).stil --netlist $(SCAN_TEST)/faults/$(TOP).v $(SCAN_TEST_INPUTS) \
+	        --out $$folder --sources $(SCAN_TEST)/faults $(MODELS) > $$folder/plan.log 2>&1 && \
+	    { $(call simulate_gates,-f $(SCAN_TEST)/faults/sim.f,scan_test_tb,+plan=$$folder/plan.txt +max_errors=1) > $$folder/sim.log 2>&1; \
+	    echo $$? > $$folder/status; }; \
+	    $(PYTHON) scripts/scan_test_faults.py judge --fault $$fault --out $(SCAN_TEST)/faults || status=1; \
+	done; exit $$status
 
 # Timing views at SS, TT and FF, each in its own session, from the
 # constraints without the port driver, and their check against the block

@@ -450,7 +450,7 @@ def stil_text(netlist, chains, digests):
     add('PatternBurst "scan_burst" { PatList { "scan_patterns"; } }')
     add("")
     for grade in GRADE_PERIODS_PS:
-        add(f'PatternExec "exec_{grade}" {{ Timing; PatternBurst "scan_burst"; }}')
+        add(f'PatternExec "exec_{grade}" {{ PatternBurst "scan_burst"; }}')
     add("")
 
     # Procedures
@@ -468,7 +468,7 @@ def stil_text(netlist, chains, digests):
         add(f'        W "capture_{grade}";')
         add(f"        V {{ functional_inputs = {'#' * len(functional_inputs)}; "
             f"functional_outputs = {'#' * len(functional_outputs)}; scan_en = 0; clk = P; }}")
-        add("        V { scan_en = 0; clk = P; }")
+        add(f"        V {{ functional_outputs = {'X' * len(functional_outputs)}; scan_en = 0; clk = P; }}")
         add("    }")
     add("}")
     add("")
@@ -481,7 +481,7 @@ def stil_text(netlist, chains, digests):
     add("")
     add('Pattern "scan_patterns" {')
     add('    W "shift";')
-    add('    Call "test_setup";')
+    add('    Macro "test_setup";')
     add("}")
     return "\n".join(lines) + "\n"
 
