@@ -27,6 +27,12 @@ Checks
    * - ``scan-shift``
      - scan shift on the final netlist at 10 ns: a walking one, alternating and mixed bits into every ``scan_in``, each due at ``scan_out`` after the length of its chain, inverted once for every flop
      - no wrong bit
+   * - ``stil``, ``stil-faults``
+     - the test protocol ``hibiscus_prc.stil`` written from the routed netlist, each chain traced from ``scan_out[k]`` back to ``scan_in[k]`` through SI pins, buffers, hold delay cells, inverters and clock inverters, then the same trace on nine faulty copies of the netlist and the stitching list (an SI tied low, on a NAND2 or undriven, a loop, a flop on two chains, a flop on none, a length off the list, an extra inverter and the wrong inversion rule)
+     - every chain reaches its ``scan_in``, every scan flop on exactly one chain, lengths as stitched, inversion odd exactly for an odd length, and each fault fails with its own line
+   * - ``scan-test``, ``scan-test-faults``
+     - the routed netlist simulated from the test protocol with ``rst_n`` at 1: one load for each bit of a cell's position and one of the complement, every cell's state (the complement of QN) against the file, the capture procedure once after each load with every cell predicted from its D and its clock gates' enable before each edge, and the unload against that prediction; then four faulty copies of the file (two cells of one chain swapped that hold the same bit in the first load, a chain one cell short, every inversion flipped with the end-to-end inversion kept, ``scan_en`` at 1 in capture)
+     - no wrong bit, and each fault fails
    * - ``views``, ``check-views``
      - Liberty views at SS, TT and FF and the abstract LEF, then every port's setup and hold slack through the view against the flat block at the same corner, at 625 ps and at 680 ps
      - 10 ps
@@ -52,8 +58,8 @@ Checks
      - the workload power of a sign-off run at TT by cell class, unit and register group, from the same activity and power setup, with each clock gate's enable traced
      - total within 1% of sign-off's ``power_mw``
    * - ``handoff-compare``
-     - the hand-off against the previous release's, built from its commit (release 1.5's, by ``make eco2-handoff`` at 9408083): abstract and pin file line by line, the same Liberty pins, then each pin's change of delay, transition, setup and hold over the tables and at 20 ps and 10 fF, and of capacitance (Hand-off views, Release 1.6 against release 1.5)
-     - abstract and pin file equal, Liberty changes listed
+     - the hand-off against release 1.6's, built by ``make handoff`` at its commit 1896a23, file by file: the abstract without its writer's line, the SPEF files without their date line, the GDS with the dates of its library and cell headers set aside, every other file byte for byte, and the test protocol and the folder's README left out (Hand-off views, Release 1.6.1 against release 1.6)
+     - equal
    * - ``check-floorplan``, ``check-route``
      - among the floorplan and routing rules, every register that captures or launches a port, traced from the port through up to four cells in the DEF, inside the band of its edge and within the window limit of its pin along the edge (scan ports left out), and on a stitched layout each chain's first and last flop with it; the spare array's count by kind and master, places, tie-offs, open outputs, flops on the ``scan_en`` tree, on an ungated clock and in a chain, its largest distance to a site and its share of the cell area (Physical design notes, Spare cells)
      - every register inside its band, 8.64 um (west, east) and 10.8 um (north, south) along the edge, every spare as placed and tied, 15 um and 2%
