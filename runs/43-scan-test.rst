@@ -29,6 +29,6 @@ The scan test loaded 12 patterns (one for each of the 11 bits of a cell's positi
 
 1,445 flops run on the ungated clock and 10,236 behind one of the 110 clock gates. At the launch edge 5,794 to 11,162 flops captured D per load, the rest held. ``capture_680`` gives the same figures, since the simulation has no delays. Both scan targets took 1 min 40 s together on 4 threads.
 
-A first position code made load 0 alternate from cell to cell, which with one inversion per flop hid a chain one cell short until the last cell, so the code bits are mixed per chain. A first file called ``test_setup`` with ``Call`` and named no timing domain in its pattern executions, which a strict STIL reader refuses, so it now uses ``Macro`` and leaves the outputs unknown on the capture pulse.
+A first position code made load 0 alternate from cell to cell, which with one inversion per flop hid a chain one cell short until the last cell, so the code bits are mixed per chain. A first file called the macro ``test_setup`` with ``Call``, which IEEE 1450 keeps for procedures, and gave its pattern executions a ``Timing`` statement without a domain. It now uses ``Macro``, names no timing statement, and leaves the outputs unknown on the capture pulse.
 
 Not checked: the 9,176 bits that depend on the coefficient SRAMs' read data, whose model gives an unknown after a write, the functional outputs, for which the file holds no expected data, and any timing, since the simulation runs without delays. The bench fills the SRAMs from a seed, which a tester would not.
