@@ -282,3 +282,33 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - The inputs of the two sign-off configurations were compared, and the move traced to the register that the port budgets count from (run 33, Hold at FF of releases 1.4 and 1.5). ``make handoff-compare`` builds release 1.5's hand-off with ``make eco2-handoff`` at its commit.
      - run 33's addition, ``make handoff-compare`` (run 38)
+   * - R57
+     - One load can't tell two cells that hold the same bit. After any single load at least 727 of 1,453 cells of a chain hold one value, so a protocol with two such cells swapped passes a one-load test.
+     - serious
+     - The scan test loads one pattern for each bit of a cell's position, mixed per chain, and one of the complement, so any two cells of a chain differ in at least one load, and a faulty copy of the protocol with two cells of equal first-load bit swapped must fail (Integration notes, Test).
+     - ``make scan-test``, ``make scan-test-faults`` (run 43)
+   * - R58
+     - The kit's scan flop stores the complement of the captured bit and drives QN from it. A protocol that counts each cell's own QN lists every cell's inversion off by one, and still gives the chain's end-to-end inversion, so a test of the end-to-end inversion alone passes it.
+     - serious
+     - A cell's state in the protocol is the bit that it captured, the complement of QN, as the file's header says. The scan test compares every cell's state after each load, and a copy with every cell's inversion flipped and the end-to-end inversion kept must fail.
+     - ``make scan-test``, ``make scan-test-faults`` (run 43)
+   * - R59
+     - A test that loads, compares and unloads with ``scan_en`` at 1 and ``rst_n`` at 0 never runs a capture, so a protocol whose capture leaves ``scan_en`` at 1 or gives no pulse passes.
+     - serious
+     - The scan test runs with ``rst_n`` at 1, applies the protocol's capture procedure after each load, predicts every cell from its D and its clock gates' enable before each edge and compares the cells and the unload with the prediction. A copy with ``scan_en`` at 1 in capture must fail.
+     - ``make scan-test``, ``make scan-test-faults`` (run 43)
+   * - R60
+     - The hand-off was compared with release 1.5's, and only the abstract and the pin file had to be equal, while release 1.6.1 ships release 1.6's layout.
+     - minor
+     - ``make handoff-compare`` builds release 1.6's hand-off with ``make handoff`` at 1896a23 and requires every file but the test protocol and the README to be equal, the LEF without its writer's line, the SPEF without its date and the GDS without the dates of its headers (Hand-off views, Release 1.6.1 against release 1.6).
+     - ``make handoff-compare`` in the release run
+   * - R61
+     - ``scan_en`` is held constant in both modes' constraints and its tree is not timed at speed, so only launch-on-capture is timed, and one protocol must serve both grades.
+     - minor
+     - The Integration notes state launch-on-capture with ``scan_en`` settling in a shift-rate cycle, and the protocol gives a capture procedure and waveform for 625 ps and for 680 ps, which the functional constraints of each grade time.
+     - the protocol and the Integration notes, read at the release
+   * - R62
+     - Hold repair can put delay cells on SI pins and leaves inverter pairs on shift paths, so a chain trace through buffers and inverters alone stops on a good layout.
+     - minor
+     - The trace accepts buffers, hold delay cells, inverters and clock inverters, as the floorplan check now does on shift paths, and counts each inverter. On release 1.6 it passed 184 buffers, 85 hold cells and 148 inverters.
+     - ``make stil`` and ``make handoff`` on release 1.6's layout (run 43)

@@ -135,3 +135,8 @@ Release 1.6 is a new layout of release 1.5's function with the hold band in the 
      - -18.1 to +5.5 ps
 
 The east outputs are up to 78 ps faster at SS (``out_data[149]`` and ``out_data[170]``), since each register now lies beside its pin and its inverter drives the port buffer alone. The west inputs need up to 55 ps more setup and up to 47 ps less hold at SS, the most at ``in_valid`` (+55.0 ps, -47.2 ps), ``in_data[55]``, ``in_data[59]`` and ``in_cfg``, whose registers now lie beside their pins (``in_valid``'s lay 15.7 um away in release 1.5). A setup requirement that rises by as much as the hold requirement falls points to an earlier capture clock at those registers, which lie near the clock's entry on the west edge. Every port still meets its budget in sign-off at both grades. Pin capacitances change by up to 2.5 fF, and the view's area from 16,482.5 to 16,508.8 um2.
+
+Release 1.6.1 against release 1.6
+---------------------------------
+
+Release 1.6.1 ships release 1.6's layout unchanged and adds the test protocol ``hibiscus_prc.stil``. ``make handoff-compare`` now compares this folder with release 1.6's hand-off, which the target builds once with ``make handoff`` at release 1.6's commit (1896a23) into ``build/handoff-1.6``. Every file but the test protocol and this page must be equal: the abstract without its first line, which names the writer, the SPEF files without their ``*DATE`` line, the GDS with the dates in its library and cell headers set aside, and every other file byte for byte. The comparison passed on the release run's folder, so the views of release 1.6 stay valid for the chip.
