@@ -3,6 +3,11 @@ Integration notes
 
 hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.4, made and signed off for both speed grades with every own check by the release run (run 30), unless a section names a later or an earlier release.
 
+Release 1.6.1
+-------------
+
+Release 1.6.1 ships release 1.6's layout, netlist and views unchanged (Hand-off views, Release 1.6.1 against release 1.6). It adds the test protocol ``hibiscus_prc.stil`` to the hand-off, in place of the stitching stage's report that this page pointed to before. Read the scan chains and the test procedures from it (Test, below). Nothing else changes for the chip, and no pattern needs to be made again.
+
 Release 1.6
 -----------
 
