@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/check.mk
 
 TOP = hibiscus_prc
 BUILD = build/$(TOP)
@@ -105,7 +106,7 @@ CI_CHECKS = lock,design,bench,mutants,coverage
 CI_CHECKS_FAST = lock,design,bench
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
     gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift stil stil-faults scan-test scan-test-faults ci-equiv \
-    stats-proof stats-proof-fault
+    stats-proof stats-proof-fault lane-proof lane-proof-fault
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 
@@ -128,7 +129,7 @@ ci:
 # every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-floorplan-faults digest \
     check-clock headroom endpoint-slack check-vt vt-units hold-cells fourstate reset-check scan-shift stil stil-faults scan-test scan-test-faults views check-views pair pair-reset handoff handoff-compare equiv \
-    stats-proof stats-proof-fault
+    stats-proof stats-proof-fault lane-proof lane-proof-fault lane-lemma-faults
 
 signoff:
 	@status=0; passed=""; failed=""; \
@@ -458,15 +459,44 @@ PROOF_LANE = rtl/hib_lane.sv
 lane-constants:
 	PROOF_LANE=$(PROOF_LANE) PROOF_WORK=build/lane-constants yosys -q -c scripts/lane_constants.tcl
 
+# Product lemma of the lane for every coefficient and sample, from the
+# constant bits, a sweep of each product position and the proof that joins
+# the sweeps
+LEMMA_WORK = build/lane-lemma
+LEMMA_BENCH = rtl/hib_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v tests/lane_sweep.sv tests/lane_sweep.cpp
+
+.PHONY: lane-lemma lane-lemma-faults
+
+lane-lemma:
+	@rm -rf $(LEMMA_WORK)
+	@mkdir -p $(LEMMA_WORK)
+	@cp $(PROOF_LANE) $(LEMMA_WORK)/hib_lane.sv || { echo "lane_lemma: FAIL, no lane $(PROOF_LANE)"; exit 1; }
+	@echo "lane_lemma: building the sweep of $(PROOF_LANE)"
+	@$(call build_check,$(LEMMA_WORK)/sweep,$(LEMMA_WORK)/hib_lane.sv $(LEMMA_BENCH),lane_sweep) > $(LEMMA_WORK)/build.log 2>&1 \
+	    || { tail -20 $(LEMMA_WORK)/build.log; echo "lane_lemma: FAIL, the sweep did not build"; exit 1; }
+	PROOF_LANE=$(PROOF_LANE) PROOF_WORK=$(LEMMA_WORK) scripts/lane_lemma.sh
+
+# The lemma check on faulty copies of the lane, each of which must fail
+lane-lemma-faults:
+	MAKE="$(MAKE)" FAULT_WORK=build/lane-lemma-faults scripts/lane_lemma_faults.sh
+
 # Lane against release 1.2's lane from reset, by induction with the product
-# lemma taken as given, and the lemma itself. PROOF_TASKS can add full (the
+# lemma taken as given, the cover points under that lemma, and the lemma
+# check. PROOF_TASKS can add lemma (SAT on the lemma, undecided), full (the
 # induction with the multiply inside) or pdr.
-PROOF_TASKS = split lemma
+PROOF_TASKS = split split_cover
 
-.PHONY: lane-proof
+.PHONY: lane-proof lane-proof-fault
 
-lane-proof:
+lane-proof: lane-lemma
 	PROOF_LANE=$(PROOF_LANE) PROOF_RELEASE=$(RELEASE_1_2) PROOF_TASKS="$(PROOF_TASKS)" PROOF_WORK=build/lane-proof scripts/lane_proof.sh
+
+# Cover points on a lane whose lemma fails on every product, where they
+# must go unreached
+lane-proof-fault:
+	scripts/lane_fault.sh constant_one build/lane-proof-fault/hib_lane.sv
+	PROOF_LANE=build/lane-proof-fault/hib_lane.sv PROOF_RELEASE=$(RELEASE_1_2) PROOF_TASKS="split split_cover" PROOF_EXPECT_FAIL=split_cover \
+	    PROOF_WORK=build/lane-proof-fault/proof scripts/lane_proof.sh
 
 # Backoff hold band proof
 .PHONY: stats-proof stats-proof-fault

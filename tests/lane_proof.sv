@@ -87,6 +87,25 @@ module lane_proof (
   end
 `endif
 
+`ifdef LANE_COVER
+  // Flag a nonzero product added into a window after the first clear
+  logic added = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (cleared && u_release.product_valid && !u_release.product_first && u_release.product_i != 29'd0
+        && u_release.product_q != 29'd0) begin
+      added <= 1'b1;
+    end
+  end
+
+  // Reach the compared cycles under the lemma
+  always_comb begin
+    cover (cleared);
+    cover (cleared && acc_lane[31:0] != 32'd0 && acc_lane[63:32] != 32'd0);
+    cover (added);
+  end
+`endif
+
   // Compare the lanes
   always_comb begin
     if (cleared) begin
