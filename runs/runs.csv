@@ -42,3 +42,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 41,pair (flat pair with joint inputs on; releases 1.4 1.5 1.6; SS 625 ps; trace),-6.0,,,,,,9408083 layout
 42,cts (clock skew of releases 1.5 and 1.6 by sink group; trace),7.1,0.0,5.4,0,0,16875,1896a23 layout
 43,scan test (test protocol traced and simulated on the routed netlist; 12 loads; faults),7.0,0.0,5.4,0,0,16875,b86336f
+44,proof (lane product lemma by 2^30 sweep and SAT; split with covers; faults),,,,,,,06affb8
