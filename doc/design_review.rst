@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), rows R30 to R34 from the review of the plan of release 1.2, rows R35 to R37 from the review of the plan of release 1.3, rows R38 to R42 from the review of the plan of release 1.4, rows R43 to R47 from the review of the plan of release 1.5, and rows R48 to R54 from the review of the plan of release 1.6.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row below gives the failing case, its severity, what the design now does about it, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are described in the Verification page. Rows R17 to R20 come from a second review of the plan, rows R26 to R29 from the review of ECO 1 (release 1.1), rows R30 to R34 from the review of the plan of release 1.2, rows R35 to R37 from the review of the plan of release 1.3, rows R38 to R42 from the review of the plan of release 1.4, rows R43 to R47 from the review of the plan of release 1.5, rows R48 to R54 from the review of the plan of release 1.6, and rows R55 to R62 from the review of the plan of release 1.6.1.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +282,16 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - The inputs of the two sign-off configurations were compared, and the move traced to the register that the port budgets count from (run 33, Hold at FF of releases 1.4 and 1.5). ``make handoff-compare`` builds release 1.5's hand-off with ``make eco2-handoff`` at its commit.
      - run 33's addition, ``make handoff-compare`` (run 38)
+   * - R55
+     - The constant row ``rows[12]`` holds the offsets of all twelve rows and the +1 of both top rows, so a check of each product's rows alone leaves it out, and with the lemma false the ``split`` task's assumption prunes every trace and the task passes. One Booth row's offset left out adds 2^16 to every real part while the constant bits stay in place.
+     - serious
+     - The lemma is checked through the lane's own ``product_rows``, ``offset`` and ``compress``, and fails on a lane with one row's offset left out. ``split`` gains cover points, which go unreached on a lane whose lemma is false (Verification, Release 1.3).
+     - ``make lane-lemma``, ``make lane-lemma-faults``, ``make lane-proof`` and ``make lane-proof-fault`` (run 44)
+   * - R56
+     - The real part subtracts the second product, which flips its rows' negation and each +1, so a sweep of the added product alone misses a +1 without ``^ minus_b`` (off by 341), and ``rows[12][10]`` taken as an OR passes any one-product sweep (off by 1,024 with both samples negative).
+     - serious
+     - Every coefficient and sample is swept in the four positions of the two trees with the other inputs at 0, and proofs show that the two products' rows and the constant row add independently. Both faults and a coupling term fail.
+     - ``make lane-lemma``, ``make lane-lemma-faults`` (run 44)
    * - R57
      - One load can't tell two cells that hold the same bit. After any single load at least 727 of 1,453 cells of a chain hold one value, so a protocol with two such cells swapped passes a one-load test.
      - serious
