@@ -69,15 +69,16 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants and coverage for the 1.47 GHz grade, lock, design and bench for the 1.6 GHz grade), the flow through routing and GDS, the floorplan and routing rules, the early sign-off of both grades, the feed points, the floorplan check's faults, the placement against the committed digest, the SLVT share, the hold cells, the four-state reset check, the scan shift simulation, the equivalence proof and the hold band proof with its fault; it prints each step's result and ends with the counts of passed and failed steps |
-| `make signoff` | the block rebuilt to GDS, the whole sign-off command for the 1.6 GHz grade (`signoff/hibiscus_prc_fast.toml`) and the 1.47 GHz grade (`signoff/hibiscus_prc.toml`), every own check, the views check and the pair at both periods, the headroom by unit, the placement digest, the hand-off against release 1.5's and the proofs; add `SIGNOFF_ARGS=--release` for the release bars |
+| `make ci` | the test command: model self-test, case check, reset runs, the function checks of sign-off (lock, design, bench, mutants and coverage for the 1.47 GHz grade, lock, design and bench for the 1.6 GHz grade), the flow through routing and GDS, the floorplan and routing rules, the early sign-off of both grades, the feed points, the floorplan check's faults, the placement against the committed digest, the SLVT share, the hold cells, the four-state reset check, the scan shift simulation, the test protocol and the scan test with their faults, the equivalence proof, the hold band proof with its fault and the lane proof with its lemma and cover fault; it prints each step's result and ends with the counts of passed and failed steps |
+| `make signoff` | the block rebuilt to GDS, the whole sign-off command for the 1.6 GHz grade (`signoff/hibiscus_prc_fast.toml`) and the 1.47 GHz grade (`signoff/hibiscus_prc.toml`), every own check, the views check and the pair at both periods, the headroom by unit, the placement digest, the hand-off against release 1.6's and the proofs with their faults; add `SIGNOFF_ARGS=--release` for the release bars |
 | `make synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `recover`, `timing`, `gds` | the flow stages, each redone when the content of its inputs changes |
 | `make check-floorplan`, `check-route`, `check-floorplan-faults` | floorplan rules, port bands and windows and the spare array on the placed layout, the routed layout's nets, supplies, macros, router violations and slack, and the floorplan check on four faulty copies |
 | `make check-clock check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset equiv feeds` | the project's own checks (Own sign-off checks) |
+| `make stil`, `stil-faults`, `scan-test`, `scan-test-faults` | the test protocol `hibiscus_prc.stil` traced from the routed netlist, the scan test simulation that reads it, and their faults (Integration notes, Test) |
 | `make stats-proof`, `stats-proof-fault` | the hold band proof and its failing case |
-| `make handoff`, `handoff-compare` | the hand-off folder `build/handoff`, and its comparison with release 1.5's, built once from its commit into `build/handoff-1.5` |
+| `make handoff`, `handoff-compare` | the hand-off folder `build/handoff`, and its comparison with release 1.6's, built once from its commit into `build/handoff-1.6` |
 | `make digest`, `digest-update` | the final DEF's placement against `runs/hibiscus_prc.placement.digest`, and the digest written again, with every commit that changes the layout |
-| `make headroom`, `endpoint-slack`, `vt-units`, `power-breakdown` | setup headroom by unit, setup slack by register group with the clock to output of each edge, SLVT by unit and stage, and the workload power by class and unit |
+| `make headroom`, `endpoint-slack`, `vt-units`, `power-breakdown`, `clock-groups` | setup headroom by unit, setup slack by register group with the clock to output of each edge, SLVT by unit and stage, the workload power by class and unit, and the clock insertion by sink group |
 | `make rehearsal`, `rehearsal-timing`, `rehearsal-signoff` | a metal-only change on a scratch copy of the routed layout with `eco/rehearsal/edits.tcl`, which names registers, its timing through the spares in use, and its sign-off at both grades |
 | `make lane-constants`, `lane-proof`, `equiv-lane`, `equiv-pru` | the proofs of release 1.3's RTL changes (Verification, Release 1.3) |
 
