@@ -106,7 +106,7 @@ CI_CHECKS = lock,design,bench,mutants,coverage
 CI_CHECKS_FAST = lock,design,bench
 CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
     gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift stil stil-faults scan-test scan-test-faults ci-equiv \
-    stats-proof stats-proof-fault lane-proof lane-proof-fault
+    stats-proof stats-proof-fault lane-proof lane-proof-fault pru-proof pru-proof-faults
 
 .PHONY: ci model-test cases-check signoff-function signoff-early check-route ci-equiv feeds signoff
 
@@ -129,7 +129,7 @@ ci:
 # every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-floorplan-faults digest \
     check-clock headroom endpoint-slack check-vt vt-units hold-cells fourstate reset-check scan-shift stil stil-faults scan-test scan-test-faults views check-views pair pair-reset handoff handoff-compare equiv \
-    stats-proof stats-proof-fault lane-proof lane-proof-fault lane-lemma-faults
+    stats-proof stats-proof-fault lane-proof lane-proof-fault lane-lemma-faults pru-proof pru-proof-faults
 
 signoff:
 	@status=0; passed=""; failed=""; \
@@ -497,6 +497,28 @@ lane-proof-fault:
 	scripts/lane_fault.sh constant_one build/lane-proof-fault/hib_lane.sv
 	PROOF_LANE=build/lane-proof-fault/hib_lane.sv PROOF_RELEASE=$(RELEASE_1_2) PROOF_TASKS="split split_cover" PROOF_EXPECT_FAIL=split_cover \
 	    PROOF_WORK=build/lane-proof-fault/proof scripts/lane_proof.sh
+
+# PRU against release 1.2's PRU, stage by stage, and its faults, each of
+# which must fail its own part. PRU_PROOF_TIMEOUT bounds each part.
+PRU_FAULTS = round low-row borrow round-up map-sign gate
+PRU_PROOF_TIMEOUT = 600
+
+.PHONY: pru-proof pru-proof-faults
+
+pru-proof:
+	PROOF_WORK=build/pru-proof PROOF_RELEASE=$(RELEASE_1_2) PROOF_THREADS=$(CHECK_THREADS) PROOF_TIMEOUT=$(PRU_PROOF_TIMEOUT) \
+	    PROOF_BUILD_MODEL="$(compile_sweep)" scripts/pru_proof.sh
+
+pru-proof-faults:
+	@status=0; for fault in $(PRU_FAULTS); do \
+	    echo "pru-proof-faults: ---- $$fault"; \
+	    PROOF_FAULT=$$fault PROOF_WORK=build/pru-proof-fault/$$fault PROOF_RELEASE=$(RELEASE_1_2) \
+	        PROOF_THREADS=$(CHECK_THREADS) PROOF_TIMEOUT=$(PRU_PROOF_TIMEOUT) PROOF_BUILD_MODEL="$(compile_sweep)" \
+	        scripts/pru_proof.sh || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "pru-proof-faults: PASS, each fault fails its part"; \
+	else echo "pru-proof-faults: FAIL, a fault was not found"; fi; \
+	exit $$status
 
 # Backoff hold band proof
 .PHONY: stats-proof stats-proof-fault
