@@ -444,7 +444,7 @@ Known gaps
 * The window limit is measured between centres along the edge. It does not bound the wire of a port register's other loads, which the copy drivers keep off the port's inverter but which still hang on the register's QN (``out_valid`` and the chain ends).
 * The own timing's hold at FF on the input ports can't predict sign-off's to better than about 1 ps. The port budgets count from the register nearest the mean clock arrival, and the two timers pick different registers, whose early arrivals differ by up to 2 ps (Run 33, Hold at FF of releases 1.4 and 1.5).
 * The flat pair times every gate's inputs one by one, for the whole pair. On release 1.5's layout at SS at 625 ps the timer's model of inputs that switch together gave the full adder ``u_pru._25136_`` of the upper copy 13.8 ps more delay from A to CON than the same adder of the lower copy, and the path into ``u_pru.c12_q[14]`` 14.1 ps less slack. Both copies have the same arrival windows, slews and parasitics at the adder's inputs, and no net of its input cones crosses between the copies. The gates that the model picks follow the copy's instance name: with the two names swapped the delay moved with the name ``u_upper``. Why the timer picks by name was not found, and the model was not tried at FF, at 680 ps or on hold paths.
-* The sequential proofs of release 1.3's RTL changes against release 1.2's RTL (``make lane-proof``, ``equiv-lane`` and ``equiv-pru``) are undecided, and ``lane-proof`` proves the lane only with its product lemma assumed (Verification, Release 1.3). They are not in ``make signoff``.
+* The proofs of release 1.3's RTL changes against release 1.2's RTL are decided by ``make lane-proof`` and ``make pru-proof``, which run in CI and ``make signoff``, while ``equiv-lane`` and ``equiv-pru`` stay undecided. Two steps are read or argued rather than proved by a tool: that each level of the lane's compressor passes every row on exactly once, and that the PRU's stages load one cycle apart for every valid item (Verification, Release 1.3).
 * The hand-off comparison lists the Liberty changes but judges none of them. It interpolates each new table linearly at the old table's points and extrapolates beyond its last index, and its operating point of 20 ps and 10 fF is an assumed one, since the chip's slews and loads are not known here.
 * Release 1.1's hand-off comparison with release 1.0 (at f172dc4) accepted a changed pin when any net on its five worst paths had new parasitics, so it showed where a change could come from more than it bounded the change.
 * The failing case of the ECO proof ends in its first step, against the synthesized netlist of release 1.0, so its second step never runs against the released RTL.

@@ -80,7 +80,7 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 | `make digest`, `digest-update` | the final DEF's placement against `runs/hibiscus_prc.placement.digest`, and the digest written again, with every commit that changes the layout |
 | `make headroom`, `endpoint-slack`, `vt-units`, `power-breakdown`, `clock-groups` | setup headroom by unit, setup slack by register group with the clock to output of each edge, SLVT by unit and stage, the workload power by class and unit, and the clock insertion by sink group |
 | `make rehearsal`, `rehearsal-timing`, `rehearsal-signoff` | a metal-only change on a scratch copy of the routed layout with `eco/rehearsal/edits.tcl`, which names registers, its timing through the spares in use, and its sign-off at both grades |
-| `make lane-constants`, `lane-proof`, `equiv-lane`, `equiv-pru` | the proofs of release 1.3's RTL changes (Verification, Release 1.3) |
+| `make lane-constants`, `lane-lemma`, `lane-proof`, `pru-proof` and their faults targets, `equiv-lane`, `equiv-pru` | the proofs of release 1.3's RTL changes against release 1.2's RTL (Verification, Release 1.3) |
 
 ## Documents
 
