@@ -43,5 +43,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 42,cts (clock skew of releases 1.5 and 1.6 by sink group; trace),7.1,0.0,5.4,0,0,16875,1896a23 layout
 43,scan test (test protocol traced and simulated on the routed netlist; 12 loads; faults),7.0,0.0,5.4,0,0,16875,b86336f
 44,proof (lane product lemma by 2^30 sweep and SAT; split with covers; faults),,,,,,,06affb8
-46,signoff (release 1.6.1; both grades; clean clone),7.0,0.0,5.4,0,0,16875,5c569e1
 45,proof (PRU against release 1.2 stage by stage; control by induction; K swept; faults),,,,,,,1d8d356
