@@ -191,7 +191,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The carry-save lane holds two rows where release 1.2 holds the product, and the rebalanced PRU holds partial results in its stage registers. With free register values (S = 1, C = 0, P = 0) the old accumulator's next state is acc and the new one acc + 1, so a proof that pairs registers with release 1.2's RTL fails.
      - serious
      - The routed netlist is proved equal to the new RTL, as before. The change is shown by the locked testbench and by sequential proofs from reset where the tools decide them. The Verification page says which change has which proof, and lists the undecided ones.
-     - ``make equiv``, sign-off ``equiv`` and ``bench`` in run 26, ``make lane-proof``, ``equiv-lane`` and ``equiv-pru`` (undecided, Verification page)
+     - ``make equiv``, sign-off ``equiv`` and ``bench`` in run 26, ``make lane-proof`` (run 44) and ``make pru-proof`` (run 45), while ``equiv-lane`` and ``equiv-pru`` stay undecided (Verification page)
    * - R37
      - ``rst_n`` and ``scan_in*`` carry the 270 ps west budget and ``scan_out*`` the 300 ps east budget in ``func``, so at 625 ps a chain's last flop, placed by stitching order, has 305 ps for clock to output where it had 360 ps. ``out_data[133]`` already kept only 41.2 ps at 680 ps with its register far from its pin.
      - minor
