@@ -2,13 +2,13 @@
 
 hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulator. Every 24 cycles it maps eight beam symbols onto eight feed samples with a precoding matrix, projects and clips each feed, and refines the result with two passes of clipping-noise feedback. It is hardened as one ASAP7 macro of 228.96 x 114.48 um with 15 SRAMs, and eight copies abut in a column on the chip.
 
-Release 1.6 is the current release. It takes ECO 2's hold band in the backoff update into the RTL, where release 1.5 made it in metal: a beam whose home feed clipped from 1 to `clip_budget` times in a frame keeps its backoff gain (Interface, Statistics and backoff). The layout is built again with the spare array, and every port register now stands in a window of its edge beside its own pin (Physical design notes, Port windows). Both speed grades, 1.6 GHz (625 ps) and 1.47 GHz (680 ps), are signed off on the one layout, with the outline, pins, pin order, port budgets and every locked limit of release 1.5. The sign-off command is `signoff`, which the project needs installed, and `tools/README.rst` names the tools of the flow and which one runs each step.
+Release 1.6.1 is the current release. It ships release 1.6's layout unchanged, and adds to the hand-off the test protocol `hibiscus_prc.stil`, whose scan chains are traced in the routed netlist and checked by a scan test simulation (Integration notes, Test). It also proves release 1.3's lane and PRU changes against release 1.2's RTL (Verification, Release 1.3). Release 1.6 takes ECO 2's hold band in the backoff update into the RTL, where release 1.5 made it in metal: a beam whose home feed clipped from 1 to `clip_budget` times in a frame keeps its backoff gain (Interface, Statistics and backoff). The layout is built again with the spare array, and every port register now stands in a window of its edge beside its own pin (Physical design notes, Port windows). Both speed grades, 1.6 GHz (625 ps) and 1.47 GHz (680 ps), are signed off on the one layout, with the outline, pins, pin order, port budgets and every locked limit of release 1.5. The sign-off command is `signoff`, which the project needs installed, and `tools/README.rst` names the tools of the flow and which one runs each step.
 
 <img src="doc/images/layout.png" width="480" alt="release 1.6 floorplan: SRAMs, placement blockages, M7 straps, the port bands with their registers, the 108 spare clusters as bars, and the cell density">
 
-## Release 1.6: targets and results
+## Release 1.6 and 1.6.1: targets and results
 
-Every release 1.6 figure comes from run 38 (the record at both grades), which the release run 40 repeated from a clean checkout of commit 1896a23 with SIGNOFF PASS for both grades at the release bars and every own check passing, and every release 1.5 figure from run 34, unless the row names another run.
+Every release 1.6 figure comes from run 38 (the record at both grades), which the release run 40 repeated from a clean checkout of commit 1896a23 with SIGNOFF PASS for both grades at the release bars and every own check passing. Release 1.6.1's release run 46 repeated them from commit 1d8d356. Every release 1.5 figure comes from run 34, unless the row names another run.
 
 | Target | Limit or goal | Release 1.5 | Release 1.6 at 625 ps | Release 1.6 at 680 ps | Source |
 |---|---|---|---|---|---|
@@ -33,7 +33,7 @@ Every release 1.6 figure comes from run 38 (the record at both grades), which th
 
 Run 36 built the folded RTL with release 1.4's flow. Run 37 split each port band into windows along its edge and gave the statistics unit's copy of `out_data` a driver of its own, since that copy had pulled the east registers up to 52 um from their pins. The placed trial gave +5.6 ps against +4.3 ps, and the east outputs gained 38 ps. The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
 
-Closed in this release: the hold band in the RTL with its proof over every count, the port windows within their limit, both grades at every locked limit and goal on one layout, every own check at both periods, the hand-off against release 1.5's and the rehearsal on the new base. Open: nothing in `signoff/pending`. The own checks and the Verification page list their known gaps. Among them, sign-off's hold figure at the input ports depends on which register the port budgets count from, within about 2 ps (run 33), and the sequential proofs of release 1.3's RTL changes against release 1.2's RTL stay undecided.
+Closed in release 1.6: the hold band in the RTL with its proof over every count, the port windows within their limit, both grades at every locked limit and goal on one layout, every own check at both periods, the hand-off against release 1.5's and the rehearsal on the new base. Closed in release 1.6.1: the test views (the test protocol traced from the routed netlist, the scan test on all 8 chains and each of its four faults failing), the lane change proved from reset with its product lemma checked and the PRU change proved stage by stage against release 1.2's RTL (runs 43 to 45), the hand-off equal to release 1.6's apart from the test protocol and its README, and the causes of release 1.6's clock skew and of the flat pair's asymmetry (runs 41 and 42). Open: nothing in `signoff/pending`. The own checks and the Verification page list their known gaps. Among them, sign-off's hold figure at the input ports depends on which register the port budgets count from, within about 2 ps (run 33), and one step of each RTL proof is read or argued rather than proved by a tool.
 
 ## Releases
 
@@ -46,6 +46,7 @@ Closed in this release: the hold band in the RTL with its proof over every count
 | 1.4 | d7dee24 (v1.4) | run 30 | release 1.3's RTL with 108 clusters of spare cells, both grades |
 | 1.5 | 9408083 (v1.5) | run 34 | ECO 2 on release 1.4's layout in metal and via layers only: the hold band in the backoff update, both grades |
 | 1.6 | 1896a23 (v1.6) | run 40 | ECO 2 in the RTL on a new layout with port windows, both grades |
+| 1.6.1 | 1d8d356 (v1.6.1) | run 46 | release 1.6's layout with the test protocol in the hand-off, and the RTL proofs of release 1.3 decided |
 
 Each release was signed off with SIGNOFF PASS, and the tables of releases 1.1 to 1.5 are in the Releases page (`doc/releases.rst`).
 
@@ -53,7 +54,7 @@ Which release to take:
 
 | Part | Backoff rule | Take |
 |---|---|---|
-| 1.6 GHz (625 ps) or 1.47 GHz (680 ps), new masks | hold band (a gain holds for a count from 1 to `clip_budget`) | release 1.6, with `hibiscus_prc.func_625.sdc` or `hibiscus_prc.func_680.sdc` of its hand-off |
+| 1.6 GHz (625 ps) or 1.47 GHz (680 ps), new masks | hold band (a gain holds for a count from 1 to `clip_budget`) | release 1.6.1, whose layout is release 1.6's, with `hibiscus_prc.func_625.sdc` or `hibiscus_prc.func_680.sdc` of its hand-off |
 | either grade, a copy of release 1.4 already made | hold band | release 1.5, which needs only the masks of M2 to M7 and V1 to V6 |
 | either grade | every count within the budget steps the gain up | release 1.4, or release 1.6 or 1.5 with `clip_budget` written as 0 |
 
