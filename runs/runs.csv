@@ -44,3 +44,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 43,scan test (test protocol traced and simulated on the routed netlist; 12 loads; faults),7.0,0.0,5.4,0,0,16875,b86336f
 44,proof (lane product lemma by 2^30 sweep and SAT; split with covers; faults),,,,,,,06affb8
 45,proof (PRU against release 1.2 stage by stage; control by induction; K swept; faults),,,,,,,1d8d356
+46,signoff (release 1.6.1; both grades; clean clone),7.0,0.0,5.4,0,0,16875,1d8d356
