@@ -139,4 +139,4 @@ The east outputs are up to 78 ps faster at SS (``out_data[149]`` and ``out_data[
 Release 1.6.1 against release 1.6
 ---------------------------------
 
-Release 1.6.1 ships release 1.6's layout unchanged and adds the test protocol ``hibiscus_prc.stil``. ``make handoff-compare`` now compares this folder with release 1.6's hand-off, which the target builds once with ``make handoff`` at release 1.6's commit (1896a23) into ``build/handoff-1.6``. Every file but the test protocol and this page must be equal: the abstract without its first line, which names the writer, the SPEF files without their ``*DATE`` line, the GDS with the dates in its library and cell headers set aside, and every other file byte for byte. The comparison passed on the release run's folder, so the views of release 1.6 stay valid for the chip.
+Release 1.6.1 ships release 1.6's layout unchanged and adds the test protocol ``hibiscus_prc.stil``. ``make handoff-compare`` now compares this folder with release 1.6's hand-off, which the target builds once with ``make handoff`` at release 1.6's commit (1896a23) into ``build/handoff-1.6``. Every file but the test protocol and this page must be equal: the abstract without its first line, which names the writer, the SPEF files without their ``*DATE`` line, the GDS with the dates in its library and cell headers set aside, and every other file byte for byte. The comparison passed in the release run (run 46), so the views of release 1.6 stay valid for the chip.
