@@ -56,7 +56,7 @@ Which release to take:
 |---|---|---|
 | 1.6 GHz (625 ps) or 1.47 GHz (680 ps), new masks | hold band (a gain holds for a count from 1 to `clip_budget`) | release 1.6.1, whose layout is release 1.6's, with `hibiscus_prc.func_625.sdc` or `hibiscus_prc.func_680.sdc` of its hand-off |
 | either grade, a copy of release 1.4 already made | hold band | release 1.5, which needs only the masks of M2 to M7 and V1 to V6 |
-| either grade | every count within the budget steps the gain up | release 1.4, or release 1.6 or 1.5 with `clip_budget` written as 0 |
+| either grade | every count within the budget steps the gain up | release 1.4, or release 1.6.1, 1.6 or 1.5 with `clip_budget` written as 0 |
 
 Write `clip_budget` above 0 for the hold band (Integration notes, Release 1.5). Every release shares the outline and the pins, and the grades of one release share its layout and views.
 
