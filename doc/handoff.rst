@@ -89,7 +89,7 @@ Release 1.4 is a new layout of release 1.3's RTL with the spare array, and keeps
 Release 1.5 against release 1.4
 -------------------------------
 
-ECO 2's rules, patches and configurations named in this section stand at release 1.5's commit 9408083 (tag v1.5). Release 1.5 is ECO 2, a metal-only change of release 1.4's routed layout (Physical design notes, Release 1.5). ``make eco2-handoff`` writes its hand-off into ``build/handoff-eco2`` by the rules above, and ``make eco2-handoff-compare`` compares it with release 1.4's in ``build/handoff``. The abstract and the pin file are equal. Of the 524 Liberty pins only ``clk`` differs, at every corner: its setup check at SS, which the view takes from the block's worst internal path, moved by 3.95 ps, as the block's setup slack at 625 ps went from +6.7 to +2.9 ps (run 32). No port's delay, transition, setup, hold or capacitance changed. The netlist holds the 44 spare cells in use on their new nets, with the 8 flops still in their scan chains.
+ECO 2's rules, patches and configurations named in this section stand at release 1.5's commit 9408083. Release 1.5 is ECO 2, a metal-only change of release 1.4's routed layout (Physical design notes, Release 1.5). ``make eco2-handoff`` writes its hand-off into ``build/handoff-eco2`` by the rules above, and ``make eco2-handoff-compare`` compares it with release 1.4's in ``build/handoff``. The abstract and the pin file are equal. Of the 524 Liberty pins only ``clk`` differs, at every corner: its setup check at SS, which the view takes from the block's worst internal path, moved by 3.95 ps, as the block's setup slack at 625 ps went from +6.7 to +2.9 ps (run 32). No port's delay, transition, setup, hold or capacitance changed. The netlist holds the 44 spare cells in use on their new nets, with the 8 flops still in their scan chains.
 
 ``make eco2-gds-compare`` (``scripts/compare_gds.py``) compares the GDS of release 1.5 with release 1.4's layer by layer, flattened, by the XOR of each layer and its shape count, and fails where a layer other than a metal or via layer changed (run 32):
 

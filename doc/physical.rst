@@ -547,7 +547,7 @@ The rehearsal's edit list names registers, and the stage refuses a net with less
 Release 1.5
 -----------
 
-ECO 2's rules, patches and configurations named in this section stand at release 1.5's commit 9408083 (tag v1.5). Release 1.5 is ECO 2, a metal-only change of release 1.4's routed layout that adds a hold band to the backoff update (Interface, Statistics and backoff). Release 1.4's sources and flow are unchanged, and ``make eco2`` runs the change stage on the database that ``make`` rebuilds, after comparing it with the committed placement digest. The change's README in ``eco/eco2`` gives the RTL and gate-level change, the survey of the base and the estimate written ahead of the first run, and the spares that the change takes.
+ECO 2's rules, patches and configurations named in this section stand at release 1.5's commit 9408083. Release 1.5 is ECO 2, a metal-only change of release 1.4's routed layout that adds a hold band to the backoff update (Interface, Statistics and backoff). Release 1.4's sources and flow are unchanged, and ``make eco2`` runs the change stage on the database that ``make`` rebuilds, after comparing it with the committed placement digest. The change's README in ``eco/eco2`` gives the RTL and gate-level change, the survey of the base and the estimate written ahead of the first run, and the spares that the change takes.
 
 The multiply stage of each update lane registers four zero flags of the selected clip count in spare flops, and the select stage qualifies ``select_valid``'s D with them. Synthesis merged the home feed's selection into the budget comparison, so the count bits are tapped where the comparison reads them, inverted. Each flag is a NOR2 of two NAND2 gates, two levels from the count nets. A 16-bit test in the multiply cycle would have taken four levels, against 110 to 200 ps left after the count nets arrive at 625 ps.
 
@@ -813,7 +813,7 @@ These points of release 1.2 are left open:
 ECO 1
 -----
 
-The ECO's stage, rules and configuration named in this section stand at the release 1.1 commit f172dc4 (tag v1.1). Since release 1.2 the clamp is part of the RTL, and the block is built from it by the flow alone.
+The ECO's stage, rules and configuration named in this section stand at the release 1.1 commit f172dc4. Since release 1.2 the clamp is part of the RTL, and the block is built from it by the flow alone.
 
 Release 1.1 changes the function of the routed layout of release 1.0 by an ECO, ``eco/eco1/eco.tcl``, a stage of its own on ``build/hibiscus_prc/final.odb``. It writes ``build/eco1/final.odb``, ``final.def`` and ``final.v``, and the usual extraction, timing and stream follow. Nothing of release 1.0 is rebuilt or changed.
 

@@ -361,7 +361,7 @@ Two more checks run in CI after the flow. ``make check-route`` reads the routed 
 ECO 1
 -----
 
-The ECO's stage, rules and configuration named in this section stand at the release 1.1 commit f172dc4 (tag v1.1). Since release 1.2 the clamp is part of the RTL, and the block is built from it by the flow alone.
+The ECO's stage, rules and configuration named in this section stand at the release 1.1 commit f172dc4. Since release 1.2 the clamp is part of the RTL, and the block is built from it by the flow alone.
 
 Release 1.1 is signed off with its own configuration, ``signoff/hibiscus_prc_eco1.toml`` (name ``hibiscus_prc-eco1``). It includes the locked limits unchanged, names the patched design, testbench and model in ``build/eco1/src``, the ECO layout and the synthesis of the patched RTL, and freezes the ports, pins, pin order, outline, clock tree and placement of release 1.0's routed DEF. Its own goals are at most 128 cells added, twice the estimate of 64 written ahead of the first run, and no cell moved. These goals stand only in the project's configuration.
 
