@@ -262,7 +262,7 @@ Every flop is a scan flop, in 8 chains of 1,448 to 1,463 flops with the 108 spar
 
 The hand-off's test protocol ``hibiscus_prc.stil`` (STIL, IEEE 1450) gives the signals and groups, the shift and capture waveforms, the ``load_unload``, ``capture_625`` and ``capture_680`` procedures, and each chain's scan-in and scan-out port, length, end-to-end inversion and cells in order from ``scan_in``. The chains are traced in the routed netlist from each ``scan_out`` pin back to its ``scan_in`` pin, so the file follows the netlist that you receive. Read your ATPG tool's chains and procedures from it.
 
-A cell's state in the file is the bit that the flop captured from SI or D. The kit's scan flop has only an inverting output QN and stores the complement, so the state is the complement of QN, and the file's header says so. A ``!`` before a cell marks an inversion between the element before it and that cell, counted from ``scan_in``. In release 1.6 every link between two flops passes an even number of inverters, so each cell holds the bit shifted in, and the flop's own QN makes a chain invert once for every flop. A bit shifted in therefore comes out inverted when the chain length is odd (chain 7, 1,463 flops) and true when it is even.
+A cell's state in the file is the bit that the flop captured from SI or D. The kit's scan flop has only an inverting output QN and stores the complement, so the state is the complement of QN, and the file's header says so. A ``!`` before a cell marks an inversion between the element before it and that cell. In release 1.6 the path from ``scan_in`` to the first flop, every link between two flops and the path from the last flop to ``scan_out`` pass an even number of inverters (148 inverters, 184 buffers and 85 hold cells on the shift paths in all, as ``make stil`` counted them in run 46), and each flop drives the next one's SI from its QN, so the file marks every cell after a chain's first with ``!``. A cell's state after a load is therefore the bit applied at ``scan_in``, inverted when an odd number of flops lie before it in its chain. In chain 0, a 1 applied at ``scan_in[0]`` is held as 1 if it ends in the first cell ``u_input.cap_data[0]$_DFF_P_``, as 0 in the second, ``! "u_inbuf.vector[40]$_DFF_P_"`` in the file, and as 1 in the third, ``! "u_inbuf.vector[52]$_DFF_P_"``. Counting the last flop's QN too, a bit shifted in comes out inverted when the chain length is odd (chain 7, 1,463 flops, ``ScanInversion 1``) and true when it is even (the other seven chains, ``ScanInversion 0``). The scan test compares each cell's state after a load with the bit applied, inverted by the marks before it.
 
 Test at speed is launch-on-capture. Both modes' constraints hold ``scan_en`` constant and leave its tree untimed at speed, so ``scan_en`` must fall and settle within one shift-rate cycle, which the capture procedures give it before the first fast pulse. The launch and capture pulses then run at the grade's period with ``scan_en`` at 0, and the functional constraints of that grade (``hibiscus_prc.func_625.sdc`` or ``hibiscus_prc.func_680.sdc``) time them. The shift constraints (``hibiscus_prc.shift.sdc``) time the shift.
 
