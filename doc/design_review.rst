@@ -265,7 +265,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - R51
      - With release 1.5's cases locked, release 1.5's commit holds release 1.4's cases and ``cases.patch``, so its ECO configurations fail the lock there and can't sign off a metal-only change to release 1.5.
      - serious
-     - The README gives the route: a branch from 9408083 with the locked cases copied into ``tests/cases`` and ``cases.patch`` replaced by its case generator part, signing off the ECO configurations only.
+     - The Physical design notes (Metal-only changes) give the route: a branch from 9408083 with the locked cases copied into ``tests/cases`` and ``cases.patch`` replaced by its case generator part, signing off the ECO configurations only.
      - run 35 (lock, design and bench of the 625 ps ECO configuration)
    * - R52
      - The five hold cases ran only as extra runs of the two ECO configurations, which leave main.

@@ -74,7 +74,7 @@ Release 1.2 against release 1.1
 
 Release 1.2 is built again from the RTL, so every cell, net and clock arrival inside the block is new, while the outline, pins and obstructions stay. ``make handoff-compare`` compares this folder with release 1.1's hand-off, which the same target builds once from release 1.1's commit into ``build/handoff-1.1``. The abstract (without its first line, which names the writer) and the pin file must be equal line by line, and each Liberty view must have the same pins, or the target fails.
 
-The Liberty views are expected to differ, and the target lists how. For each corner it gives the pins whose timing tables differ, the largest change of delay, of output transition, of setup and of hold anywhere in the tables, the range of each change at a 20 ps input transition and the constraints' output load of 10 fF, and the pins whose capacitance changed. The two releases' tables have different slew and load indices, so each new table is interpolated at the points of the old one. ``build/checks/handoff_compare`` then holds the changes of every pin at each corner. The README's release 1.2 section gives the figures, and the Integration notes say what they mean for the chip.
+The Liberty views are expected to differ, and the target lists how. For each corner it gives the pins whose timing tables differ, the largest change of delay, of output transition, of setup and of hold anywhere in the tables, the range of each change at a 20 ps input transition and the constraints' output load of 10 fF, and the pins whose capacitance changed. The two releases' tables have different slew and load indices, so each new table is interpolated at the points of the old one. ``build/checks/handoff_compare`` then holds the changes of every pin at each corner. The Releases page (Release 1.2) gives the figures, and the Integration notes say what they mean for the chip.
 
 Release 1.3 against release 1.2
 -------------------------------

@@ -433,6 +433,8 @@ To make a metal-only change:
 
 The rehearsal of run 29 cut a pair into a net of the statistics unit and a pair into a net of lane 3, and kept the function. Run 39 repeated it on release 1.6's layout with the registers' nets found by query.
 
+A metal-only change to a copy of release 1.5 starts from release 1.5's commit 9408083. That commit holds release 1.4's cases and ``eco/eco2/cases.patch``, so its ECO configurations fail the comparison with the locked cases, which are now release 1.5's. Branch from 9408083, copy the locked cases into ``tests/cases``, replace ``eco/eco2/cases.patch`` by its hunk of ``tests/gen_cases.py``, and sign off only the ECO configurations (``signoff/hibiscus_prc_fast_eco2.toml`` and ``signoff/hibiscus_prc_eco2.toml``) with ``make eco2`` and its rules there. Run 35 tried that route with lock, design and bench of the 625 ps configuration, which passed.
+
 For a change of function, the stage also gives ``take_gate FUNCTION INPUTS OUTPUT ?NEAR?``, which takes the nearest free spare that forms ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi22``, ``oai22`` or ``and_nor`` (~(a | b & c)) of the input nets and drives a new net from it. An AOI22 or OAI22 serves as a NAND2 with one input of each pair on the tie net, or as a NOR2 with each input twice, and counts as 4 um further away than a true NAND2 or NOR2, since it is slower. ``take_flop REGISTER NET NEAR`` puts the nearest free spare flop's D on a net for an RTL register, and ``move_load`` moves a cell's input pin to another net. The stage writes ``reports/eco/spares_used.tsv``, the list of the spares in use with every pin that it moved and each flop's register. The floorplan check applies the used-spare rules to the listed cells (``USED_SPARES``), and the equivalence proof pairs each listed flop with its register.
 
 First layout (runs 04 to 07)

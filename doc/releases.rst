@@ -3,6 +3,133 @@ Releases
 
 Each release's targets and results against the release before it, from its own run records. The README gives the current release. Targets that name ``eco2-`` or ``eco-`` rules, and the change's README in ``eco/eco2``, stand at the release's commit.
 
+Release 1.6
+-----------
+
+Every release 1.6 figure comes from run 38 (the record at both grades), which the release run 40 repeated from a clean checkout of commit 1896a23 with SIGNOFF PASS for both grades at the release bars and every own check passing. Every release 1.5 figure comes from run 34, unless the row names another run. Release 1.6.1 ships this layout, and its release run 46 repeated these figures (README).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - Release 1.5
+     - Release 1.6 at 625 ps
+     - Release 1.6 at 680 ps
+     - Source
+   * - Setup slack at SS 0.63 V 100 C, 5% OCV
+     - at least 0
+     - +2.9 ps, +57.9 ps at 680 ps
+     - +7.0 ps
+     - +62.0 ps
+     - sign-off ``setup_slack_ns``
+   * - Hold slack at FF (and SS, TT), every mode
+     - at least 0
+     - +3.6 ps
+     - +5.4 ps
+     - +5.4 ps
+     - sign-off ``hold_slack_ns``
+   * - Workload power at TT
+     - goal at most 110.0 mW at 625 ps
+     - 106.7 mW
+     - 106.7 mW
+     - 101.9 mW
+     - sign-off ``power_mw``
+   * - Cell area, spares included
+     - goal at most 11,700 um2
+     - 11,391.5 um2
+     - 11,418 um2
+     - the same layout
+     - sign-off ``cell_area_um2``
+   * - SLVT cells, hold cells
+     - at most 28%, at most 2,400
+     - 14.9%, 888
+     - 12.3%, 823
+     - the same layout
+     - ``check-vt``, ``hold-cells``
+   * - Spare array
+     - about 1% and at most 2% of the cell area, every site within 15 um of a cluster
+     - 108 clusters, 1.31%, 14.80 um
+     - 108 clusters, 1.31%, 14.80 um
+     - the same layout
+     - ``check-floorplan``
+   * - Port register to its pin along the edge
+     - 8.64 um west and east, 10.8 um north and south
+     - 51.94 um (east)
+     - 3.99 um at most (south)
+     - the same layout
+     - ``check-floorplan``
+   * - East clock to output at SS, 625 ps
+     - within the 300 ps budget
+     - +60.6 ps
+     - +98.6 ps
+     - +153.6 ps
+     - ``endpoint-slack``
+   * - Hand-off against release 1.5
+     - abstract and pin order equal
+     -
+     - equal; 523 of 524 Liberty pins differ
+     -
+     - ``handoff-compare``
+   * - Beam rate
+     - goal at least 66.6 Msymbols/s at 625 ps
+     - 66.67 Msymbols/s
+     - 66.67 Msymbols/s
+     - 61.27 Msymbols/s
+     - sign-off
+   * - Insertion delay, skew over every register and SRAM clock pin
+     - 380 ps, 60 ps
+     - 273.1 and 25.7 ps at SS
+     - 274.8 and 41.1 ps at SS
+     - the same tree
+     - ``check-clock``
+   * - Static IR drop, 3 mW per SRAM
+     - 2%
+     - 1.12%
+     - 1.14%
+     - 1.06%
+     - sign-off
+   * - Mutants, coverage (main bench alone)
+     - 26 of 30 and 14 of 20, 90%
+     - 30 and 18, 100% of lines
+     - 30 and 18, 100% of lines, 99.7% of branches
+     - the same
+     - sign-off
+   * - Hold band for every 16-bit count
+     - proved, and seen to fail with group 3's flag stuck at 1
+     - by the bench for bits 0 to 11
+     - proved
+     -
+     - ``stats-proof``, ``stats-proof-fault``
+   * - Equivalence of the routed netlist with the RTL
+     - proved
+     - proved
+     - proved, free spares taken out
+     -
+     - sign-off, ``equiv``
+   * - Liberty views against the block, abutted pair
+     - within 10 ps, at least 0
+     - 0.7 ps; +294.5 and +52.2 ps
+     - 0.3 ps; +300.7 and +56.7 ps
+     - +355.7 and +56.7 ps
+     - ``check-views``, ``pair``
+   * - Rehearsal of a metal-only change
+     - frozen, routing, DRC, equivalence, setup and hold at both grades
+     - pass (run 29)
+     - pass (run 39)
+     - pass
+     - ``rehearsal-signoff``
+   * - DRC on the sign-off command's sample of the die's windows (56 of 276, not the whole die), LVS, router violations
+     - none
+     - pass, pass, 0
+     - pass, pass, 0
+     - pass, pass, 0
+     - sign-off
+
+Run 36 built the folded RTL with release 1.4's flow. Run 37 split each port band into windows along its edge and gave the statistics unit's copy of ``out_data`` a driver of its own, since that copy had pulled the east registers up to 52 um from their pins. The placed trial gave +5.6 ps against +4.3 ps, and the east outputs gained 38 ps. The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates, and DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
+
+Closed in release 1.6: the hold band in the RTL with its proof over every count, the port windows within their limit, both grades at every locked limit and goal on one layout, every own check at both periods, the hand-off against release 1.5's and the rehearsal on the new base. Open: nothing in ``signoff/pending``. Sign-off's hold figure at the input ports depends on which register the port budgets count from, within about 2 ps (run 33), and the sequential proofs of release 1.3's RTL changes against release 1.2's RTL stayed undecided until release 1.6.1 (Verification, Release 1.3).
+
 Release 1.5
 -----------
 
