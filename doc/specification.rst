@@ -339,7 +339,7 @@ The power grid ends on M7, whose straps are the block's supply pins, and M8 and 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layout (run 08) asked for no RTL change: timing, equivalence, structure, crossings and the bench passed, and its one miss, the static IR drop, lies in the power grid. A later RTL change needs a reason from a report, a review finding or a failing test, and each change has a row in the table below. Releases 1.1 and 1.5 made their changes as metal-only ECOs on the routed layout, and releases 1.2, 1.3 and 1.6 made their changes in the RTL and built the block again.
+The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layout (run 08) asked for no RTL change: timing, equivalence, structure, crossings and the bench passed, and its one miss, the static IR drop, lies in the power grid. A later RTL change needs a reason from a report, a review finding or a failing test, and each change has a row in the table below. Releases 1.1 and 1.5 made their changes as metal-only ECOs on the routed layout, and releases 1.2, 1.3, 1.6 and 1.7 made their changes in the RTL and built the block again.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -364,3 +364,6 @@ The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layo
    * - 1.6
      - ``hib_stats``
      - ECO 2 of release 1.5 folded into the RTL: the backoff update holds the gain of a beam whose home feed clipped from 1 to ``clip_budget`` times (Interface, Frames). Release 1.5 showed that a beam whose home feed clips a few times in each frame is stepped up and down in turn and never settles. The zero test of the 16-bit count is split over two cycles, as the ECO built it in spare cells: the multiply stage registers four flags per lane, ``multiply_quiet[lane][g]``, each 1 when group *g* of four count bits is zero, with no reset, and ``select_valid`` takes ``multiply_valid && (multiply_over || multiply_quiet == 4'hF)``. The registers are those of the ECO, so release 1.5's routed netlist and this RTL pair register for register.
+   * - 1.7
+     - ``hib_stats``
+     - The telemetry send path fills every empty slot once a record can go out (Interface, Telemetry). The word buffer holds five feeds in place of four, so that one word a cycle goes out through the nine cycles of a close in which the statistics SRAM is not read, and the drop step puts the next buffered word on offer unless it belongs to the record that loses its words. Before this change the bottom copy of a column of eight lost a word of its oldest record at every close from about the 490th frame when every frame lasted exactly 192 cycles, because each close left one slot unused and some closes two. The buffer adds 75 flops behind the buffer's clock gate.

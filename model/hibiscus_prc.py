@@ -356,7 +356,7 @@ class Close:
 class TelemetrySender:
     """Queue of closed records, feed-word buffer and slot insertion of one copy (Interface, Telemetry)."""
 
-    BUFFER_FEEDS = 4
+    BUFFER_FEEDS = 5
     CHECK_STEP = 3
     WRITE_STEPS = range(6, 14)
     QUEUE_STEP = 13
@@ -416,7 +416,8 @@ class TelemetrySender:
         # read one feed word of the oldest record while the buffer has room
         fetch = (bool(self.queue) and not writing and not check
                  and len(self.buffer) + (self.reading is not None) < self.BUFFER_FEEDS)
-        load = (self.offer is None or take) and bool(self.buffer) and not check
+        head_dropped = check and bool(self.buffer) and self.buffer[0][0] == number
+        load = (self.offer is None or take) and bool(self.buffer) and not head_dropped
 
         # next offer
         if load:
@@ -426,9 +427,8 @@ class TelemetrySender:
             self.offer = None
 
         # buffer
-        if check:
-            if drop_entries and self.buffer[0][0] == number:
-                self.part = 0
+        if head_dropped:
+            self.part = 0
             for _ in range(drop_entries):
                 self.buffer.popleft()
         elif load and self.part == 2:

@@ -1,6 +1,7 @@
 # hibiscus_prc model self-test
 
 import math
+import random
 import sys
 import time
 from pathlib import Path
@@ -372,6 +373,42 @@ def test_telemetry_slots():
     check(passed, "every other cycle passes north_tlm through")
 
 
+def test_slot_use():
+    # a bursty chain: from K + 18 of a close every empty slot carries a word
+    # until the record is sent, outside the closes that lose a record
+    bench = telemetry_bench()
+    model = bench.model
+    rng = random.Random(7)
+    busy = 0
+    for cycle in range(80000):
+        busy ^= rng.random() < 0.02
+        bench.north[cycle] = busy << 33 | 2 << 30 | cycle & 0x3FFFFFFF
+    for n in range(3200):
+        bench.vector([(700, -300)] * 8, sof=int(n % 4 == 0))
+        bench.idle(23)
+    bench.idle(400)
+
+    lossy = {close for close, _ in model.telemetry.lost}
+    ready = sorted(record["close"] + 18 for record in model.records if record["queued"])
+    sent = [cycle for cycle, _ in model.telemetry.sent]
+    unused = []
+    due = 0
+    done = 0
+    for cycle in range(ready[0], model.cycle):
+        while due < len(ready) and ready[due] <= cycle:
+            due += 1
+        while done < len(sent) and sent[done] < cycle:
+            done += 1
+        empty = not bench.north.get(cycle - 2, 0) >> 33
+        taken = done < len(sent) and sent[done] == cycle
+        excused = any(4 <= cycle - 1 - close <= 6 or 13 <= cycle - 1 - close <= 16 for close in lossy)
+        if empty and not taken and done < 24 * due and not excused:
+            unused.append(cycle)
+    check(len(model.records) == 800, f"{len(model.records)} records")
+    check(not unused, f"{len(unused)} empty slots unused with words due, first {unused[:4]}")
+    print(f"  {len(model.records)} records, {len(lossy)} lost, {len(sent)} words sent")
+
+
 def test_record_lost():
     # a full chain for 33 closes, then free: frame 0's record is lost when frame 32 closes
     bench = telemetry_bench()
@@ -579,7 +616,7 @@ def test_speed():
 def main():
     tests = [test_seed_table, test_output_rounding, test_symmetric_range, test_overflow,
              test_clip_magnitude, test_spacing,
-             test_commit_and_stale, test_frames_and_telemetry, test_telemetry_slots, test_record_lost,
+             test_commit_and_stale, test_frames_and_telemetry, test_telemetry_slots, test_slot_use, test_record_lost,
              test_record_cut_by_reset, test_bank_free, test_reset, test_unknown_coefficients,
              test_backoff_rule, test_hold_band, test_speed]
     for test in tests:

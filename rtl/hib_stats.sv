@@ -31,7 +31,7 @@ module hib_stats (
   output logic [33:0]  tlm_word
 );
 
-  localparam int BUFFER_DEPTH = 4;
+  localparam int BUFFER_DEPTH = 5;
   localparam logic [6:0] TAIL_CYCLES = 7'd87;
   localparam logic [3:0] FREE_CYCLES = 4'd10;
 
@@ -537,13 +537,17 @@ module hib_stats (
     .rd_data (stats_read)
   );
 
-  // Word buffer: each entry gives three telemetry words
+  // Word buffer: a ring of five entries, each giving three telemetry words.
+  // Five feeds carry the send through the nine cycles of a close in which
+  // the SRAM is not read, at one word a cycle.
+
+  localparam int INDEX_BITS = $clog2(BUFFER_DEPTH);
 
   logic [63:0] buffer_data [BUFFER_DEPTH];
   logic [4:0]  buffer_slot [BUFFER_DEPTH];
   logic [2:0]  buffer_copy [BUFFER_DEPTH];
   logic [2:0]  buffer_feed [BUFFER_DEPTH];
-  logic [1:0]  buffer_read;
+  logic [INDEX_BITS-1:0] buffer_read;
   logic [1:0]  buffer_part;
   logic [4:0]  tlm_slot;
   logic        buffer_push;
@@ -553,15 +557,21 @@ module hib_stats (
   logic        pending_lost;
   logic [BUFFER_DEPTH-1:0] entry_lost;
   logic [COUNT_BITS-1:0]   lost_count;
-  logic [1:0]  buffer_write;
+  logic [COUNT_BITS-1:0]   buffer_leave;
+  logic [INDEX_BITS-1:0]   buffer_write;
   logic        buffer_clk;
   logic [74:0] payload;
 
-  assign buffer_write = buffer_read + 2'(buffer_count);
+  function automatic logic [INDEX_BITS-1:0] ring(logic [INDEX_BITS-1:0] index, logic [COUNT_BITS-1:0] step);
+    logic [INDEX_BITS:0] sum;
+    sum = (INDEX_BITS+1)'(index) + (INDEX_BITS+1)'(step);
+    return sum >= (INDEX_BITS+1)'(BUFFER_DEPTH) ? INDEX_BITS'(sum - (INDEX_BITS+1)'(BUFFER_DEPTH))
+                                                 : INDEX_BITS'(sum);
+  endfunction
+
+  assign buffer_write = ring(buffer_read, buffer_count);
   assign pending_lost = drop_step && fetch_pending && pending_slot == close_number;
   assign buffer_push = fetch_pending && !pending_lost;
-  assign word_load = (!tlm_valid || tlm_take) && buffer_count != '0 && !drop_step;
-  assign buffer_pop = word_load && buffer_part == 2'd2;
   assign word_lost = drop_step && tlm_valid && !tlm_take && tlm_slot == close_number;
 
   // The dropped record is the oldest, so its words lead the buffer
@@ -569,10 +579,16 @@ module hib_stats (
     lost_count = '0;
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
       entry_lost[i] = drop_step && 32'(i) < 32'(buffer_count)
-                      && buffer_slot[2'(buffer_read + 2'(i))] == close_number;
+                      && buffer_slot[ring(buffer_read, COUNT_BITS'(i))] == close_number;
       lost_count = lost_count + COUNT_BITS'(entry_lost[i]);
     end
   end
+
+  // A word goes on offer in every cycle that frees the offer, the drop step
+  // included, unless the first buffered word belongs to the dropped record
+  assign word_load = (!tlm_valid || tlm_take) && buffer_count != '0 && !entry_lost[0];
+  assign buffer_pop = word_load && buffer_part == 2'd2;
+  assign buffer_leave = lost_count + COUNT_BITS'(buffer_pop);
 
   // Gate the word buffer's clock
   hib_clock_gate u_buffer_gate (
@@ -592,19 +608,13 @@ module hib_stats (
 
   always_ff @(posedge clk)
     if (rst) begin
-      buffer_read <= 2'd0;
+      buffer_read <= '0;
       buffer_count <= '0;
       buffer_part <= 2'd0;
-    end else if (drop_step) begin
-      buffer_read <= buffer_read + 2'(lost_count);
-      buffer_count <= buffer_count - lost_count + COUNT_BITS'(buffer_push);
-      if (entry_lost[0])
-        buffer_part <= 2'd0;
     end else begin
-      if (buffer_pop)
-        buffer_read <= buffer_read + 2'd1;
-      buffer_count <= buffer_count + COUNT_BITS'(buffer_push) - COUNT_BITS'(buffer_pop);
-      if (buffer_pop)
+      buffer_read <= ring(buffer_read, buffer_leave);
+      buffer_count <= buffer_count + COUNT_BITS'(buffer_push) - buffer_leave;
+      if (entry_lost[0] || buffer_pop)
         buffer_part <= 2'd0;
       else if (word_load)
         buffer_part <= buffer_part + 2'd1;
