@@ -25,7 +25,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - R3
      - A gated register sees no edge during reset unless its gate opens, so from an all-ones start the next-set register read 15 and a pipeline was never emptied.
      - serious
-     - Every clock gate is enabled while reset is asserted. The minimum reset length of 4 cycles includes the gate's latch.
+     - Every clock gate is enabled while reset is asserted. The minimum reset length is 2 cycles (Specification, Reset, modes and test).
      - ``no_config`` on netlists from all ones (gate-level simulation), four-state check
    * - R4
      - Eight back-to-back coefficient beats to one feed outran the SRAM's write slots, with no way to stall the sender.

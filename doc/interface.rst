@@ -276,7 +276,7 @@ An event is counted in the frame that is current in the cycle of the beat that c
    * - 7
      - telemetry record lost
 
-When frame *n* closes, each beam's backoff gain is updated from the clip count of its home feed h(j), with the parameters that frame *n* took at its start. The rule depends on the release:
+When frame *n* closes, each beam's backoff gain is updated from the clip count of its home feed h(j), with the parameters that frame *n* took at its start. b(j) in the rule is the current backoff gain, which already holds the updates of every earlier close, not the copy in frame *n*'s bank. The rule depends on the release:
 
 .. code-block:: text
 
@@ -297,7 +297,7 @@ Frame numbers count from 0 at the first frame after reset, modulo 32, and frame 
 Telemetry
 ---------
 
-The statistics SRAM holds the last 32 records, frame *n* at words 8(n mod 32) + f. The word of feed *f* is R\ :sub:`f` = {events[f] (8 bits), clips[f] (16 bits), power[f] (40 bits)}. When the telemetry enable is 1, a closed record is queued for the chain, with the copy index that the ``telemetry`` register holds at the close. Each record is sent as 24 words in the order f = 0 to 7, and for each feed part k = 0, 1, 2:
+The statistics SRAM holds the last 32 records, frame *n* at words 8(n mod 32) + f. The word of feed *f* is R\ :sub:`f` = {events[f] (8 bits), clips[f] (16 bits), power[f] (40 bits)}. A record is queued when the enable is 1 at the close, with the copy index of that moment, and it is sent whatever is written to the register later. Each record is sent as 24 words in the order f = 0 to 7, and for each feed part k = 0, 1, 2:
 
 .. list-table::
    :header-rows: 1
@@ -327,14 +327,14 @@ The statistics SRAM holds the last 32 records, frame *n* at words 8(n mod 32) + 
 In the rules below, *K* is the close cycle of a frame, and a word is taken in cycle *u* when it appears on ``south_tlm`` in cycle *u* + 1.
 
 1. A record closed in cycle *K* is queued in cycle *K* + 13. The copy reads the oldest queued record from the statistics SRAM one feed (three words) a cycle, into a buffer that holds five feeds.
-2. A read in cycle *t* puts its feed into the buffer from cycle *t* + 2. A read is made only when the buffer and the read of the cycle before hold fewer than five feeds together.
+2. A read in cycle *t* puts its feed into the buffer from cycle *t* + 2. A read is made only when the buffer and the read of the cycle before hold fewer than five feeds together. A feed counts as a whole feed up to and including the cycle in which its last word is put on offer.
 3. Nothing is read in cycles *K* + 3 and *K* + 6 to *K* + 13 of any close, because the SRAM is busy with the loss check and the record write.
 4. One word at a time is on offer. The first buffered word is put on offer in any cycle in which no word is on offer or the word on offer is taken. In cycle *K* + 3 of a close this holds too, unless that word belongs to the record that loses its words in that cycle (below).
 5. A word put on offer in cycle *t* is taken in the first cycle *u* > *t* in which ``north_tlm`` in cycle *u* - 1 is an empty slot.
 
 On a free chain with nothing queued, the record closed in cycle *K* therefore goes out in cycles *K* + 18 to *K* + 41. The five feeds of the buffer carry the copy through the reads that rule 3 stops, so from cycle *K* + 18 of a record's close until the record is sent, the copy fills every empty slot that reaches it. The exception is a close in which a record loses words. The buffer then refills from the next record, and the copy may take no word in cycles *K* + 4 to *K* + 6 and *K* + 13 to *K* + 16 of that close.
 
-When frame *n* closes in cycle *K* while the record in its history slot (frame *n* - 32) is still queued, buffered or on offer, that record loses in cycle *K* + 3 every word that is not taken in that cycle. One event 7 is counted for it in frame *n* + 1, the frame that is current when frame *n* closes. With eight copies in a column the chain carries 192 words a frame, so every record is sent when the frames last at least 192 cycles (8 vectors at full rate) and the chain has no other traffic, whatever the offset between the copies' closes.
+When frame *n* closes in cycle *K* while the record in its history slot (frame *n* - 32) is still queued, buffered or on offer, that record loses in cycle *K* + 3 every word that is not taken in that cycle. If it loses a word, one event 7 is counted for it in frame *n* + 1, the frame that is current when frame *n* closes. With eight copies in a column the chain carries 192 words a frame, so every record is sent when the frames last at least 192 cycles (8 vectors at full rate) and the chain has no other traffic, whatever the offset between the copies' closes.
 
 Take a reset in which ``rst_n`` is low in cycles *r* to *e* - 1. The copy takes no word in cycles *r* + 1 to *e* + 2, and it empties its queue, its buffer and its offer at the edge that ends cycle *r* + 3. So a record that is part sent when ``rst_n`` falls has its last word on ``south_tlm`` in cycle *r* + 1 at the latest. Its other words are lost, and no event 7 is counted for them or for the records still queued.
 
@@ -362,7 +362,7 @@ Order where requests meet
    * - frame start and the previous frame of the same parity
      - the start is refused until that frame's bank is free (event 3)
    * - statistics SRAM: record write, telemetry read
-     - the record write goes first; the backoff update reads the bank, not the SRAM
+     - the record write goes first; the backoff update reads the clip counts and parameters from the bank, not the SRAM
    * - telemetry insertion and a valid chain word
      - the valid word passes; the copy waits for an empty slot
    * - output buffer write and release of the same word

@@ -66,7 +66,7 @@ Output
 
    The symmetric range belongs to release 1.1, whose layout is ECO 1 on the routed layout of release 1.0. Release 1.0 gives y = r, with -2048 (0x800) where release 1.1 gives -2047. The clamp acts on the output of the rounding register, ahead of the output SRAMs and the output register, so the schedule and the latency of 88 cycles are those of release 1.0. The noise samples e keep the full range of sat\ :sub:`12`. The frame power in telemetry is summed from the samples as they leave the block, so it counts 2047\ :sup:`2` for a clamped part.
 
-The seed table has 48 entries (idx 16 to 63) and is generated from the formula in step 4 by the model's table generator. With a seed within 1.6% of 1/sqrt, one Newton step leaves the clipped magnitude within about 0.05% of A.
+The seed table has 48 entries (idx 16 to 63) and is generated from the formula in step 4 by the model's table generator. With a seed within 1.6% of 1/sqrt, one Newton step leaves the clipped magnitude within about 0.05% of A for A of 0x8000 and above. For smaller A the steps of K and c dominate, about 0.1% at 0x2000 and 0.4% at 0x0800.
 
 Schedule
 --------
@@ -241,7 +241,7 @@ Frames, sets and banks
 
 The rules that you see at the pins are in the Interface page, sections Coefficient sets and Frames. Inside the block each vector carries its set index (4 bits), its frame parity and its window slot through the pipeline. The PRU reads g(f) and A(f) from the bank of the vector's parity, the backoff multiplier reads b(j) from the same bank, and the statistics unit adds the vector's clips and output power to that bank. So the last vector of frame *n* and the first of frame *n* + 1 can meet in the PRU in the order *n*, *n* + 1, *n*, *n* + 1 and still each see their own frame's values.
 
-A set is locked while it is active and for 88 cycles after the last vector that used it was accepted. Each set has a lock counter that is loaded with 87 when a vector is accepted on it and counts down. The lane reads of a vector end by cycle *a* + 84, so the counter outlasts them.
+A set is locked while it is active and in cycles *a* to *a* + 87 of every vector accepted in cycle *a* that uses it. Each set has a lock counter that is loaded with 87 when a vector is accepted on it and counts down. The lane reads of a vector end by cycle *a* + 84, so the counter outlasts them.
 
 Memories
 --------
