@@ -104,7 +104,7 @@ SIGNOFF_CONFIG_FAST = signoff/$(TOP)_fast.toml
 GRADE_PERIODS = 625 680
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_CHECKS_FAST = lock,design,bench
-CI_STEPS = model-test cases-check reset-check signoff-function place check-floorplan signoff-early \
+CI_STEPS = model-test cases-check reset-check column column-faults signoff-function place check-floorplan signoff-early \
     gds feeds check-route check-floorplan-faults digest check-vt hold-cells fourstate scan-shift stil stil-faults scan-test scan-test-faults ci-equiv \
     stats-proof stats-proof-fault lane-proof lane-proof-fault pru-proof pru-proof-faults
 
@@ -128,7 +128,7 @@ ci:
 # Whole sign-off: the block rebuilt to GDS with the sign-off command and
 # every own check, each step run even after a failure
 SIGNOFF_STEPS = gds feeds signoff-run-fast signoff-run power-breakdown check-floorplan check-route check-floorplan-faults digest \
-    check-clock headroom endpoint-slack check-vt vt-units hold-cells fourstate reset-check scan-shift stil stil-faults scan-test scan-test-faults views check-views pair pair-reset handoff handoff-compare equiv \
+    check-clock headroom endpoint-slack check-vt vt-units hold-cells fourstate reset-check scan-shift stil stil-faults scan-test scan-test-faults views check-views pair pair-reset column column-faults handoff handoff-compare equiv \
     stats-proof stats-proof-fault lane-proof lane-proof-fault lane-lemma-faults pru-proof pru-proof-faults
 
 signoff:
@@ -629,6 +629,62 @@ pair-reset:
 	@mkdir -p $(CHECKS)/pair_reset
 	$(call simulate_check,$(CHECK_RTL) $(MODELS) $(CHECK_SRC)tests/pair_reset_tb.sv,pair_reset_tb,) > $(CHECKS)/pair_reset/sim.log 2>&1; \
 	    status=$$?; grep -E "pair_reset:|ERROR" $(CHECKS)/pair_reset/sim.log; exit $$status
+
+# Telemetry chain of a column of eight copies with frames of 192 cycles,
+# and of one copy on a bursty chain. Every record must arrive whole, and no
+# copy may pass on an empty slot while it has words ready.
+COLUMN_RUNS = column bursts
+COLUMN_BENCH = $(MODELS) $(CHECK_SRC)tests/column_tb.sv
+
+.PHONY: column column-faults
+
+column:
+	@mkdir -p $(CHECKS)/column
+	@status=0; for run in $(COLUMN_RUNS); do \
+	    log=$(CHECKS)/column/$$run.log; \
+	    $(call simulate_check,$(CHECK_RTL) $(COLUMN_BENCH),column_tb,+run=$$run) > $$log 2>&1 || status=1; \
+	    grep -E "^column: (copy [0-9]: [0-9]|[0-9]* foreign|PASS|FAIL)|ERROR" $$log; \
+	    grep -q "^column: PASS run $$run," $$log || { echo "column: FAIL, no PASS line in $$log"; status=1; }; \
+	done; exit $$status
+
+# Faulty send paths in hib_stats, each of which must fail its run for the
+# cause given: no word put on offer in the drop step, a word buffer of four
+# feeds, and both, as the send path was before the buffer grew to five
+COLUMN_FAULTS = drop_step depth_4 before_mend
+COLUMN_EDIT_offer = '/assign word_load =/s/!entry_lost\[0\];/!drop_step;/'
+COLUMN_EDIT_depth = 's/localparam int BUFFER_DEPTH = 5;/localparam int BUFFER_DEPTH = 4;/'
+COLUMN_FAULT_drop_step = offer
+COLUMN_FAULT_depth_4 = depth
+COLUMN_FAULT_before_mend = offer depth
+COLUMN_RUN_drop_step = column
+COLUMN_RUN_depth_4 = bursts
+COLUMN_RUN_before_mend = column
+COLUMN_CAUSE_drop_step = unused slots
+COLUMN_CAUSE_depth_4 = unused slots
+COLUMN_CAUSE_before_mend = lost words [0-9]+, event 7
+
+column-faults:
+	@status=0; for fault in $(COLUMN_FAULTS); do \
+	    $(MAKE) --no-print-directory column-fault-$$fault || status=1; \
+	done; exit $$status
+
+column-fault-%:
+	@folder=$(CHECKS)/column/faults/$*; rm -rf $$folder; mkdir -p $$folder; \
+	cp $(CHECK_RTL) $$folder/ || exit 1; \
+	$(foreach edit,$(COLUMN_FAULT_$*),sed $(COLUMN_EDIT_$(edit)) $$folder/hib_stats.sv > $$folder/edited.sv || exit 1; \
+	    changed=$$(diff $$folder/hib_stats.sv $$folder/edited.sv | grep -c "^>"); mv $$folder/edited.sv $$folder/hib_stats.sv; \
+	    if [ $$changed -ne 1 ]; then echo "column-faults: FAIL, $* edit $(edit) changed $$changed lines of hib_stats.sv"; exit 1; fi;) \
+	status=0; for run in $(COLUMN_RUN_$*); do \
+	    log=$$folder/$$run.log; \
+	    $(call simulate_check,$(addprefix $$folder/,$(notdir $(CHECK_RTL))) $(COLUMN_BENCH),column_tb,+run=$$run) > $$log 2>&1; \
+	    result=$$?; \
+	    line=$$(grep -E "column: (PASS|FAIL)" $$log | head -1); \
+	    if [ $$result -ne 0 ] && grep -qE "column: FAIL run $$run: .*$(COLUMN_CAUSE_$*)" $$log; then \
+	        echo "column-faults: $* fails run $$run as it must: $${line#*column: }"; \
+	    else \
+	        echo "column-faults: FAIL, $* passed run $$run, did not run or failed for another cause: $${line#*column: }"; status=1; \
+	    fi; \
+	done; exit $$status
 
 # Hand-off views for chip integration: GDS, abstract, Liberty at SS, TT and
 # FF, netlist, parasitics by corner, stand-alone constraints by mode and the

@@ -73,7 +73,7 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 | `make ci` | the test command: sign-off's function checks, the flow through GDS, the early sign-off, the digest, and the own checks and proofs with their faults; it ends with the passed and failed counts |
 | `make signoff` | the block rebuilt to GDS, the whole sign-off command at 625 ps (`signoff/hibiscus_prc_fast.toml`) and 680 ps (`signoff/hibiscus_prc.toml`), and every own check, proof and comparison; `SIGNOFF_ARGS=--release` for the release bars |
 | `make synth floorplan place stitch cts route recover timing gds` | the flow stages, each redone when the content of its inputs changes |
-| `make check-floorplan check-floorplan-faults check-route check-clock check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset equiv feeds` | the project's own checks (Own sign-off checks) |
+| `make check-floorplan check-floorplan-faults check-route check-clock check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset column column-faults equiv feeds` | the project's own checks (Own sign-off checks) |
 | `make stil stil-faults scan-test scan-test-faults` | the test protocol traced from the routed netlist, the scan test that reads it, and their faults (Integration notes, Test) |
 | `make stats-proof stats-proof-fault lane-constants lane-lemma lane-lemma-faults lane-proof lane-proof-fault pru-proof pru-proof-faults equiv-lane equiv-pru` | the hold band proof, the proofs of release 1.3's changes, and their faults (Verification) |
 | `make handoff handoff-compare` | the hand-off folder `build/handoff`, and its comparison with release 1.6's |
