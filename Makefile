@@ -631,9 +631,10 @@ pair-reset:
 	    status=$$?; grep -E "pair_reset:|ERROR" $(CHECKS)/pair_reset/sim.log; exit $$status
 
 # Telemetry chain of a column of eight copies with frames of 192 cycles,
-# and of one copy on a bursty chain. Every record must arrive whole, and no
-# copy may pass on an empty slot while it has words ready.
-COLUMN_RUNS = column bursts
+# closing together and at fixed offsets, and of one copy on a bursty chain.
+# Every record must arrive whole, and no copy may pass on an empty slot
+# while it has words ready.
+COLUMN_RUNS = column bursts offsets
 COLUMN_BENCH = $(MODELS) $(CHECK_SRC)tests/column_tb.sv
 
 .PHONY: column column-faults
@@ -647,7 +648,7 @@ column:
 	    grep -q "^column: PASS run $$run," $$log || { echo "column: FAIL, no PASS line in $$log"; status=1; }; \
 	done; exit $$status
 
-# Faulty send paths in hib_stats, each of which must fail its run for the
+# Faulty send paths in hib_stats, each of which must fail its runs for the
 # cause given: no word put on offer in the drop step, a word buffer of four
 # feeds, and both, as the send path was before the buffer grew to five
 COLUMN_FAULTS = drop_step depth_4 before_mend
@@ -656,9 +657,9 @@ COLUMN_EDIT_depth = 's/localparam int BUFFER_DEPTH = 5;/localparam int BUFFER_DE
 COLUMN_FAULT_drop_step = offer
 COLUMN_FAULT_depth_4 = depth
 COLUMN_FAULT_before_mend = offer depth
-COLUMN_RUN_drop_step = column
+COLUMN_RUN_drop_step = column offsets
 COLUMN_RUN_depth_4 = bursts
-COLUMN_RUN_before_mend = column
+COLUMN_RUN_before_mend = column offsets
 COLUMN_CAUSE_drop_step = unused slots
 COLUMN_CAUSE_depth_4 = unused slots
 COLUMN_CAUSE_before_mend = lost words [0-9]+, event 7

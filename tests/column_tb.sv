@@ -26,6 +26,9 @@ module column_tb;
   localparam int FOREIGN_COPY = 2;
   localparam int BURST_TOGGLE = 10;
   localparam int BURST_SEED = 1;
+  localparam int WEST_LINE = 256;
+  // These offsets keep the bottom copy sending until K + 209 of each close, as when all copies close together
+  localparam int CLOSE_OFFSETS [COPIES] = '{11, 57, 128, 0, 116, 38, 57, 8};
   localparam logic [7:0] REG_NEXT_SET = 8'h10;
   localparam logic [7:0] REG_TELEMETRY = 8'h16;
 
@@ -38,6 +41,17 @@ module column_tb;
   logic         telemetry_beat;
   logic [33:0]  burst_tlm;
   bit           bursts = 1'b0;
+  int           offset [COPIES] = '{default: 0};
+  int           latest = 0;
+
+  // West pins of each copy, late by its offset
+  logic [196:0] west_line [WEST_LINE];
+  logic         west_rst_n [COPIES] = '{default: 1'b0};
+  logic         west_valid [COPIES] = '{default: 1'b0};
+  logic         west_cfg [COPIES] = '{default: 1'b0};
+  logic         west_sof [COPIES] = '{default: 1'b0};
+  logic         west_beat [COPIES] = '{default: 1'b0};
+  logic [191:0] west_data [COPIES] = '{default: '0};
 
   logic [33:0]  link_tlm [COPIES + 1];
   logic [23:0]  link_tmg [COPIES + 1];
@@ -56,16 +70,16 @@ module column_tb;
   // Column of copies
   for (genvar i = 0; i < COPIES; i++) begin : g_copy
     assign north_tlm[i] = bursts && i == BURST_COPY ? burst_tlm : link_tlm[i];
-    assign copy_rst_n[i] = rst_n && (!bursts || i == BURST_COPY);
-    assign copy_valid[i] = in_valid && (!bursts || i == BURST_COPY);
-    assign copy_data[i] = telemetry_beat ? reg_word(REG_TELEMETRY, 32'h100 + i) : in_data;
+    assign copy_rst_n[i] = west_rst_n[i] && (!bursts || i == BURST_COPY);
+    assign copy_valid[i] = west_valid[i] && (!bursts || i == BURST_COPY);
+    assign copy_data[i] = west_beat[i] ? reg_word(REG_TELEMETRY, 32'h100 + i) : west_data[i];
 
     hibiscus_prc u_copy (
       .clk       (clk),
       .rst_n     (copy_rst_n[i]),
       .in_valid  (copy_valid[i]),
-      .in_cfg    (in_cfg),
-      .in_sof    (in_sof),
+      .in_cfg    (west_cfg[i]),
+      .in_sof    (west_sof[i]),
       .in_data   (copy_data[i]),
       .scan_en   (1'b0),
       .scan_in   (8'd0),
@@ -104,8 +118,8 @@ module column_tb;
   int          most_waiting [COPIES];
   int          last_word [COPIES];
   logic [33:0] north_delay [COPIES][2];
-  int          ready = 0;
-  int          next_loss = 0;
+  int          ready [COPIES];
+  int          next_loss [COPIES];
   int          foreign_sent = 0;
   int          foreign_passed = 0;
   bit          busy = 1'b0;
@@ -204,17 +218,26 @@ module column_tb;
     end
   endtask
 
+  // Delay the west pins of each copy by its offset, in reset until they arrive
+  task automatic delay_west(int at);
+    west_line[at % WEST_LINE] = {rst_n, in_valid, in_cfg, in_sof, telemetry_beat, in_data};
+    for (int i = 0; i < COPIES; i++)
+      {west_rst_n[i], west_valid[i], west_cfg[i], west_sof[i], west_beat[i], west_data[i]} =
+        at >= offset[i] ? west_line[(at - offset[i]) % WEST_LINE] : '0;
+  endtask
+
   // Records whose history slot was overwritten lose what was not sent
   task automatic pass_losses(int at);
-    while (next_loss + HISTORY < records && close_cycle(next_loss + HISTORY) + LOSS_STEP + 2 <= at) begin
-      for (int i = 0; i < COPIES; i++)
-        if (observed[i] && position[i] < (next_loss + 1) * RECORD_WORDS) begin
-          lost[i] += (next_loss + 1) * RECORD_WORDS - position[i];
-          position[i] = (next_loss + 1) * RECORD_WORDS;
-          loss_close[i] = close_cycle(next_loss + HISTORY);
+    for (int i = 0; i < COPIES; i++)
+      while (next_loss[i] + HISTORY < records
+             && close_cycle(next_loss[i] + HISTORY) + offset[i] + LOSS_STEP + 2 <= at) begin
+        if (observed[i] && position[i] < (next_loss[i] + 1) * RECORD_WORDS) begin
+          lost[i] += (next_loss[i] + 1) * RECORD_WORDS - position[i];
+          position[i] = (next_loss[i] + 1) * RECORD_WORDS;
+          loss_close[i] = close_cycle(next_loss[i] + HISTORY) + offset[i];
         end
-      next_loss++;
-    end
+        next_loss[i]++;
+      end
   endtask
 
   // South edge of each copy against its north edge two cycles earlier
@@ -222,7 +245,7 @@ module column_tb;
     logic [33:0] south = link_tlm[i + 1];
     logic [33:0] earlier = north_delay[i][1];
     int          own = bursts ? BURST_COPY : i;
-    int          waiting = ready * RECORD_WORDS - position[i];
+    int          waiting = ready[i] * RECORD_WORDS - position[i];
 
     if (waiting > most_waiting[i])
       most_waiting[i] = waiting;
@@ -242,12 +265,12 @@ module column_tb;
       if (waiting > 0 && loss_close[i] >= 0 && (at - loss_close[i] inside {[5:7], [14:17]}))
         excused[i]++;
       else if (waiting > 0) begin
-        int q = last_close_before(at);
+        int q = last_close_before(at - offset[i]);
         unused[i]++;
         unused_total++;
         if (unused[i] <= MAX_REPORTS)
           $display("column: copy %0d: slot left empty in cycle %0d (K + %0d of the close of frame %0d) with %0d words waiting",
-                   i, at, at - close_cycle(q), frame_number(q), waiting);
+                   i, at, at - offset[i] - close_cycle(q), frame_number(q), waiting);
       end
     end else if (south[32:30] != 3'(own))
       error($sformatf("copy %0d: south_tlm %h in an empty slot has copy field %0d", i, south, south[32:30]));
@@ -255,9 +278,9 @@ module column_tb;
       error($sformatf("copy %0d: word %h beyond its %0d records", i, south, records));
     else begin
       int q = position[i] / RECORD_WORDS;
-      if (at < close_cycle(q) + FIRST_WORD)
+      if (at < close_cycle(q) + offset[i] + FIRST_WORD)
         error($sformatf("copy %0d: word %h of record %0d in cycle %0d, before K + %0d = %0d",
-                        i, south, q, at, FIRST_WORD, close_cycle(q) + FIRST_WORD));
+                        i, south, q, at, FIRST_WORD, close_cycle(q) + offset[i] + FIRST_WORD));
       position[i]++;
       last_word[i] = at;
     end
@@ -372,7 +395,7 @@ module column_tb;
     // Select the run
     if (!$value$plusargs("run=%s", run_name))
       run_name = "";
-    if (run_name == "column") begin
+    if (run_name == "column" || run_name == "offsets") begin
       frame_vectors = 8;
       frame_cycles = 192;
       frames = 600;
@@ -382,17 +405,28 @@ module column_tb;
       frame_cycles = 62;
       frames = 800;
     end else begin
-      $error("column: FAIL, no run %s (+run=column or +run=bursts)", run_name);
+      $error("column: FAIL, no run %s (+run=column, +run=bursts or +run=offsets)", run_name);
       $finish;
     end
     void'($value$plusargs("frames=%d", frames));
-    if ($value$plusargs("seed=%d", seed))
+
+    // Offset the closes of the copies, by the fixed set or from a seed
+    if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
+      if (run_name == "offsets")
+        foreach (offset[i])
+          offset[i] = $urandom_range(frame_cycles - 1);
+    end else if (run_name == "offsets")
+      offset = CLOSE_OFFSETS;
+    latest = offset.max()[0];
+
     records = frames + 1;
     last_close = close_cycle(records - 1);
-    drain_limit = last_close + HISTORY * frame_cycles + 200;
+    drain_limit = last_close + latest + HISTORY * frame_cycles + 200;
     for (int i = 0; i < COPIES; i++) begin
       observed[i] = !bursts || i == BURST_COPY;
+      ready[i] = 0;
+      next_loss[i] = 0;
       position[i] = 0;
       lost[i] = 0;
       loss_close[i] = -1;
@@ -414,6 +448,12 @@ module column_tb;
     $display("column: run %s, %0d %s, %0d frames of %0d vectors in %0d cycles, %0d records each, last close in cycle %0d",
              run_name, bursts ? 1 : COPIES, bursts ? "copy on a bursty chain" : "copies", frames, frame_vectors,
              frame_cycles, records, last_close);
+    if (latest > 0) begin
+      string late = $sformatf("%0d", offset[0]);
+      for (int i = 1; i < COPIES; i++)
+        late = {late, $sformatf(", %0d", offset[i])};
+      $display("column: closes of copies 0 to %0d late by %s cycles", COPIES - 1, late);
+    end
 
     // Drive after each rising edge and check in mid-cycle
     quiet = 0;
@@ -423,10 +463,12 @@ module column_tb;
         #(PERIOD * 0.2);
       end
       drive(cycle);
+      delay_west(cycle);
       #(PERIOD * 0.3);
 
-      while (ready < records && close_cycle(ready) + FIRST_WORD <= cycle)
-        ready++;
+      foreach (ready[i])
+        while (ready[i] < records && close_cycle(ready[i]) + offset[i] + FIRST_WORD <= cycle)
+          ready[i]++;
       pass_losses(cycle);
       if (cycle >= CHECK_FROM) begin
         for (int i = 0; i < COPIES; i++)
@@ -454,12 +496,12 @@ module column_tb;
           if (link_tlm[i + 1][33] !== 1'b0)
             quiet = 0;
         end
-      if (cycle > last_close + FIRST_WORD && waiting == 0 && quiet >= QUIET_CYCLES)
+      if (cycle > last_close + latest + FIRST_WORD && waiting == 0 && quiet >= QUIET_CYCLES)
         break;
     end
     if (cycle >= drain_limit) begin
       aborted = 1'b1;
-      abort_reason = $sformatf("chain not empty %0d cycles after the last close", drain_limit - last_close);
+      abort_reason = $sformatf("chain not empty %0d cycles after the last close", drain_limit - last_close - latest);
     end
 
     // Summary of each copy
@@ -477,7 +519,7 @@ module column_tb;
         check_records(i, complete, event_records, out_of_order);
         $display("column: copy %0d: %0d of %0d records complete, %0d words, %0d lost, %0d records with event 7, %0d slots left empty, at most %0d words waiting, last word in cycle %0d (K + %0d of the last close)",
                  i, complete, records, received_count[i], missing > 0 ? missing : 0, event_records, unused[i],
-                 most_waiting[i], last_word[i], last_word[i] - last_close);
+                 most_waiting[i], last_word[i], last_word[i] - last_close - offset[i]);
         if (missing > 0)
           lost_total += missing;
         else
