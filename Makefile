@@ -717,31 +717,29 @@ handoff: $(CHECK_GDS) views $(LAYOUT_SPEF) $(STIL_FILE)
 	$(PYTHON) scripts/pin_order.py $(CHECK_DEF) $(HANDOFF)/$(TOP).pins.csv --check doc/pin_order.csv
 	@ls -l $(HANDOFF)
 
-# Hand-off compared with release 1.6's, built once at its commit: release
-# 1.6.1 ships the same layout, so every file but the test protocol and the
-# folder's README must be equal, the abstract apart from its writer's line
+# Hand-off compared with release 1.6.1's, built once at its commit: the
+# abstract (apart from its writer's line) and the pin list must be equal,
+# and the change of every Liberty table is listed by pin
 RELEASE_1_2 = d1823a9
 RELEASE_1_5 = 9408083
-RELEASE_1_6 = 1896a23
-HANDOFF_REFERENCE = build/handoff-1.6
-HANDOFF_NEW_FILES = $(TOP).stil README.rst
+RELEASE_1_6_1 = 1d8d356
+HANDOFF_REFERENCE = build/handoff-1.6.1
 
 .PHONY: handoff-compare
 
-# Build release 1.6's hand-off from its own sources, in a folder of its own
+# Build release 1.6.1's hand-off from its own sources, in a folder of its own
 $(HANDOFF_REFERENCE)/$(TOP).lef:
-	rm -rf build/release-1.6 $(HANDOFF_REFERENCE)
-	mkdir -p build/release-1.6
-	git archive $(RELEASE_1_6) | tar -x -C build/release-1.6
-	$(MAKE) -C build/release-1.6 handoff > build/release-1.6.log 2>&1 || { tail -20 build/release-1.6.log; exit 1; }
-	cp -r build/release-1.6/build/handoff $(HANDOFF_REFERENCE)
+	rm -rf build/release-1.6.1 $(HANDOFF_REFERENCE)
+	mkdir -p build/release-1.6.1
+	git archive $(RELEASE_1_6_1) | tar -x -C build/release-1.6.1
+	$(MAKE) -C build/release-1.6.1 handoff > build/release-1.6.1.log 2>&1 || { tail -20 build/release-1.6.1.log; exit 1; }
+	cp -r build/release-1.6.1/build/handoff $(HANDOFF_REFERENCE)
 	sha256sum $(HANDOFF_REFERENCE)/*
 
 # Size each table's change at the constraints' output load of 10 fF and a
 # 20 ps input transition, besides its largest change over the table
 handoff-compare: $(HANDOFF_REFERENCE)/$(TOP).lef
-	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF) --work $(CHECKS)/handoff_compare --at 20 10 \
-	    --equal --except $(HANDOFF_NEW_FILES)
+	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF) --work $(CHECKS)/handoff_compare --at 20 10
 
 # Placement of every component, fill and taps included, against the digest
 # committed with the release, from which a later metal change starts

@@ -51,6 +51,9 @@ Checks
    * - ``pair-reset``
      - two simulated copies with the lower one in reset for 40 cycles: its south buses carry the upper copy's north words 4 cycles later, unchanged
      - no changed word
+   * - ``column``, ``column-faults``
+     - the telemetry chain of eight simulated copies with frames of 192 cycles, closing together and at mixed offsets, and of one copy on a bursty chain (Verification, Column runs), then the same runs on three faulty send paths of ``hib_stats``
+     - every record of every copy arrives whole with no event 7, no empty slot leaves a copy that has words ready, and each fault fails for its cause
    * - ``hold-cells``
      - the cells that hold repair and the delay cell step added (``hold*`` and ``holddly*``), by the kind of pin that they delay: scan input, flop D, SRAM input or other
      - at most 2,400
@@ -58,8 +61,8 @@ Checks
      - the workload power of a sign-off run at TT by cell class, unit and register group, from the same activity and power setup, with each clock gate's enable traced
      - total within 1% of sign-off's ``power_mw``
    * - ``handoff-compare``
-     - the hand-off against release 1.6's, built by ``make handoff`` at its commit 1896a23, file by file: the abstract without its writer's line, the SPEF files without their date line, the GDS with the dates of its library and cell headers set aside, every other file byte for byte, and the test protocol and the folder's README left out (Hand-off views, Release 1.6.1 against release 1.6)
-     - equal
+     - the hand-off against release 1.6.1's, built by ``make handoff`` at its commit 1d8d356: the abstract without its writer's line and the pin file, and the change of every Liberty table by pin at SS, TT and FF (Hand-off views)
+     - abstract and pins equal
    * - ``check-floorplan``, ``check-route``
      - among the floorplan and routing rules, every register that captures or launches a port, traced from the port through up to four cells in the DEF, inside the band of its edge and within the window limit of its pin along the edge (scan ports left out), and on a stitched layout each chain's first and last flop with it; the spare array's count by kind and master, places, tie-offs, open outputs, flops on the ``scan_en`` tree, on an ungated clock and in a chain, its largest distance to a site and its share of the cell area (Physical design notes, Spare cells)
      - every register inside its band, 8.64 um (west, east) and 10.8 um (north, south) along the edge, every spare as placed and tied, 15 um and 2%
