@@ -559,17 +559,25 @@ module hib_stats (
   logic [COUNT_BITS-1:0]   lost_count;
   logic [COUNT_BITS-1:0]   buffer_leave;
   logic [INDEX_BITS-1:0]   buffer_write;
+  logic [INDEX_BITS-1:0]   buffer_head;
   logic        buffer_clk;
   logic [74:0] payload;
 
+  // Reduce every index modulo the depth, so that no code of the read index,
+  // reachable or not, addresses past the last entry. With unused codes
+  // reading past the end, the equivalence proof found no register relation.
   function automatic logic [INDEX_BITS-1:0] ring(logic [INDEX_BITS-1:0] index, logic [COUNT_BITS-1:0] step);
-    logic [INDEX_BITS:0] sum;
-    sum = (INDEX_BITS+1)'(index) + (INDEX_BITS+1)'(step);
-    return sum >= (INDEX_BITS+1)'(BUFFER_DEPTH) ? INDEX_BITS'(sum - (INDEX_BITS+1)'(BUFFER_DEPTH))
-                                                 : INDEX_BITS'(sum);
+    logic [INDEX_BITS+1:0] sum;
+    sum = (INDEX_BITS+2)'(index) + (INDEX_BITS+2)'(step);
+    if (sum >= (INDEX_BITS+2)'(2 * BUFFER_DEPTH))
+      sum = sum - (INDEX_BITS+2)'(2 * BUFFER_DEPTH);
+    else if (sum >= (INDEX_BITS+2)'(BUFFER_DEPTH))
+      sum = sum - (INDEX_BITS+2)'(BUFFER_DEPTH);
+    return INDEX_BITS'(sum);
   endfunction
 
-  assign buffer_write = ring(buffer_read, buffer_count);
+  assign buffer_head = ring(buffer_read, '0);
+  assign buffer_write = ring(buffer_head, buffer_count);
   assign pending_lost = drop_step && fetch_pending && pending_slot == close_number;
   assign buffer_push = fetch_pending && !pending_lost;
   assign word_lost = drop_step && tlm_valid && !tlm_take && tlm_slot == close_number;
@@ -579,7 +587,7 @@ module hib_stats (
     lost_count = '0;
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
       entry_lost[i] = drop_step && 32'(i) < 32'(buffer_count)
-                      && buffer_slot[ring(buffer_read, COUNT_BITS'(i))] == close_number;
+                      && buffer_slot[ring(buffer_head, COUNT_BITS'(i))] == close_number;
       lost_count = lost_count + COUNT_BITS'(entry_lost[i]);
     end
   end
@@ -612,7 +620,7 @@ module hib_stats (
       buffer_count <= '0;
       buffer_part <= 2'd0;
     end else begin
-      buffer_read <= ring(buffer_read, buffer_leave);
+      buffer_read <= ring(buffer_head, buffer_leave);
       buffer_count <= buffer_count + COUNT_BITS'(buffer_push) - buffer_leave;
       if (entry_lost[0] || buffer_pop)
         buffer_part <= 2'd0;
@@ -621,7 +629,7 @@ module hib_stats (
     end
 
   // Form the telemetry word from the head entry
-  assign payload = {6'd0, buffer_slot[buffer_read], buffer_data[buffer_read]};
+  assign payload = {6'd0, buffer_slot[buffer_head], buffer_data[buffer_head]};
 
   always_ff @(posedge clk)
     if (rst)
@@ -633,9 +641,9 @@ module hib_stats (
 
   always_ff @(posedge clk)
     if (word_load) begin
-      tlm_word <= {1'b1, buffer_copy[buffer_read], buffer_feed[buffer_read], buffer_part,
+      tlm_word <= {1'b1, buffer_copy[buffer_head], buffer_feed[buffer_head], buffer_part,
                    payload[25*buffer_part +: 25]};
-      tlm_slot <= buffer_slot[buffer_read];
+      tlm_slot <= buffer_slot[buffer_head];
     end
 
   // Count a lost record as event 7 of the current frame
