@@ -70,8 +70,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - R12
      - A four-vector frame lasts 96 cycles while eight copies send more words than that, so the lowest copy's history was overwritten unreported.
      - minor
-     - The Interface page gives the shortest fully reported frame (192 cycles for eight copies) and counts every lost record (event 7).
-     - ``telemetry``
+     - The Interface page gives the shortest fully reported frame (192 cycles for eight copies) and counts every lost record (event 7). The send path uses every empty slot once a record can go out, so a column of eight delivers every record at frames of exactly 192 cycles.
+     - ``telemetry``, ``make column`` and ``make column-faults`` (run 50)
    * - R13
      - The locked goals of 24 and 88 cycles hold only at eight lanes.
      - minor

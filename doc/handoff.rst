@@ -139,4 +139,32 @@ The east outputs are up to 78 ps faster at SS (``out_data[149]`` and ``out_data[
 Release 1.6.1 against release 1.6
 ---------------------------------
 
-Release 1.6.1 ships release 1.6's layout unchanged and adds the test protocol ``hibiscus_prc.stil``. ``make handoff-compare`` now compares this folder with release 1.6's hand-off, which the target builds once with ``make handoff`` at release 1.6's commit (1896a23) into ``build/handoff-1.6``. Every file but the test protocol and this page must be equal: the abstract without its first line, which names the writer, the SPEF files without their ``*DATE`` line, the GDS with the dates in its library and cell headers set aside, and every other file byte for byte. The comparison passed in the release run (run 46), so the views of release 1.6 stay valid for the chip.
+Release 1.6.1 ships release 1.6's layout unchanged and adds the test protocol ``hibiscus_prc.stil``. At release 1.6.1's commit, ``make handoff-compare`` compared this folder with release 1.6's hand-off, built with ``make handoff`` at release 1.6's commit (1896a23). Every file but the test protocol and this page must be equal: the abstract without its first line, which names the writer, the SPEF files without their ``*DATE`` line, the GDS with the dates in its library and cell headers set aside, and every other file byte for byte. The comparison passed in the release run (run 46), so the views of release 1.6 stay valid for the chip.
+
+Release 1.7 against release 1.6.1
+---------------------------------
+
+Release 1.7 is a new layout of release 1.6.1's function with the mended telemetry send path (Specification, RTL freeze), and keeps the outline, pins and obstructions. ``make handoff-compare`` compares this folder with release 1.6.1's hand-off, which the target builds once with ``make handoff`` at release 1.6.1's commit (1d8d356) into ``build/handoff-1.6.1``. The abstract without its writer's line and the pin file are equal. 523 of the 524 Liberty pins differ in timing at every corner, and every pin's capacitance changes (run 49).
+
+.. list-table:: Liberty changes at 20 ps and 10 fF
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Clock to output
+     - Setup requirement
+     - Hold requirement
+   * - SS
+     - -43.4 to +43.1 ps
+     - -31.7 to +19.7 ps
+     - -17.2 to +27.7 ps
+   * - TT
+     - -26.8 to +28.8 ps
+     - -20.4 to +13.2 ps
+     - -9.7 to +16.7 ps
+   * - FF
+     - -17.6 to +20.8 ps
+     - -16.4 to +9.6 ps
+     - -8.2 to +12.4 ps
+
+The mean register clock arrival at SS is 262.0 ps, against 261.0 ps, so the changes follow where the new clock tree and placement put each port's register. The largest are at ``in_data[109]`` (-31.7 ps setup, +27.7 ps hold at SS) and ``south_tmg[0]`` (+43.1 ps clock to output at SS). Every port still meets its budget in sign-off at both grades. The view's area goes from 16,508.8 to 16,609.2 um2. The test protocol is written from the new netlist, and its chains are stitched again.

@@ -3,6 +3,17 @@ Integration notes
 
 hibiscus_prc is delivered as one hard macro of 228.96 x 114.48 um for a column of eight copies on the modulator chip. Each copy takes beam symbols on its west edge and drives feed samples on its east edge, and the copies pass the superframe timing bus and the telemetry chain from north to south by abutment. A copy accepts one vector every 24 cycles and returns each result exactly 88 cycles after its beat. This page gives what you need to place, connect, clock, power and test the copies. The figures come from the routed layout of release 1.4, made and signed off for both speed grades with every own check by the release run (run 30), unless a section names a later or an earlier release.
 
+Release 1.7
+-----------
+
+Release 1.7 is a new layout of release 1.6.1's function with the telemetry send path mended (Specification, RTL freeze), signed off at both grades on one layout (runs 49 and 50). For the chip:
+
+* The outline, the abstract, the pins, the pin order, the supply pins, the port budgets and every rule at the pins but the telemetry send rules are those of release 1.6.1 (Hand-off views, Release 1.7 against release 1.6.1). The base layers are new, so a copy needs a full mask set.
+* A column of eight copies sends every telemetry record when every frame lasts at least 192 cycles and the chain carries nothing else, whatever the offsets between the copies' closes (Interface, Telemetry). With releases up to 1.6.1, the bottom copy of such a column loses words when the frames last exactly 192 cycles (Verification, Column runs).
+* Time the chip again with the views of release 1.7. At SS the port timing changes by up to 43 ps either way, the most at ``south_tmg[0]`` (+43.1 ps clock to output) and ``in_data[109]`` (+27.7 ps hold requirement). At 625 ps the worst east output keeps 109.3 ps of its 300 ps budget (``out_valid``).
+* The scan chains are stitched again, 8 chains of 1,464 to 1,472 flops. Regenerate your scan patterns from release 1.7's test protocol.
+* Workload power at TT is 107.1 mW at 625 ps and 102.4 mW at 680 ps.
+
 Release 1.6.1
 -------------
 
@@ -258,11 +269,11 @@ At the workload of the testbench the block draws 106.8 mW at TT at 625 ps and 10
 Test
 ----
 
-Every flop is a scan flop, in 8 chains of 1,448 to 1,463 flops with the 108 spare flops among them, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east. Hold ``scan_en`` at 0 in functional mode and at 1 for scan shift, which runs ``clk`` at 10 ns. The clock gates take their test enable from ``scan_en``, so they pass the clock while it is 1 and shift needs no other pin. Hold ``rst_n`` at 1 throughout the test.
+Every flop is a scan flop, in 8 chains of 1,464 to 1,472 flops with the 108 spare flops among them, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east. Hold ``scan_en`` at 0 in functional mode and at 1 for scan shift, which runs ``clk`` at 10 ns. The clock gates take their test enable from ``scan_en``, so they pass the clock while it is 1 and shift needs no other pin. Hold ``rst_n`` at 1 throughout the test.
 
 The hand-off's test protocol ``hibiscus_prc.stil`` (STIL, IEEE 1450) gives the signals and groups, the shift and capture waveforms, the ``load_unload``, ``capture_625`` and ``capture_680`` procedures, and each chain's scan-in and scan-out port, length, end-to-end inversion and cells in order from ``scan_in``. The chains are traced in the routed netlist from each ``scan_out`` pin back to its ``scan_in`` pin, so the file follows the netlist that you receive. Read your ATPG tool's chains and procedures from it.
 
-A cell's state in the file is the bit that the flop captured from SI or D. The kit's scan flop has only an inverting output QN and stores the complement, so the state is the complement of QN, and the file's header says so. A ``!`` before a cell marks an inversion between the element before it and that cell. In release 1.6 the path from ``scan_in`` to the first flop, every link between two flops and the path from the last flop to ``scan_out`` pass an even number of inverters (148 inverters, 184 buffers and 85 hold cells on the shift paths in all, as ``make stil`` counted them in run 46), and each flop drives the next one's SI from its QN, so the file marks every cell after a chain's first with ``!``. A cell's state after a load is therefore the bit applied at ``scan_in``, inverted when an odd number of flops lie before it in its chain. In chain 0, a 1 applied at ``scan_in[0]`` is held as 1 if it ends in the first cell ``u_input.cap_data[0]$_DFF_P_``, as 0 in the second, ``! "u_inbuf.vector[40]$_DFF_P_"`` in the file, and as 1 in the third, ``! "u_inbuf.vector[52]$_DFF_P_"``. Counting the last flop's QN too, a bit shifted in comes out inverted when the chain length is odd (chain 7, 1,463 flops, ``ScanInversion 1``) and true when it is even (the other seven chains, ``ScanInversion 0``). The scan test compares each cell's state after a load with the bit applied, inverted by the marks before it.
+A cell's state in the file is the bit that the flop captured from SI or D. The kit's scan flop has only an inverting output QN and stores the complement, so the state is the complement of QN, and the file's header says so. A ``!`` before a cell marks an inversion between the element before it and that cell. In release 1.7 the path from ``scan_in`` to the first flop, every link between two flops and the path from the last flop to ``scan_out`` pass an even number of inverters (186 inverters, 215 buffers and 75 hold cells on the shift paths in all, as ``make stil`` counted them in run 49), and each flop drives the next one's SI from its QN, so the file marks every cell after a chain's first with ``!``. A cell's state after a load is therefore the bit applied at ``scan_in``, inverted when an odd number of flops lie before it in its chain. In chain 0, a 1 applied at ``scan_in[0]`` is held as 1 if it ends in the first cell ``u_input.cap_data[0]$_DFF_P_``, as 0 in the second, ``! "u_stats.backoff[4][7]$_SDFFE_PP0P_"`` in the file, and as 1 in the third, ``! "u_stats.backoff[5][7]$_SDFFE_PP0P_"``. Counting the last flop's QN too, a bit shifted in comes out inverted when the chain length is odd (chains 0, 2 and 5, of 1,471 flops each, ``ScanInversion 1``) and true when it is even (the other five chains, ``ScanInversion 0``). The scan test compares each cell's state after a load with the bit applied, inverted by the marks before it.
 
 Test at speed is launch-on-capture. Both modes' constraints hold ``scan_en`` constant and leave its tree untimed at speed, so ``scan_en`` must fall and settle within one shift-rate cycle, which the capture procedures give it before the first fast pulse. The launch and capture pulses then run at the grade's period with ``scan_en`` at 0, and the functional constraints of that grade (``hibiscus_prc.func_625.sdc`` or ``hibiscus_prc.func_680.sdc``) time them. The shift constraints (``hibiscus_prc.shift.sdc``) time the shift.
 

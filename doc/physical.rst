@@ -431,7 +431,7 @@ To make a metal-only change:
 #. Run the stage on a scratch copy of ``build/hibiscus_prc/final.odb``, as ``make rehearsal`` does with its own edit list. The stage's session reads no parasitics of the base, so ``make rehearsal`` first times the registers' nets on the copy with ``eco/metal/base_slack.tcl``, at SS at each period with the release SPEF, and the stage reads the slack from its files (``ECO_SLACK``). The stage fixes every placed cell for its session, takes the wires off the touched nets, routes them incrementally, and stops without writing if any instance moved, changed master, came or went, if a touched net is left without wires, or if the router's checker finds a violation. The extraction and GDS follow.
 #. Run ``make rehearsal-timing`` for the setup and hold through the spares in use at SS and FF at both periods, then sign off with ``signoff/hibiscus_prc_rehearsal.toml`` at each grade (``make rehearsal-signoff``). Its ``[frozen]`` table starts from the release layout and keeps the base layers, pins and outline. A change of function also needs the changed RTL and a new synthesized netlist for ``equiv``.
 
-The rehearsal of run 29 cut a pair into a net of the statistics unit and a pair into a net of lane 3, and kept the function. Run 39 repeated it on release 1.6's layout with the registers' nets found by query.
+The rehearsal of run 29 cut a pair into a net of the statistics unit and a pair into a net of lane 3, and kept the function. Run 39 repeated it on release 1.6's layout with the registers' nets found by query, and run 49 on release 1.7's.
 
 A metal-only change to a copy of release 1.5 starts from release 1.5's commit 9408083. That commit holds release 1.4's cases and ``eco/eco2/cases.patch``, so its ECO configurations fail the comparison with the locked cases, which are now release 1.5's. Branch from 9408083, copy the locked cases into ``tests/cases``, replace ``eco/eco2/cases.patch`` by its hunk of ``tests/gen_cases.py``, and sign off only the ECO configurations (``signoff/hibiscus_prc_fast_eco2.toml`` and ``signoff/hibiscus_prc_eco2.toml``) with ``make eco2`` and its rules there. Run 35 tried that route with lock, design and bench of the 625 ps configuration, which passed.
 
@@ -501,6 +501,45 @@ Routed figures come from the route stage's own extraction. The sign-off timing o
      - 24.5 ps
 
 The runs and what each decided are in ``runs/runs.csv``.
+
+Release 1.7
+-----------
+
+Release 1.7 builds release 1.6.1's function with the mended telemetry send path (Specification, RTL freeze) with release 1.6's flow, settings, bands, windows and spare array unchanged. The RTL adds 76 flops to the statistics unit, the fifth entry of the word buffer and a wider read index, and the index logic that keeps every code in range. Run 49 built the layout and recorded its sign-off at both grades. A first layout of the mend without that index logic (run 47) signed off too, but its netlist could not be proved equal to the RTL (run 48).
+
+.. list-table:: Release 1.7 against release 1.6
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6 (runs 37, 38)
+     - Release 1.7 (run 49)
+   * - Synthesis, cells
+     - 67,653
+     - 68,223
+   * - Placement, setup at SS at 625 ps, ideal clocks
+     - +5.6 ps
+     - -6.1 ps
+   * - Routed, before recovery
+     - -10.6 ps
+     - -25.5 ps
+   * - Own timing after recovery, 625 ps setup and FF hold
+     - +7.1 ps, +5.4 ps
+     - +7.0 ps, +5.9 ps
+   * - Sign-off, 625 ps setup and FF hold
+     - +7.0 ps, +5.4 ps
+     - +7.1 ps, +5.9 ps
+   * - Clock tree cells, mean register arrival at SS, skew at SS
+     - 801, 261.0 ps, 41.1 ps
+     - 895, 262.0 ps, 37.2 ps
+   * - East clock to output at SS, 625 ps
+     - +98.6 ps
+     - +109.3 ps
+   * - SLVT cells after recovery, hold cells
+     - 9,271, 823
+     - 9,216, 724
+
+Placement started 11.7 ps lower than release 1.6's and the routed layout 14.9 ps lower, and the recovery stage repaired both to its margin. The worst path at 625 ps now ends in ``u_pru.upper_q[35]``. The static IR drop rises from 1.14% to 1.42% at 625 ps, within the 2% limit.
 
 Release 1.6
 -----------

@@ -3,10 +3,105 @@ Releases
 
 Each release's targets and results against the release before it, from its own run records. The README gives the current release. Targets that name ``eco2-`` or ``eco-`` rules, and the change's README in ``eco/eco2``, stand at the release's commit.
 
+Release 1.7
+-----------
+
+Every release 1.7 figure comes from run 49 (the layout and the record at both grades), which the release run 50 repeated from a clean checkout of commit 96de2c3 with SIGNOFF PASS for both grades at the release bars and every own check passing. Every release 1.6.1 figure comes from run 46, and the column figure of release 1.6.1 from ``make column-faults`` (``before_mend``, the send path of releases up to 1.6.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - Release 1.6.1
+     - Release 1.7 at 625 ps
+     - Release 1.7 at 680 ps
+     - Source
+   * - Setup slack at SS 0.63 V 100 C, 5% OCV
+     - at least 0
+     - +7.0 ps, +62.0 ps at 680 ps
+     - +7.1 ps
+     - +62.1 ps
+     - sign-off ``setup_slack_ns``
+   * - Hold slack at FF (and SS, TT), every mode
+     - at least 0
+     - +5.4 ps
+     - +5.9 ps
+     - +5.9 ps
+     - sign-off ``hold_slack_ns``
+   * - Workload power at TT
+     - goal at most 110.0 mW at 625 ps
+     - 106.7 mW, 101.9 mW at 680 ps
+     - 107.1 mW
+     - 102.4 mW
+     - sign-off ``power_mw``
+   * - Cell area, spares included
+     - goal at most 11,700 um2
+     - 11,418 um2
+     - 11,518 um2
+     - the same layout
+     - sign-off ``cell_area_um2``
+   * - SLVT cells, hold cells
+     - at most 28%, at most 2,400
+     - 12.3%, 823
+     - 12.1%, 724
+     - the same layout
+     - ``check-vt``, ``hold-cells``
+   * - Spare array
+     - about 1% and at most 2% of the cell area, every site within 15 um of a cluster
+     - 108 clusters, 1.31%, 14.80 um
+     - 108 clusters, 1.30%, 14.80 um
+     - the same layout
+     - ``check-floorplan``
+   * - Port register to its pin along the edge
+     - 8.64 um west and east, 10.8 um north and south
+     - 3.99 um at most
+     - 4.90 um at most (north)
+     - the same layout
+     - ``check-floorplan``
+   * - East clock to output at SS
+     - within the 300 ps budget
+     - +98.6 ps, +153.6 ps at 680 ps
+     - +109.3 ps
+     - +164.3 ps
+     - ``endpoint-slack``
+   * - Insertion delay, skew over every register and SRAM clock pin
+     - 380 ps, 60 ps
+     - 274.8 and 41.1 ps at SS
+     - 273.6 and 37.2 ps at SS
+     - the same tree
+     - ``check-clock``
+   * - Static IR drop, 3 mW per SRAM
+     - 2%
+     - 1.14%, 1.06% at 680 ps
+     - 1.42%
+     - 1.32%
+     - sign-off
+   * - Mutants, coverage (main bench alone)
+     - 26 of 30 and 14 of 20, 90%
+     - 30 and 18, 100% of lines, 99.7% of branches
+     - 30 and 18, 99.7% of lines, 99.3% of branches
+     - the same
+     - sign-off
+   * - Telemetry of a column of eight at frames of 192 cycles
+     - every record, no unused slot
+     - the bottom copy loses 111 words in 600 frames
+     - pass, each fault fails
+     -
+     - ``column``, ``column-faults``
+   * - Liberty views against the block, abutted pair
+     - within 10 ps, at least 0
+     - 0.3 ps; +300.7 and +56.7 ps
+     - 0.3 ps; +273.0 and +63.8 ps
+     - +328.0 and +63.8 ps
+     - ``check-views``, ``pair``
+
+Release 1.7 changes the telemetry send path of the statistics unit (Specification, RTL freeze), and the block was laid out again with release 1.6's flow unchanged (Physical design notes, Release 1.7). The column runs (Verification, Column runs) join CI and the whole sign-off, and the hand-off is compared with release 1.6.1's (Hand-off views, Release 1.7 against release 1.6.1). Lines and branches fall to 99.7% and 99.3%, because the word buffer reduces a sum of index and step of 10 or more, which only the unused index codes give, so no run reaches that branch (Verification, Release 1.7).
+
 Release 1.6
 -----------
 
-Every release 1.6 figure comes from run 38 (the record at both grades), which the release run 40 repeated from a clean checkout of commit 1896a23 with SIGNOFF PASS for both grades at the release bars and every own check passing. Every release 1.5 figure comes from run 34, unless the row names another run. Release 1.6.1 ships this layout, and its release run 46 repeated these figures (README).
+Every release 1.6 figure comes from run 38 (the record at both grades), which the release run 40 repeated from a clean checkout of commit 1896a23 with SIGNOFF PASS for both grades at the release bars and every own check passing. Every release 1.5 figure comes from run 34, unless the row names another run. Release 1.6.1 ships this layout, and its release run 46 repeated these figures (Release 1.7, above).
 
 .. list-table::
    :header-rows: 1

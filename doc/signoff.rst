@@ -85,6 +85,58 @@ Checks
      - SLVT cells by unit in the synthesized netlist and the placed, routed and final layouts
      - none; the figures go to the run records
 
+Release 1.7
+-----------
+
+The release run of release 1.7 (run 50) ran every check of the table on its routed layout, the views check and the pair at both periods, the column runs and the hand-off comparison against release 1.6.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.6.1 (run 46)
+     - Release 1.7 (run 50)
+   * - Farthest port register from its pin along the edge, west, east, north, south
+     - 2.85, 2.56, 3.71, 3.99 um
+     - 2.32, 2.89, 4.90, 3.48 um
+   * - East clock to output at SS, 625 ps
+     - +98.6 ps
+     - +109.3 ps (``out_valid``)
+   * - SLVT cells, hold cells
+     - 9,271 (12.3%), 823
+     - 9,216 (12.1%), 724
+   * - Clock insertion and skew at SS
+     - 274.8 and 41.1 ps
+     - 273.6 and 37.2 ps
+   * - Abutted setup at SS, views and flat, 625 ps
+     - 300.7 and 301.7 ps
+     - 273.0 and 274.1 ps
+   * - Whole-pair setup at SS, flat, 625 ps
+     - +7.1 ps, inside a copy, equal in both copies
+     - +7.0 ps, inside a copy, equal in both copies
+   * - Floorplan check on its faulty layouts
+     - each of four fails with the expected line
+     - each of four fails with the expected line
+   * - Placement against the committed digest
+     - equal, 207,705 components
+     - equal, 204,911 components
+   * - Scan shift, test protocol, scan test
+     - 8 chains of 1,448 to 1,463 flops, each fault fails
+     - 8 chains of 1,464 to 1,472 flops, each fault fails
+   * - Column runs and their faults
+     -
+     - every record of every copy, no unused slot, each of five fault runs fails for its cause
+   * - Hold band, lane and PRU proofs and their faults
+     - proved, each fault found
+     - proved, each fault found
+   * - Equivalence
+     - proved (79 s in run 40, on the same RTL)
+     - proved, the second step searched in 72 s
+   * - Hand-off against the release before
+     - equal to release 1.6's apart from the test protocol
+     - abstract and pin file equal to release 1.6.1's, Liberty changed on 523 of 524 pins
+
 Release 1.6
 -----------
 

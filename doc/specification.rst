@@ -366,4 +366,4 @@ The RTL is frozen at commit 3ac56a0. The first whole sign-off of the routed layo
      - ECO 2 of release 1.5 folded into the RTL: the backoff update holds the gain of a beam whose home feed clipped from 1 to ``clip_budget`` times (Interface, Frames). Release 1.5 showed that a beam whose home feed clips a few times in each frame is stepped up and down in turn and never settles. The zero test of the 16-bit count is split over two cycles, as the ECO built it in spare cells: the multiply stage registers four flags per lane, ``multiply_quiet[lane][g]``, each 1 when group *g* of four count bits is zero, with no reset, and ``select_valid`` takes ``multiply_valid && (multiply_over || multiply_quiet == 4'hF)``. The registers are those of the ECO, so release 1.5's routed netlist and this RTL pair register for register.
    * - 1.7
      - ``hib_stats``
-     - The telemetry send path fills every empty slot once a record can go out (Interface, Telemetry). The word buffer holds five feeds in place of four, so that one word a cycle goes out through the nine cycles of a close in which the statistics SRAM is not read, and the drop step puts the next buffered word on offer unless it belongs to the record that loses its words. Before this change the bottom copy of a column of eight lost a word of its oldest record at every close from about the 490th frame when every frame lasted exactly 192 cycles, because each close left one slot unused and some closes two. The buffer adds 75 flops behind the buffer's clock gate.
+     - The telemetry send path fills every empty slot once a record can go out (Interface, Telemetry). The word buffer holds five feeds, so that one word a cycle goes out through the nine cycles of a close in which the statistics SRAM is not read, and the drop step puts the next buffered word on offer unless it belongs to the record that loses its words. The reason is a failing test: the bottom copy of a column of eight lost words at frames of exactly 192 cycles (Verification, Column runs). The buffer adds 75 flops behind its clock gate.

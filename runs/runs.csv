@@ -45,3 +45,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 44,proof (lane product lemma by 2^30 sweep and SAT; split with covers; faults),,,,,,,06affb8
 45,proof (PRU against release 1.2 stage by stage; control by induction; K swept; faults),,,,,,,1d8d356
 46,signoff (release 1.6.1; both grades; clean clone),7.0,0.0,5.4,0,0,16875,1d8d356
+47,signoff (first release 1.7 layout; record at both grades; rehearsal),7.5,0.0,5.6,0,0,16984,5cd5451
+48,signoff (release 1.7 first release run; both grades; clean clone; own equivalence undecided),7.5,0.0,5.6,0,0,16984,1a15af9
+49,signoff (release 1.7 layout with the buffer index in range; record at both grades),7.1,0.0,5.9,0,0,16980,43f45dd
+50,signoff (release 1.7; both grades; clean clone),7.1,0.0,5.9,0,0,16980,96de2c3

@@ -2,40 +2,41 @@
 
 hibiscus-prc is one copy of the 8-beam nonlinear precoder of the gateway modulator. Every 24 cycles it maps eight beam symbols onto eight feed samples with a precoding matrix, projects and clips each feed, and refines the result with two passes of clipping-noise feedback. It is hardened as one ASAP7 macro of 228.96 x 114.48 um with 15 SRAMs, and eight copies abut in a column on the chip.
 
-Release 1.6.1 is the current release: release 1.6's layout unchanged, with the hold band of the backoff update (Interface, Statistics and backoff) and port windows (Physical design notes), plus the test protocol `hibiscus_prc.stil` in the hand-off (Integration notes, Test) and the proofs of release 1.3's lane and PRU changes (Verification, Release 1.3). Both grades, 1.6 GHz (625 ps) and 1.47 GHz (680 ps), are signed off on one layout. The sign-off command is `signoff`, which the project needs; `tools/README.rst` names the tools of the flow and which one runs each step.
+Release 1.7 is the current release: a new layout of release 1.6.1's function with the telemetry send path mended, so that a column of eight copies sends every record when the frames last at least 192 cycles (Interface, Telemetry). Both grades, 1.6 GHz (625 ps) and 1.47 GHz (680 ps), are signed off on one layout. The sign-off command is `signoff`, which the project needs; `tools/README.rst` names the tools of the flow and which one runs each step.
 
-<img src="doc/images/layout.png" width="480" alt="release 1.6 floorplan: SRAMs, blockages, M7 straps, port bands with their registers, the 108 spare clusters as bars, cell density">
+<img src="doc/images/layout.png" width="480" alt="release 1.7 floorplan: SRAMs, blockages, M7 straps, port bands with their registers, the 108 spare clusters as bars, cell density">
 
 ## Targets and results
 
-Release 1.6.1's figures come from its release run 46 on a clean checkout of commit 1d8d356, with SIGNOFF PASS for both grades at the release bars and every own check passing, and equal release 1.6's (runs 38 and 40) unless the row names another run. The commits after 1d8d356 change documents and run records only.
+Release 1.7's figures come from its release run 50 on a clean checkout of commit 96de2c3, with SIGNOFF PASS for both grades at the release bars and every own check passing, and equal those of run 49 unless the row names another run. The commits after 96de2c3 change documents and run records only.
 
 | Target | Limit or goal | 625 ps | 680 ps | Source |
 |---|---|---|---|---|
-| Setup slack at SS 0.63 V 100 C, 5% OCV | at least 0 | +7.0 ps | +62.0 ps | sign-off `setup_slack_ns` |
-| Hold slack at FF (and SS, TT), every mode | at least 0 | +5.4 ps | +5.4 ps | sign-off `hold_slack_ns` |
-| Workload power at TT | goal at most 110.0 mW at 625 ps | 106.7 mW | 101.9 mW | sign-off `power_mw` |
-| Cell area, spares included | goal at most 11,700 um2 | 11,418 um2 | the same layout | sign-off `cell_area_um2` |
-| SLVT cells, hold cells | at most 28%, at most 2,400 | 12.3%, 823 | the same layout | `check-vt`, `hold-cells` |
-| Spare array | about 1% and at most 2% of the cell area, every site within 15 um of a cluster | 108 clusters, 1.31%, 14.80 um | the same layout | `check-floorplan` |
-| Port register to its pin along the edge | 8.64 um west and east, 10.8 um north and south | 3.99 um at most (south) | the same layout | `check-floorplan` |
-| East clock to output at SS | within the 300 ps budget | +98.6 ps | +153.6 ps | `endpoint-slack` |
+| Setup slack at SS 0.63 V 100 C, 5% OCV | at least 0 | +7.1 ps | +62.1 ps | sign-off `setup_slack_ns` |
+| Hold slack at FF (and SS, TT), every mode | at least 0 | +5.9 ps | +5.9 ps | sign-off `hold_slack_ns` |
+| Workload power at TT | goal at most 110.0 mW at 625 ps | 107.1 mW | 102.4 mW | sign-off `power_mw` |
+| Cell area, spares included | goal at most 11,700 um2 | 11,518 um2 | the same layout | sign-off `cell_area_um2` |
+| SLVT cells, hold cells | at most 28%, at most 2,400 | 12.1%, 724 | the same layout | `check-vt`, `hold-cells` |
+| Spare array | about 1% and at most 2% of the cell area, every site within 15 um of a cluster | 108 clusters, 1.30%, 14.80 um | the same layout | `check-floorplan` |
+| Port register to its pin along the edge | 8.64 um west and east, 10.8 um north and south | 4.90 um at most (north) | the same layout | `check-floorplan` |
+| East clock to output at SS | within the 300 ps budget | +109.3 ps | +164.3 ps | `endpoint-slack` |
 | Beam rate | goal at least 66.6 Msymbols/s at 625 ps | 66.67 Msymbols/s | 61.27 Msymbols/s | sign-off |
-| Insertion delay, skew over every register and SRAM clock pin | 380 ps, 60 ps | 274.8 and 41.1 ps at SS | the same tree | `check-clock` |
-| Static IR drop, 3 mW per SRAM | 2% | 1.14% | 1.06% | sign-off |
-| Mutants, coverage (main bench alone) | 26 of 30 and 14 of 20, 90% | 30 and 18, 100% of lines, 99.7% of branches | the same | sign-off |
+| Insertion delay, skew over every register and SRAM clock pin | 380 ps, 60 ps | 273.6 and 37.2 ps at SS | the same tree | `check-clock` |
+| Static IR drop, 3 mW per SRAM | 2% | 1.42% | 1.32% | sign-off |
+| Mutants, coverage (main bench alone) | 26 of 30 and 14 of 20, 90% | 30 and 18, 99.7% of lines, 99.3% of branches | the same | sign-off |
+| Telemetry of a column of eight at frames of 192 cycles, and slot use | every record, no unused slot | pass, each fault fails | | `column`, `column-faults` |
 | Hold band for every 16-bit count | proved, and seen to fail with group 3's flag stuck at 1 | proved | | `stats-proof`, `stats-proof-fault` |
 | Equivalence of the routed netlist with the RTL | proved | proved, free spares taken out | | sign-off, `equiv` |
-| Lane and PRU changes against release 1.2's RTL | decided | proved, each fault fails (runs 44, 45) | | `lane-proof`, `pru-proof` |
-| Liberty views against the block, abutted pair | within 10 ps, at least 0 | 0.3 ps; +300.7 and +56.7 ps | +355.7 and +56.7 ps | `check-views`, `pair` |
-| Test protocol, scan test on all 8 chains | traced, no wrong bit, each fault fails | pass (run 43) | | `stil`, `scan-test` |
-| Hand-off against release 1.6 | equal | equal apart from the test protocol and its README | | `handoff-compare` |
-| Rehearsal of a metal-only change | frozen, routing, DRC, equivalence, setup and hold at both grades | pass (run 39) | pass | `rehearsal-signoff` |
+| Lane and PRU changes against release 1.2's RTL | decided | proved, each fault fails | | `lane-proof`, `pru-proof` |
+| Liberty views against the block, abutted pair | within 10 ps, at least 0 | 0.3 ps; +273.0 and +63.8 ps | +328.0 and +63.8 ps | `check-views`, `pair` |
+| Test protocol, scan test on all 8 chains | traced, no wrong bit, each fault fails | pass | | `stil`, `scan-test` |
+| Hand-off against release 1.6.1 | abstract and pins equal | equal, Liberty changes listed (Hand-off views) | | `handoff-compare` |
+| Rehearsal of a metal-only change | frozen, routing, DRC, equivalence, setup and hold at both grades | pass (run 49) | pass | `rehearsal-signoff` |
 | DRC on the sign-off command's sample of 56 of the die's 276 windows (not the whole die), LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 
 The SRAM timing and power rest on the kit's typical-only SRAM views and are estimates; DRC treats the SRAMs, which the kit ships without a layout, as black boxes.
 
-Closed in release 1.6.1: the test views, the lane and PRU changes of release 1.3 proved against release 1.2's RTL, the hand-off equal to release 1.6's apart from the test protocol, and the causes of release 1.6's clock skew and of the flat pair's asymmetry (runs 41 to 45). Open: nothing in `signoff/pending`. The Own sign-off checks and Verification pages list the known gaps, among them that sign-off's hold figure at the input ports depends on which register the port budgets count from, within about 2 ps (run 33), and one step of each RTL proof is read or argued, not proved by a tool.
+Closed in release 1.7: the telemetry send path, which lost words at the bottom of a column at frames of exactly 192 cycles, with the column runs that show it fixed. Open: nothing in `signoff/pending`. The Own sign-off checks and Verification pages list the known gaps, among them that sign-off's hold figure at the input ports depends on which register the port budgets count from, within about 2 ps (run 33), one step of each RTL proof is read or argued, not proved by a tool, and the column runs cover one fixed set of offsets between the copies.
 
 ## Releases
 
@@ -49,6 +50,7 @@ Closed in release 1.6.1: the test views, the lane and PRU changes of release 1.3
 | 1.5 | 9408083 | run 34 | ECO 2, the hold band, in metal and vias on release 1.4's layout, both grades |
 | 1.6 | 1896a23 | run 40 | ECO 2 in the RTL on a new layout with port windows, both grades |
 | 1.6.1 | 1d8d356 | run 46 | release 1.6's layout, the test protocol, the proofs of release 1.3's RTL |
+| 1.7 | 96de2c3 | run 50 | the telemetry send path mended, on a new layout, both grades |
 
 Each release was signed off with SIGNOFF PASS.
 
@@ -56,13 +58,13 @@ Which release to take:
 
 | Part | Backoff rule | Take |
 |---|---|---|
-| 1.6 GHz (625 ps) or 1.47 GHz (680 ps), new masks | hold band (a gain holds for a count from 1 to `clip_budget`) | release 1.6.1, with the hand-off's `hibiscus_prc.func_625.sdc` or `hibiscus_prc.func_680.sdc` |
+| 1.6 GHz (625 ps) or 1.47 GHz (680 ps), new masks | hold band (a gain holds for a count from 1 to `clip_budget`) | release 1.7, with the hand-off's `hibiscus_prc.func_625.sdc` or `hibiscus_prc.func_680.sdc` |
 | either grade, a copy of release 1.4 already made | hold band | release 1.5, which needs only the masks of M2 to M7 and V1 to V6 |
-| either grade | every count within the budget steps the gain up | release 1.4, or release 1.6.1, 1.6 or 1.5 with `clip_budget` written as 0 |
+| either grade | every count within the budget steps the gain up | release 1.4, or release 1.7, 1.6.1, 1.6 or 1.5 with `clip_budget` written as 0 |
 
-Write `clip_budget` above 0 for the hold band (Integration notes, Release 1.5). Every release shares the outline and the pins, and the grades of one release share its layout and views.
+Write `clip_budget` above 0 for the hold band (Integration notes, Release 1.5). Releases before 1.7 lose telemetry words at the bottom of a column of eight when every frame lasts exactly 192 cycles (Integration notes, Release 1.7). Every release shares the outline and the pins, and the grades of one release share its layout and views.
 
-To rebuild a release, check out its commit and run `make signoff` (`SIGNOFF_ARGS=--release` for the release bars) with the locked limits beside the checkout. The locked cases are release 1.5's, so a rebuild before release 1.5 fails the lock comparison; every other check is as its run record gives it. A metal-only change starts from the release's layout, which `make gds` rebuilds and `make digest` checks (Physical design notes, Metal-only changes, with the steps for a copy of release 1.5).
+To rebuild a release, check out its commit and run `make signoff` (`SIGNOFF_ARGS=--release` for the release bars) with the locked limits beside the checkout. The locked stimulus and results are release 1.5's, so a rebuild before release 1.5 fails the lock comparison; every other check is as its run record gives it. A metal-only change starts from the release's layout, which `make gds` rebuilds and `make digest` checks (Physical design notes, Metal-only changes). The steps for a copy of release 1.5, and ECO 2's scripts, stand at release 1.5's commit 9408083.
 
 ## Using the repository
 
@@ -76,7 +78,7 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 | `make check-floorplan check-floorplan-faults check-route check-clock check-vt hold-cells fourstate reset-check scan-shift views check-views pair pair-reset column column-faults equiv feeds` | the project's own checks (Own sign-off checks) |
 | `make stil stil-faults scan-test scan-test-faults` | the test protocol traced from the routed netlist, the scan test that reads it, and their faults (Integration notes, Test) |
 | `make stats-proof stats-proof-fault lane-constants lane-lemma lane-lemma-faults lane-proof lane-proof-fault pru-proof pru-proof-faults equiv-lane equiv-pru` | the hold band proof, the proofs of release 1.3's changes, and their faults (Verification) |
-| `make handoff handoff-compare` | the hand-off folder `build/handoff`, and its comparison with release 1.6's |
+| `make handoff handoff-compare` | the hand-off folder `build/handoff`, and its comparison with release 1.6.1's |
 | `make digest digest-update` | the final placement against `runs/hibiscus_prc.placement.digest`, and the digest written again |
 | `make headroom endpoint-slack vt-units power-breakdown clock-groups` | setup headroom by unit, slack by register group, SLVT by unit, power by class and unit, clock insertion by sink group |
 | `make rehearsal rehearsal-timing rehearsal-signoff` | a metal-only change on a copy of the routed layout, its timing and its sign-off at both grades |
@@ -91,5 +93,5 @@ You need the installed ASAP7 platform, the open tools (OpenROAD, Verilator, KLay
 - `doc/signoff.rst`: the project's own sign-off checks and their figures
 - `doc/integration.rst`: how to place, connect, clock, power and test the copies
 - `doc/handoff.rst`: the files of the hand-off folder and each release against the one before
-- `doc/releases.rst`: releases 1.1 to 1.6, each against the one before
+- `doc/releases.rst`: releases 1.1 to 1.7, each against the one before
 - `runs/`: the table of layout runs and a record of each run that decided something
